@@ -12,10 +12,12 @@ read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_routing_layers -signal met1-met4 -clock met3-met4
-# Clock wires run across on met3 and up and down on met4, so each direction gets its own layer's values: met3 alone
-# put 45% too much capacitance on the vertical trunks
+# Clock wires take the resistance and capacitance per micron that the kit's max-RC extraction gave run 12's routed
+# trunks on met3 and met4 (54 nets, 84 mm: 0.30 ohm and 0.155 fF per um without pins). The platform's met3 and met4
+# values (0.157 ohm, 0.215 and 0.148 fF) made the far trunks 0.15 ns slower than routed, so balancing padded the
+# near hubs against a latest sink that the routed tree never had.
 proc clock_wire_rc {} {
-    set_wire_rc -clock -layers {met3 met4}
+    set_wire_rc -clock -resistance 3.0e-4 -capacitance 1.55e-4
 }
 clock_wire_rc
 
@@ -608,6 +610,33 @@ foreach inst [$block getInsts] {
         place_at_loads $inst X
     }
 }
+
+# Diodes on long trunks
+# Trunks of 1,500 to 2,400 um broke the met3 side-area ratio at their far buffers' inputs once detailed routed, and
+# the antenna repair's reroute then took one of them onto 1,321 um of met1, 0.57 ns later than the placement
+# estimate (run 12). Each load of a trunk longer than diode_span gets a diode beside it before routing, so that
+# the trunks keep the wires that global routing gave them.
+set diode_span 600.0
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+foreach name $trunk_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    lassign [centre [$driver getBBox]] dx dy
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [$iterm getBBox]] x y
+        if {abs($x - $dx) + abs($y - $dy) <= $diode_span} continue
+        set diode [odb::dbInst_create $block $diode_master [[$iterm getInst] getName]_diode]
+        [$diode findITerm DIODE] connect $net
+        place_at $diode [expr {$x + 3.0}] $y
+        incr diodes
+    }
+}
+puts "trunk diodes: $diodes"
+
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
     error "placement is not legal after the tree: $message"
@@ -626,6 +655,115 @@ read_constraints
 clock_wire_rc
 estimate_parasitics -placement
 
+# Clock pin slew
+# Sign-off holds every register and macro clock pin to 150 ps at tt. On run 12's routed layout that slew was 0.62
+# to 0.66 of the placement estimate at ss, and 2,572 pins were over: behind gate copies with 9 to 26 registers
+# and behind leaf drivers that balancing had taken down to clkbuf_2 and clkbuf_4. The tree is now held to
+# slew_cap at ss on the estimate, before balancing and again after it: a net with a clock pin over the cap has
+# its driver taken up a size, and a gate copy or clkbuf_16 already at the largest size is split in two by
+# location, the copy driven from the same clock and enables.
+set slew_cap 0.21
+set larger {
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2
+    sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+}
+
+proc sta_pin {iterm} {
+    return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Worst slew at ss over a net's clock pins (register, latch, gate and macro clock inputs); -1 without one
+proc clock_pin_slew {net} {
+    set worst -1.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] ni {CLK GATE_N clk0 clk1}} continue
+        set pin [sta_pin $iterm]
+        if {![llength $pin]} continue
+        set slew [get_property $pin slew_max_rise]
+        if {$slew ne "" && $slew < 1e6} {
+            set worst [expr {max($worst, $slew)}]
+        }
+    }
+    return $worst
+}
+
+proc split_driver {inst output} {
+    set master [$inst getMaster]
+    set net [[$inst findITerm $output] getNet]
+    set loads [take_loads $net]
+    set points [lmap iterm $loads {centre [$iterm getBBox]}]
+    lassign [cluster $points 2 1e9] members
+    set k 0
+    while {[$::block findInst [$inst getName]_split$k] ne "NULL"} {
+        incr k
+    }
+    set clone [odb::dbInst_create $::block $master [$inst getName]_split$k]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set other [odb::dbNet_create $::block [$clone getName]_net]
+    $other setSigType CLOCK
+    [$clone findITerm $output] connect $other
+    foreach group $members target [list $net $other] {
+        foreach i $group {
+            [lindex $loads $i] connect $target
+        }
+    }
+    place_at_loads $inst $output
+    place_at_loads $clone $output
+}
+
+proc guard_slew {label} {
+    set resized 0
+    set split 0
+    for {set round 1} {$round <= 6} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        foreach inst [$::block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+                set output GCLK
+            } elseif {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
+                set output X
+            } else {
+                continue
+            }
+            set net [[$inst findITerm $output] getNet]
+            if {$net eq "NULL" || [clock_pin_slew $net] <= $::slew_cap} continue
+            if {[dict exists $::larger $master]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $::larger $master]]
+                incr resized
+            } elseif {[llength [$net getITerms]] > 2} {
+                split_driver $inst $output
+                incr split
+            } else {
+                continue
+            }
+            incr changed
+        }
+        if {!$changed} break
+    }
+    estimate_parasitics -placement
+    set over 0
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        set output [expr {[string match sky130_fd_sc_hd__sdlclkp_* $master] ? "GCLK" : "X"}]
+        if {![string match sky130_fd_sc_hd__sdlclkp_* $master] && ![string match sky130_fd_sc_hd__clkbuf_* $master]} continue
+        set net [[$inst findITerm $output] getNet]
+        if {$net ne "NULL" && [clock_pin_slew $net] > $::slew_cap} {
+            incr over
+        }
+    }
+    puts "clock slew $label: $resized drivers taken up a size, $split split, $over nets still over $::slew_cap ns"
+}
+guard_slew "before balancing"
+
 # Early leaves padded and trimmed
 # Register groups near the roots and SRAM pins behind their macro buffers reach their sinks well before the far
 # hubs' groups. In each round, a leaf net of registers and macro pins whose latest sink at ss lies more than
@@ -636,7 +774,7 @@ estimate_parasitics -placement
 # common latest sink, since scan_clk_rx clocks them all in shift mode.
 set pad_step 0.18
 set trim_step 0.03
-set trim_slew 0.3
+set trim_slew $slew_cap
 set smaller {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
@@ -741,6 +879,7 @@ for {set round 1} {$round <= 10} {incr round} {
               [llength $trims] $undone]
     if {$padded + [llength $trims] == $undone} break
 }
+guard_slew "after balancing"
 detailed_placement
 estimate_parasitics -placement
 
@@ -751,8 +890,9 @@ puts "cells added by the tree: [expr {$cells_tree - $cells_before}]"
 # scan_en and test_mode are left free, as in placement, so that the shift paths get hold repair too
 unset_case_analysis [get_ports {scan_en test_mode}]
 # The split gates' enables are new long nets that placement never buffered (7 ns slew on the merge and write-back
-# gates without this step)
-repair_design -slew_margin 10 -cap_margin 10
+# gates without this step). The margins leave room for routing: nets within 10% of their limits here came out of
+# routing with up to 2.6 ns of slew and 1.7 times their capacitance limit (run 12).
+repair_design -slew_margin 40 -cap_margin 40
 repair_timing -setup -repair_tns 100
 unset_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -56,9 +56,15 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair: setup at ss with a margin, hold at ff
+# Repair: slew and capacitance on the extracted wires, setup at ss with a margin, hold at ff
+# Nets that placement had buffered within the limits came out of routing longer, some with a dozen antenna diodes
+# on them: the routed layout of run 12 had 2,349 pins over the 0.75 ns slew limit at ss (up to 2.6 ns) and 24
+# drivers over their capacitance limit, which only a repair on extracted parasitics sees. Resized drivers keep
+# their footprint: a trial repair that changed 798 cells left the incremental route stuck at 1,642 shorts.
 global_route -start_incremental
 if {$mode eq "func"} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
+    report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir electrical_after_repair.txt]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
 # Hold buffers keep the setup margin too: on the first routed run they took a port path (tx_ready to the output
@@ -203,6 +209,18 @@ if {[llength $changed]} {
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
         detailed_route -output_drc [file join $stage_dir drc.rpt] -verbose 1
     }
+    set markers 0
+    set handle [open [file join $stage_dir drc.rpt]]
+    while {[gets $handle line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+    }
+    close $handle
+    puts "eco: $markers router markers left"
+    if {$markers} {
+        error "the incremental route left $markers router markers (see drc.rpt)"
+    }
     global_connect
     require_supplies
 }
@@ -215,3 +233,4 @@ report_worst_slack -min -digits 3 >> [file join $stage_dir slack.txt]
 report_tns -min -digits 3 >> [file join $stage_dir slack.txt]
 report_checks -path_delay max -group_path_count 3 -digits 3 > [file join $stage_dir setup_paths.txt]
 report_checks -path_delay min -group_path_count 3 -digits 3 > [file join $stage_dir hold_paths.txt]
+report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir electrical.txt]
