@@ -21,6 +21,7 @@ help:
 	@echo "make place     the flow through placement (stages: synth scan floorplan pdn place cts)"
 	@echo "make early     sign-off constraint and tap checks on the placed database"
 	@echo "make model     the protocol models (not in CI)"
+	@echo "make bench-misses  bench cases that fail on the RTL for a listed cause, each with its expected failure"
 	@echo "make signoff   every stage to GDS, the whole sign-off run and the own checks on the final layout"
 
 bench:
@@ -32,9 +33,10 @@ function:
 early: $(BUILD)/flow/place/coltsfoot_cmp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/place/coltsfoot_cmp.odb --out $(BUILD)/signoff/early
 
-# The placed database is held to the floorplan and scan targets, the own simulations run, and every own check
-# must catch its planted faults
-ci: function place early check-floorplan check-floorplan-fault four-state four-state-fault scan-flush scan-flush-fault
+# The placed database is held to the floorplan and scan targets, the listed bench misses must still fail as listed,
+# the own simulations run, and every own check must catch its planted faults
+ci: function bench-misses place early check-floorplan check-floorplan-fault four-state four-state-fault scan-flush \
+    scan-flush-fault
 
 # Whole sign-off: the flow to GDS, the sign-off command on the final database, and the own checks on the final
 # layout. Every part runs even when an earlier one fails, and the target fails if any did.

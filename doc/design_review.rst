@@ -238,8 +238,9 @@ counterexample of the protocol models (specification, section Protocol models).
      - serious
      - Two restarts of one die in quick succession (two core resets, or a core reset and a bad link-control flit).
        A stale init answer from the first restart can raise a transmit credit count above its share. The message
-       model gives a trace of 14 steps.
+       model gives a trace of 15 rule firings.
      - Proposed: a restart number of a few bits carried in init words and packet headers (header bits 23:22 are
        free). Not built yet.
-     - Murphi message model with two restarts of one die, and a bench case from its trace
-     - open: the cure is neither built nor checked
+     - Murphi message model with two restarts of one die, and the bench case ``restart_twice`` from its trace
+       (``make bench-misses``)
+     - open: the bench case fails on the RTL as a listed miss; the cure is not built

@@ -430,8 +430,9 @@ Four cases stay open under these rules:
   when every remaining tile of that frame from that source was lost.
 * Two restarts of one die in quick succession (two core resets, or a core reset and a bad link-control flit) can
   let a stale init answer raise a transmit credit count above its share. The message model found this case
-  (section Protocol models). The proposed cure is a restart number of a few bits carried in init words and packet
-  headers (header bits 23:22 are free). It is neither built nor checked yet.
+  (section Protocol models), and the bench case ``restart_twice`` shows it at the ports. The proposed cure is a
+  restart number of a few bits carried in init words and packet headers (header bits 23:22 are free). It is not
+  built.
 * An unflagged tile to p that started just before p's init request arrived, or while tx_ready was low, can leave
   after our init answer. p has then stopped waiting for the answer but is still dropping, so it drops the tile and
   restarts once more. The link recovers after that one extra restart. Holding p's init words back while a tile to
@@ -1120,8 +1121,18 @@ message model that selects it.
      - As specified. Bench case "restart: an init request from partner 1 while we wait for its answer counts as
        the answer".
 
-One counterexample, of 14 steps, is still open: the double restart in the list of open cases (section Status words
-and lost tiles). The checked configurations above have at most one restart per die, so they do not reach it.
+One counterexample is still open: the double restart in the list of open cases (section Status words and lost
+tiles). The checked configurations above have at most one restart per die, so they do not reach it. With
+CORE_RESETS set to 2 (2 tiles, shares 1 and 1) rumur finds it after 52,165 states, in 15 rule firings.
+
+The bench case ``restart_twice`` (``make bench-misses``, outside the sign-off bench) drives that trace through the
+ports, with this block as die 1, the die that is never reset. Die 0 sends two init requests on the lanes, takes our
+first answer as the answer to its second request, accepts a tile that we forwarded between the two and frees it,
+so its credit word lifts our count for die 0 from its share (1) to 2. Die 0's steps inside its own core are bench
+state only, and the model's steps on dies 2 and 3 are not driven. The block then starts two tiles to die 0 with
+none of its slots freed, and the bench fails with "tile to die 0 started without credit (1 held of 1)". The case
+stays as a listed miss until the restart number is built. The target fails if the case passes, or if its first
+failure is a different one.
 
 Other checks
 ------------

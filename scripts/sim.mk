@@ -51,3 +51,54 @@ scan-flush-fault-%: $(SCAN_FLUSH_DB)
 	    || { cat $(SCAN_FLUSH_DIR)/faults/$*.txt; echo "fault $*: the flush failed, but without '$(expect_$*)'"; exit 1; }
 	@echo "fault $*: caught"
 	@rm -f $(SCAN_FLUSH_DIR)/faults/$*/coltsfoot_cmp.v
+
+# Bench cases that fail on the current RTL for a known cause. The bench is built with the sign-off bench's Verilator
+# options, the kit's cell models and no sign-off probes. Each case must still fail first with its expected line, or
+# it leaves this list.
+BENCH_MISSES := restart_twice
+miss_restart_twice := to die 0 started without credit
+
+BENCH_MISSES_DIR := $(SIM_DIR)/bench_misses
+BENCH_SOURCES = $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+    print(" ".join(design["files"] + design["bench"]["files"]))')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_KIT_MODELS := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/,sky130_fd_sc_hd/verilog/primitives.v \
+    sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v)
+BENCH_VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench -o bench \
+    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
+
+.PHONY: bench-misses
+
+# The C++ model is compiled at -O0, since GCC takes about ten minutes over the bench's test code at -O1 and these
+# runs are short
+bench-misses:
+	@rm -rf $(BENCH_MISSES_DIR)
+	@mkdir -p $(BENCH_MISSES_DIR)
+	@verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_MISSES_DIR)/obj --top-module $(BENCH_TOP) \
+	    $(BENCH_KIT_MODELS) $(BENCH_SOURCES) > $(BENCH_MISSES_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(BENCH_MISSES_DIR)/build.log; echo "FAIL bench misses: Verilator could not build the bench"; exit 1; }
+	@$(MAKE) -s -C $(BENCH_MISSES_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O1 \
+	    > $(BENCH_MISSES_DIR)/compile.log 2>&1 \
+	    || { tail -n 20 $(BENCH_MISSES_DIR)/compile.log; echo "FAIL bench misses: the bench did not compile"; exit 1; }
+	@status=0; \
+	for entry in $(foreach name,$(BENCH_MISSES),'$(name)|$(miss_$(name))'); do \
+	    name=$${entry%%|*}; expected=$${entry#*|}; \
+	    log=$(BENCH_MISSES_DIR)/$$name.log; \
+	    result=0; \
+	    timeout 300 prlimit --fsize=50000000 --core=0 --stack=1000000000 $(BENCH_MISSES_DIR)/obj/bench \
+	        +verilator+seed+1 +test=$$name +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || result=$$?; \
+	    first=$$(grep -m 1 -E 'BENCH FAIL|%Error' $$log || true); \
+	    last=$$(grep -v -e '^- ' -e '^$$' $$log | tail -n 1); \
+	    if [ $$result -ne 0 ]; then \
+	        echo "FAIL $$name: the bench exited with status $$result: $$first"; status=1; \
+	    elif [ "$$last" = "BENCH PASS" ] && [ -z "$$first" ]; then \
+	        echo "FAIL $$name: passes, remove it from the list of misses"; status=1; \
+	    elif [[ "$$last" == "BENCH FAIL"* ]] && grep -qF "$$expected" <<< "$${first#*] }"; then \
+	        echo "KNOWN MISS $$name: $$first"; \
+	    else \
+	        echo "FAIL $$name: fails, but not first with '$$expected': $$first"; status=1; \
+	    fi; \
+	done; \
+	exit $$status

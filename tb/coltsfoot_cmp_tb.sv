@@ -3327,6 +3327,94 @@ module coltsfoot_cmp_tb;
         status_frame_while_dropping();
     endtask
 
+    // Two restarts of partner 1 in quick succession, after the double-restart trace of the message model. The block
+    // is die 1 and the bench plays die 0, whose two core resets reach the block only as two init requests. Die 0
+    // takes our answer to its first request as the answer to its second, so it also takes our flagged tile and
+    // frees that slot. The credit arrives after the second request has set our count for die 0 to the share again.
+    // The case stays a known miss until the restart number that would reject the stale answer is built.
+    task automatic test_restart_twice();
+        logic [12:0] forwarded;
+        logic [12:0] peer_tile;
+        int          counts[4];
+        int          answers;
+        int          taken;
+        int          later;
+        int          sent;
+        int          flagged;
+        longint      limit;
+        start_case("restart_twice: partner 1 restarts twice, and the credit for a tile taken between the restarts lifts our count for it above its share");
+        bring_up(1, 1, 1, 1);
+        north_gate_on_peers = 0;
+        peer_starved[p1()] = 1;
+        peer_hold_traffic[p1()] = 1;
+        peer_status_hold[p1()] = 1;
+        forwarded = make_tile_id(20, 0);
+        peer_tile = make_tile_id(20, 1);
+        queue_tiles(20, 1, 1, 0, 0);
+        withdraw(p2(), peer_tile);
+        error_counts(counts);
+        read_counter(REG_TILES_IN, taken);
+
+        // first restart of die 0
+        answers = dut_answers[p1()];
+        peer_send_request(p1());
+        limit = core_cycle + 1000;
+        while (dut_answers[p1()] == answers && core_cycle < limit) wait_cycles(1);
+        if (dut_answers[p1()] == answers) fail("no init answer to partner 1's first request");
+
+        // our flagged tile to die 0
+        flagged = east_restart_flags[p1()];
+        queue_tiles(20, 0, 1, 0, 1);
+        wait_tiles_out(1, 2000);
+        while (east_active) wait_cycles(1);
+        if (east_restart_flags[p1()] == flagged) begin
+            fail($sformatf("tile %s to partner 1 lacks the restart flag", tile_name(forwarded)));
+        end
+
+        // Second restart of die 0. Our first answer, still on its way, ends its wait, so it takes tile 20/0 by its
+        // flag and frees the slot at once, because its reset cleared the local tile that 20/0 was to merge with.
+        peer_send_request(p1());
+        peer_wait_answer[p1()] = 0;
+        peer_credit[p1()] = effective_share(p1());
+        peer_flag_next[p1()] = 1;
+        peer_count[p1()] = 0;
+        peer_drop_until_flag[p1()] = 0;
+
+        // die 0's flagged tile, then the credit for 20/0
+        peer_hold_traffic[p1()] = 0;
+        wait_sent(p1(), peer_tile, 2000);
+        peer_hold_traffic[p1()] = 1;
+        queue_control(p1(), LINK_CREDIT, 24'd0, core_cycle);
+        limit = core_cycle + 1000;
+        while (control_queue.size() > 0 && core_cycle < limit) wait_cycles(1);
+        wait_trailer(peer_tile, 2000);
+        wait_cycles(60);
+        read_counter(REG_TILES_IN, later);
+        if (later - taken != 1) begin
+            fail($sformatf("flagged tile %s from partner 1 after its second request: TILES_IN grew by %0d, expected 1",
+                           tile_name(peer_tile), later - taken));
+        end
+
+        // Die 0 now holds none of our tiles and frees none, so at most its share may start
+        sent = east_kind_seen[KIND_LOCAL];
+        queue_tiles(20, 2, 1, 0, 1);
+        queue_tiles(20, 4, 1, 0, 1);
+        limit = core_cycle + 2000;
+        while (east_kind_seen[KIND_LOCAL] - sent < 2 && core_cycle < limit) wait_cycles(4);
+        sent = east_kind_seen[KIND_LOCAL] - sent;
+        if (sent > effective_share(p1())) begin
+            fail($sformatf("%0d forwarded tiles to partner 1 with none of its slots freed after its last credit, above its share %0d",
+                           sent, effective_share(p1())));
+        end
+
+        unstarve(p1(), 100);
+        peer_hold_traffic[p1()] = 0;
+        peer_status_hold[p1()] = 0;
+        drain(4000, 1);
+        north_gate_on_peers = 1;
+        error_counts_expect(counts, 0, 0, 1, 0);
+    endtask
+
     // Capture mode: the bench clocks reach every root through the scan clock pins at 40 ns, in phase, with scan_en
     // low, and every reset acts on its flops directly
     task automatic test_capture();
@@ -3552,6 +3640,7 @@ module coltsfoot_cmp_tb;
             "ahb":      test_ahb();
             "restart":  test_restart();
             "capture":  test_capture();
+            "restart_twice": test_restart_twice();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 
