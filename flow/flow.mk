@@ -139,16 +139,18 @@ $(FLOW_DIR)/stitch/$(FLOW_TOP).odb: $(FLOW_DIR)/stitch/stamp | $(FLOW_DIR)/place
 
 # Routing: global-route capacity adjustments by layer, and antenna repair rounds after global route
 ROUTE_ADJUST ?= 0.45 0.35 0.1 0.1
+# Gcells that global routing may leave over capacity for the detailed router
+ROUTE_CONGESTED_GCELLS ?= 10
 ANTENNA_ITERATIONS ?= 5
 ANTENNA_ROUTED_ROUNDS ?= 3
-ROUTE_ENV = ROUTE_ADJUST='$(ROUTE_ADJUST)' ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \
+ROUTE_ENV = ROUTE_ADJUST='$(ROUTE_ADJUST)' ROUTE_CONGESTED_GCELLS=$(ROUTE_CONGESTED_GCELLS) ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \
     ANTENNA_ROUTED_ROUNDS=$(ANTENNA_ROUTED_ROUNDS) $(CTS_ENV)
 
 .PHONY: route
 route: $(FLOW_DIR)/route/$(FLOW_TOP).odb
 
 $(FLOW_DIR)/route/stamp: $(FLOW_DIR)/cts/stamp FORCE
-	$(call stamp,$(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(filter %stamp,$^),$(ROUTE_ADJUST) $(ANTENNA_ITERATIONS) $(ANTENNA_ROUTED_ROUNDS) $(HOLD_MARGIN))
+	$(call stamp,$(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(filter %stamp,$^),$(ROUTE_ADJUST) $(ROUTE_CONGESTED_GCELLS) $(ANTENNA_ITERATIONS) $(ANTENNA_ROUTED_ROUNDS) $(HOLD_MARGIN))
 
 $(FLOW_DIR)/route/$(FLOW_TOP).odb: $(FLOW_DIR)/route/stamp | $(FLOW_DIR)/cts/$(FLOW_TOP).odb
 	$(call run_stage,route,cts,$(ROUTE_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl)

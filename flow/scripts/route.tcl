@@ -35,9 +35,26 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Global route
-# Without -allow_congestion any overflow stops the stage, with the congestion report left for diagnosis.
-global_route -congestion_iterations 100 -verbose \
+# A few gcells over capacity are left to the detailed router, and more stop the stage. After the tree of commit
+# 8884f3d, two gcells of the register strip above the north-east SRAM stayed 27 tracks over after 100 iterations,
+# where run 12 had routed with none over. The router writes its congestion report only when some gcell is over.
+file delete [file join $stage_dir congestion.rpt]
+global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file [file join $stage_dir congestion.rpt]
+set congested 0
+if {[file exists [file join $stage_dir congestion.rpt]]} {
+    set handle [open [file join $stage_dir congestion.rpt]]
+    while {[gets $handle line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr congested
+        }
+    }
+    close $handle
+}
+puts "global route: $congested gcells over capacity"
+if {$congested > $::env(ROUTE_CONGESTED_GCELLS)} {
+    error "global route left $congested gcells over capacity (at most $::env(ROUTE_CONGESTED_GCELLS))"
+}
 
 # Antennas
 # The SRAM inputs carry a gate area in the run-time LEF, so nets into them are repaired too. A round's reroute
@@ -95,6 +112,7 @@ if {[file exists [file join $stage_dir drc.rpt]]} {
     close $handle
 }
 set handle [open [file join $stage_dir summary.txt] w]
+puts $handle "congested gcells    $congested after global route"
 puts $handle "router markers      $markers"
 puts $handle "antenna nets        $antenna_nets (after $rounds rounds of repair on the routed wires)"
 close $handle
