@@ -128,6 +128,16 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `Clock trunks at the default width: clean routing, DRC and LVS <12-clean-route.rst>`_
 
+   * - 13
+     - make signoff from an empty build folder (2 h 37 min)
+     - +0.626 (sign-off)
+     - 0.000
+     - +0.009 (shift, ff)
+     - 0
+     - 0
+     - 5,985,800
+     - `Clean rebuild: make signoff from an empty build folder <13-clean-rebuild.rst>`_
+
 runs/signoff.csv holds the main figures of run 12's sign-off run, which later sign-off runs are compared with.
 
 The layout picture of run 7 is placed.png, and that of run 12 routed.png (drawn by flow/scripts/stream.py and
