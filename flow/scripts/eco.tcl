@@ -60,11 +60,14 @@ foreach inst [$block getInsts] {
 # Nets that placement had buffered within the limits came out of routing longer, some with a dozen antenna diodes
 # on them: the routed layout of run 12 had 2,349 pins over the 0.75 ns slew limit at ss (up to 2.6 ns) and 24
 # drivers over their capacitance limit, which only a repair on extracted parasitics sees. Resized drivers keep
-# their footprint: a trial repair that changed 798 cells left the incremental route stuck at 1,642 shorts.
+# their footprint: a trial repair that changed 798 cells left the incremental route stuck at 1,642 shorts. The
+# repair runs in both rounds, since the buffers that it adds have no extracted wire yet: the func round took the
+# routed layout from 1,667 pins over to 359, but left a buf_1 driving 243 fF (4.7 ns), which only the next round's
+# extraction shows.
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
+report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir electrical_after_repair.txt]
 if {$mode eq "func"} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
-    report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir electrical_after_repair.txt]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
 # Hold buffers keep the setup margin too: on the first routed run they took a port path (tx_ready to the output
