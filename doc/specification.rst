@@ -741,8 +741,14 @@ derate, against the 3.0 ns cap.
 
 A stock trial tree on the placed database gave 6.23 ns of clk_core insertion (run 4), because it put five levels of
 clkbuf_16 ahead of the gates and moved the root mux towards the centre of its loads. The budget above needs the
-trunk from the north-centre root with the gates at its taps. The insertion of the final tree is to be measured by
-the clock script on the routed layout.
+trunk from the north-centre root with the gates at its taps. The clock script measures the final tree on the
+routed layout. In run 14, clk_core reaches its latest sink in 3.466 ns at ss with 0.750 ns of skew, against 3.5 ns
+and 0.6 ns, and 1.241 ns and 0.248 ns at ff. The tree that meets this budget on paper is longer in practice: the
+clock gates are copied to the head of each group of their registers, and the groups nearest the root are padded with
+buffers to the latest arrival, which makes every branch as long as the far ones. The trunk drivers run straight to
+their hubs over up to 2.4 mm of wire. On run 12's routed layout the leaves arrived from 0.27 ns earlier to 0.59 ns
+later than the placement estimate had them (the latter behind a trunk rerouted on met1), and such differences are
+the skew that balancing on the estimate cannot see.
 
 SRAM read
 ---------
@@ -975,9 +981,13 @@ The hold is a pure enable, since the registers would load the value they already
 clock another 292 flops and idle rises to 3.9 mW, 15.0%, with no margin left for the error of this estimate. The
 elastic buffer gates grow with EB_DEPTH and add about 0.15 mW at 32.
 
-The measured figure is still to come: the idle-power script compares idle and workload standard-cell power at ss
-on the routed layout, from the final netlist and its parasitics, with the activity of the bench's idle and workload
-runs.
+The idle-power script compares idle and workload standard-cell power at ss on the routed layout, from the final
+netlist and its parasitics, with the activity of the bench's idle and workload runs. It measures far more than this
+estimate: 23.4 mW against 58.9 mW, or 39.8%, on run 14. The clock tree alone takes 17.7 mW in idle. The estimate
+counted the trunk up to the gates as 0.41 mW, but the built tree copies each gate to the head of every group of its
+registers, so 1,244 gate cells toggle at their clock inputs, and balancing puts chains of clkbuf_16 pads in
+front of the early ungated leaves. Flops (4.2 mW) and other cells (1.5 mW) are over the estimate too, but the tree
+is the larger item to rework.
 
 
 Verification

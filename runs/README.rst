@@ -138,8 +138,18 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `Clean rebuild: make signoff from an empty build folder <13-clean-rebuild.rst>`_
 
-runs/signoff.csv holds the main figures of run 12's sign-off run, which later sign-off runs are compared with.
+   * - 14
+     - GDS, whole sign-off run
+     - +0.509 (sign-off)
+     - 0.000
+     - +0.101 (ff)
+     - 27 (2 gcells)
+     - 0
+     - 5,985,800
+     - `Clock-pin slew, trunk diodes and electrical repair after routing <14-clock-slew-and-eco-repair.rst>`_
 
-The layout picture of run 7 is placed.png, and that of run 12 routed.png (drawn by flow/scripts/stream.py and
+runs/signoff.csv holds the main figures of run 14's sign-off run, which later sign-off runs are compared with.
+
+The layout picture of run 7 is placed.png, and that of run 14 routed.png (drawn by flow/scripts/stream.py and
 reduced to 800 x 400 pixels). placed.png (standard-cell density in grey, SRAMs in blue), drawn by
 scripts/placement_picture.py from the placed DEF.
