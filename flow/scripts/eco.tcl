@@ -63,9 +63,13 @@ foreach inst [$block getInsts] {
 # their footprint: a trial repair that changed 798 cells left the incremental route stuck at 1,642 shorts. The
 # repair runs in both rounds, since the buffers that it adds have no extracted wire yet: the func round took the
 # routed layout from 1,667 pins over to 359, but left a buf_1 driving 243 fF (4.7 ns), which only the next round's
-# extraction shows.
+# extraction shows. A new net has no extracted wire, so the repair sizes its buffer for the pins alone: buffers below
+# buf_4 are kept out of it.
 global_route -start_incremental
+set small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+set_dont_use $small_buffers
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
+unset_dont_use $small_buffers
 report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir electrical_after_repair.txt]
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
