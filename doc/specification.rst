@@ -742,8 +742,8 @@ derate, against the 3.0 ns cap.
 A stock trial tree on the placed database gave 6.23 ns of clk_core insertion (run 4), because it put five levels of
 clkbuf_16 ahead of the gates and moved the root mux towards the centre of its loads. The budget above needs the
 trunk from the north-centre root with the gates at its taps. The clock script measures the final tree on the
-routed layout. In run 14, clk_core reaches its latest sink in 3.466 ns at ss with 0.750 ns of skew, against 3.5 ns
-and 0.6 ns, and 1.241 ns and 0.248 ns at ff. The tree that meets this budget on paper is longer in practice: the
+routed layout. In run 15, clk_core reaches its latest sink in 3.477 ns at ss with 0.761 ns of skew, against 3.5 ns
+and 0.6 ns, and 1.245 ns and 0.252 ns at ff. The tree that meets this budget on paper is longer in practice: the
 clock gates are copied to the head of each group of their registers, and the groups nearest the root are padded with
 buffers to the latest arrival, which makes every branch as long as the far ones. The trunk drivers run straight to
 their hubs over up to 2.4 mm of wire. On run 12's routed layout the leaves arrived from 0.27 ns earlier to 0.59 ns
@@ -983,7 +983,7 @@ elastic buffer gates grow with EB_DEPTH and add about 0.15 mW at 32.
 
 The idle-power script compares idle and workload standard-cell power at ss on the routed layout, from the final
 netlist and its parasitics, with the activity of the bench's idle and workload runs. It measures far more than this
-estimate: 23.4 mW against 58.9 mW, or 39.8%, on run 14. The clock tree alone takes 17.7 mW in idle. The estimate
+estimate: 23.4 mW against 58.9 mW, or 39.8%, on run 15 (the same on run 14). The clock tree alone takes 17.7 mW in idle. The estimate
 counted the trunk up to the gates as 0.41 mW, but the built tree copies each gate to the head of every group of its
 registers, so 1,244 gate cells toggle at their clock inputs, and balancing puts chains of clkbuf_16 pads in
 front of the early ungated leaves. Flops (4.2 mW) and other cells (1.5 mW) are over the estimate too, but the tree
@@ -1160,17 +1160,17 @@ Figures measured so far, from the run records in ``runs/`` and the testbench:
 item                                             result                                      run
 ===============================================  ==========================================  ==========================
 merge cycles per tile                            128 (goal at most 128)                      bench run workload
-cells at EB_DEPTH 16, frozen RTL                 38,302 (sign-off count)                     run 12
+cells at EB_DEPTH 16, frozen RTL                 38,302 (sign-off count)                     run 15
 utilization at the floorplan                     45.3% on 3,460 x 1,730 um                   run 11
-clk_core insertion and skew, ss, func, routed    3.866 ns, 1.052 ns (caps 3.5 and 0.6)       run 12
-rxclk insertion and skew, ss, routed             2.277 ns, 0.243 ns worst                    run 12
-Gray bus delay and spread, ss                    1.040 ns, 0.286 ns worst                    run 12
-setup, func, ss / tt / ff                        +0.626 / +3.116 / +4.142 ns                 run 12, sign-off
-hold, func, ss / tt / ff                         +0.091 / +0.025 / +0.010 ns                 run 12, sign-off
-hold, shift, ss / tt / ff                        +0.090 / +0.024 / +0.009 ns                 run 12, sign-off
-idle against workload standard-cell power        39.7% (limit 15%)                           run 12
-power on the workload, ss                        133.4 mW, of which SRAMs 79.3 mW            run 12, sign-off
-static IR drop                                   0.17% (2.74 mV)                             run 12, sign-off
+clk_core insertion and skew, ss, func, routed    3.477 ns, 0.761 ns (caps 3.5 and 0.6)       run 15
+rxclk insertion and skew, ss, routed             2.293 ns, 0.273 ns worst                    run 15
+Gray bus delay and spread, ss                    0.986 ns, 0.340 ns worst                    run 15
+setup, func, ss / tt / ff                        +0.510 / +3.110 / +4.125 ns                 run 15, sign-off
+hold, func, ss / tt / ff                         +0.327 / +0.165 / +0.100 ns                 run 15, sign-off
+hold, shift, ss / tt / ff                        +0.327 / +0.165 / +0.100 ns                 run 15, sign-off
+idle against workload standard-cell power        39.8% (limit 15%)                           run 15
+power on the workload, ss                        135.7 mW, of which SRAMs 79.3 mW            run 15, sign-off
+static IR drop                                   0.17% (2.77 mV)                             run 15, sign-off
 ===============================================  ==========================================  ==========================
 
 The review table in ``doc/design_review.rst`` names the run that covers each finding.

@@ -148,8 +148,18 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `Clock-pin slew, trunk diodes and electrical repair after routing <14-clock-slew-and-eco-repair.rst>`_
 
-runs/signoff.csv holds the main figures of run 14's sign-off run, which later sign-off runs are compared with.
+   * - 15
+     - GDS, whole sign-off run
+     - +0.510 (sign-off)
+     - 0.000
+     - +0.100 (ff)
+     - 27 (2 gcells, run 14)
+     - 0
+     - 5,985,800
+     - `ECO buffers of buf_4 and up: antennas clean, electrical down to the scan enables <15-eco-buffer-floor.rst>`_
 
-The layout picture of run 7 is placed.png, and that of run 14 routed.png (drawn by flow/scripts/stream.py and
+runs/signoff.csv holds the main figures of run 15's sign-off run, which later sign-off runs are compared with.
+
+The layout picture of run 7 is placed.png, and that of run 15 routed.png (drawn by flow/scripts/stream.py and
 reduced to 800 x 400 pixels). placed.png (standard-cell density in grey, SRAMs in blue), drawn by
 scripts/placement_picture.py from the placed DEF.
