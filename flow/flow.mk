@@ -139,8 +139,8 @@ $(FLOW_DIR)/stitch/$(FLOW_TOP).odb: $(FLOW_DIR)/stitch/stamp | $(FLOW_DIR)/place
 
 # Routing: global-route capacity adjustments by layer, and antenna repair rounds after global route
 ROUTE_ADJUST ?= 0.45 0.35 0.1 0.1
-# Gcells that global routing may leave over capacity for the detailed router
-ROUTE_CONGESTED_GCELLS ?= 10
+# Gcells that global routing may leave over capacity for the detailed router: none
+ROUTE_CONGESTED_GCELLS ?= 0
 ANTENNA_ITERATIONS ?= 5
 ANTENNA_ROUTED_ROUNDS ?= 3
 ROUTE_ENV = ROUTE_ADJUST='$(ROUTE_ADJUST)' ROUTE_CONGESTED_GCELLS=$(ROUTE_CONGESTED_GCELLS) ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \

@@ -59,6 +59,103 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# Pin edges of the SRAMs
+# The first cell rows beside an SRAM's pin edge hold its wrapper registers and the drivers of its pins. Tree cells
+# and repair buffers that legalization put there crowd the wires down to the pins: with a post-tree buf_16, a
+# trunk diode and a gate pad in the first row above the north-east SRAM, two gcells there stayed over capacity
+# after 100 iterations of global routing (run 14). At the end of the stage, the other cells in a band of
+# pin_edge_band um beside each pin edge move just out of it, and detailed placement legalizes them with a hard
+# blockage over the band, the cells that belong there held fixed. On run 14's tree that moved 83 cells, and
+# global routing then ended with no gcell over capacity.
+set pin_edge_band 8.0
+proc pin_edge_bands {} {
+    set bands {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set sum 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            if {[$iterm getNet] eq "NULL"} continue
+            set sum [expr {$sum + ([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0}]
+            incr count
+        }
+        if {$count == 0} continue
+        set band [dbu $::pin_edge_band]
+        if {$sum / $count > ([$box yMin] + [$box yMax]) / 2.0} {
+            lappend bands [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}] 1]
+        } else {
+            lappend bands [list [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin] -1]
+        }
+    }
+    return $bands
+}
+
+proc drives_macro {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+proc belongs_at_pin_edge {inst} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        return 1
+    }
+    set name [$master getName]
+    if {[regexp {__s?e?df|__conb} $name]} {
+        return 1
+    }
+    return [drives_macro $inst]
+}
+
+proc clear_pin_edges {} {
+    set bands [pin_edge_bands]
+    set held {}
+    set moved 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
+        set box [$inst getBBox]
+        foreach band $bands {
+            lassign $band x0 y0 x1 y1 side
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+            if {[belongs_at_pin_edge $inst]} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            } else {
+                set height [expr {[$box yMax] - [$box yMin]}]
+                if {$side > 0} {
+                    $inst setLocation [$box xMin] $y1
+                } else {
+                    $inst setLocation [$box xMin] [expr {$y0 - $height}]
+                }
+                incr moved
+            }
+            break
+        }
+    }
+    set blockages {}
+    foreach band $bands {
+        lassign $band x0 y0 x1 y1
+        lappend blockages [odb::dbBlockage_create $::block $x0 $y0 $x1 $y1]
+    }
+    detailed_placement
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    puts "pin edges: $moved cells moved out, [llength $held] held"
+}
+
 # A clkbuf_16 at (x, y) driven by net input; returns its new output net
 set trunk_nets {}
 proc trunk_buffer {name input x y} {
@@ -898,6 +995,7 @@ unset_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_f
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring
+clear_pin_edges
 if {[catch {check_placement -verbose} message]} {
     error "placement is not legal after repair: $message"
 }

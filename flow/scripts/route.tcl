@@ -35,9 +35,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Global route
-# A few gcells over capacity are left to the detailed router, and more stop the stage. After the tree of commit
-# 8884f3d, two gcells of the register strip above the north-east SRAM stayed 27 tracks over after 100 iterations,
-# where run 12 had routed with none over. The router writes its congestion report only when some gcell is over.
+# More gcells over capacity than ROUTE_CONGESTED_GCELLS (none by default) stop the stage before detailed routing.
+# After the tree of commit 8884f3d, two gcells of the register strip above the north-east SRAM stayed over
+# capacity after 100 iterations, until the tree stage cleared the SRAMs' pin edges of cells that don't belong there.
+# The router writes its congestion report only when some gcell is over.
 file delete [file join $stage_dir congestion.rpt]
 global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file [file join $stage_dir congestion.rpt]
