@@ -408,7 +408,7 @@ proc distance_to {inst key} {
 }
 
 # True for a buffer whose loads are all wrapper cells, SRAMs or such buffers, as a buffer tree on a wrapper's scan
-# enable or a long wire to its registers is
+# enable or a long wire to its registers is; antenna diodes on its nets aside
 proc wrapper_buffer {inst {depth 0}} {
     if {$depth > 6 || ![regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
         return 0
@@ -421,8 +421,10 @@ proc wrapper_buffer {inst {depth 0}} {
         }
         foreach load [[$iterm getNet] getITerms] {
             if {![$load isInputSignal]} continue
-            incr loads
             set target [$load getInst]
+            # An antenna diode is no load of the tree: the antenna repair hangs them on nets into the SRAMs
+            if {[[$target getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            incr loads
             if {[wrapper_of $target] eq "" && ![wrapper_buffer $target [expr {$depth + 1}]]} {
                 return 0
             }

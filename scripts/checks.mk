@@ -12,11 +12,12 @@ check-floorplan:
 	CHECK_DB=$(CHECK_FLOORPLAN_DB) $(CHECK_ENV) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 # Each fault is planted in a copy of the database, and the check must fail on the copy with the expected line
-FLOORPLAN_FAULTS := sram_flipped pin_moved register_moved scan_mixed
+FLOORPLAN_FAULTS := sram_flipped pin_moved register_moved scan_mixed channel_buffer
 expect_sram_flipped := FAIL sram L2: R0 (planned MX)
 expect_pin_moved := FAIL pins east: tx_valid on north (planned east)
 expect_register_moved := than 20 um from their SRAM: u_reorder_buffer.bank\[1\].ram.write_enable_q
 expect_scan_mixed := FAIL scan chains: stitched in part
+expect_channel_buffer := fault_channel_buffer (L0-L1)
 
 check-floorplan-fault: $(addprefix check-floorplan-fault-,$(FLOORPLAN_FAULTS))
 
