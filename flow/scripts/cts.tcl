@@ -708,6 +708,52 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Repeaters on long trunks
+# Trunks of 1.9 to 2.4 mm from the band centre to the far hubs broke the antenna rule on met3 with a diode at each
+# far load, and the antenna repair after detailed routing then rerouted them: one onto 1,550 um of met1 (run 16),
+# where its far feeds saw up to 1.7 ns of slew at ss. A trunk load farther than repeat_span from its driver is
+# driven through a clkbuf_16 halfway along the path to the centre of such loads, first along the band at the
+# driver's height and then across, so that the repeater stands in the band or beside the hub.
+set repeat_span 1500.0
+set repeaters 0
+foreach name $trunk_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    lassign [centre [$driver getBBox]] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [$iterm getBBox]] x y
+        if {abs($x - $dx) + abs($y - $dy) > $repeat_span} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} continue
+    set xs [lmap iterm $far {lindex [centre [$iterm getBBox]] 0}]
+    set ys [lmap iterm $far {lindex [centre [$iterm getBBox]] 1}]
+    set fx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set fy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set half [expr {(abs($fx - $dx) + abs($fy - $dy)) / 2}]
+    if {$half <= abs($fx - $dx)} {
+        set rx [expr {$dx + ($fx > $dx ? $half : -$half)}]
+        set ry $dy
+    } else {
+        set rx $fx
+        set ry [expr {$dy + ($fy > $dy ? 1 : -1) * ($half - abs($fx - $dx))}]
+    }
+    foreach iterm $far {
+        $iterm disconnect
+    }
+    set output [trunk_buffer [$driver getName]_repeater $net $rx $ry]
+    foreach iterm $far {
+        $iterm connect $output
+    }
+    incr repeaters
+}
+puts "trunk repeaters: $repeaters"
+
 # Diodes on long trunks
 # Trunks of 1,500 to 2,400 um broke the met3 side-area ratio at their far buffers' inputs once detailed routed, and
 # the antenna repair's reroute then took one of them onto 1,321 um of met1, 0.57 ns later than the placement
