@@ -564,11 +564,16 @@ if {[llength $changed]} {
     }
 
     # Antennas on the rerouted nets
+    # Up to four rounds, and the stage fails on a net still over: run 17's shift round stopped after two rounds
+    # with one net left (north_data[0], met2 ratio 957 against 400), which sign-off then found.
     set rounds 0
-    while {[check_antennas] && $rounds < 2} {
+    while {[set antenna_nets [check_antennas]] && $rounds < 4} {
         incr rounds
         repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
         detailed_route -output_drc [file join $stage_dir drc.rpt] -verbose 1
+    }
+    if {$antenna_nets} {
+        error "eco: $antenna_nets antenna nets left after $rounds rounds of repair"
     }
     set markers 0
     set handle [open [file join $stage_dir drc.rpt]]
