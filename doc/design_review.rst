@@ -133,7 +133,7 @@ workload, idle, resets, skew, errors, credit, dies, ahb and restart all pass.
        about 3.4 ns.
      - ``signoff run`` timing at ss and ff in both modes, and a run record that shows the SRAM read paths as
        estimates
-     - closed: routed timing in run 15 meets setup and hold in both modes at every corner (+0.510 ns setup at ss in
+     - closed: routed timing in run 17 meets setup and hold in both modes at every corner (+0.537 ns setup at ss in
        func mode), with the SRAM paths as estimates
    * - R13
      - serious
@@ -141,8 +141,8 @@ workload, idle, resets, skew, errors, credit, dies, ahb and restart all pass.
        against 3.5) and about 1.5 ns to lane 0's root (3.1 ns against 3.0).
      - Three test clock pins, scan_clk_core, scan_clk_rx and scan_clk_fab, each beside the roots it replaces.
      - clock script: insertion and skew of every clock in both modes at ss and ff, failing over the caps
-     - open: on the routed layout of run 15 scan_clk_rx meets its caps (2.693 ns, 0.273 ns), and scan_clk_core
-       meets its insertion cap but not its skew cap (3.483 ns, 0.761 ns), as clk_core does in func mode
+     - open: on the routed layout of run 17 scan_clk_rx meets its caps (2.698 ns, 0.357 ns), and scan_clk_core
+       misses both (3.779 ns, 0.608 ns), as clk_core does in func mode (3.775 ns, 0.608 ns)
    * - R14
      - serious (estimate)
      - Ungated flit-path registers, lane front ends, synchronizers, the clock trunks to 16 SRAM pins and the gates'
@@ -151,14 +151,14 @@ workload, idle, resets, skew, errors, credit, dies, ahb and restart all pass.
        specification keeps an idle budget per unit (12% estimated).
      - idle-power script on the routed layout: idle against workload standard-cell power at ss, with the activity
        of the bench runs idle and workload
-     - open: the idle-power script (make check-idle-power) gives 39.8% against 15% on run 15, most of it the
+     - open: the idle-power script (make check-idle-power) gives 40.8% against 15% on run 17, most of it the
        clock tree (26% on the scratch layout of run 9 with the older tree)
    * - R15
      - minor
      - 3% of 1.8 V is 54 mV, but the targets stand at 1.60 V, where 3% is 48 mV.
      - Power and IR drop are judged at the slow corner, so the budget is 48 mV.
      - ``signoff run`` ir at ss_100C_1v60
-     - closed: 0.17% (2.77 mV) at ss_100C_1v60 in run 15 (2.74 mV in runs 11 and 12)
+     - closed: 0.17% (2.66 mV) at ss_100C_1v60 in run 17 (2.77 mV in run 15)
    * - R16
      - minor
      - Only dout1, clk1, addr1[1:0] and csb1 face the band. addr1[6:2] are on the right edge and addr1[8:7] on the
@@ -174,8 +174,8 @@ workload, idle, resets, skew, errors, credit, dies, ahb and restart all pass.
        51,000 um2.
      - Lane regions of about 600 x 190 um, stacked at the west end of the band.
      - placement at the chosen depth, then the clock and Gray-bus scripts on the routed layout
-     - closed: placement at EB_DEPTH 16 passes, and on the routed layout of run 15 every Gray bus passes (0.986 ns,
-       0.340 ns worst at ss) and every lane clock meets its caps
+     - closed: placement at EB_DEPTH 16 passes, and on the routed layout of run 17 every Gray bus passes (1.029 ns,
+       0.236 ns worst at ss) and every lane clock meets its caps
 
 The reviewers also checked and found sound the outline arithmetic, pin pitches of 3.9 um or more on every edge, the
 CRC-32 at about 7 XOR levels, credit return in 3 cycles (4 when two releases collide), a one-bit-step code for every

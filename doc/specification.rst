@@ -742,8 +742,11 @@ derate, against the 3.0 ns cap.
 A stock trial tree on the placed database gave 6.23 ns of clk_core insertion (run 4), because it put five levels of
 clkbuf_16 ahead of the gates and moved the root mux towards the centre of its loads. The budget above needs the
 trunk from the north-centre root with the gates at its taps. The clock script measures the final tree on the
-routed layout. In run 15, clk_core reaches its latest sink in 3.477 ns at ss with 0.761 ns of skew, against 3.5 ns
-and 0.6 ns, and 1.245 ns and 0.252 ns at ff. The tree that meets this budget on paper is longer in practice: the
+routed layout. In run 17, clk_core reaches its latest sink in 3.775 ns at ss with 0.608 ns of skew, against 3.5 ns
+and 0.6 ns, and 1.361 ns and 0.217 ns at ff (run 15, without trunk repeaters: 3.477 ns and 0.761 ns). Run 17 puts a
+repeater halfway along every trunk path longer than 1.5 mm, since 2 mm trunks broke the met3 antenna rule and the
+antenna repair rerouted them onto met1 (run 16); the repeaters make the routed tree about 0.2 ns later, and the ECO
+rounds pad the early leaves on the extracted layout. The tree that meets this budget on paper is longer in practice: the
 clock gates are copied to the head of each group of their registers, and the groups nearest the root are padded with
 buffers to the latest arrival, which makes every branch as long as the far ones. The trunk drivers run straight to
 their hubs over up to 2.4 mm of wire. On run 12's routed layout the leaves arrived from 0.27 ns earlier to 0.59 ns
@@ -983,7 +986,8 @@ elastic buffer gates grow with EB_DEPTH and add about 0.15 mW at 32.
 
 The idle-power script compares idle and workload standard-cell power at ss on the routed layout, from the final
 netlist and its parasitics, with the activity of the bench's idle and workload runs. It measures far more than this
-estimate: 23.4 mW against 58.9 mW, or 39.8%, on run 15 (the same on run 14). The clock tree alone takes 17.7 mW in idle. The estimate
+estimate: 25.9 mW against 63.6 mW, or 40.8%, on run 17 (39.8% on run 15, where the clock tree alone took 17.7 mW
+in idle). The estimate
 counted the trunk up to the gates as 0.41 mW, but the built tree copies each gate to the head of every group of its
 registers, so 1,244 gate cells toggle at their clock inputs, and balancing puts chains of clkbuf_16 pads in
 front of the early ungated leaves. Flops (4.2 mW) and other cells (1.5 mW) are over the estimate too, but the tree
@@ -1160,17 +1164,17 @@ Figures measured so far, from the run records in ``runs/`` and the testbench:
 item                                             result                                      run
 ===============================================  ==========================================  ==========================
 merge cycles per tile                            128 (goal at most 128)                      bench run workload
-cells at EB_DEPTH 16, frozen RTL                 38,302 (sign-off count)                     run 15
+cells at EB_DEPTH 16, frozen RTL                 38,302 (sign-off count)                     run 17
 utilization at the floorplan                     45.3% on 3,460 x 1,730 um                   run 11
-clk_core insertion and skew, ss, func, routed    3.477 ns, 0.761 ns (caps 3.5 and 0.6)       run 15
-rxclk insertion and skew, ss, routed             2.293 ns, 0.273 ns worst                    run 15
-Gray bus delay and spread, ss                    0.986 ns, 0.340 ns worst                    run 15
-setup, func, ss / tt / ff                        +0.510 / +3.110 / +4.125 ns                 run 15, sign-off
-hold, func, ss / tt / ff                         +0.327 / +0.165 / +0.100 ns                 run 15, sign-off
-hold, shift, ss / tt / ff                        +0.327 / +0.165 / +0.100 ns                 run 15, sign-off
-idle against workload standard-cell power        39.8% (limit 15%)                           run 15
-power on the workload, ss                        135.7 mW, of which SRAMs 79.3 mW            run 15, sign-off
-static IR drop                                   0.17% (2.77 mV)                             run 15, sign-off
+clk_core insertion and skew, ss, func, routed    3.775 ns, 0.608 ns (caps 3.5 and 0.6)       run 17
+rxclk insertion and skew, ss, routed             2.298 ns, 0.357 ns worst                    run 17
+Gray bus delay and spread, ss                    1.029 ns, 0.236 ns worst                    run 17
+setup, func, ss / tt / ff                        +0.537 / +3.089 / +4.100 ns                 run 17, sign-off
+hold, func, ss / tt / ff                         +0.358 / +0.191 / +0.100 ns                 run 17, sign-off
+hold, shift, ss / tt / ff                        +0.358 / +0.185 / +0.100 ns                 run 17, sign-off
+idle against workload standard-cell power        40.8% (limit 15%)                           run 17
+power on the workload, ss                        140.3 mW, of which SRAMs 79.3 mW            run 17, sign-off
+static IR drop                                   0.17% (2.66 mV)                             run 17, sign-off
 ===============================================  ==========================================  ==========================
 
 The review table in ``doc/design_review.rst`` names the run that covers each finding.

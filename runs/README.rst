@@ -158,8 +158,28 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `ECO buffers of buf_4 and up: antennas clean, electrical down to the scan enables <15-eco-buffer-floor.rst>`_
 
-runs/signoff.csv holds the main figures of run 15's sign-off run, which later sign-off runs are compared with.
+   * - 16
+     - GDS, whole sign-off run (trial)
+     - +0.596 (sign-off)
+     - 0.000
+     - +0.098 (ff)
+     - 0
+     - 0
+     - 5,985,800
+     - `SRAM pin edges cleared: global routing without overflow, and a trunk rerouted onto met1 <16-pin-edges-and-trunk-reroute.rst>`_
 
-The layout picture of run 7 is placed.png, and that of run 15 routed.png (drawn by flow/scripts/stream.py and
+   * - 17
+     - GDS, whole sign-off run
+     - +0.537 (sign-off)
+     - 0.000
+     - +0.100 (ff)
+     - 0
+     - 0
+     - 5,985,800
+     - `Trunk repeaters, and the clock mended on the extracted layout <17-trunk-repeaters.rst>`_
+
+runs/signoff.csv holds the main figures of run 17's sign-off run, which later sign-off runs are compared with.
+
+The layout picture of run 7 is placed.png, and that of run 17 routed.png (drawn by flow/scripts/stream.py and
 reduced to 800 x 400 pixels). placed.png (standard-cell density in grey, SRAMs in blue), drawn by
 scripts/placement_picture.py from the placed DEF.
