@@ -117,3 +117,9 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 128
+
+# outline fixed at RTL freeze: 3,460 x 1,730 um, 2:1, from 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5985800
+max = 5985800
