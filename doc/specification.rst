@@ -868,131 +868,132 @@ Idle power budget
 =================
 
 The idle target is standard-cell power at most 15% of full-load power, with the lanes carrying idle words and
-markers and no tiles. The figures below are an estimate, not a measurement. They were made from flop counts per unit
-and the kit's ss_100C_1v60 Liberty:
+markers and no tiles. In idle only the lane monitors, the pointer synchronizers, the alignment and restart control,
+the register handshakes and the clock trunks up to the gates run. Every data path is gated.
 
-* a clocked sdfrtp_1 costs 49.5 fJ a cycle (37.7 fJ of clock-pin energy, 2.3 fF of pin and 15 um of leaf wire at
-  0.15 fF/um), an sdfxtp_1 40.6 fJ, and a closed sdlclkp_1 36.2 fJ,
-* a flop output toggle costs 28 fJ and a gate output toggle 21 fJ, with about 5 fF of load each,
-* clock wire is 0.15 fF/um, and each clock buffer about 0.1 pJ a cycle,
-* full load has the lanes busy, the merge running 76% of the cycles (128 of 168.5), data bits toggling at 0.35 to
-  0.45 and gates at 0.10 to 0.25,
-* leakage is the state average of the Liberty: 18 nW per flop and 4 nW per other cell.
+The lane receivers' input and previous-word registers sit behind their own clock gates and hold while rxK_valid is
+low or the incoming word equals the held one (an idle lane repeats 32'h1C1C1C1C), so that an idle lane clocks only
+its control flops and its pointer synchronizers. The hold is a pure enable, since the registers would load the value
+they already hold.
 
-In idle only the lane monitors, the pointer synchronizers, the alignment and restart control, the register
-handshakes and the clock trunks up to the gates run. Every data path is gated.
+The table gives run 17 as measured: standard-cell power at ss from the final netlist and its extracted parasitics,
+with the activity of the bench's idle and workload runs over the windows of the idle-power script. A clock tree cell
+is counted with the unit whose registers and SRAMs it alone clocks, and a logic cell with the unit that owns most of
+the register and SRAM inputs it feeds. The clock columns hold the tree cells and the internal power at the flops'
+clock pins. The SRAM macros are left out (0.14 mW in idle, 32.3 mW at full load). The budget column is the estimate
+made before layout from flop counts and the kit's Liberty, mapped onto these rows, and its 0.24 mW of leakage now
+lies inside the measured rows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 14 17 17
+   :widths: 34 11 11 11 11 11 11
 
    * - unit
-     - flops
-     - clocked in idle
-     - idle budget (mW)
+     - idle, clock (mW)
+     - idle, data (mW)
+     - idle (mW)
      - full load (mW)
-   * - lane receivers (4)
-     - 640
-     - 72
-     - 0.25
-     - 2.86
-   * - elastic buffers, lane half (4), 68 gates
-     - 2,416
-     - 64
-     - 0.35
-     - 1.17
-   * - elastic buffers, core half (4)
-     - 112
-     - 72
-     - 0.29
-     - 1.42
-   * - deskew
-     - 170
-     - 20
-     - 0.08
-     - 0.81
-   * - framer and crc32
-     - 390
-     - 30
-     - 0.13
-     - 2.45
-   * - reorder buffer
-     - 630
-     - 40
-     - 0.17
-     - 2.78
-   * - tile store
-     - 690
-     - 20
-     - 0.09
-     - 3.00
-   * - merge pipeline
-     - 660
-     - 4
-     - 0.02
-     - 4.23
-   * - swap sequencer
-     - 300
-     - 80
-     - 0.35
-     - 1.67
-   * - output stream
-     - 520
-     - 30
-     - 0.13
-     - 1.87
-   * - register file, core half
-     - 240
-     - 30
-     - 0.16
-     - 0.86
-   * - AHB slave and register file, fabric half
-     - 140
-     - 40
-     - 0.10
-     - 0.34
-   * - clk_core tree up to the gates and ungated flops
-     -
-     -
+     - share of idle
+     - budget (mW)
+   * - clock trunks shared by units
+     - 6.32
+     - 0.00
+     - 6.32
+     - 6.32
+     - 24.3%
      - 0.41
-     - 1.42
-   * - rxclk trees (4)
-     -
-     -
-     - 0.32
-     - 0.54
-   * - clk_fab tree
-     -
-     -
+   * - lanes 0 to 3, with their rxclk trees
+     - 3.95
+     - 0.13
+     - 4.08
+     - 10.18
+     - 15.7%
+     - 1.21
+   * - output stream
+     - 4.00
+     - 0.05
+     - 4.04
+     - 10.76
+     - 15.6%
+     - 0.13
+   * - tile store
+     - 1.95
+     - 1.38
+     - 3.33
+     - 8.35
+     - 12.9%
+     - 0.09
+   * - reorder buffer
+     - 2.90
+     - 0.03
+     - 2.93
+     - 8.46
+     - 11.3%
+     - 0.17
+   * - swap sequencer
+     - 2.15
+     - 0.02
+     - 2.17
+     - 2.28
+     - 8.4%
+     - 0.35
+   * - register file and AHB slave, with the clk_fab tree
+     - 1.51
+     - 0.01
+     - 1.52
+     - 1.56
+     - 5.9%
+     - 0.30
+   * - framer and crc32
+     - 1.09
+     - 0.03
+     - 1.12
+     - 6.23
+     - 4.3%
+     - 0.13
+   * - merge pipeline
+     - 0.29
      - 0.04
-     - 0.04
-   * - leakage
+     - 0.33
+     - 7.72
+     - 1.3%
+     - 0.02
+   * - root clock muxes and reset synchronizers
+     - 0.06
+     - 0.00
+     - 0.06
+     - 0.06
+     - 0.2%
      -
+   * - deskew
+     - 0.05
+     - 0.00
+     - 0.05
+     - 0.91
+     - 0.2%
+     - 0.08
+   * - output port buffers and ties
+     - 0.00
+     - 0.01
+     - 0.01
+     - 0.84
+     - 0.0%
      -
-     - 0.24
-     - 0.24
    * - total
-     - 6,908
-     - 502
+     - 24.25
+     - 1.70
+     - 25.95
+     - 63.65
+     - 100%
      - 3.1
-     - 25.7
 
-The estimate gives 3.1 mW against 25.7 mW, or 12%. It rests on the lane receivers' input and previous-word registers,
-which sit behind their own clock gates and hold while rxK_valid is low or the incoming word equals the held one (an
-idle lane repeats 32'h1C1C1C1C), so that an idle lane clocks only its control flops and its pointer synchronizers.
-The hold is a pure enable, since the registers would load the value they already hold. Without it the four lanes
-clock another 292 flops and idle rises to 3.9 mW, 15.0%, with no margin left for the error of this estimate. The
-elastic buffer gates grow with EB_DEPTH and add about 0.15 mW at 32.
-
-The idle-power script compares idle and workload standard-cell power at ss on the routed layout, from the final
-netlist and its parasitics, with the activity of the bench's idle and workload runs. It measures far more than this
-estimate: 25.9 mW against 63.6 mW, or 40.8%, on run 17 (39.8% on run 15, where the clock tree alone took 17.7 mW
-in idle). The estimate
-counted the trunk up to the gates as 0.41 mW, but the built tree copies each gate to the head of every group of its
-registers, so 1,244 gate cells toggle at their clock inputs, and balancing puts chains of clkbuf_16 pads in
-front of the early ungated leaves. Flops (4.2 mW) and other cells (1.5 mW) are over the estimate too, but the tree
-is the larger item to rework.
-
+Run 17 draws 25.95 mW in idle against 63.65 mW at full load, or 40.8%, about eight times the budget. The clock
+network takes 24.25 mW of the idle figure. Its gates are closed in idle (their outputs draw 0.02 mW), but the 60
+trunk drivers, 32 repeaters and 198 feed buffers above them, all clkbuf_16, switch every cycle and take 9.83 mW, and
+the clock pins of the 1,261 gate copies take 2.01 mW. In idle 1,368 flops stay clocked, against 502 in the estimate,
+and all 350 of the swap sequencer's are among them. They take 4.07 mW at their clock pins, and the balancing pads in
+front of them 6.13 mW. Of the data power, 1.35 mW is the north input buffers, because the bench drives random words
+on lt_data and lt_header while lt_valid is low.
 
 Verification
 ============
