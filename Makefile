@@ -42,6 +42,7 @@ ci: function bench-misses place early check-floorplan check-floorplan-fault four
 # layout. Every part runs even when an earlier one fails, and the target fails if any did.
 FINAL_DB := $(BUILD)/flow/final/coltsfoot_cmp.odb
 OWN_CHECKS := four-state scan-flush check-floorplan check-clocks check-clocks-fault check-gray check-gray-fault \
+    check-sram-pins check-sram-pins-fault \
     check-idle-power check-idle-power-fault
 
 signoff-run: $(FINAL_DB)

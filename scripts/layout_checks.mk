@@ -172,3 +172,36 @@ check-idle-power-fault: $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.json $(P
 	@grep -F 'FAIL idle power: idle at 100.0% of the workload' $(LAYOUT_FAULT_DIR)/busy_idle.txt \
 	    || { cat $(LAYOUT_FAULT_DIR)/busy_idle.txt; echo "fault busy_idle: the check failed, but not on the ratio"; exit 1; }
 	@echo "fault busy_idle: caught"
+
+# SRAM address, data and mask pins against the specification's transition limit, which the flow's SRAM view holds
+SRAM_PIN_DIR := $(LAYOUT_CHECK_DIR)/sram_pins
+
+.PHONY: check-sram-pins check-sram-pins-fault
+check-sram-pins: $(SPEF_FILES) | $(SRAM_LIB_RUN)
+	@mkdir -p $(SRAM_PIN_DIR)
+	@rm -f $(SRAM_PIN_DIR)/*.txt
+	@status=0; \
+	for corner in ss ff; do \
+	    $(LAYOUT_ENV) CHECK_CORNER=$$corner CHECK_OUT=$(SRAM_PIN_DIR)/$$corner.txt \
+	        $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/check_sram_pins.tcl > $(SRAM_PIN_DIR)/$$corner.log 2>&1 || status=1; \
+	    grep -h '^FAIL' $(SRAM_PIN_DIR)/$$corner.log || true; \
+	    [ -s $(SRAM_PIN_DIR)/$$corner.txt ] || { echo "FAIL sram pins $$corner: no figures, see $(SRAM_PIN_DIR)/$$corner.log"; status=1; }; \
+	done; \
+	cat $(SRAM_PIN_DIR)/ss.txt $(SRAM_PIN_DIR)/ff.txt 2>/dev/null > $(LAYOUT_CHECK_DIR)/sram_pins.txt || true; \
+	cat $(LAYOUT_CHECK_DIR)/sram_pins.txt; \
+	exit $$status
+
+# Fault: the resistor into one address pin raised in the slow corner's SPEF
+check-sram-pins-fault: $(SPEF_FILES) | $(SRAM_LIB_RUN)
+	@mkdir -p $(LAYOUT_FAULT_DIR)/sram_pin
+	@python3 tests/faults/spef_resistor.py $(PARASITICS_DIR)/ss.spef $(LAYOUT_FAULT_DIR)/sram_pin/ss.spef \
+	    'u_tile_store.bank[0].ram.macro' 'addr0[3]' 2e4 || { echo "fault sram_pin: could not be planted"; exit 1; }
+	@if $(LAYOUT_ENV) CHECK_SPEF_DIR=$(LAYOUT_FAULT_DIR)/sram_pin CHECK_CORNER=ss \
+	    CHECK_OUT=$(LAYOUT_FAULT_DIR)/sram_pin/sram_pins.txt $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/check_sram_pins.tcl \
+	    > $(LAYOUT_FAULT_DIR)/sram_pin.txt 2>&1; then \
+	    echo "fault sram_pin: the check passed on the faulty parasitics"; exit 1; \
+	fi
+	@grep -F 'u_tile_store.bank[0].ram.macro/addr0[3]' $(LAYOUT_FAULT_DIR)/sram_pin.txt \
+	    || { tail -n 8 $(LAYOUT_FAULT_DIR)/sram_pin.txt; echo "fault sram_pin: the check failed, but not at the planted pin"; exit 1; }
+	@echo "fault sram_pin: caught"
+	@rm -f $(LAYOUT_FAULT_DIR)/sram_pin/ss.spef

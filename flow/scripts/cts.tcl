@@ -12,6 +12,7 @@ read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_routing_layers -signal met1-met4 -clock met3-met4
+hold_strip_cells
 # Clock wires take the resistance and capacitance per micron that the kit's max-RC extraction gave run 12's routed
 # trunks on met3 and met4 (54 nets, 84 mm: 0.30 ohm and 0.155 fF per um without pins). The platform's met3 and met4
 # values (0.157 ohm, 0.215 and 0.148 fF) made the far trunks 0.15 ns slower than routed, so balancing padded the
@@ -988,11 +989,14 @@ for {set round 1} {$round <= 10} {incr round} {
     }
     estimate_parasitics -placement
     set undone 0
+    set kept {}
     foreach pad $pads {
         lassign $pad net buffer clock_latest pins gap
         set output [[$buffer findITerm X] getNet]
         lassign [dict get [leaf_arrivals $pins] $output] arrival slew
-        if {$arrival > $clock_latest + 0.005} {
+        if {$arrival <= $clock_latest + 0.005} {
+            lappend kept $pad
+        } else {
             set loads [take_loads $output]
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $output
@@ -1006,6 +1010,37 @@ for {set round 1} {$round <= 10} {incr round} {
     if {$undone} {
         estimate_parasitics -placement
     }
+
+    # Each pad kept is taken down to the smallest clock buffer that still keeps its sinks within the clock's latest
+    # sink and the slew cap, since a clkbuf_16 pad toggles its own load every cycle, in idle too
+    foreach size {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} {
+        set trial {}
+        foreach pad $kept {
+            set buffer [lindex $pad 1]
+            set master [[$buffer getMaster] getName]
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            lappend trial [list $pad $master]
+        }
+        if {![llength $trial]} break
+        estimate_parasitics -placement
+        set kept {}
+        set restored 0
+        foreach entry $trial {
+            lassign $entry pad master
+            lassign $pad net buffer clock_latest pins
+            set output [[$buffer findITerm X] getNet]
+            lassign [dict get [leaf_arrivals $pins] $output] arrival slew
+            if {$arrival > $clock_latest + 0.005 || $slew > $::slew_cap} {
+                $buffer swapMaster [[ord::get_db] findMaster $master]
+                lappend kept $pad
+                incr restored
+            }
+        }
+        if {$restored} {
+            estimate_parasitics -placement
+        }
+    }
+
     foreach trim $trims {
         lassign $trim driver master net clock_latest pins
         lassign [dict get [leaf_arrivals $pins] $net] arrival slew
@@ -1039,6 +1074,7 @@ repair_design -slew_margin 40 -cap_margin 40
 repair_timing -setup -repair_tns 100
 unset_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+settle_strip_cells
 detailed_placement
 optimize_mirroring
 clear_pin_edges

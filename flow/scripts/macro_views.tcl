@@ -16,12 +16,18 @@ proc spill {path text} {
     close $handle
 }
 
-# Liberty without the 0.04 ns limit on address and mask pins, which stops repair_design at ss (RSZ-0090).
-# The SDC's own max_transition holds these pins instead.
+# Liberty with the specification's 0.10 ns limit on the address, data and mask pins in place of the view's 0.04 ns,
+# which no cell meets at ss and which stops repair_design there (RSZ-0090). OpenSTA takes set_max_transition only on
+# clocks, ports and the design, so the SDC cannot hold these pins, and the flow repairs to this copy.
 set text [slurp $liberty]
-set removed [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $text {} text]
-if {$removed == 0} {
+set replaced [regsub -all -line {^(\s*max_transition\s*:\s*)0\.04(\s*;)} $text {\10.10\2} text]
+if {$replaced == 0} {
     error "no 0.04 ns max_transition found in $liberty"
+}
+set data_limit "        max_transition       : 0.10;"
+set added [regsub -all {(\n\s*bus\(din0\)\s*\{[^\n]*\n(?:[^\n]*\n){0,4}?\s*capacitance\s*:[^\n]*\n)} $text "\\1$data_limit\n" text]
+if {$added != 1} {
+    error "no din0 bus found in $liberty"
 }
 spill [file join $out [file tail $liberty]] $text
 
@@ -40,4 +46,4 @@ if {$inputs == 0} {
     error "no input pins found in $lef"
 }
 spill [file join $out [file tail $lef]] [join $lines \n]
-puts "macro views: $removed pin limits removed, $inputs input pins given a gate area"
+puts "macro views: $replaced pin limits set to 0.10 ns and the data bus given one, $inputs input pins given a gate area"

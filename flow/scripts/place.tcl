@@ -256,6 +256,58 @@ dict for {wrapper parts} $groups {
 }
 puts "strip buffers $joined"
 
+# SRAM pin drivers
+# The flow's SRAM view holds the address, data and mask pins to 0.10 ns, which at ss takes a buffer of drive 8 or
+# more within 20 um of the pin. Repair met it with buf_1 and buf_2 at the pins, which the strips then moved away
+# (288 of 400 pins over on the estimate after stitching). Each such pin gets a buf_8 of its own in the strip, at the
+# point nearest the pin: a smaller buffer that drives the pin alone is taken up to buf_8, and any other driver gets
+# one inserted in front of the pin.
+set pin_driver [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set resized 0
+set inserted 0
+dict for {wrapper parts} $groups {
+    set group [dict get $parts group]
+    set macro [dict get $parts macro]
+    foreach pin [get_pins -of_objects [get_cells [$macro getName]]] {
+        if {![regexp {^(addr0|addr1|din0|wmask0)\[} [get_property $pin lib_pin_name]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match *conb* [[[$driver getInst] getMaster] getName]]} continue
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {__(buf|clkbuf)_(\d+)$} $master -> - drive] && [llength [$net getITerms]] == 2} {
+            if {$drive < 8} {
+                $cell swapMaster $pin_driver
+                incr resized
+            }
+        } else {
+            set name [$macro getName]_[get_property $pin lib_pin_name]_driver
+            set name [string map {[ _ ] _ \\ {} . _} $name]
+            set x [[$iterm getBBox] xMin]
+            set y [[$iterm getBBox] yMin]
+            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list $pin] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $name -net_name ${name}_net
+            set cell [[[$iterm getNet] getFirstOutput] getInst]
+            if {[[$cell getMaster] getName] ne "sky130_fd_sc_hd__buf_8"} {
+                error "no pin driver inserted in front of [get_full_name $pin]"
+            }
+            incr inserted
+        }
+        if {[$cell getGroup] ne $group} {
+            if {[$cell getGroup] ne "NULL"} {
+                [$cell getGroup] removeInst $cell
+            }
+            $group addInst $cell
+        }
+        nearest_in_strip $cell [[$group getRegion] getBoundaries] $iterm
+    }
+}
+puts "SRAM pin drivers: $resized taken up to buf_8, $inserted inserted"
+
 # Shared trees out of the channels
 # Repair leaves the nodes of the scan-enable tree and of the address nets shared by several banks wherever their
 # loads pull them, often in the channels above and below the rows, where only the wrapper and the write paths may
@@ -437,6 +489,29 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# Pin drivers that still give more than 90% of the 0.10 ns limit on the legalized estimate go up to buf_12 and then
+# buf_16: after the buf_8 step, 18 of 400 pins were over the limit (up to 0.15 ns) where the strip put the buffer
+# a few cells from its pin
+set pin_slew_target 0.09
+foreach size {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16} {
+    estimate_parasitics -placement
+    set upsized 0
+    foreach macro [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] {
+        foreach pin [get_pins -of_objects $macro] {
+            if {![regexp {^(addr0|addr1|din0|wmask0)\[} [get_property $pin lib_pin_name]]} continue
+            if {[get_property $pin slew_max] <= $pin_slew_target} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set cell [[$net getFirstOutput] getInst]
+            if {![regexp {__buf_(\d+)$} [[$cell getMaster] getName] -> drive] || $drive >= [regexp -inline {\d+$} $size]} continue
+            $cell swapMaster [[ord::get_db] findMaster $size]
+            incr upsized
+        }
+    }
+    puts "SRAM pin drivers over $pin_slew_target ns taken up to $size: $upsized"
+    if {!$upsized} break
+    detailed_placement
+}
 
 # The fences end with this stage, and the tie cells get their padding in a second pass, since detailed placement
 # crashes on padding inside a fence

@@ -23,6 +23,7 @@ foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUST) {
 
 # conb_1 beside some cells breaks npc.2, so it keeps one site clear on each side in every legalization here
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+hold_strip_cells
 
 # Clock trunks at the default rule
 # Trunks routed at double width and then repaired for antennas without their rule (which the repair's reroute
@@ -82,6 +83,7 @@ if {![design_is_routed]} {
 global_connect
 require_supplies
 write_db [file join $stage_dir $top.routed.odb]
+set trunks_low [trunk_low_wire]
 
 # Antennas left after detailed routing
 # Each round adds diodes and jumpers and routes again incrementally.
@@ -116,4 +118,16 @@ set handle [open [file join $stage_dir summary.txt] w]
 puts $handle "congested gcells    $congested after global route"
 puts $handle "router markers      $markers"
 puts $handle "antenna nets        $antenna_nets (after $rounds rounds of repair on the routed wires)"
+puts $handle "trunks below met3   [dict size $trunks_low] after detailed routing, [dict size [trunk_low_wire]] at the end"
+close $handle
+
+# Trunks below met3
+# Global routing puts some trunk segments on met1 and met2 although the clock nets are held to met3 and met4: in
+# run 17 eleven trunks came out of the first detailed route with 64 to 1,299 um there, along the east channel
+# beside reorder bank 3 and the centre gap, where half the gcells had met3 and met4 in full use. The list is kept
+# for the record; the stage does not stop on it, since every run so far would stop here.
+set handle [open [file join $stage_dir trunks.txt] w]
+dict for {name length} [trunk_low_wire] {
+    puts $handle [format "%-50s %8.1f um on met1 and met2" $name $length]
+}
 close $handle

@@ -235,7 +235,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+hold_strip_cells
 repair_design -slew_margin 10 -cap_margin 10
+settle_strip_cells
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
