@@ -776,9 +776,17 @@ dout1 may drive at most 27.6 fF, so the capture flops sit within about 150 um of
 wrapper strips give. The path closes even if the SRAM at ss were 8 times slower than its typical model. Every figure
 on this path rests on the typical-only model and is an estimate.
 
-The Liberty allows 0.04 ns of transition on the address, data and mask pins, which no cell meets at ss (a buf_8
-within 20 um gives about 50 ps). The SDC sets its own limit of 0.10 ns on those pins, lists them as macro pins, and
-a buffer of drive 8 or more sits within 20 um of each.
+The Liberty allows 0.04 ns of transition on the address and mask pins, which no cell meets at ss (a buf_8
+within 20 um gives about 50 ps), and sets none on the data pins. We hold all three to 0.10 ns instead. OpenSTA takes
+``set_max_transition`` only on clocks, ports and the design, so the limit cannot stand in the SDC: the flow reads a
+run-time copy of the SRAM view with 0.10 ns on the address, data and mask buses, and a project check
+(``make check-sram-pins``) reads the transition at each of those pins on the final layout at ss and ff. The sign-off
+lists them as macro pins and holds them to the SDC's 0.75 ns.
+
+Placement gives each such pin a buf_8 of its own in the wrapper's strip, at the point nearest the pin, and takes a
+driver that the legalized estimate still puts above 0.09 ns up to buf_12 and then buf_16. From the scan stitching on,
+the wrapper registers and these pin drivers are locked in place. A repair may resize one only where the larger cell
+fits in place and never to a smaller drive, so that no later legalization moves it out of its strip.
 
 Other budgets
 -------------
