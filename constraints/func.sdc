@@ -88,6 +88,11 @@ set_load 0.015 [all_outputs]
 # The SRAM's own 0.04 ns limit on address and mask pins is met by no cell at ss, so this limit holds them instead
 set_max_transition 0.75 [current_design]
 
+# Every pin of the clock trees: the sign-off's 150 ps at a clock pin at tt, carried to ss by the clock cells' largest
+# ss/tt transition ratio (1.91). OpenSTA applies a -clock_path limit to ideal clocks only, so the propagated trees
+# are measured against it by the own clock slew check on the routed layout.
+set_max_transition -clock_path 0.30 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

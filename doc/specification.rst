@@ -753,6 +753,36 @@ their hubs over up to 2.4 mm of wire. On run 12's routed layout the leaves arriv
 later than the placement estimate had them (the latter behind a trunk rerouted on met1), and such differences are
 the skew that balancing on the estimate cannot see.
 
+Every pin of the clock trees (root muxes, buffers, gates, and register and macro clock pins) is held to 0.30 ns of
+transition, which both SDCs set with ``set_max_transition -clock_path``. The figure is the sign-off's 150 ps at a
+clock pin at tt, carried over to ss. For the same load and input, the kit's clock cells switch 1.5 to 1.9 times
+slower at ss than at tt, read from the Liberty tables where the tt output transition is 150 ps:
+
+=========  ============  =============
+cell       rising ss/tt  falling ss/tt
+=========  ============  =============
+clkbuf_16  1.52          1.63
+clkbuf_8   1.56          1.73
+clkbuf_4   1.59          1.78
+clkbuf_2   1.56          1.83
+sdlclkp_1  1.57          1.91
+sdlclkp_2  1.62          1.86
+sdlclkp_4  1.65          1.79
+mux2_2     1.65          1.86
+=========  ============  =============
+
+150 ps times the largest ratio is 0.29 ns, which we round to 0.30 ns, so a tree that meets the sign-off at tt is not
+held tighter here. Run 17 agrees: its register clock pins reach at most 0.136 ns at tt and 0.215 ns at ss. The ss
+tables show what the limit buys. A clock buffer's output transition hardly depends on its input (clkbuf_16 at
+0.15 pF gives 0.250 ns from a sharp edge and 0.253 ns from 0.63 ns), but every clock cell and flop clock pin adds
+about 0.45 ns of delay per ns of input transition (sdfxtp_1 clock to Q is 0.655 ns at 0.08 ns and 0.754 ns at
+0.30 ns). A stage fed at the limit is about 0.1 ns later than one fed with a sharp edge, whereas a 0.85 ns feed
+costs 0.35 ns, more than half the skew cap. OpenSTA applies a ``-clock_path`` limit to ideal clocks only, so the
+timer reports nothing against it on the built trees, and the own clock slew check reads the transition at every
+pin of every tree at ss, tt and ff in both modes. On run 17's routed layout 402 pins are over at ss in each mode,
+all of them buffer pins in the trunks and lane roots and the antenna diodes beside them, the worst 0.851 ns at
+clock_core_east_1_0_feed0/A. No register, gate, macro or mux pin is over.
+
 SRAM read
 ---------
 
