@@ -41,9 +41,9 @@ ci: function bench-misses place early check-floorplan check-floorplan-fault four
 # Whole sign-off: the flow to GDS, the sign-off command on the final database, and the own checks on the final
 # layout. Every part runs even when an earlier one fails, and the target fails if any did.
 FINAL_DB := $(BUILD)/flow/final/coltsfoot_cmp.odb
-OWN_CHECKS := four-state scan-flush check-floorplan check-clocks check-clocks-fault check-gray check-gray-fault \
-    check-sram-pins check-sram-pins-fault \
-    check-idle-power check-idle-power-fault
+OWN_CHECKS := four-state scan-flush check-floorplan check-clocks check-clocks-fault check-clock-slew \
+    check-clock-slew-fault check-gray check-gray-fault check-sram-pins check-sram-pins-fault check-idle-power \
+    check-idle-power-fault
 
 signoff-run: $(FINAL_DB)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full

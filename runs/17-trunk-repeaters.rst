@@ -114,3 +114,21 @@ their SRAM against 20 um: write_data_q[17] was moved 10.9 um by the legalization
 repair, and write_data_q[11] 27.2 um when the func-mode ECO round took it from sdfxtp_1 to sdfxtp_2. These two and two
 placement buffers are the cells in the channel above that SRAM. Run 15 had 11 placement buffers in the channels,
 2 by the checker's present rule.
+
+The clock-path transition limit of 0.30 ns (specification, Clock insertion) was set after this run, and its check
+(``make check-clock-slew``) was first run on this layout. It fails in both modes at every corner:
+
+::
+
+    mode  corner   pins   limit   worst   over  result worst pin
+    func  ss      17487   0.300   0.851    402  FAIL   clock_core_east_1_0_feed0/A
+    func  tt      17487   0.300   0.555     59  FAIL   clock_core_east_1_0_feed0/A
+    func  ff      17487   0.300   0.392     17  FAIL   clock_core_east_1_0_feed0/A
+    shift ss      17488   0.300   0.851    402  FAIL   clock_core_east_1_0_feed0/A
+    shift tt      17488   0.300   0.555     59  FAIL   clock_core_east_1_0_feed0/A
+    shift ff      17488   0.300   0.392     17  FAIL   clock_core_east_1_0_feed0/A
+
+Every pin over is a clk_core trunk or branch buffer pin, a lane root buffer pin or an antenna diode beside one. The
+far feeds of clock_core_east_1_0 are the worst, as in the electrical check. Register, gate and macro clock pins
+reach 0.215 ns at ss (the tree script holds them to 0.21 ns on its placement estimate), and the root muxes
+0.187 ns.

@@ -11,6 +11,14 @@ CHECK_ENV = DIE_SIZE='$(DIE_SIZE)' SRAM_LOCAL_PATTERN='$(SRAM_LOCAL_PATTERN)' \
 check-floorplan:
 	CHECK_DB=$(CHECK_FLOORPLAN_DB) $(CHECK_ENV) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
+# A fault planted by its script in tests/cases: $(call plant_fault,NAME,DATABASE_IN,DATABASE_OUT)
+plant_fault = FAULT_IN=$(2) FAULT_OUT=$(3) $(CHECK_ENV) $(CHECK_OPENROAD) tests/cases/$(1).tcl
+
+# The sign-off's fault entries plant into the built database itself (FAULT_OUT equal to FAULT_IN), in their copy
+# of the build
+plant-%:
+	$(call plant_fault,$*,$(FAULT_IN),$(FAULT_OUT))
+
 # Each fault is planted in a copy of the database, and the check must fail on the copy with the expected line
 FLOORPLAN_FAULTS := sram_flipped pin_moved register_moved scan_mixed channel_buffer
 expect_sram_flipped := FAIL sram L2: R0 (planned MX)

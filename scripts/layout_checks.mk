@@ -1,4 +1,4 @@
-# Own checks on the routed layout: clock insertion and skew, Gray pointer buses and idle power, and their faults
+# Own checks on the routed layout: clock insertion, skew and slew, Gray pointer buses and idle power, and their faults
 
 LAYOUT_DIR ?= $(FLOW_DIR)/final
 LAYOUT_DB ?= $(LAYOUT_DIR)/$(FLOW_TOP).odb
@@ -7,23 +7,28 @@ LAYOUT_CHECK_DIR := $(BUILD)/checks
 LAYOUT_SCRIPTS := scripts/layout_checks
 LAYOUT_OPENROAD := openroad -no_splash -exit
 PARASITICS_DIR := $(LAYOUT_CHECK_DIR)/parasitics
-SPEF_FILES := $(PARASITICS_DIR)/ss.spef $(PARASITICS_DIR)/ff.spef
+SPEF_FILES := $(PARASITICS_DIR)/ss.spef $(PARASITICS_DIR)/ff.spef $(PARASITICS_DIR)/tt.spef
 
-# The flow's sky130hd platform has a nominal rules file only, so the corners take the kit's max and min rules
+# The corners take the kit's max, min and nominal rules, as the sign-off does
 RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 LIB_FAST ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYPICAL ?= $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-LAYOUT_ENV = CHECK_DB=$(LAYOUT_DB) LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST) SRAM_LIB=$(SRAM_LIB_RUN) \
-    CHECK_SDC_DIR=constraints CHECK_SPEF_DIR=$(PARASITICS_DIR) EB_DEPTH=$(EB_DEPTH)
+LAYOUT_ENV = CHECK_DB=$(LAYOUT_DB) LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST) LIB_TYPICAL=$(LIB_TYPICAL) \
+    SRAM_LIB=$(SRAM_LIB_RUN) CHECK_SDC_DIR=constraints CHECK_SPEF_DIR=$(PARASITICS_DIR) EB_DEPTH=$(EB_DEPTH)
 
-.PHONY: parasitics check-clocks check-clocks-fault check-gray check-gray-fault check-idle-power check-idle-power-fault
+.PHONY: parasitics check-clocks check-clocks-fault check-clock-slew check-clock-slew-fault check-gray check-gray-fault \
+    check-idle-power check-idle-power-fault
 
 # Parasitics
+# The database is read as it stands, by its absolute path, so that make never runs the flow for it: make signoff
+# builds it first, and the sign-off's fault copies hold it without the stages before it.
 parasitics: $(SPEF_FILES)
 
-$(SPEF_FILES) &: $(LAYOUT_DB) $(LAYOUT_SCRIPTS)/extract.tcl $(LAYOUT_SCRIPTS)/load.tcl
+$(SPEF_FILES) &: $(abspath $(LAYOUT_DB)) $(LAYOUT_SCRIPTS)/extract.tcl $(LAYOUT_SCRIPTS)/load.tcl
 	@mkdir -p $(PARASITICS_DIR)
 	@$(LAYOUT_ENV) EXTRACT_RULES_MAX=$(RCX_RULES).max.calibre EXTRACT_RULES_MIN=$(RCX_RULES).min.calibre \
+	    EXTRACT_RULES_NOM=$(RCX_RULES).nom.calibre \
 	    $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/extract.tcl > $(PARASITICS_DIR)/extract.log 2>&1 \
 	    || { rm -f $(SPEF_FILES); tail -n 5 $(PARASITICS_DIR)/extract.log; echo "FAIL parasitics: no SPEF from $(LAYOUT_DB)"; exit 1; }
 	@grep '^extract' $(PARASITICS_DIR)/extract.log
@@ -46,6 +51,26 @@ check-clocks: $(SPEF_FILES) | $(SRAM_LIB_RUN)
 	{ echo '$(CLOCK_HEADER)'; for run in $(CLOCK_RUNS); do cat $(CLOCK_DIR)/$$run.txt 2>/dev/null || true; done; } \
 	    > $(LAYOUT_CHECK_DIR)/clocks.txt; \
 	cat $(LAYOUT_CHECK_DIR)/clocks.txt; \
+	exit $$status
+
+# Clock-path slew at every pin of every clock tree, in both modes at the three corners
+CLOCK_SLEW_RUNS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+CLOCK_SLEW_DIR := $(LAYOUT_CHECK_DIR)/clock_slew
+CLOCK_SLEW_HEADER := mode  corner   pins   limit   worst   over  result worst pin
+
+check-clock-slew: $(SPEF_FILES) | $(SRAM_LIB_RUN)
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	@rm -f $(CLOCK_SLEW_DIR)/*.txt
+	@status=0; \
+	for run in $(CLOCK_SLEW_RUNS); do \
+	    $(LAYOUT_ENV) CHECK_MODE=$${run%_*} CHECK_CORNER=$${run#*_} CHECK_OUT=$(CLOCK_SLEW_DIR)/$$run.txt \
+	        $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/check_clock_slew.tcl > $(CLOCK_SLEW_DIR)/$$run.log 2>&1 || status=1; \
+	    grep -h '^FAIL' $(CLOCK_SLEW_DIR)/$$run.log || true; \
+	    [ -s $(CLOCK_SLEW_DIR)/$$run.txt ] || { echo "FAIL clock slew $$run: no figures, see $(CLOCK_SLEW_DIR)/$$run.log"; status=1; }; \
+	done; \
+	{ echo '$(CLOCK_SLEW_HEADER)'; for run in $(CLOCK_SLEW_RUNS); do cat $(CLOCK_SLEW_DIR)/$$run.txt 2>/dev/null || true; done; } \
+	    > $(LAYOUT_CHECK_DIR)/clock_slew.txt; \
+	cat $(LAYOUT_CHECK_DIR)/clock_slew.txt; \
 	exit $$status
 
 # Gray pointer buses of every lane, both ways, at both corners
@@ -97,6 +122,24 @@ check-gray-fault: $(SPEF_FILES) | $(SRAM_LIB_RUN)
 	    || { tail -n 8 $(LAYOUT_FAULT_DIR)/gray_bit.txt; echo "fault gray_bit: the check failed, but not on lane 2 read bit 3"; exit 1; }
 	@echo "fault gray_bit: caught"
 	@rm -f $(LAYOUT_FAULT_DIR)/gray_bit/ss.spef
+
+# Fault: lane 0's root clock buffer taken down to clkbuf_1 in a copy of the final database, and the check must fail
+# behind that buffer. The parasitics of the layout serve, since no wire moves.
+check-clock-slew-fault: $(SPEF_FILES) | $(SRAM_LIB_RUN)
+	@mkdir -p $(LAYOUT_FAULT_DIR)/clock_slew
+	@$(call plant_fault,clock_slew_weak_driver,$(LAYOUT_DB),$(LAYOUT_FAULT_DIR)/clock_slew/$(FLOW_TOP).odb) \
+	    > $(LAYOUT_FAULT_DIR)/clock_slew/plant.log 2>&1 \
+	    || { tail -n 5 $(LAYOUT_FAULT_DIR)/clock_slew/plant.log; echo "fault clock_slew_weak_driver: could not be planted"; exit 1; }
+	@if $(LAYOUT_ENV) CHECK_DB=$(LAYOUT_FAULT_DIR)/clock_slew/$(FLOW_TOP).odb CHECK_MODE=func CHECK_CORNER=ss \
+	    CHECK_OUT=$(LAYOUT_FAULT_DIR)/clock_slew/func_ss.txt $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/check_clock_slew.tcl \
+	    > $(LAYOUT_FAULT_DIR)/clock_slew.txt 2>&1; then \
+	    echo "fault clock_slew_weak_driver: the check passed on the faulty database"; exit 1; \
+	fi
+	@grep -E '^FAIL clock slew func ss: .* driven by clock_rx0_root$$' $(LAYOUT_FAULT_DIR)/clock_slew.txt \
+	    || { grep -v '^over' $(LAYOUT_FAULT_DIR)/clock_slew.txt | tail -n 8; \
+	         echo "fault clock_slew_weak_driver: the check failed, but not behind clock_rx0_root"; exit 1; }
+	@echo "fault clock_slew_weak_driver: caught"
+	@rm -f $(LAYOUT_FAULT_DIR)/clock_slew/$(FLOW_TOP).odb
 
 # Idle power: the testbench's idle and workload runs on the final netlist under Verilator, each dumped over a window
 # of its steady part by a harness outside the testbench, and the power of each window at ss with its parasitics.

@@ -28,14 +28,14 @@ proc rename_clashing_nets {} {
     return $renamed
 }
 
-# Design, cells and parasitics of one corner (ss or ff), and the constraints of one mode (func or shift)
+# Design, cells and parasitics of one corner (ss, tt or ff), and the constraints of one mode (func or shift)
 proc load_layout {mode corner} {
     need_file $::env(CHECK_DB) database
     read_db $::env(CHECK_DB)
     rename_clashing_nets
 
-    set role [dict get {ss slow ff fast} $corner]
-    set library [dict get [list ss $::env(LIB_SLOW) ff $::env(LIB_FAST)] $corner]
+    set role [dict get {ss slow tt typical ff fast} $corner]
+    set library [dict get [list ss $::env(LIB_SLOW) tt $::env(LIB_TYPICAL) ff $::env(LIB_FAST)] $corner]
     need_file $library "$corner library"
     need_file $::env(SRAM_LIB) "SRAM library"
     read_liberty $library

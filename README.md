@@ -33,6 +33,7 @@ it has not been run. Slow corner is ss 1.60 V 100 C with 5% OCV, fast corner ff 
 | scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.779 / 0.608 ns routed (both missed) | run 17 |
 | rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.298 / 0.357 ns, 2.698 / 0.357 ns worst | run 17 |
 | clock-pin slew at tt | 150 ps | 136.4 ps worst | run 17 |
+| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.851 / 0.555 / 0.392 ns worst, 402 / 59 / 17 pins over (missed) | run 17 layout, `make check-clock-slew` |
 | slew and capacitance | 0.75 ns, Liberty | 87 pins over at ss, worst 1.24 ns; capacitance met (missed; 147 in run 15) | run 17 |
 | Gray bus delay and spread | 6.0 ns, 1.0 ns | 1.029 ns, 0.236 ns worst at ss | run 17 |
 | idle standard-cell power | at most 15% of full load | 40.8% (25.95 mW against 63.65 mW; missed) | run 17 |
@@ -69,6 +70,8 @@ Open, each listed in signoff/pending:
   the ECO stage now repairs up to four rounds and fails on a net left, which no run has tried yet.
 - clk_core's routed insertion is 3.775 ns against 3.5 and its skew 0.608 ns against 0.6: the trunk repeaters put
   the tree about 0.2 ns later than in run 15 (3.477 ns, 0.761 ns).
+- Clock-path slew: 402 pins of the clk_core trunks and lane roots are over the 0.30 ns limit at ss (worst
+  0.851 ns), since the tree was built before the limit was set. No register, gate or macro clock pin is over.
 - Idle standard-cell power is 40.8% of the workload's against 15%, most of it the clock tree, whose ungated
   leaves carry chains of clkbuf_16 pads from balancing and whose gate cells toggle at their clock inputs in idle.
 - On the final database two wrapper registers of tile-store bank 3 lie 36.3 and 22.7 um from their SRAM (20 um),
@@ -95,7 +98,8 @@ stops on an unconstrained endpoint, a constraint that matches nothing, an illega
 flush through the stitched chains, each own check with its fault cases.
 
 `make signoff` runs every stage to GDS, the whole `signoff run` on the final database and the own checks on the
-final layout (four-state, scan flush, floorplan, clocks, Gray buses and idle power, with their faults). Stages run
+final layout (four-state, scan flush, floorplan, clock insertion and skew, clock-path slew, Gray buses and idle
+power, with their faults). Stages run
 one at a time with `make synth`, `make scan`, `make floorplan`, `make pdn`, `make place`, `make stitch`, `make cts`,
 `make route`, `make eco`, `make eco_shift` and `make finish` (`ECO_SHIFT=no` leaves the shift-mode ECO round out).
 Each stage keeps a hash of its inputs and reruns only when their content changes. Outputs go to build/, which may
