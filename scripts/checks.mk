@@ -31,8 +31,7 @@ check-floorplan-fault: $(addprefix check-floorplan-fault-,$(FLOORPLAN_FAULTS))
 
 check-floorplan-fault-%:
 	@mkdir -p $(CHECK_DIR)/faults
-	@FAULT_IN=$(CHECK_FLOORPLAN_DB) FAULT_OUT=$(CHECK_DIR)/faults/$*.odb $(CHECK_ENV) \
-	    $(CHECK_OPENROAD) tests/faults/$*.tcl > $(CHECK_DIR)/faults/$*.log 2>&1 \
+	@$(call plant_fault,$*,$(CHECK_FLOORPLAN_DB),$(CHECK_DIR)/faults/$*.odb) > $(CHECK_DIR)/faults/$*.log 2>&1 \
 	    || { tail -n 5 $(CHECK_DIR)/faults/$*.log; echo "fault $*: could not be planted"; exit 1; }
 	@if CHECK_DB=$(CHECK_DIR)/faults/$*.odb $(CHECK_ENV) $(CHECK_OPENROAD) scripts/check_floorplan.tcl \
 	    > $(CHECK_DIR)/faults/$*.txt 2>&1; then \

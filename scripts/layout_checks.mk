@@ -18,7 +18,7 @@ LAYOUT_ENV = CHECK_DB=$(LAYOUT_DB) LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST) LIB
     SRAM_LIB=$(SRAM_LIB_RUN) CHECK_SDC_DIR=constraints CHECK_SPEF_DIR=$(PARASITICS_DIR) EB_DEPTH=$(EB_DEPTH)
 
 .PHONY: parasitics check-clocks check-clocks-fault check-clock-slew check-clock-slew-fault check-gray check-gray-fault \
-    check-idle-power check-idle-power-fault
+    check-idle-power check-idle-power-fault idle-power-judge plant-clock_pin plant-gray_bit
 
 # Parasitics
 # The database is read as it stands, by its absolute path, so that make never runs the flow for it: make signoff
@@ -94,11 +94,13 @@ check-gray: $(SPEF_FILES) | $(SRAM_LIB_RUN)
 # Faults: one resistor of the slow corner's SPEF raised, on a lane 0 clock pin and on a Gray synchronizer input, and
 # each check must fail on that pin
 LAYOUT_FAULT_DIR := $(LAYOUT_CHECK_DIR)/faults
+CLOCK_PIN_FAULT := 'g_lane[0].u_elastic_buffer.write_code[0]' CLK 2e6
+GRAY_BIT_FAULT := 'g_lane[2].u_elastic_buffer.read_pointer_sync.stage1[3]' D 5e6
 
 check-clocks-fault: $(SPEF_FILES) | $(SRAM_LIB_RUN)
 	@mkdir -p $(LAYOUT_FAULT_DIR)/clock_pin
-	@python3 tests/faults/spef_resistor.py $(PARASITICS_DIR)/ss.spef $(LAYOUT_FAULT_DIR)/clock_pin/ss.spef \
-	    'g_lane[0].u_elastic_buffer.write_code[0]' CLK 2e6 || { echo "fault clock_pin: could not be planted"; exit 1; }
+	@python3 tests/cases/spef_resistor.py $(PARASITICS_DIR)/ss.spef $(LAYOUT_FAULT_DIR)/clock_pin/ss.spef \
+	    $(CLOCK_PIN_FAULT) || { echo "fault clock_pin: could not be planted"; exit 1; }
 	@if $(LAYOUT_ENV) CHECK_SPEF_DIR=$(LAYOUT_FAULT_DIR)/clock_pin CHECK_MODE=func CHECK_CORNER=ss \
 	    CHECK_OUT=$(LAYOUT_FAULT_DIR)/clock_pin/clocks.txt $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/check_clocks.tcl \
 	    > $(LAYOUT_FAULT_DIR)/clock_pin.txt 2>&1; then \
@@ -111,8 +113,8 @@ check-clocks-fault: $(SPEF_FILES) | $(SRAM_LIB_RUN)
 
 check-gray-fault: $(SPEF_FILES) | $(SRAM_LIB_RUN)
 	@mkdir -p $(LAYOUT_FAULT_DIR)/gray_bit
-	@python3 tests/faults/spef_resistor.py $(PARASITICS_DIR)/ss.spef $(LAYOUT_FAULT_DIR)/gray_bit/ss.spef \
-	    'g_lane[2].u_elastic_buffer.read_pointer_sync.stage1[3]' D 5e6 || { echo "fault gray_bit: could not be planted"; exit 1; }
+	@python3 tests/cases/spef_resistor.py $(PARASITICS_DIR)/ss.spef $(LAYOUT_FAULT_DIR)/gray_bit/ss.spef \
+	    $(GRAY_BIT_FAULT) || { echo "fault gray_bit: could not be planted"; exit 1; }
 	@if $(LAYOUT_ENV) CHECK_SPEF_DIR=$(LAYOUT_FAULT_DIR)/gray_bit CHECK_CORNER=ss \
 	    CHECK_OUT=$(LAYOUT_FAULT_DIR)/gray_bit/gray.txt $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/check_gray.tcl \
 	    > $(LAYOUT_FAULT_DIR)/gray_bit.txt 2>&1; then \
@@ -122,6 +124,14 @@ check-gray-fault: $(SPEF_FILES) | $(SRAM_LIB_RUN)
 	    || { tail -n 8 $(LAYOUT_FAULT_DIR)/gray_bit.txt; echo "fault gray_bit: the check failed, but not on lane 2 read bit 3"; exit 1; }
 	@echo "fault gray_bit: caught"
 	@rm -f $(LAYOUT_FAULT_DIR)/gray_bit/ss.spef
+
+# The sign-off's fault entries plant the same resistors into the slow corner's SPEF itself, in their copy of the
+# build, once the parasitics are up to date
+plant-clock_pin: $(SPEF_FILES)
+	python3 tests/cases/spef_resistor.py $(PARASITICS_DIR)/ss.spef $(PARASITICS_DIR)/ss.spef $(CLOCK_PIN_FAULT)
+
+plant-gray_bit: $(SPEF_FILES)
+	python3 tests/cases/spef_resistor.py $(PARASITICS_DIR)/ss.spef $(PARASITICS_DIR)/ss.spef $(GRAY_BIT_FAULT)
 
 # Fault: lane 0's root clock buffer taken down to clkbuf_1 in a copy of the final database, and the check must fail
 # behind that buffer. The parasitics of the layout serve, since no wire moves.
@@ -155,8 +165,16 @@ POWER_SOURCES := $(POWER_DIR)/netlist.v $(POWER_DIR)/sram.v model/coltsfoot_mode
 POWER_ENV = POWER_NETLIST=$(POWER_DIR)/netlist.v LIB_SLOW=$(LIB_SLOW) SRAM_LIB=$(SRAM_LIB_RUN) \
     POWER_SDC=constraints/func.sdc POWER_SPEF=$(PARASITICS_DIR)/ss.spef POWER_SCOPE=coltsfoot_cmp_tb/dut
 
+IDLE_POWER_JUDGE = python3 $(POWER_SCRIPTS)/judge.py $(POWER_DIR)/idle.json $(POWER_DIR)/workload.json \
+    '$(POWER_WINDOW_idle),$(POWER_WINDOW_workload)' $(LAYOUT_CHECK_DIR)/idle_power.txt
+
 check-idle-power: $(POWER_DIR)/idle.json $(POWER_DIR)/workload.json
-	@python3 $(POWER_SCRIPTS)/judge.py $^ '$(POWER_WINDOW_idle),$(POWER_WINDOW_workload)' $(LAYOUT_CHECK_DIR)/idle_power.txt
+	@$(IDLE_POWER_JUDGE)
+
+# The judgement alone, on the power figures as they stand. The sign-off's fault copy runs this, since it holds the
+# figures but not the simulations behind them.
+idle-power-judge:
+	@$(IDLE_POWER_JUDGE)
 
 $(POWER_DIR)/netlist.v: $(LAYOUT_NETLIST) $(LAYOUT_SCRIPTS)/rename_nets.py
 	@mkdir -p $(@D)

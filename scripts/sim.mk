@@ -10,7 +10,7 @@ four-state:
 # The fault patch takes the reset off a control flop in a copy of the RTL, and the check must name its output
 four-state-fault:
 	@mkdir -p $(SIM_DIR)
-	@if scripts/four_state/run.sh $(SIM_DIR)/four_state_fault tests/faults/four_state_reset.patch \
+	@if scripts/four_state/run.sh $(SIM_DIR)/four_state_fault tests/cases/four_state_reset.patch \
 	    > $(SIM_DIR)/four_state_fault.txt 2>&1; then \
 	    cat $(SIM_DIR)/four_state_fault.txt; echo "fault four_state_reset: the check passed on the faulty RTL"; exit 1; \
 	fi
@@ -18,11 +18,13 @@ four-state-fault:
 	    || { cat $(SIM_DIR)/four_state_fault.txt; echo "fault four_state_reset: the check failed, but not on lt_ready"; exit 1; }
 	@echo "fault four_state_reset: caught"
 
-# Scan flush of the netlist of a stitched database, written afresh on every run
+# Scan flush of the netlist of a stitched database, written afresh on every run. The database is read as it stands,
+# by its absolute path, so that make never runs the flow for it: make ci and make signoff build it first, and the
+# sign-off's fault copies hold it without the stages before it.
 SCAN_FLUSH_DB ?= $(FLOW_DIR)/stitch/$(FLOW_TOP).odb
 SCAN_FLUSH_DIR := $(SIM_DIR)/scan_flush
 
-scan-flush: $(SCAN_FLUSH_DB)
+scan-flush: $(abspath $(SCAN_FLUSH_DB))
 	@mkdir -p $(SCAN_FLUSH_DIR)
 	@SCAN_FLUSH_DB=$(SCAN_FLUSH_DB) SCAN_FLUSH_NETLIST=$(SCAN_FLUSH_DIR)/coltsfoot_cmp.v \
 	    openroad -no_splash -exit scripts/scan_flush/write_netlist.tcl > $(SCAN_FLUSH_DIR)/write_netlist.log 2>&1 \
@@ -30,27 +32,26 @@ scan-flush: $(SCAN_FLUSH_DB)
 	@grep '^scan flush' $(SCAN_FLUSH_DIR)/write_netlist.log || true
 	scripts/scan_flush/run.sh $(SCAN_FLUSH_DIR)/coltsfoot_cmp.v $(SCAN_FLUSH_DIR)
 
-# Each fault is planted in a copy of the database and written out as a netlist, and the flush must fail on it with
-# the expected line
+# Each fault is planted in a copy of the database, and the flush of its netlist must fail with the expected line
 SCAN_FLUSH_FAULTS := scan_swapped scan_enable_tied
 expect_scan_swapped := FAIL scan chain 0: chain 1's pattern
 expect_scan_enable_tied := FAIL scan chain 5: no pattern
 
 scan-flush-fault: $(addprefix scan-flush-fault-,$(SCAN_FLUSH_FAULTS))
 
-scan-flush-fault-%: $(SCAN_FLUSH_DB)
+scan-flush-fault-%: $(abspath $(SCAN_FLUSH_DB))
 	@mkdir -p $(SCAN_FLUSH_DIR)/faults/$*
-	@FAULT_IN=$(SCAN_FLUSH_DB) FAULT_OUT=$(SCAN_FLUSH_DIR)/faults/$*/coltsfoot_cmp.v \
-	    openroad -no_splash -exit tests/faults/$*.tcl > $(SCAN_FLUSH_DIR)/faults/$*/plant.log 2>&1 \
+	@$(call plant_fault,$*,$(SCAN_FLUSH_DB),$(SCAN_FLUSH_DIR)/faults/$*/coltsfoot_cmp.odb) \
+	    > $(SCAN_FLUSH_DIR)/faults/$*/plant.log 2>&1 \
 	    || { tail -n 5 $(SCAN_FLUSH_DIR)/faults/$*/plant.log; echo "fault $*: could not be planted"; exit 1; }
-	@if scripts/scan_flush/run.sh $(SCAN_FLUSH_DIR)/faults/$*/coltsfoot_cmp.v $(SCAN_FLUSH_DIR)/faults/$* \
-	    > $(SCAN_FLUSH_DIR)/faults/$*.txt 2>&1; then \
-	    cat $(SCAN_FLUSH_DIR)/faults/$*.txt; echo "fault $*: the flush passed on the faulty netlist"; exit 1; \
+	@if $(MAKE) --no-print-directory scan-flush SCAN_FLUSH_DB=$(SCAN_FLUSH_DIR)/faults/$*/coltsfoot_cmp.odb \
+	    SCAN_FLUSH_DIR=$(SCAN_FLUSH_DIR)/faults/$* > $(SCAN_FLUSH_DIR)/faults/$*.txt 2>&1; then \
+	    cat $(SCAN_FLUSH_DIR)/faults/$*.txt; echo "fault $*: the flush passed on the faulty database"; exit 1; \
 	fi
 	@grep -F "$(expect_$*)" $(SCAN_FLUSH_DIR)/faults/$*.txt \
 	    || { cat $(SCAN_FLUSH_DIR)/faults/$*.txt; echo "fault $*: the flush failed, but without '$(expect_$*)'"; exit 1; }
 	@echo "fault $*: caught"
-	@rm -f $(SCAN_FLUSH_DIR)/faults/$*/coltsfoot_cmp.v
+	@rm -f $(SCAN_FLUSH_DIR)/faults/$*/coltsfoot_cmp.odb $(SCAN_FLUSH_DIR)/faults/$*/coltsfoot_cmp.v
 
 # Bench cases that fail on the current RTL for a known cause. The bench is built with the sign-off bench's Verilator
 # options, the kit's cell models and no sign-off probes. Each case must still fail first with its expected line, or

@@ -120,3 +120,89 @@ name = ["u_tile_store.bank[*].ram.macro/addr0", "u_tile_store.bank[*].ram.macro/
         "u_tile_store.bank[*].ram.macro/wmask0", "u_reorder_buffer.bank[*].ram.macro/addr0",
         "u_reorder_buffer.bank[*].ram.macro/addr1", "u_reorder_buffer.bank[*].ram.macro/wmask0"]
 reason = "the SRAM view limits address and mask transitions to 0.04 ns, which no cell meets at any corner; the pins are held to the SDC's 0.75 ns, and the arcs are derated 2.1 at ss"
+
+# Faults of the own checks. Each is planted in the sign-off's copy of the project and build, into the file that the
+# check reads there, and the check itself must then fail and print the line given. The make targets plant-NAME put
+# them in place. Those on the routed layout run with --release only.
+[[fault]]
+name = "four_state_reset"
+patch = "tests/cases/four_state_reset.patch"
+command = "make four-state"
+says = "FAIL lt_ready"
+
+[[fault]]
+name = "floorplan_sram_flipped"
+build = "make plant-sram_flipped FAULT_IN=build/flow/place/coltsfoot_cmp.odb FAULT_OUT=build/flow/place/coltsfoot_cmp.odb"
+command = "make check-floorplan"
+says = "FAIL sram L2: R0 (planned MX)"
+needs = ["build/flow/place/coltsfoot_cmp.odb"]
+
+[[fault]]
+name = "floorplan_pin_moved"
+build = "make plant-pin_moved FAULT_IN=build/flow/place/coltsfoot_cmp.odb FAULT_OUT=build/flow/place/coltsfoot_cmp.odb"
+command = "make check-floorplan"
+says = "FAIL pins east: tx_valid on north (planned east)"
+needs = ["build/flow/place/coltsfoot_cmp.odb"]
+
+[[fault]]
+name = "floorplan_register_moved"
+build = "make plant-register_moved FAULT_IN=build/flow/place/coltsfoot_cmp.odb FAULT_OUT=build/flow/place/coltsfoot_cmp.odb"
+command = "make check-floorplan"
+says = 'than 20 um from their SRAM: u_reorder_buffer.bank\[1\].ram.write_enable_q'
+needs = ["build/flow/place/coltsfoot_cmp.odb"]
+
+[[fault]]
+name = "floorplan_scan_mixed"
+build = "make plant-scan_mixed FAULT_IN=build/flow/place/coltsfoot_cmp.odb FAULT_OUT=build/flow/place/coltsfoot_cmp.odb"
+command = "make check-floorplan"
+says = "FAIL scan chains: stitched in part"
+needs = ["build/flow/place/coltsfoot_cmp.odb"]
+
+[[fault]]
+name = "floorplan_channel_buffer"
+build = "make plant-channel_buffer FAULT_IN=build/flow/place/coltsfoot_cmp.odb FAULT_OUT=build/flow/place/coltsfoot_cmp.odb"
+command = "make check-floorplan"
+says = "fault_channel_buffer (L0-L1)"
+needs = ["build/flow/place/coltsfoot_cmp.odb"]
+
+[[fault]]
+name = "scan_swapped"
+build = "make plant-scan_swapped FAULT_IN=build/flow/stitch/coltsfoot_cmp.odb FAULT_OUT=build/flow/stitch/coltsfoot_cmp.odb"
+command = "make scan-flush"
+says = "FAIL scan chain 0: chain 1's pattern"
+needs = ["build/flow/stitch/coltsfoot_cmp.odb"]
+
+[[fault]]
+name = "scan_enable_tied"
+build = "make plant-scan_enable_tied FAULT_IN=build/flow/stitch/coltsfoot_cmp.odb FAULT_OUT=build/flow/stitch/coltsfoot_cmp.odb"
+command = "make scan-flush"
+says = "FAIL scan chain 5: no pattern"
+needs = ["build/flow/stitch/coltsfoot_cmp.odb"]
+
+[[fault]]
+name = "clock_pin"
+build = "make plant-clock_pin"
+command = "make check-clocks"
+says = "FAIL   g_lane[0].u_elastic_buffer.write_code[0]"
+release = true
+
+[[fault]]
+name = "clock_slew_weak_driver"
+build = "make plant-clock_slew_weak_driver FAULT_IN=build/flow/final/coltsfoot_cmp.odb FAULT_OUT=build/flow/final/coltsfoot_cmp.odb"
+command = "make check-clock-slew"
+says = "driven by clock_rx0_root"
+release = true
+
+[[fault]]
+name = "gray_bit"
+build = "make plant-gray_bit"
+command = "make check-gray"
+says = "FAIL gray ss: lane 2 read"
+release = true
+
+[[fault]]
+name = "busy_idle"
+build = "cp build/checks/idle_power/workload.json build/checks/idle_power/idle.json"
+command = "make idle-power-judge"
+says = "FAIL idle power: idle at 100.0% of the workload"
+release = true

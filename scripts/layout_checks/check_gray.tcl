@@ -32,6 +32,7 @@ proc bit_of {name base} {
 
 set rows {}
 set misses 0
+set failed {}
 foreach {label launch_clock capture_clock launch capture} $buses {
     # First stages, found by name and numbered by bit
     set stages {}
@@ -101,6 +102,8 @@ foreach {label launch_clock capture_clock launch capture} $buses {
     set verdict [expr {$worst_delay <= $delay_cap && $spread <= $spread_cap ? "pass" : "FAIL"}]
     if {$verdict eq "FAIL"} {
         incr misses
+        lappend failed [format "FAIL gray %s: %s over its caps, bit %d at %.3f ns, spread %.3f ns" $corner $label \
+                            $worst_bit $worst_delay $spread]
     }
     lappend rows [format "%-6s %-14s %-9s %-9s %4d %9.3f %4d %9.3f %6.2f %6.2f  %s" $corner $label $launch_clock \
                       $capture_clock $width $worst_delay $worst_bit $spread $delay_cap $spread_cap $verdict]
@@ -113,6 +116,7 @@ foreach row $rows {
 }
 close $handle
 if {$misses} {
+    puts [join $failed \n]
     puts "FAIL gray $corner: $misses buses over their caps"
     exit 1
 }

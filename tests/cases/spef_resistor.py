@@ -2,7 +2,10 @@
 """Fault: one resistor of a SPEF raised, the one that reaches PIN of the instance whose name starts with PREFIX.
 
 spef_resistor.py SPEF_IN SPEF_OUT PREFIX PIN OHMS
+
+SPEF_OUT may be SPEF_IN: the result is written beside it and then moved over it.
 """
+import os
 import re
 import sys
 
@@ -10,7 +13,8 @@ source, target, prefix, pin, ohms = sys.argv[1:6]
 
 indices = set()
 raised = 0
-with open(source) as spef_in, open(target, "w") as spef_out:
+partial = target + ".partial"
+with open(source) as spef_in, open(partial, "w") as spef_out:
     section = None
     for line in spef_in:
         if line.startswith("*NAME_MAP"):
@@ -35,5 +39,7 @@ with open(source) as spef_in, open(target, "w") as spef_out:
         spef_out.write(line)
 
 if not indices or not raised:
+    os.remove(partial)
     sys.exit(f"fault: no resistor reaches {prefix}*/{pin} ({len(indices)} instances matched)")
+os.replace(partial, target)
 print(f"fault: {raised} resistors to {prefix}*/{pin} raised to {ohms} ohm")

@@ -1,4 +1,4 @@
-# Fault: the first flops of chains 0 and 1 trade their SCD nets, in a netlist written from a copy of the database
+# Fault: the first flops of chains 0 and 1 trade their SCD nets, in a copy of the database
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
 
@@ -30,4 +30,4 @@ $second disconnect
 $first connect $second_net
 $second connect $first_net
 puts "[[$first getInst] getName] SCD from [$second_net getName], [[$second getInst] getName] SCD from [$first_net getName]"
-write_verilog $::env(FAULT_OUT)
+write_db $::env(FAULT_OUT)

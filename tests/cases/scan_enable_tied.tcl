@@ -1,4 +1,4 @@
-# Fault: the first flop of chain 5 takes its SCE from a tie cell, in a netlist written from a copy of the database
+# Fault: the first flop of chain 5 takes its SCE from a tie cell, in a copy of the database
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
 
@@ -28,4 +28,4 @@ set enable [$flop findITerm SCE]
 $enable disconnect
 $enable connect $low
 puts "[$flop getName] SCE tied low"
-write_verilog $::env(FAULT_OUT)
+write_db $::env(FAULT_OUT)
