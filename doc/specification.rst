@@ -1191,7 +1191,8 @@ Other checks
 ------------
 
 The project's own scripts measure what the sign-off command does not: clock insertion and skew for every clock in
-both modes at ss and ff, Gray-bus delay and spread, idle against full-load standard-cell power, a scan shift through
+both modes at ss and ff, the transition at every pin of every clock tree in both modes at ss, tt and ff against the
+clock-path limit, Gray-bus delay and spread, idle against full-load standard-cell power, a scan shift through
 every chain, a short four-state simulation in which no control output is unknown after reset (including a change of
 test_mode followed by reset), and the floorplan targets (utilization, pin sides, macro orientation, keep-outs,
 routing layers, chains). ``signoff run`` covers the bench on RTL and netlists, coverage, mutants, equivalence,
@@ -1207,6 +1208,7 @@ cells at EB_DEPTH 16, frozen RTL                 38,302 (sign-off count)        
 utilization at the floorplan                     45.3% on 3,460 x 1,730 um                   run 11
 clk_core insertion and skew, ss, func, routed    3.775 ns, 0.608 ns (caps 3.5 and 0.6)       run 17
 rxclk insertion and skew, ss, routed             2.298 ns, 0.357 ns worst                    run 17
+clock-path transition, ss, routed                0.851 ns worst, 402 pins over 0.30 ns       run 17
 Gray bus delay and spread, ss                    1.029 ns, 0.236 ns worst                    run 17
 setup, func, ss / tt / ff                        +0.537 / +3.089 / +4.100 ns                 run 17, sign-off
 hold, func, ss / tt / ff                         +0.358 / +0.191 / +0.100 ns                 run 17, sign-off

@@ -18,7 +18,8 @@ LAYOUT_ENV = CHECK_DB=$(LAYOUT_DB) LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST) LIB
     SRAM_LIB=$(SRAM_LIB_RUN) CHECK_SDC_DIR=constraints CHECK_SPEF_DIR=$(PARASITICS_DIR) EB_DEPTH=$(EB_DEPTH)
 
 .PHONY: parasitics check-clocks check-clocks-fault check-clock-slew check-clock-slew-fault check-gray check-gray-fault \
-    check-idle-power check-idle-power-fault idle-power-judge plant-clock_pin plant-gray_bit
+    check-idle-power check-idle-power-fault idle-power-judge plant-clock_pin plant-gray_bit \
+    plant-clock_slew_weak_driver
 
 # Parasitics
 # The database is read as it stands, by its absolute path, so that make never runs the flow for it: make signoff
@@ -150,6 +151,13 @@ check-clock-slew-fault: $(SPEF_FILES) | $(SRAM_LIB_RUN)
 	         echo "fault clock_slew_weak_driver: the check failed, but not behind clock_rx0_root"; exit 1; }
 	@echo "fault clock_slew_weak_driver: caught"
 	@rm -f $(LAYOUT_FAULT_DIR)/clock_slew/$(FLOW_TOP).odb
+
+# The sign-off's fault entry plants it into the final database itself and keeps the layout's parasitics. A new
+# extraction would not do: the routed wires end at the larger cell's pins, so the resized buffer's nets come out
+# unannotated and the check stops before reading a slew.
+plant-clock_slew_weak_driver: $(SPEF_FILES)
+	$(call plant_fault,clock_slew_weak_driver,$(LAYOUT_DB),$(LAYOUT_DB))
+	touch $(SPEF_FILES)
 
 # Idle power: the testbench's idle and workload runs on the final netlist under Verilator, each dumped over a window
 # of its steady part by a harness outside the testbench, and the power of each window at ss with its parasitics.

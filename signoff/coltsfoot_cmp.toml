@@ -188,7 +188,7 @@ release = true
 
 [[fault]]
 name = "clock_slew_weak_driver"
-build = "make plant-clock_slew_weak_driver FAULT_IN=build/flow/final/coltsfoot_cmp.odb FAULT_OUT=build/flow/final/coltsfoot_cmp.odb"
+build = "make plant-clock_slew_weak_driver"
 command = "make check-clock-slew"
 says = "driven by clock_rx0_root"
 release = true
