@@ -245,7 +245,7 @@ check-idle-power-fault: $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.json $(P
 # SRAM address, data and mask pins against the specification's transition limit, which the flow's SRAM view holds
 SRAM_PIN_DIR := $(LAYOUT_CHECK_DIR)/sram_pins
 
-.PHONY: check-sram-pins check-sram-pins-fault
+.PHONY: check-sram-pins check-sram-pins-fault plant-sram_pin
 check-sram-pins: $(SPEF_FILES) | $(SRAM_LIB_RUN)
 	@mkdir -p $(SRAM_PIN_DIR)
 	@rm -f $(SRAM_PIN_DIR)/*.txt
@@ -261,16 +261,21 @@ check-sram-pins: $(SPEF_FILES) | $(SRAM_LIB_RUN)
 	exit $$status
 
 # Fault: the resistor into one address pin raised in the slow corner's SPEF
+SRAM_PIN_FAULT := 'u_tile_store.bank[0].ram.macro' 'addr0[3]' 2e4
+
 check-sram-pins-fault: $(SPEF_FILES) | $(SRAM_LIB_RUN)
 	@mkdir -p $(LAYOUT_FAULT_DIR)/sram_pin
-	@python3 tests/faults/spef_resistor.py $(PARASITICS_DIR)/ss.spef $(LAYOUT_FAULT_DIR)/sram_pin/ss.spef \
-	    'u_tile_store.bank[0].ram.macro' 'addr0[3]' 2e4 || { echo "fault sram_pin: could not be planted"; exit 1; }
+	@python3 tests/cases/spef_resistor.py $(PARASITICS_DIR)/ss.spef $(LAYOUT_FAULT_DIR)/sram_pin/ss.spef \
+	    $(SRAM_PIN_FAULT) || { echo "fault sram_pin: could not be planted"; exit 1; }
 	@if $(LAYOUT_ENV) CHECK_SPEF_DIR=$(LAYOUT_FAULT_DIR)/sram_pin CHECK_CORNER=ss \
 	    CHECK_OUT=$(LAYOUT_FAULT_DIR)/sram_pin/sram_pins.txt $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/check_sram_pins.tcl \
 	    > $(LAYOUT_FAULT_DIR)/sram_pin.txt 2>&1; then \
 	    echo "fault sram_pin: the check passed on the faulty parasitics"; exit 1; \
 	fi
-	@grep -F 'u_tile_store.bank[0].ram.macro/addr0[3]' $(LAYOUT_FAULT_DIR)/sram_pin.txt \
+	@grep -F 'over u_tile_store.bank[0].ram.macro/addr0[3]' $(LAYOUT_FAULT_DIR)/sram_pin.txt \
 	    || { tail -n 8 $(LAYOUT_FAULT_DIR)/sram_pin.txt; echo "fault sram_pin: the check failed, but not at the planted pin"; exit 1; }
 	@echo "fault sram_pin: caught"
 	@rm -f $(LAYOUT_FAULT_DIR)/sram_pin/ss.spef
+
+plant-sram_pin: $(SPEF_FILES)
+	python3 tests/cases/spef_resistor.py $(PARASITICS_DIR)/ss.spef $(PARASITICS_DIR)/ss.spef $(SRAM_PIN_FAULT)

@@ -119,7 +119,7 @@ reason = "elastic-buffer words written a cycle before the Gray write pointer mov
 name = ["u_tile_store.bank[*].ram.macro/addr0", "u_tile_store.bank[*].ram.macro/addr1",
         "u_tile_store.bank[*].ram.macro/wmask0", "u_reorder_buffer.bank[*].ram.macro/addr0",
         "u_reorder_buffer.bank[*].ram.macro/addr1", "u_reorder_buffer.bank[*].ram.macro/wmask0"]
-reason = "the SRAM view limits address and mask transitions to 0.04 ns, which no cell meets at any corner; the pins are held to the SDC's 0.75 ns, and the arcs are derated 2.1 at ss"
+reason = "the SRAM view limits address and mask transitions to 0.04 ns, which no cell meets at any corner; sign-off holds the pins to the SDC's 0.75 ns, the flow's run-time view and the project's own check hold them to the specification's 0.10 ns, and the arcs are derated 2.1 at ss"
 
 # Faults of the own checks. Each is planted in the sign-off's copy of the project and build, into the file that the
 # check reads there, and the check itself must then fail and print the line given. The make targets plant-NAME put
@@ -191,6 +191,13 @@ name = "clock_slew_weak_driver"
 build = "make plant-clock_slew_weak_driver"
 command = "make check-clock-slew"
 says = "driven by clock_rx0_root"
+release = true
+
+[[fault]]
+name = "sram_pin"
+build = "make plant-sram_pin"
+command = "make check-sram-pins"
+says = "over u_tile_store.bank[0].ram.macro/addr0[3]"
 release = true
 
 [[fault]]
