@@ -41,24 +41,38 @@ ci: function bench-misses place early check-floorplan check-floorplan-fault four
 # Whole sign-off: the flow to GDS, the sign-off command on the final database, and the own checks on the final
 # layout. Every part runs even when an earlier one fails, and the target fails if any did.
 FINAL_DB := $(BUILD)/flow/final/coltsfoot_cmp.odb
-OWN_CHECKS := four-state scan-flush check-floorplan check-clocks check-clocks-fault check-clock-slew \
-    check-clock-slew-fault check-gray check-gray-fault check-sram-pins check-sram-pins-fault check-idle-power \
-    check-idle-power-fault
+# Checks that share built inputs run in one group, in order; the groups run side by side, the longest first
+OWN_CHECK_GROUPS := check-idle-power+check-idle-power-fault four-state scan-flush check-floorplan \
+    check-clocks+check-clocks-fault check-clock-slew+check-clock-slew-fault check-gray+check-gray-fault \
+    check-sram-pins+check-sram-pins-fault
+OWN_CHECKS := $(subst +, ,$(OWN_CHECK_GROUPS))
+OWN_CHECK_JOBS ?= 3
+OWN_CHECK_LOGS := $(BUILD)/checks/logs
 
 signoff-run: $(FINAL_DB)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
 
+# The parasitics come first, since every layout check reads them
 own-checks: $(FINAL_DB)
+	@$(MAKE) --no-print-directory parasitics
+	@rm -rf $(OWN_CHECK_LOGS) && mkdir -p $(OWN_CHECK_LOGS)
+	@printf '%s\n' $(OWN_CHECK_GROUPS) | xargs -P $(OWN_CHECK_JOBS) -I GROUP sh -c \
+	    '$(MAKE) --no-print-directory $$(echo GROUP | tr + " ") CHECK_FLOORPLAN_DB=$(FINAL_DB) \
+	        SCAN_FLUSH_DB=$(FINAL_DB) > $(OWN_CHECK_LOGS)/GROUP.log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/GROUP.rc'
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CHECK_FLOORPLAN_DB=$(FINAL_DB) SCAN_FLUSH_DB=$(FINAL_DB) \
-	        || failed="$$failed $$check"; \
+	for group in $(OWN_CHECK_GROUPS); do \
+	    echo "== $$group"; cat $(OWN_CHECK_LOGS)/$$group.log; \
+	    [ "$$(cat $(OWN_CHECK_LOGS)/$$group.rc 2>/dev/null)" = 0 ] || failed="$$failed $$group"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
+# The sign-off command and the own checks run side by side; the command's output goes to its log
 signoff: $(FINAL_DB)
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	$(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff/full.log 2>&1 & pid=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$pid || status=1; \
+	tail -n 40 $(BUILD)/signoff/full.log; \
 	exit $$status
