@@ -57,7 +57,7 @@ own-checks: $(FINAL_DB)
 	@$(MAKE) --no-print-directory parasitics
 	@rm -rf $(OWN_CHECK_LOGS) && mkdir -p $(OWN_CHECK_LOGS)
 	@printf '%s\n' $(OWN_CHECK_GROUPS) | xargs -P $(OWN_CHECK_JOBS) -I GROUP sh -c \
-	    '$(MAKE) --no-print-directory $$(echo GROUP | tr + " ") CHECK_FLOORPLAN_DB=$(FINAL_DB) \
+	    '$(MAKE) -k --no-print-directory $$(echo GROUP | tr + " ") CHECK_FLOORPLAN_DB=$(FINAL_DB) \
 	        SCAN_FLUSH_DB=$(FINAL_DB) > $(OWN_CHECK_LOGS)/GROUP.log 2>&1; echo $$? > $(OWN_CHECK_LOGS)/GROUP.rc'
 	@failed=""; \
 	for group in $(OWN_CHECK_GROUPS); do \
