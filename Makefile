@@ -35,7 +35,8 @@ early: $(BUILD)/flow/place/coltsfoot_cmp.odb
 
 # The placed database is held to the floorplan and scan targets, the listed bench misses must still fail as listed,
 # the own simulations run on the stitched database, and every own check must catch its planted faults
-ci: function bench-misses place early check-floorplan check-floorplan-fault four-state four-state-fault stitch \
+ci: function bench-misses init-order-fault place early check-floorplan check-floorplan-fault four-state \
+    four-state-fault stitch \
     scan-flush scan-flush-fault
 
 # Whole sign-off: the flow to GDS, the sign-off command on the final database, and the own checks on the final

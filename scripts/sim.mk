@@ -103,3 +103,42 @@ bench-misses:
 	    fi; \
 	done; \
 	exit $$status
+
+# The RTL from before the init-word interlock of the output stream, as a patch on a copy, with the bench's init-order
+# cases (+init_order_only). The bench must fail, and first with the line of its init-order check.
+INIT_ORDER_DIR := $(SIM_DIR)/init_order_fault
+INIT_ORDER_PATCH := tests/cases/init_order_interlock.patch
+init_order_expected := so the tile started while that word was queued
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: init-order-fault
+
+init-order-fault:
+	@rm -rf $(INIT_ORDER_DIR)
+	@mkdir -p $(INIT_ORDER_DIR)/copy
+	@cp --parents $(BENCH_RTL) $(INIT_ORDER_DIR)/copy/
+	@patch -d $(INIT_ORDER_DIR)/copy -p1 -s < $(INIT_ORDER_PATCH) \
+	    || { echo "fault init_order_interlock: $(INIT_ORDER_PATCH) does not apply"; exit 1; }
+	@verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(INIT_ORDER_DIR)/obj --top-module $(BENCH_TOP) \
+	    $(BENCH_KIT_MODELS) $(addprefix $(INIT_ORDER_DIR)/copy/,$(BENCH_RTL)) $(BENCH_FILES) \
+	    > $(INIT_ORDER_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(INIT_ORDER_DIR)/build.log; echo "fault init_order_interlock: Verilator could not build the bench"; exit 1; }
+	@$(MAKE) -s -C $(INIT_ORDER_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O1 \
+	    > $(INIT_ORDER_DIR)/compile.log 2>&1 \
+	    || { tail -n 20 $(INIT_ORDER_DIR)/compile.log; echo "fault init_order_interlock: the bench did not compile"; exit 1; }
+	@result=0; \
+	timeout 300 prlimit --fsize=50000000 --core=0 --stack=1000000000 $(INIT_ORDER_DIR)/obj/bench \
+	    +verilator+seed+1 +test=restart +init_order_only +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(INIT_ORDER_DIR)/bench.log 2>&1 || result=$$?; \
+	first=$$(grep -m 1 -E 'BENCH FAIL|%Error' $(INIT_ORDER_DIR)/bench.log || true); \
+	last=$$(grep -v -e '^- ' -e '^$$' $(INIT_ORDER_DIR)/bench.log | tail -n 1); \
+	if [ $$result -ne 0 ]; then \
+	    echo "fault init_order_interlock: the bench exited with status $$result: $$first"; exit 1; \
+	elif [ "$$last" = "BENCH PASS" ] && [ -z "$$first" ]; then \
+	    echo "fault init_order_interlock: the bench passed on the RTL before the interlock"; exit 1; \
+	elif ! grep -qF "$(init_order_expected)" <<< "$$first"; then \
+	    echo "fault init_order_interlock: the bench failed, but not first with '$(init_order_expected)': $$first"; exit 1; \
+	fi; \
+	echo "$$first"; \
+	echo "fault init_order_interlock: caught"

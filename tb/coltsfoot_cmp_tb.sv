@@ -388,6 +388,22 @@ module coltsfoot_cmp_tb;
     int     control_latency = 12;
     longint request_produced;
 
+    // Lane slots as produced and the time of the current core edge, to aim a link-control word at one core cycle.
+    // A word is decoded at the first core edge at or after its slot's production time plus a lag that the aimed
+    // case narrows down from its tries.
+    int      last_slot_index;
+    realtime last_slot_time;
+    int      packet_start_slot;
+    realtime request_produced_time[4];
+    realtime control_produced_time;
+    realtime core_cycle_time;
+    real     decode_lag_low;
+    real     decode_lag_high;
+    real     restart_lag_low;
+    real     restart_lag_high;
+    longint  reference_cycle;
+    realtime reference_time;
+
     // Credit return as far as the bench can see the releases
     int     credits_received[4];
     int     credits_required[4];
@@ -464,6 +480,8 @@ module coltsfoot_cmp_tb;
     int          east_epoch1;
     int          east_epoch2;
     longint      east_start_cycle;
+    longint      east_offer_cycle;
+    bit          east_beat_held;
 
     // ------------------------------------------------------------------
     // Lane words
@@ -546,6 +564,7 @@ module coltsfoot_cmp_tb;
         packet_flit = 0;
         packet_crc = CRC32_INIT;
         packet_serial++;
+        packet_start_slot = last_slot_index;
         packets_sent++;
         key = tile_key(entry.frame, entry.id);
         serial_key[packet_serial] = key;
@@ -620,6 +639,8 @@ module coltsfoot_cmp_tb;
     function automatic void produce_slot(input int n);
         int slot;
         int peer;
+        last_slot_index = n;
+        last_slot_time = $realtime;
         slot = n % SLOTS;
         slot_trailer[slot] = -1;
         if (marker_request || (!markers_held && n - last_marker_slot >= marker_interval)) begin
@@ -644,6 +665,7 @@ module coltsfoot_cmp_tb;
             if (item.lost) begin
                 put_all(slot, {4'b1111, WORD_IDLE});
             end else begin
+                control_produced_time = $realtime;
                 put_coded(slot, payload, CODE_CONTROL);
                 note_control_sent(item.word);
             end
@@ -681,6 +703,7 @@ module coltsfoot_cmp_tb;
         end
         if (word[3:0] == LINK_INIT_REQUEST) begin
             request_produced = core_cycle;
+            request_produced_time[sender] = $realtime;
             dut_waiting[sender] = 0;
             answer_due[sender] = 1;
             answer_deadline[sender] = core_cycle + ANSWER_CYCLES;
@@ -1043,13 +1066,15 @@ module coltsfoot_cmp_tb;
                 fail($sformatf("tile %0d to die %0d started while the DUT waits for its init answer", id, destination));
             end
             if (restart) begin
-                // the partner drops a flagged tile that reaches it ahead of our init word
+                // The partner drops a flagged tile that reaches it ahead of our init word. The tile may start only
+                // once the word is on the credit port, and its first beat reaches tx_valid three or more cycles
+                // after it starts.
                 if (!init_word_seen[destination]) begin
                     fail($sformatf("tile %0d to die %0d has the restart flag, but no init word for die %0d came before its first beat",
                                    id, destination, destination));
-                end else if (init_word_cycle[destination] == core_cycle) begin
-                    fail($sformatf("tile %0d to die %0d has the restart flag, and an init word for die %0d is on the credit port in the cycle of its first beat",
-                                   id, destination, destination));
+                end else if (east_offer_cycle - init_word_cycle[destination] < 3) begin
+                    fail($sformatf("tile %0d to die %0d has the restart flag, and its first beat is on tx_valid %0d cycles after the last init word for die %0d, so the tile started while that word was queued",
+                                   id, destination, east_offer_cycle - init_word_cycle[destination], destination));
                 end
                 init_word_seen[destination] = 0;
                 flagged_beat_seen[destination] = 1;
@@ -1217,6 +1242,7 @@ module coltsfoot_cmp_tb;
 
     // A core reset cuts everything in flight inside the block
     function automatic void core_reset_seen();
+        east_beat_held = 0;
         for (int q = 0; q < 4; q++) begin
             init_word_seen[q] = 0;
             flagged_beat_seen[q] = 0;
@@ -1271,10 +1297,13 @@ module coltsfoot_cmp_tb;
             credit_peer_sample = tx_credit_peer;
             @(posedge clk_core);
             core_cycle++;
+            core_cycle_time = $realtime;
             if (rst_core_n && !core_in_reset) begin
                 if (credit_sample || credit_init_sample) begin
                     credit_port_word(credit_init_sample, credit_sample, credit_peer_sample);
                 end
+                if (tx_valid_sample && !east_beat_held) east_offer_cycle = core_cycle;
+                east_beat_held = tx_valid_sample && !tx_ready_sample;
                 if (tx_valid_sample && tx_ready_sample) east_beat_taken();
                 if (lt_valid_sample && lt_ready_sample) north_beat_taken();
             end
@@ -3136,6 +3165,226 @@ module coltsfoot_cmp_tb;
         north_gate_on_peers = 1;
     endtask
 
+    // The half period is rounded to the time precision, so the period is measured from a reference edge
+    function automatic realtime core_edge_at(input longint cycle);
+        return core_cycle_time + real'(cycle - core_cycle) * (core_cycle_time - reference_time)
+                                 / real'(core_cycle - reference_cycle);
+    endfunction
+
+    function automatic realtime slot_time(input int n);
+        return last_slot_time + real'(n - last_slot_index) * lane_period_ns;
+    endfunction
+
+    function automatic bit marker_slot(input int n);
+        int first;
+        first = last_marker_slot + marker_interval;
+        return n >= first && (n - first) % marker_interval == 0;
+    endfunction
+
+    function automatic int next_free_slot(input int n);
+        while (marker_slot(n)) n++;
+        return n;
+    endfunction
+
+    // Core cycle in which a link-control word from lane slot n is decoded, for the middle of the given lags. A bad
+    // word, which restarts the link, has a lag of its own.
+    function automatic longint decode_cycle(input int n, input real low, input real high);
+        real cycles;
+        cycles = (slot_time(n) + (low + high) / 2.0 - core_cycle_time) * real'(core_cycle - reference_cycle)
+                 / (core_cycle_time - reference_time);
+        return core_cycle + longint'($ceil(cycles));
+    endfunction
+
+    // Margin, in ns of lag, by which the decode of slot n stays in its predicted cycle
+    function automatic real decode_margin(input int n, input real low, input real high);
+        real arrival;
+        longint cycle;
+        arrival = slot_time(n) + (low + high) / 2.0;
+        cycle = decode_cycle(n, low, high);
+        return (arrival - core_edge_at(cycle - 1) < core_edge_at(cycle) - arrival)
+               ? arrival - core_edge_at(cycle - 1) : core_edge_at(cycle) - arrival;
+    endfunction
+
+    // Lane slot whose word is decoded in the given cycle, with the next free slot decoded one cycle later, or -1
+    function automatic int slot_for_cycle(input longint cycle);
+        int middle;
+        middle = last_slot_index + int'((core_edge_at(cycle) - (decode_lag_low + decode_lag_high) / 2.0 - last_slot_time)
+                                        / lane_period_ns);
+        for (int n = middle - 3; n <= middle + 3; n++) begin
+            if (!marker_slot(n) && decode_cycle(n, decode_lag_low, decode_lag_high) == cycle
+                    && decode_cycle(next_free_slot(n + 1), decode_lag_low, decode_lag_high) == cycle + 1) begin
+                return n;
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic void narrow_lag(input longint decoded, input realtime produced, inout real lag_low,
+                                       inout real lag_high);
+        real low;
+        real high;
+        low = core_edge_at(decoded - 1) - produced;
+        high = core_edge_at(decoded) - produced;
+        if (low > lag_low) lag_low = low;
+        if (high < lag_high) lag_high = high;
+        if (lag_low >= lag_high) begin
+            lag_low = low;
+            lag_high = high;
+        end
+    endfunction
+
+    // Partner 1 missed our request and sends its own just as our repeat is due, and partner 2's request follows in
+    // the next lane word. When partner 1's request is decoded in the cycle in which the repeat is queued, and
+    // partner 2's in the next one, our answer to partner 1 and the answer to partner 2 go ahead of the repeat, and
+    // the forwarded tile for partner 1, which waits for credit, may start only once the repeat is on the credit port.
+    // Each word is decoded at the first core edge after its lane slot plus a lag, which every decoded word narrows
+    // down. The bad word that starts the restart goes in the slot that leaves both requests the widest margin. The try
+    // has landed when the repeat left two or more cycles after our answer.
+    task automatic request_meets_repeat(input int row, output bit landed);
+        logic [12:0] failed;
+        logic [12:0] forwarded;
+        control_item_t item;
+        longint      request_cycle;
+        longint      target;
+        int          requests;
+        int          answers;
+        int          flagged;
+        int          bad_slot;
+        int          aim_slot;
+        int          idle_words;
+        int          best_words;
+        real         best_margin;
+        longint      decoded;
+        longint      limit;
+        failed = make_tile_id(row, 4);
+        forwarded = make_tile_id(row, 9);
+        north_gate_on_peers = 0;
+        peer_hold_traffic[p1()] = 1;
+        peer_hold_traffic[p2()] = 1;
+        queue_tiles(row, 4, 1, 0, 1);
+        wait_north_done(failed, 2000);
+        set_fault(p2(), failed, FAULT_CRC);
+        limit = core_cycle + 2000;
+        while ((control_queue.size() > 0 || packet_active) && core_cycle < limit) wait_cycles(1);
+
+        // the bad word, after the idle words that give the best margin
+        best_words = 0;
+        best_margin = -1.0;
+        bad_slot = last_slot_index + 1;
+        for (int words = 0; words < 4; words++) begin
+            bad_slot = next_free_slot(bad_slot);
+            aim_slot = slot_for_cycle(decode_cycle(bad_slot, restart_lag_low, restart_lag_high) + INIT_RETRY);
+            if (aim_slot >= 0) begin
+                real margin;
+                real other;
+                margin = decode_margin(bad_slot, restart_lag_low, restart_lag_high);
+                other = decode_margin(aim_slot, decode_lag_low, decode_lag_high);
+                if (other < margin) margin = other;
+                other = decode_margin(next_free_slot(aim_slot + 1), decode_lag_low, decode_lag_high);
+                if (other < margin) margin = other;
+                if (margin > best_margin) begin
+                    best_margin = margin;
+                    best_words = words;
+                end
+            end
+            bad_slot++;
+        end
+        for (int i = 0; i < best_words; i++) begin
+            item.word = control_word(LINK_STATUS, p1(), die[1:0], 24'd0);
+            item.not_before = core_cycle;
+            item.bad_check = 0;
+            item.lost = 1;
+            control_queue.push_back(item);
+        end
+        requests = dut_requests[p1()];
+        peer_ignore_requests[p1()] = 1;
+        item.word = control_word(LINK_CREDIT, p1(), die[1:0], 24'd0);
+        item.not_before = core_cycle;
+        item.bad_check = 1;
+        item.lost = 0;
+        control_queue.push_back(item);
+        wait_request(p1(), requests, 1000);
+        request_cycle = dut_request_cycle[p1()];
+        dut_waiting[p1()] = 1;
+        narrow_lag(request_cycle - 2, control_produced_time, restart_lag_low, restart_lag_high);
+        peer_ignore_requests[p1()] = 1;
+        requests = dut_requests[p1()];
+        answers = dut_answers[p1()];
+        flagged = east_restart_flags[p1()];
+        queue_tiles(row, 9, 1, 0, 1);
+
+        // partner 2's failed packet, idle words, then both requests; the repeat is queued INIT_RETRY - 2 cycles after
+        // the first request is on the port
+        target = request_cycle + INIT_RETRY - 2;
+        while (core_cycle < target - control_latency - 240) wait_cycles(1);
+        peer_hold_traffic[p2()] = 0;
+        wait_sent(p2(), failed, 400);
+        peer_hold_traffic[p2()] = 1;
+        aim_slot = slot_for_cycle(target);
+        if (aim_slot < 0) begin
+            aim_slot = last_slot_index + int'((core_edge_at(target) - (decode_lag_low + decode_lag_high) / 2.0
+                                               - last_slot_time) / lane_period_ns);
+        end
+        idle_words = -130 - control_queue.size();
+        for (int n = packet_start_slot; n < aim_slot; n++) begin
+            if (!marker_slot(n)) idle_words++;
+        end
+        for (int i = 0; i < idle_words; i++) begin
+            item.word = control_word(LINK_STATUS, p1(), die[1:0], 24'd0);
+            item.not_before = core_cycle;
+            item.bad_check = 0;
+            item.lost = 1;
+            control_queue.push_back(item);
+        end
+        peer_send_request(p1());
+        peer_send_request(p2());
+        control_queue[control_queue.size() - 2].not_before = core_cycle;
+        control_queue[control_queue.size() - 1].not_before = core_cycle;
+
+        // With an empty queue the answer is on the port 2 cycles after the request is decoded, and so is the repeat
+        // after it is queued
+        limit = core_cycle + 1000;
+        while (east_restart_flags[p1()] == flagged && core_cycle < limit) wait_cycles(1);
+        landed = 0;
+        if (east_restart_flags[p1()] == flagged || dut_answers[p1()] == answers) begin
+            fail($sformatf("no init answer or no flagged tile to partner 1 after its request"));
+        end else begin
+            decoded = dut_answer_cycle[p1()] - 2;
+            narrow_lag(decoded, request_produced_time[p1()], decode_lag_low, decode_lag_high);
+            if (dut_requests[p1()] == requests) begin
+                $display("bench: partner 1's request %0d cycles early ended the wait without a repeat, answer at cycle %0d, first beat of flagged tile %s at cycle %0d",
+                         target - decoded, dut_answer_cycle[p1()], tile_name(forwarded), flagged_beat_cycle[p1()]);
+            end else begin
+                landed = dut_request_cycle[p1()] >= dut_answer_cycle[p1()] + 2;
+                $display("bench: partner 1's request %0d cycles late, answer at cycle %0d, repeated request at cycle %0d, first beat of flagged tile %s at cycle %0d",
+                         decoded - target, dut_answer_cycle[p1()], dut_request_cycle[p1()], tile_name(forwarded),
+                         flagged_beat_cycle[p1()]);
+            end
+        end
+        peer_ignore_requests[p1()] = 0;
+        peer_hold_traffic[p1()] = 0;
+        peer_hold_traffic[p2()] = 0;
+        drain(6000, 1);
+        north_gate_on_peers = 1;
+    endtask
+
+    task automatic request_before_flagged_tile();
+        bit landed;
+        start_case("restart: partner 1's init request arrives as our repeated request to it is queued, with partner 2's request right behind; the flagged tile waits for the repeat");
+        reference_cycle = core_cycle;
+        reference_time = core_cycle_time;
+        wait_cycles(200);
+        decode_lag_low = real'(control_latency - 2) * core_period_ns;
+        decode_lag_high = real'(control_latency + 1) * core_period_ns;
+        restart_lag_low = decode_lag_low;
+        restart_lag_high = decode_lag_high;
+        landed = 0;
+        for (int attempt = 0; attempt < 8 && !landed; attempt++) begin
+            request_meets_repeat(31 + attempt, landed);
+        end
+        if (!landed) fail("in 8 tries our repeated request to partner 1 never waited behind two other words");
+    endtask
+
     // As in the case above, but the status word carries the other frame bit and a last ID below the waiting tile,
     // so only the frame change can lose it
     task automatic status_frame_while_dropping();
@@ -3185,6 +3434,7 @@ module coltsfoot_cmp_tb;
             bring_up(0, 2, 2, 1);
             init_word_before_flagged_tile();
             repeated_request_before_flagged_tile();
+            request_before_flagged_tile();
             status_frame_while_dropping();
             return;
         end
@@ -3324,6 +3574,7 @@ module coltsfoot_cmp_tb;
         request_as_answer();
         init_word_before_flagged_tile();
         repeated_request_before_flagged_tile();
+        request_before_flagged_tile();
         status_frame_while_dropping();
     endtask
 
@@ -3568,6 +3819,12 @@ module coltsfoot_cmp_tb;
         north_active = 0;
         north_resume = 0;
         east_active = 0;
+        east_beat_held = 0;
+        east_offer_cycle = 0;
+        core_cycle_time = 0.0;
+        last_slot_index = 0;
+        last_slot_time = 0.0;
+        packet_start_slot = 0;
         east_tiles_seen = 0;
         east_flagged_seen = 0;
         north_paused = 0;
