@@ -35,9 +35,8 @@ early: $(BUILD)/flow/place/coltsfoot_cmp.odb
 
 # The placed database is held to the floorplan and scan targets, the listed bench misses must still fail as listed,
 # the own simulations run on the stitched database, and every own check must catch its planted faults
-ci: function bench-misses init-order-fault place early check-floorplan check-floorplan-fault four-state \
-    four-state-fault stitch \
-    scan-flush scan-flush-fault
+ci: function bench-misses init-order-fault sram-ports sram-ports-fault place early check-floorplan \
+    check-floorplan-fault four-state four-state-fault stitch scan-flush scan-flush-fault
 
 # Whole sign-off: the flow to GDS, the sign-off command on the final database, and the own checks on the final
 # layout. Every part runs even when an earlier one fails, and the target fails if any did.

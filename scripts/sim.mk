@@ -120,8 +120,10 @@ init-order-fault:
 	@cp --parents $(BENCH_RTL) $(INIT_ORDER_DIR)/copy/
 	@patch -d $(INIT_ORDER_DIR)/copy -p1 -s < $(INIT_ORDER_PATCH) \
 	    || { echo "fault init_order_interlock: $(INIT_ORDER_PATCH) does not apply"; exit 1; }
+	@sed -E 's/(parameter VERBOSE = )1/\10/' $(filter %32x512_8.v,$(BENCH_KIT_MODELS)) > $(INIT_ORDER_DIR)/sram.v
 	@verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(INIT_ORDER_DIR)/obj --top-module $(BENCH_TOP) \
-	    $(BENCH_KIT_MODELS) $(addprefix $(INIT_ORDER_DIR)/copy/,$(BENCH_RTL)) $(BENCH_FILES) \
+	    $(filter-out %32x512_8.v,$(BENCH_KIT_MODELS)) $(INIT_ORDER_DIR)/sram.v \
+	    $(addprefix $(INIT_ORDER_DIR)/copy/,$(BENCH_RTL)) $(BENCH_FILES) \
 	    > $(INIT_ORDER_DIR)/build.log 2>&1 \
 	    || { tail -n 20 $(INIT_ORDER_DIR)/build.log; echo "fault init_order_interlock: Verilator could not build the bench"; exit 1; }
 	@$(MAKE) -s -C $(INIT_ORDER_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O1 \
@@ -142,3 +144,23 @@ init-order-fault:
 	fi; \
 	echo "$$first"; \
 	echo "fault init_order_interlock: caught"
+
+# SRAM port check: every run of the bench with a monitor bound to each SRAM macro, which the sign-off bench may not
+# have. The fault holds the tile store's read enable at 1, and the idle run must fail on it.
+SRAM_PORTS_DIR := $(SIM_DIR)/sram_ports
+sram_ports_expected := read port of coltsfoot_cmp_tb.dut.u_tile_store
+
+.PHONY: sram-ports sram-ports-fault
+
+sram-ports:
+	BENCH_VERILATOR_FLAGS="$(BENCH_VERILATOR_FLAGS)" scripts/sram_ports/run.sh $(SRAM_PORTS_DIR)/runs
+
+sram-ports-fault:
+	@mkdir -p $(SRAM_PORTS_DIR)
+	@if BENCH_VERILATOR_FLAGS="$(BENCH_VERILATOR_FLAGS)" scripts/sram_ports/run.sh $(SRAM_PORTS_DIR)/fault \
+	    tests/cases/local_read_stuck.patch > $(SRAM_PORTS_DIR)/fault.txt 2>&1; then \
+	    cat $(SRAM_PORTS_DIR)/fault.txt; echo "fault local_read_stuck: the check passed on the faulty RTL"; exit 1; \
+	fi
+	@grep -F '$(sram_ports_expected)' $(SRAM_PORTS_DIR)/fault.txt \
+	    || { cat $(SRAM_PORTS_DIR)/fault.txt; echo "fault local_read_stuck: the check failed, but not on a tile-store read port"; exit 1; }
+	@echo "fault local_read_stuck: caught"

@@ -1,4 +1,30 @@
 // Coltsfoot-CMP top-level testbench: render target, both peer dies, link layer and fabric around one die
+
+// Enabled SRAM ports, counted at each macro's own clock edges by the monitors of the SRAM port check. The sign-off
+// bench binds no monitor, so its counts stay at zero.
+package sram_activity;
+    localparam int MAX_MACROS = 16;
+
+    int     macros = 0;
+    string  names[MAX_MACROS];
+    longint reads[MAX_MACROS];
+    longint writes[MAX_MACROS];
+
+    function automatic int attach(input string name);
+        int index;
+        if (name.len() > 13 && name.substr(name.len() - 13, name.len() - 1) == ".port_monitor") begin
+            name = name.substr(0, name.len() - 14);
+        end
+        index = macros;
+        macros++;
+        if (index >= MAX_MACROS) return -1;
+        names[index] = name;
+        reads[index] = 0;
+        writes[index] = 0;
+        return index;
+    endfunction
+endpackage
+
 module coltsfoot_cmp_tb;
     import coltsfoot_model::*;
 
@@ -483,6 +509,25 @@ module coltsfoot_cmp_tb;
     longint      east_offer_cycle;
     bit          east_beat_held;
 
+    // SRAM ports, with the monitors of the SRAM port check (+sram_ports). A read may be enabled only while some kept
+    // local tile has arrived whole on the north port and its merge result has not left the east port in full. A
+    // write may also be enabled while a kept local tile comes in on the north port or a peer packet is on the lanes,
+    // each with the latency of the path into the macro.
+    localparam int SRAM_MACROS        = 8;
+    bit          sram_ports;
+    localparam int NORTH_WRITE_CYCLES = 8;
+    localparam int LANE_WRITE_CYCLES  = 32;
+    bit          stored_tiles[int];
+    longint      north_kept_cycle;
+    longint      lane_packet_cycle;
+    bit          slot_packet[SLOTS];
+    longint      sram_reads_sample[SRAM_MACROS];
+    longint      sram_writes_sample[SRAM_MACROS];
+    longint      sram_reads_seen[SRAM_MACROS];
+    longint      sram_writes_seen[SRAM_MACROS];
+    longint      sram_reads_total;
+    longint      sram_writes_total;
+
     // ------------------------------------------------------------------
     // Lane words
     function automatic void queue_control(input int sender, input logic [3:0] kind, input logic [23:0] payload,
@@ -643,6 +688,7 @@ module coltsfoot_cmp_tb;
         last_slot_time = $realtime;
         slot = n % SLOTS;
         slot_trailer[slot] = -1;
+        slot_packet[slot] = 0;
         if (marker_request || (!markers_held && n - last_marker_slot >= marker_interval)) begin
             put_all(slot, {4'b0001, WORD_MARKER});
             last_marker_slot = n;
@@ -650,6 +696,7 @@ module coltsfoot_cmp_tb;
             return;
         end
         if (packet_active) begin
+            slot_packet[slot] = 1;
             emit_packet_flit(slot);
             return;
         end
@@ -676,6 +723,7 @@ module coltsfoot_cmp_tb;
             while (peer >= 0) begin
                 start_packet(peer);
                 if (packet_active) begin
+                    slot_packet[slot] = 1;
                     emit_packet_flit(slot);
                     return;
                 end
@@ -775,6 +823,7 @@ module coltsfoot_cmp_tb;
             end else begin
                 produce_until(index);
                 word = slot_word[index % SLOTS][lane];
+                if (slot_packet[index % SLOTS]) lane_packet_cycle = core_cycle;
                 if (word[31:0] == WORD_MARKER) begin
                     marker_slot_seen[lane] = index;
                     marker_time_seen[lane] = edge_time;
@@ -1107,6 +1156,7 @@ module coltsfoot_cmp_tb;
         int key;
         key = east_key;
         east_active = 0;
+        if (east_header[15:14] != KIND_LOCAL) stored_tiles.delete(key);
 
         // merge activity and credit return for the merged slots
         if (east_header[15:14] != KIND_LOCAL) begin
@@ -1227,8 +1277,10 @@ module coltsfoot_cmp_tb;
             tiles[key].north_started = 1;
             tiles[key].north_first_cycle = core_cycle;
         end
+        if (kept_round1(north_id, die[1:0])) north_kept_cycle = core_cycle;
         north_beat++;
         if (north_beat == PAIRS) begin
+            if (kept_round1(north_id, die[1:0])) stored_tiles[key] = 1;
             if (tiles.exists(key)) begin
                 tiles[key].north_done = 1;
                 tiles[key].north_cycle = core_cycle;
@@ -1243,6 +1295,7 @@ module coltsfoot_cmp_tb;
     // A core reset cuts everything in flight inside the block
     function automatic void core_reset_seen();
         east_beat_held = 0;
+        stored_tiles.delete();
         for (int q = 0; q < 4; q++) begin
             init_word_seen[q] = 0;
             flagged_beat_seen[q] = 0;
@@ -1295,9 +1348,14 @@ module coltsfoot_cmp_tb;
             credit_sample = tx_credit;
             credit_init_sample = tx_credit_init;
             credit_peer_sample = tx_credit_peer;
+            for (int i = 0; i < SRAM_MACROS; i++) begin
+                sram_reads_sample[i] = sram_activity::reads[i];
+                sram_writes_sample[i] = sram_activity::writes[i];
+            end
             @(posedge clk_core);
             core_cycle++;
             core_cycle_time = $realtime;
+            check_sram_ports(rst_core_n && !core_in_reset);
             if (rst_core_n && !core_in_reset) begin
                 if (credit_sample || credit_init_sample) begin
                     credit_port_word(credit_init_sample, credit_sample, credit_peer_sample);
@@ -1313,6 +1371,42 @@ module coltsfoot_cmp_tb;
             tx_ready = tx_ready_hold ? 1'b0 : (random_range(1, 100) <= tx_ready_percent);
         end
     endtask
+
+    function automatic void check_sram_ports(input bit judge);
+        bit    read_allowed;
+        bit    write_allowed;
+        int    reads;
+        int    writes;
+        string read_port;
+        string write_port;
+        read_allowed = stored_tiles.size() > 0;
+        write_allowed = read_allowed || core_cycle <= north_kept_cycle + NORTH_WRITE_CYCLES
+                        || core_cycle <= lane_packet_cycle + LANE_WRITE_CYCLES;
+        reads = 0;
+        writes = 0;
+        for (int i = 0; i < SRAM_MACROS; i++) begin
+            if (sram_reads_sample[i] != sram_reads_seen[i]) begin
+                reads++;
+                read_port = sram_activity::names[i];
+            end
+            if (sram_writes_sample[i] != sram_writes_seen[i]) begin
+                writes++;
+                write_port = sram_activity::names[i];
+            end
+            sram_reads_seen[i] = sram_reads_sample[i];
+            sram_writes_seen[i] = sram_writes_sample[i];
+        end
+        if (!judge) return;
+        sram_reads_total += reads;
+        sram_writes_total += writes;
+        if (reads > 0 && !read_allowed) begin
+            fail($sformatf("read port of %s enabled (%0d read ports in this cycle) while no stored local tile awaits its merge result",
+                           read_port, reads));
+        end else if (writes > 0 && !write_allowed) begin
+            fail($sformatf("write port of %s enabled (%0d write ports in this cycle) while no stored local tile awaits its merge result, no kept local tile came in on the north port in %0d cycles and no packet word was on the lanes in %0d cycles",
+                           write_port, writes, NORTH_WRITE_CYCLES, LANE_WRITE_CYCLES));
+        end
+    endfunction
 
     function automatic void core_housekeeping();
         timed_event_t pending[$];
@@ -3733,6 +3827,7 @@ module coltsfoot_cmp_tb;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         verbose = $test$plusargs("verbose");
+        sram_ports = $test$plusargs("sram_ports");
         if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 12.345;
         random_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
         fab_period_ns = 20.0;
@@ -3821,6 +3916,17 @@ module coltsfoot_cmp_tb;
         east_active = 0;
         east_beat_held = 0;
         east_offer_cycle = 0;
+        north_kept_cycle = -1000;
+        lane_packet_cycle = -1000;
+        sram_reads_total = 0;
+        sram_writes_total = 0;
+        for (int i = 0; i < SLOTS; i++) slot_packet[i] = 0;
+        for (int i = 0; i < SRAM_MACROS; i++) begin
+            sram_reads_seen[i] = 0;
+            sram_writes_seen[i] = 0;
+            sram_reads_sample[i] = 0;
+            sram_writes_sample[i] = 0;
+        end
         core_cycle_time = 0.0;
         last_slot_index = 0;
         last_slot_time = 0.0;
@@ -3902,6 +4008,14 @@ module coltsfoot_cmp_tb;
         endcase
 
         start_case("end");
+        if (sram_ports && sram_activity::macros != SRAM_MACROS) begin
+            fail($sformatf("%0d SRAM port monitors bound, expected %0d", sram_activity::macros, SRAM_MACROS));
+        end
+        if (sram_ports && east_kind_seen[KIND_ROUND1] + east_kind_seen[KIND_FINAL] > 0
+                && (sram_reads_total == 0 || sram_writes_total == 0)) begin
+            fail($sformatf("SRAM monitors saw %0d read and %0d write port enables over %0d merge results", sram_reads_total,
+                           sram_writes_total, east_kind_seen[KIND_ROUND1] + east_kind_seen[KIND_FINAL]));
+        end
         if (rst_fab_n && rst_core_n) dump_registers();
         $display("bench: %0d east tiles (%0d forwarded, %0d round-1 results, %0d finals), %0d credit port words, %0d packets",
                  east_tiles_seen, east_kind_seen[0], east_kind_seen[1], east_kind_seen[2], credit_words_total,
