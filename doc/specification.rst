@@ -1074,8 +1074,11 @@ restart       Link restarts: a partner late at power-up, a lost answer and the r
               the init answer, the packet count from the restart flag, and an init request taken as the answer.
               A partner's init request among slot releases for the other partner while a forwarded tile waits
               for credit, swept over 0 to 10 idle words, and an answer that arrives as the repeated request
-              is queued: the init word leaves before the flagged tile's first beat. A status word with the
-              other frame bit while packets are dropped loses the waiting local tile.
+              is queued: the init word leaves before the flagged tile's first beat. A partner's init request
+              decoded in the very cycle in which our repeated request to it is queued, with the other
+              partner's request in the next lane word, so that the repeat waits behind two answers and the
+              forwarded tile behind the repeat. A status word with the other frame bit while packets are
+              dropped loses the waiting local tile.
 capture       Test mode with the scan clocks at 40 ns and scan_en low, resets through the bypass, tiles in test
               mode, and the return to functional mode with the resets held across the change.
 ============  ==================================================================================================
@@ -1092,13 +1095,24 @@ every slot release reaches the credit port within 4 cycles, that no SRAM sees a 
 one cycle, that every SRAM read falls where its pair's clock gate is enabled, that no tile starts without
 credit, and that no tile for a partner starts while an init word for that partner is queued.
 
+The bench holds the first beat of every flagged tile on tx_valid at least 3 cycles after the last init word for its
+partner on the credit port, because the tile may start only once the word is on the port and its first beat takes 3
+cycles or more from the start. On the RTL from before the interlock above, ``make init-order-fault`` shows the check
+failing in the restart case that meets our repeated request: the first beat comes 2 cycles after the repeat.
+
+The sign-off bench sees only the ports, so the SRAM port check (``make sram-ports``) runs every bench run again with a
+monitor on the pins of each SRAM macro. A read port may be enabled only while a kept local tile is stored whole and
+its merge result has not left the east port in full, and a write port also within 8 cycles of a kept north beat or
+32 cycles of a packet word on the lanes, so the idle run enables no SRAM port at all. With the tile store's read
+enable held at 1, the survivor of the mutant runs below, the idle run fails in its first cycles
+(``make sram-ports-fault``).
+
 The mutant runs of ``signoff run`` catch 30 of 30 mutants over all modules and 19 of 20 in control logic. The one
 survivor holds the tile store's local read enable at 1. Its extra reads never write the array, both readers sample
 the read data only three cycles after a real read, and the stored flags that the extra reads clear feed only the
-pair clock-gate enable, which the stuck enable keeps on, so the mutant changes power and nothing at the ports. An
-earlier draw also left a lane receiver's load enable inverted, whose extra loads rewrite the value already held.
-The bench's check that an init word precedes every flagged tile never fails on the RTL before the interlock above,
-since no port sequence found brings three or more release words ahead of the answer there.
+pair clock-gate enable, which the stuck enable keeps on, so the mutant changes power and nothing at the ports. The
+sign-off bench therefore cannot catch it, and the SRAM port check above does. An earlier draw also left a lane
+receiver's load enable inverted, whose extra loads rewrite the value already held.
 
 Protocol models
 ---------------
@@ -1194,9 +1208,10 @@ The project's own scripts measure what the sign-off command does not: clock inse
 both modes at ss and ff, the transition at every pin of every clock tree in both modes at ss, tt and ff against the
 clock-path limit, Gray-bus delay and spread, idle against full-load standard-cell power, a scan shift through
 every chain, a short four-state simulation in which no control output is unknown after reset (including a change of
-test_mode followed by reset), and the floorplan targets (utilization, pin sides, macro orientation, keep-outs,
-routing layers, chains). ``signoff run`` covers the bench on RTL and netlists, coverage, mutants, equivalence,
-crossings, timing in both modes at both corners, layout, IR drop, DRC and LVS.
+test_mode followed by reset), the SRAM port enables of every bench run (section Verification), and the floorplan
+targets (utilization, pin sides, macro orientation, keep-outs, routing layers, chains). ``signoff run`` covers the
+bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing in both modes at both corners, layout,
+IR drop, DRC and LVS.
 
 Figures measured so far, from the run records in ``runs/`` and the testbench:
 
