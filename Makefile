@@ -12,6 +12,7 @@ SIGNOFF_CONFIG := signoff/coltsfoot_cmp.toml
 -include scripts/checks.mk
 -include scripts/sim.mk
 -include scripts/layout_checks.mk
+-include scripts/views.mk
 
 .PHONY: help bench function early ci signoff signoff-run own-checks
 
@@ -22,7 +23,8 @@ help:
 	@echo "make early     sign-off constraint and tap checks on the placed database"
 	@echo "make model     the protocol models (not in CI)"
 	@echo "make bench-misses  bench cases that fail on the RTL for a listed cause, each with its expected failure"
-	@echo "make signoff   every stage to GDS, the whole sign-off run and the own checks on the final layout"
+	@echo "make views     the hand-off views of the final layout in build/views (GDS, LEF, netlists, SPEF, Liberty, SDC)"
+	@echo "make signoff   every stage to GDS, the whole sign-off run, the own checks and the views of the final layout"
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -38,8 +40,9 @@ early: $(BUILD)/flow/place/coltsfoot_cmp.odb
 ci: function bench-misses init-order-fault sram-ports sram-ports-fault place early check-floorplan \
     check-floorplan-fault four-state four-state-fault stitch scan-flush scan-flush-fault
 
-# Whole sign-off: the flow to GDS, the sign-off command on the final database, and the own checks on the final
-# layout. Every part runs even when an earlier one fails, and the target fails if any did.
+# Whole sign-off: the flow to GDS, the sign-off command on the final database, the own checks on the final layout,
+# and the hand-off views with their reports. Every part runs even when an earlier one fails, and the target fails if
+# any did.
 FINAL_DB := $(BUILD)/flow/final/coltsfoot_cmp.odb
 # Checks that share built inputs run in one group, in order; the groups run side by side, the longest first
 OWN_CHECK_GROUPS := check-idle-power+check-idle-power-fault four-state scan-flush check-floorplan \
@@ -73,6 +76,7 @@ signoff: $(FINAL_DB)
 	mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff/full.log 2>&1 & pid=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views views-fault || status=1; \
 	wait $$pid || status=1; \
 	tail -n 40 $(BUILD)/signoff/full.log; \
 	exit $$status
