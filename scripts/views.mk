@@ -148,9 +148,9 @@ sdc_session = VIEW_MODE=$(1) VIEW_SOURCE_SDC=constraints/$(1).sdc VIEW_LIBERTY=$
     VIEW_REFERENCE=$(HANDOFF_WORK)/$(1)_source_written.sdc \
     $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/plain_sdc.tcl > $(HANDOFF_DIR)/sdc/$(1).log 2>&1
 
-# mode, SDC to check, output folder
+# mode, SDC to check, folder of the log, folder of the constraints as read back
 sdc_check = VIEW_MODE=$(1) VIEW_PLAIN_SDC=$(2) VIEW_LIBERTY=$(LIB_SLOW) VIEW_NETLIST=$(HANDOFF_DIR)/$(FLOW_TOP).v \
-    VIEW_REFERENCE=$(HANDOFF_WORK)/$(1)_source_written.sdc VIEW_REREAD=$(3)/$(1)_plain_written.sdc \
+    VIEW_REFERENCE=$(HANDOFF_WORK)/$(1)_source_written.sdc VIEW_REREAD=$(4)/$(1)_plain_written.sdc \
     sta -no_splash -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl > $(3)/$(1)_check.log 2>&1
 
 $(HANDOFF_SDC) &: $(HANDOFF_WORK)/sdc.stamp $(HANDOFF_SPEF) $(HANDOFF_NETLISTS) | $(SRAM_LIB_RUN)
@@ -159,7 +159,7 @@ $(HANDOFF_SDC) &: $(HANDOFF_WORK)/sdc.stamp $(HANDOFF_SPEF) $(HANDOFF_NETLISTS) 
 	@echo "views: constraints $(HANDOFF_MODES)"
 	@$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ENV) $(call sdc_session,$(mode)) &) wait
 	@echo "views: constraints read back alone"
-	@$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ENV) $(call sdc_check,$(mode),$(HANDOFF_DIR)/sdc/$(mode).sdc,$(HANDOFF_DIR)/sdc) &) wait
+	@$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ENV) $(call sdc_check,$(mode),$(HANDOFF_DIR)/sdc/$(mode).sdc,$(HANDOFF_DIR)/sdc,$(HANDOFF_WORK)) &) wait
 	@status=0; \
 	for mode in $(HANDOFF_MODES); do \
 	    log=$(HANDOFF_DIR)/sdc/$$mode; \
@@ -222,7 +222,7 @@ views-fault-sdc_%: $(HANDOFF_SDC) | $(SRAM_LIB_RUN)
 	@mkdir -p $(HANDOFF_FAULT_DIR)/sdc_$*
 	@$(plant_sdc_$*) $(HANDOFF_DIR)/sdc/func.sdc > $(HANDOFF_FAULT_DIR)/sdc_$*/func.sdc
 	@if cmp -s $(HANDOFF_DIR)/sdc/func.sdc $(HANDOFF_FAULT_DIR)/sdc_$*/func.sdc; then echo "fault sdc_$*: could not be planted"; exit 1; fi
-	@if $(HANDOFF_ENV) $(call sdc_check,func,$(HANDOFF_FAULT_DIR)/sdc_$*/func.sdc,$(HANDOFF_FAULT_DIR)/sdc_$*); then \
+	@if $(HANDOFF_ENV) $(call sdc_check,func,$(HANDOFF_FAULT_DIR)/sdc_$*/func.sdc,$(HANDOFF_FAULT_DIR)/sdc_$*,$(HANDOFF_FAULT_DIR)/sdc_$*); then \
 	    echo "fault sdc_$*: the check passed on the faulty constraints"; exit 1; \
 	fi
 	@grep -F '$(expect_sdc_$*)' $(HANDOFF_FAULT_DIR)/sdc_$*/func_check.log \
