@@ -2,22 +2,371 @@
 Coltsfoot-CMP integration notes
 ===============================
 
-Each of the four render dies carries one copy of the block. Its west edge takes the four lanes from the die-to-die
-PHY, its north edge the local tiles from the render target, its east edge feeds the transmit link layer and the
-display controller, and its south edge sits on the chip fabric. This note lists what the chip must do around the
-block. The ports are specified in ``doc/interface.rst`` and the formats and rules in ``doc/specification.rst``.
+Each of the four render dies carries one copy of the block, a hard macro of 3,460 x 1,730 um on sky130hd. Its west
+edge takes the four lanes from the die-to-die PHY, its north edge the local tiles from the render target, its east
+edge feeds the transmit link layer and the display controller, and its south edge sits on the chip fabric, with the
+test pins in the middle of that edge. Signals are routed inside the block on met1 to met4. The block's met5 holds only
+its supply straps, which are its supply pins and stand where the chip's straps cross it.
+
+This note gives what the chip must do around the block. The ports and registers are specified in the interface
+specification, and the formats and rules in the specification. The layout figures come from run 17, the last routed
+run (RTL frozen at commit 69ab6fd, flow scripts of commit 27291ec), which is not signed off: sign-off ends OPEN on
+antennas and electrical rules, and clk_core misses its insertion and skew caps and idle power its limit (see the run
+record). Figures that rest on the SRAM's typical-only model are marked as estimates and listed at the end.
 
 
-Gather on the display die
-=========================
+Hand-off views
+==============
 
-The block sends this die's 1,280 final tiles a frame on its east port as kind 2, with its own die ID as destination,
-and nothing else of the gather. On the display die the final tiles of the other three dies reach the display
-controller through the link layer, outside this block. Bringing them in on these lanes would add 3,840 packets a
-frame to the 3,840 peer tiles that the lanes already carry, and take 96% of the lane time.
+``make views`` builds every view from the final database and GDS into build/views and never starts a flow stage.
+``make signoff`` runs it after its own checks. The views below were built from run 17's final database.
 
-The link layer therefore routes by the header: kind 0 tiles to the round-1 partner, kind 1 tiles to the round-2
-partner, and kind 2 tiles to the display controller, over the link when the display controller is on another die.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - view
+     - file in build/views
+     - run 17
+   * - layout
+     - coltsfoot_cmp.gds
+     - 117.3 MB
+   * - abstract
+     - coltsfoot_cmp.lef
+     - 99 kB, 614 signal pins, 2 supply pins
+   * - netlist, without and with supplies
+     - coltsfoot_cmp.v, coltsfoot_cmp.pg.v
+     - 11.6 MB, 16.6 MB
+   * - parasitics at max, nominal and min RC
+     - spef/coltsfoot_cmp.max.spef, .nom.spef, .min.spef
+     - 70.1 MB, 69.3 MB, 68.7 MB
+   * - timing models
+     - lib/coltsfoot_cmp_MODE_CORNER.lib, MODE func or shift, CORNER ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95
+     - 420 kB (func), 428 kB (shift)
+   * - constraints
+     - sdc/func.sdc, sdc/shift.sdc
+     - 448 kB, 1.47 MB
+   * - reports of the same run
+     - reports/clocks.txt, reports/gray.txt, reports/idle_power.txt
+     - clock insertion and skew, Gray buses, idle power
+   * - sizes and checksums
+     - manifest.txt
+     -
+
+The netlists leave out the fill cells, and nets named like an instance carry the suffix _net in the netlists and the
+SPEF alike (none in run 17). The timing models pair with the SPEF of their RC (max at ss, nominal at tt, min at ff).
+
+Each view is checked as it is built. The abstract has a pin of the same layer and shape for every port of the
+database. Each timing model reads back alone with a pin for every signal pin of the abstract and the two supply pins.
+Each SDC is read alone in a fresh session with the netlist and the slow Liberty, without an error or a warning, and
+gives exactly the constraints that its source gave on the layout. ``make views-fault`` shows each check failing on a
+planted fault.
+
+The abstract obstructs met1 to met4 over the whole block, and leaves met5 open apart from the supply pins. The SDCs
+are plain SDC with every object named, and each exception and case analysis carries its reason as a comment. Their
+port budgets count from the register clock pin that the source SDC chose at ss, and their SRAM derates are those of
+the slow corner (2.1 late). At tt and ff the source SDC takes the SRAM's arcs 10% slower instead.
+
+The timing models were written one corner to a session, because with several corners loaded the fast model would get
+the slow clock-to-output and hide hold misses at the top. They were written without the SDC's driving cells, which
+write_timing_model would count into every arc. The models carry the clock tree as clock-tree-path arcs, for clk_core
+at ss from 2.98 ns (earliest, rising) to 3.68 ns (latest, falling) in run 17. These lie 5 to 6% under the clock
+script's arrivals below, about what the 5% OCV derate and the clock port's driving cell add there, so the chip applies
+its own OCV to the models.
+
+
+Floorplan and pins
+==================
+
+The figures below are for the block in orientation R0. Every pin is 1 um deep at the block's edge.
+
+=====  =====  ======  =============================================================================
+edge   pins   layer   contents
+=====  =====  ======  =============================================================================
+west   157    met3    four lanes, lane 0 at the top, each with its clock and reset, and scan_clk_rx
+north  166    met2    lt_data over the local banks, lt_header, lt_first, lt_valid, lt_ready, clk_core,
+                      scan_clk_core and rst_core_n over the top centre gap
+east   167    met3    the tx and credit ports, along the middle band
+south  124    met2    AHB-Lite, clk_fab, scan_clk_fab, rst_fab_n, test_mode, scan_en and the scan ports
+=====  =====  ======  =============================================================================
+
+Over the block the chip has no layer for its own signals: met1 to met4 are obstructed, and met5 carries the supply
+straps. The chip's met5 straps must run on the block's straps (see Power).
+
+
+Power
+=====
+
+The block's grid has met1 rails, met4 straps and met5 straps, and each SRAM ring on met4 meets the met5 straps that
+cross it. The met5 straps are the supply pins VPWR (USE POWER) and VGND (USE GROUND). They are horizontal, 1.6 um
+wide, and run from x = 11.04 um to x = 3,448.62 um of the block, over the whole core. They repeat every 27.2 um on
+each net, the two nets 13.6 um apart, from the power grid script's pitch of 27.2 um and offset of 13.6 um above the
+core's lower edge at y = 10.88 um:
+
+======  =======  ============================================
+supply  straps   strap centres, block coordinates
+======  =======  ============================================
+VGND    63       y = 24.48 + 27.2 k um, k = 0 to 62
+VPWR    62       y = 38.08 + 27.2 k um, k = 0 to 61
+======  =======  ============================================
+
+The chip's met5 grid over the block must have the same pitch, width and order, and the block must be placed so that
+the chip's straps lie on its own. For example, a block placed at y = Y on a chip whose VGND straps are centred at
+y = c + 27.2 n needs Y + 24.48 = c + 27.2 m for some whole m. The straps stop 11 um inside the block's west and
+east edges, so they cannot be met by abutment at the edge.
+
+Static IR drop has a limit of 3% per rail at 1.60 V, 48 mV, and the block's drop and the chip's drop add. The block's
+own drop in run 17, at ss with 140.3 mW of workload power and every met5 strap fed over its whole length, is 1.04 mV
+on VPWR and 2.66 mV on VGND (an estimate, see the last section). The chip may therefore spend up to 46.9 mV on VPWR and
+45.3 mV on VGND from its supply to the block's met5 straps, along those straps included, since the block's figure
+takes them as ideal. At 140.3 mW the block draws about 88 mA per rail.
+
+
+Clocks
+======
+
+======================  ==========================================================================
+clock                   requirement
+======================  ==========================================================================
+clk_core                81 MHz from the display PLL, 3/4 of the 108 MHz pixel clock
+rxclk0 to rxclk3        each lane's recovered clock, 62.5 MHz +/-300 ppm
+clk_fab                 50 MHz at most
+scan clocks             25 MHz, all three in phase from one source, in shift mode only
+======================  ==========================================================================
+
+Every clock must be free of glitches at its port, and every clock that a reset must reach has to run during that
+reset, because the far half of each crossing is cleared through a synchronizer in its own clock. A lane clock that
+may stop or glitch while its CDR is out of lock must therefore have its lane reset held asserted until the CDR is
+locked again, and for 200 ns after.
+
+Each root has its test clock mux at its input pins. clk_core and clk_fab sit 4.6 um from their test clocks, and
+scan_clk_rx sits between lanes 1 and 2 and feeds all four lane muxes. Pin centres in block coordinates (run 17):
+
+================  ======  ======  ===================
+pin               edge    layer   centre (um)
+================  ======  ======  ===================
+clk_core          north   met2    x = 1,729.83
+scan_clk_core     north   met2    x = 1,725.23
+rxclk0            west    met3    y = 1,140.70
+rxclk1            west    met3    y = 950.30
+rxclk2            west    met3    y = 753.78
+rxclk3            west    met3    y = 563.38
+scan_clk_rx       west    met3    y = 863.94
+clk_fab           south   met2    x = 1,729.83
+scan_clk_fab      south   met2    x = 1,725.23
+================  ======  ======  ===================
+
+The insertion delays below are the clock script's figures on run 17's routed layout, the late arrival of the rising
+edge from the pin to every register and SRAM clock pin, with the 5% OCV derate. The mean arrival is sign-off's figure
+from which the port budgets count.
+
+.. list-table:: Clock insertion, run 17 (ns)
+   :header-rows: 1
+   :widths: 20 8 12 12 10 12 12 10 14
+
+   * - clock
+     - sinks
+     - ss latest
+     - ss earliest
+     - ss skew
+     - ff latest
+     - ff earliest
+     - ff skew
+     - mean ss / ff
+   * - clk_core
+     - 5,734
+     - 3.775
+     - 3.167
+     - 0.608
+     - 1.361
+     - 1.144
+     - 0.217
+     - 3.193 / 1.163
+   * - rxclk0
+     - 732
+     - 2.223
+     - 1.981
+     - 0.241
+     - 0.820
+     - 0.717
+     - 0.103
+     - 2.018 / 0.724
+   * - rxclk1
+     - 732
+     - 2.298
+     - 1.942
+     - 0.357
+     - 0.832
+     - 0.698
+     - 0.134
+     - 2.064 / 0.744
+   * - rxclk2
+     - 732
+     - 2.281
+     - 1.994
+     - 0.287
+     - 0.819
+     - 0.726
+     - 0.093
+     - 2.061 / 0.744
+   * - rxclk3
+     - 732
+     - 2.272
+     - 1.999
+     - 0.273
+     - 0.820
+     - 0.719
+     - 0.101
+     - 2.086 / 0.749
+   * - clk_fab
+     - 153
+     - 1.411
+     - 1.380
+     - 0.031
+     - 0.521
+     - 0.502
+     - 0.019
+     - 1.328 / 0.489
+   * - scan_clk_core
+     - 5,734
+     - 3.779
+     - 3.172
+     - 0.608
+     - 1.362
+     - 1.145
+     - 0.217
+     - 3.197 / 1.164
+   * - scan_clk_rx, lanes 0 to 3
+     - 4 x 732
+     - 2.622 to 2.698
+     - 2.342 to 2.402
+     - 0.357
+     - 0.972 to 0.984
+     - 0.851 to 0.879
+     - 0.134
+     - 2.439 / 0.886
+   * - scan_clk_fab
+     - 153
+     - 1.388
+     - 1.357
+     - 0.031
+     - 0.513
+     - 0.494
+     - 0.019
+     - 1.306 / 0.481
+
+The caps are 3.5 ns and 0.6 ns for clk_core and 3.0 ns and 0.5 ns for each lane clock, at ss. clk_core misses both
+by 0.275 ns and 0.008 ns in run 17, so the chip's clk_core tree must allow for up to 3.775 ns inside the block.
+scan_clk_rx feeds all four lane trees through the lane muxes, which adds about 0.4 ns to each of them at ss.
+
+
+Port timing
+===========
+
+Every port budget counts from the rising edge of its clock as it reaches the block's registers, that is from the
+clock's mean arrival in the table above (the SDC names the register clock pin nearest that mean as -reference_pin).
+A maximum input delay of 7.0 ns on a lane input therefore means that the input must arrive at its pin at most 7.0 ns
+after the rising edge of rxclkK reaches the block's registers, about 2.064 + 7.0 = 9.064 ns after the edge at the
+rxclk1 pin at ss in run 17. The minimum delays are 0.0 ns, so an input must hold until that same arrival, about
+0.744 ns after the edge at the rxclk1 pin at ff. An output budget of 6.2 ns leaves the chip 6.2 ns from the block's
+pin to its capturing register, when that register's clock arrives with the block's mean arrival. Every output comes
+from a flop, and no path runs combinationally from an input to an output.
+
+.. list-table:: Port budgets, functional mode (ns)
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - ports
+     - clock, edge
+     - input max / min
+     - output max / min
+     - part of the period
+   * - rxK_data, rxK_ctrl, rxK_valid
+     - rxclkK, rising
+     - 7.0 / 0.0
+     -
+     - 7.0 of 15.995
+   * - lt_data, lt_header, lt_first, lt_valid, lt_ready
+     - clk_core, rising
+     - 5.5 / 0.0
+     - 5.5 / 0.0
+     - 5.5 of 12.345
+   * - tx_data, tx_header, tx_first, tx_valid, tx_credit, tx_credit_init, tx_credit_peer, tx_ready
+     - clk_core, rising
+     - 6.2 / 0.0
+     - 6.2 / 0.0
+     - 6.2 of 12.345
+   * - ahb_* inputs and outputs, ahb_irq
+     - clk_fab, rising
+     - 9.0 / 0.0
+     - 9.0 / 0.0
+     - 9.0 of 20.0
+   * - scan_en, test_mode
+     - clk_core, rising
+     - 3.71 / 0.0
+     -
+     - 30%
+   * - scan_in[k], scan_out[k], chains 0 to 10
+     - clk_core, rising
+     - 3.71 / 0.0
+     - 3.71 / 0.0
+     - 30%
+   * - scan_in[k], scan_out[k], chains 11 to 14
+     - rxclk0 to rxclk3, rising
+     - 4.80 / 0.0
+     - 4.80 / 0.0
+     - 30%
+   * - scan_in[15], scan_out[15]
+     - clk_fab, rising
+     - 6.0 / 0.0
+     - 6.0 / 0.0
+     - 30%
+   * - rst_core_n, rst_rxK_n, rst_fab_n
+     - none
+     - at most 6.0 to the synchronizers, no hold check
+     -
+     -
+
+In shift mode every port has 12.0 ns of the 40 ns shift period both ways, with minimum delays of 0.0 ns, counted
+from the rising edge of one test clock: scan_clk_rx for the lane inputs and lane resets, scan_clk_core for the north
+and east ports, rst_core_n, scan_en and test_mode, scan_clk_fab for the AHB ports and rst_fab_n, and the chain's
+test clock for scan_in[k] and scan_out[k].
+
+The chip's clock tree must therefore balance its own sinks at each interface against the block's mean arrival, not
+against the block's clock pin. A north source register on the chip whose clk_core arrives 3.2 ns after the block's
+clk_core pin at ss, and 1.2 ns after it at ff, sees the full 5.5 ns budget in both corners.
+
+
+Resets
+======
+
+Every reset is asynchronous and active low, asserted at once and released through a reset synchronizer in its own
+domain. The port's path to its synchronizers is bounded at 6.0 ns and has no hold check, so a reset net needs no
+timing from the chip beyond being free of glitches.
+
+============  ==========  ===================  ====================================================
+reset         domain      minimum assertion    clears
+============  ==========  ===================  ====================================================
+rst_rxK_n     rxclkK      200 ns               lane K's receiver and both halves of its buffer
+rst_core_n    clk_core    200 ns               the core, both stores, credits and counters
+rst_fab_n     clk_fab     200 ns               the AHB slave and the fabric half of the registers
+============  ==========  ===================  ====================================================
+
+The 200 ns are derived in the specification (section Minimum reset length). The longest need is 166 ns, a reset
+applied in test mode, where every crossing clears through synchronizers on the 40 ns test clocks. The resets may be
+asserted and released in any order. At power-up all of them stay asserted until every clock runs, and for 200 ns
+after. Every reset is also held asserted across a change of test_mode and for 200 ns after it, because the clock
+muxes and the reset bypass switch then.
+
+A fabric reset returns CONFIG to its reset values (die 0, two slots for each partner), and the core takes them over.
+A fabric reset alone does not restart the link, because the core restarts only on the first configuration copy after
+a core reset, and a later copy only updates the die ID and the shares. On a running die with any other configuration
+a fabric reset must therefore go with a core reset, which is released only after CONFIG has been written again.
+
+The AHB slave holds ahb_hreadyout low while it is in reset and until the third rising edge of clk_fab after
+rst_fab_n rises, which departs from the AHB-Lite advice that a slave drives HREADYOUT high in reset. The interconnect
+must not address the block until ahb_hreadyout has risen. An address phase that it samples in that window with HREADY
+from another slave would be lost.
 
 
 Link layer
@@ -50,41 +399,16 @@ its receive side delivers the partners' traffic on this die's lanes. It must:
   so the link layer never has to wait for credit with a tile half sent.
 
 
-Clocks
-======
+Gather on the display die
+=========================
 
-======================  ==========================================================================
-clock                   requirement
-======================  ==========================================================================
-clk_core                81 MHz from the display PLL, 3/4 of the 108 MHz pixel clock
-rxclk0 to rxclk3        each lane's recovered clock, 62.5 MHz +/-300 ppm
-clk_fab                 50 MHz at most
-scan clocks             25 MHz, all three in phase from one source, in shift mode only
-======================  ==========================================================================
+The block sends this die's 1,280 final tiles a frame on its east port as kind 2, with its own die ID as destination,
+and nothing else of the gather. On the display die the final tiles of the other three dies reach the display
+controller through the link layer, outside this block. Bringing them in on these lanes would add 3,840 packets a
+frame to the 3,840 peer tiles that the lanes already carry, and take 96% of the lane time.
 
-Every clock must be free of glitches at its port, and every clock that a reset must reach has to run during that
-reset, because the far half of each crossing is cleared through a synchronizer in its own clock. A lane clock that
-may stop or glitch while its CDR is out of lock must therefore have its lane reset held asserted until the CDR is
-locked again, and for 200 ns after.
-
-
-Resets
-======
-
-Every reset is asynchronous and active low, and must be held asserted for at least 200 ns, whose derivation is in the
-specification (section Minimum reset length). The resets may be asserted and released in any order. At power-up
-all of them stay asserted until every clock runs, and for 200 ns after. Every reset is also held asserted across a
-change of test_mode and for 200 ns after it, because the clock muxes and the reset bypass switch then.
-
-A fabric reset returns CONFIG to its reset values (die 0, two slots for each partner), and the core takes them over.
-A fabric reset alone does not restart the link, because the core restarts only on the first configuration copy after
-a core reset, and a later copy only updates the die ID and the shares. On a running die with any other configuration
-a fabric reset must therefore go with a core reset, which is released only after CONFIG has been written again.
-
-The AHB slave holds ahb_hreadyout low while it is in reset and until the third rising edge of clk_fab after
-rst_fab_n rises, which departs from the AHB-Lite advice that a slave drives HREADYOUT high in reset. The interconnect
-must not address the block until ahb_hreadyout has risen. An address phase that it samples in that window with HREADY
-from another slave would be lost.
+The link layer therefore routes by the header: kind 0 tiles to the round-1 partner, kind 1 tiles to the round-2
+partner, and kind 2 tiles to the display controller, over the link when the display controller is on another die.
 
 
 Software
@@ -109,36 +433,73 @@ IRQ_STATUS and the counters and clears the causes it has handled by writing ones
 and only a core reset clears them.
 
 
+Idle state and power
+====================
+
+The block is idle when the lanes carry idle words (32'h1C1C1C1C) and markers and no tiles arrive, with every clock
+running, test_mode and scan_en low and no reset asserted. Only the lane monitors, the pointer synchronizers, the
+alignment and restart control, the register handshakes and the clock trees then toggle. The chip need not stop any
+clock for idle, and must not stop a clock whose domain it may reset (see Clocks).
+
+On run 17's routed layout at ss, the idle-power script measures 25.95 mW of standard-cell power in idle (25.59 mW
+dynamic, 0.35 mW leakage) against 63.65 mW on the bench's workload, 40.8% against the specification's limit of 15%.
+Most of the idle power is in the clock trees. These figures leave the SRAMs out, and their idle draw has not been
+measured. Sign-off's power for the whole block on the workload at ss is 140.3 mW, of which 79.3 mW are the SRAMs (an
+estimate) and 29.3 mW the clock tree.
+
+
 Test
 ====
 
-The tester drives scan_clk_core, scan_clk_rx and scan_clk_fab in phase from one 25 MHz source, with test_mode and
-scan_en high during shift. Each test clock pin sits beside the functional clock pins it replaces, so the shift trees
-are the functional trees. There are 16 chains, chain k from scan_in[k] to scan_out[k]: chains 0 to 10 on clk_core,
-11 to 14 on rxclk0 to rxclk3, 15 on clk_fab. The lane chains are the longest, about 760 flops at EB_DEPTH 16 and
-1,330 at 32.
+Shift mode is entered with test_mode high, which selects the test clock at every root mux and lets every reset port
+past its synchronizer, and scan_en high, which makes every flop shift and opens every clock gate. The tester drives
+scan_clk_core, scan_clk_rx and scan_clk_fab in phase from one 25 MHz source. Each chain stays inside one functional
+domain, so no chain needs a lockup latch.
+
+.. list-table:: Scan chains, stitched in the database of runs 12 to 17
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - chains
+     - test clock (functional domain)
+     - flops per chain
+     - ports
+   * - 0 to 10
+     - scan_clk_core (clk_core)
+     - 520, and 519 on chains 3 and 9
+     - scan_in[k] to scan_out[k]
+   * - 11 to 14
+     - scan_clk_rx (rxclk0 to rxclk3)
+     - 732
+     - scan_in[k] to scan_out[k]
+   * - 15
+     - scan_clk_fab (clk_fab)
+     - 153
+     - scan_in[15] to scan_out[15]
+
+A full load takes 732 shift cycles, set by the lane chains, 29.3 us at 25 MHz. The scan flush of run 17 shifted 817
+cycles through all 16 chains on the final netlist and passed. The SRAMs are not in the chains, and their wrapper
+registers are. All test pins are on met2 at the south edge, in the bottom centre gap: scan_en at x = 1,686.59 um,
+test_mode at 1,690.73 um, scan_in[0] to scan_in[15] from 1,694.41 to 1,767.09 um and scan_out[0] to scan_out[15] from
+1,771.23 to 1,831.49 um.
 
 In test mode the reset ports drive the flops directly, so they must be held released during shift. Capture is not a
 timed mode of the block, so patterns should not rely on a capture across two domains, and in particular should mask
 the first stage of every synchronizer.
 
 
-Power
-=====
+Estimates
+=========
 
-The chip's met5 straps run over the block and are its supply pins. The block's grid has met1 rails and met4
-straps, and each SRAM ring on met4 meets the met5 straps that cross it. The block's static IR budget, 3% of 1.60 V
-(48 mV) per rail at the slow corner, counts from the met5 straps down. The chip's own drop to those straps is the
-chip's share and adds to it. Each SRAM is counted at 6 mW, and at full load the block draws about 46 mA per rail, an
-estimate from the specification's power budget.
+The SRAM has a typical view only, so these figures are estimates:
 
+* every setup and hold slack on a path into or out of an SRAM, in both modes and at every corner, since the SDC
+  derates the typical arcs (2.1 times late at ss, 10% at tt and ff). The half-cycle SRAM read is the tightest of them,
+* the SRAMs' power, 79.3 mW of the 140.3 mW that sign-off gives for the workload at ss in run 17, since it comes from
+  the typical view at 9.5 to 10.4 mW a macro where the specification counts 6 mW,
+* the block's supply current and its own static IR drop (1.04 mV on VPWR, 2.66 mV on VGND in run 17), which rest on
+  that power, and with them the IR share left to the chip,
+* any idle power that includes the SRAMs.
 
-Port timing
-===========
-
-The block's budgets leave the rest of each period to the chip: lane inputs arrive 7.0 ns after rxclkK (the PHY sits
-at the west edge), north inputs 5.5 ns after clk_core and lt_ready is due 5.5 ns before the next edge, east outputs
-have 6.2 ns outside the block and tx_ready arrives 6.2 ns after clk_core, and the AHB signals have 9.0 ns each way.
-The budgets count from the mean clock arrival at the block's registers, so the chip's clock tree must balance its
-own sinks at these interfaces against the block's insertion delays, which are to be measured on the routed layout by
-the clock script.
+The clock insertion figures take only the SRAMs' clock-pin load from that view, and the standard-cell idle power
+none of it.

@@ -97,9 +97,12 @@ stops on an unconstrained endpoint, a constraint that matches nothing, an illega
 `signoff run --early` on the placed database, the floorplan and scan checker, the four-state simulation and the scan
 flush through the stitched chains, each own check with its fault cases.
 
-`make signoff` runs every stage to GDS, the whole `signoff run` on the final database and the own checks on the
-final layout (four-state, scan flush, floorplan, clock insertion and skew, clock-path slew, Gray buses and idle
-power, with their faults). Stages run
+`make signoff` runs every stage to GDS, the whole `signoff run` on the final database, the own checks on the
+final layout (four-state, scan flush, floorplan, clock insertion and skew, clock-path slew, SRAM pin transitions,
+Gray buses and idle power, with their faults) and `make views`, which builds the hand-off views from the final
+database into build/views (GDS, abstract, netlists, SPEF at max, nominal and min RC, Liberty models of both modes at
+ss, tt and ff, plain SDC of both modes, and the clock, Gray-bus and idle-power reports of the same run;
+doc/integration.rst lists them). Stages run
 one at a time with `make synth`, `make scan`, `make floorplan`, `make pdn`, `make place`, `make stitch`, `make cts`,
 `make route`, `make eco`, `make eco_shift` and `make finish` (`ECO_SHIFT=no` leaves the shift-mode ECO round out).
 Each stage keeps a hash of its inputs and reruns only when their content changes. Outputs go to build/, which may
