@@ -1,5 +1,4 @@
-# Abstract against the final database: a pin for every port on its own layer and place, the supply straps as
-# supply pins, and obstructions on the signal layers
+# Abstract against the final database
 source [file join [file dirname [info script]] .. layout_checks load.tcl]
 
 need_file $::env(VIEW_DB) database

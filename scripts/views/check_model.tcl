@@ -1,4 +1,4 @@
-# A timing model read alone: its one cell, with a pin for every signal pin of the abstract and its supply pins
+# Timing model read alone, against the abstract's pins
 proc fail {message} {
     puts "FAIL timing model: $message"
     exit 1

@@ -1,5 +1,4 @@
-# A plain SDC read alone in a fresh session with the netlist view and the slow Liberty: no error, no warning, and
-# the same constraints as its source SDC gave on the layout, compared as both sessions write them out
+# Plain SDC read alone with the netlist view, against its source SDC
 set mode $::env(VIEW_MODE)
 set plain $::env(VIEW_PLAIN_SDC)
 

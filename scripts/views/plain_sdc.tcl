@@ -1,6 +1,4 @@
-# Plain SDC of one mode for chip integration. The mode's SDC runs on the final layout, and every constraint that it
-# sets is written out with its objects by name, its port budgets against the reference pins chosen there, and the
-# comment that stands over it in the source, so that the file needs no procs and no other file.
+# Plain SDC of one mode for chip integration
 source [file join [file dirname [info script]] .. layout_checks load.tcl]
 set_thread_count $::env(VIEW_THREADS)
 
@@ -19,7 +17,10 @@ need_file $::env(VIEW_SPEF) "max RC parasitics"
 read_spef $::env(VIEW_SPEF)
 require_annotated
 
-# Constraint commands, each recorded with the line of the source SDC that issued it
+# Constraint commands, each recorded with the line of the source SDC that issued it. The mode's SDC then runs on the
+# final layout, and every constraint that it sets is written out with its objects by name, its port budgets against
+# the reference pins chosen here, and the comment that stands over it in the source, so that the file needs no procs
+# and no other file.
 set constraint_commands {
     create_clock create_generated_clock set_clock_groups set_clock_uncertainty set_clock_latency
     set_clock_transition set_propagated_clock set_clock_sense set_sense set_case_analysis set_logic_zero
