@@ -167,6 +167,8 @@ ECO_HOLD_MARGIN ?= 0.1
 ECO_SLEW_MARGIN ?= 20
 # 1: each round first mends the clock tree on its extraction (clock pin slew, early leaves padded); 0: left alone
 ECO_CLOCK_REPAIR ?= 1
+# Electrical repairs after the last antenna diode, in the last round only
+ECO_ELECTRICAL_PASSES ?= 2
 ECO_ENV = RCX_RULES_MAX=$(RCX_RULES).max.calibre RCX_RULES_MIN=$(RCX_RULES).min.calibre ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
     ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_REPAIR=$(ECO_CLOCK_REPAIR) SDC_SHIFT=constraints/shift.sdc $(ROUTE_ENV) HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
@@ -175,10 +177,10 @@ eco: $(FLOW_DIR)/eco/$(FLOW_TOP).odb
 eco_shift: $(FLOW_DIR)/eco_shift/$(FLOW_TOP).odb
 
 $(FLOW_DIR)/eco/stamp: $(FLOW_DIR)/route/stamp FORCE
-	$(call stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(RCX_RULES).max.calibre $(RCX_RULES).min.calibre $(filter %stamp,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_REPAIR) $(ROUTE_ADJUST))
+	$(call stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(RCX_RULES).max.calibre $(RCX_RULES).min.calibre $(filter %stamp,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_REPAIR) $(ECO_ELECTRICAL_PASSES) $(ECO_SHIFT) $(ROUTE_ADJUST))
 
 $(FLOW_DIR)/eco/$(FLOW_TOP).odb: $(FLOW_DIR)/eco/stamp | $(FLOW_DIR)/route/$(FLOW_TOP).odb
-	$(call run_stage,eco,route,ECO_MODE=func $(ECO_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl)
+	$(call run_stage,eco,route,ECO_MODE=func ECO_ELECTRICAL_PASSES=$(if $(filter yes,$(ECO_SHIFT)),0,$(ECO_ELECTRICAL_PASSES)) $(ECO_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl)
 	@cat $(FLOW_DIR)/eco/slack.txt
 
 # ECO_SHIFT=no leaves the shift round out. Its detailed route stopped on connectivity breaks (DRT-0206) while the
@@ -187,10 +189,10 @@ ECO_SHIFT ?= yes
 ECO_LAST := $(if $(filter yes,$(ECO_SHIFT)),eco_shift,eco)
 
 $(FLOW_DIR)/eco_shift/stamp: $(FLOW_DIR)/eco/stamp FORCE
-	$(call stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/load.tcl constraints/shift.sdc $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(RCX_RULES).max.calibre $(RCX_RULES).min.calibre $(filter %stamp,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_REPAIR) $(ROUTE_ADJUST))
+	$(call stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/load.tcl constraints/shift.sdc $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(RCX_RULES).max.calibre $(RCX_RULES).min.calibre $(filter %stamp,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_REPAIR) $(ECO_ELECTRICAL_PASSES) $(ROUTE_ADJUST))
 
 $(FLOW_DIR)/eco_shift/$(FLOW_TOP).odb: $(FLOW_DIR)/eco_shift/stamp | $(FLOW_DIR)/eco/$(FLOW_TOP).odb
-	$(call run_stage,eco_shift,eco,ECO_MODE=shift $(ECO_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl)
+	$(call run_stage,eco_shift,eco,ECO_MODE=shift ECO_ELECTRICAL_PASSES=$(ECO_ELECTRICAL_PASSES) $(ECO_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl)
 	@cat $(FLOW_DIR)/eco_shift/slack.txt
 
 # Fill, final database, netlist, DEF, GDS merged with the kit's cell and SRAM layouts, and a picture

@@ -608,18 +608,19 @@ route_changes $before
 
 # Electrical repair after the last diode
 # The antenna rounds put diodes on nets that the repair had left just within the slew limit: 62 of the 87 pins
-# over at sign-off in run 17 were diodes on nets into the SRAM strips. The written database is extracted again,
-# and while pins are over, the repair runs once more on that extraction and its changes are routed and repaired for
-# antennas, at most twice.
+# over at sign-off in run 17 were diodes on nets into the SRAM strips. In the last round the written database is
+# extracted again, and while pins are over, the repair runs once more on that extraction and its changes are routed
+# and repaired for antennas, at most ECO_ELECTRICAL_PASSES times. An earlier round leaves this to the next one,
+# whose own repair starts from a fresh extraction.
 set electrical_pass 0
-while 1 {
+while {$::env(ECO_ELECTRICAL_PASSES) > 0} {
     write_db [file join $stage_dir $top.odb]
     extract [file join $stage_dir $top.odb] ${mode}_pass[incr electrical_pass]
     unset_case_analysis [get_ports {scan_en test_mode}]
     set slew_over [sta::max_slew_violation_count]
     set cap_over [sta::max_capacitance_violation_count]
     puts "eco: electrical pass $electrical_pass: $slew_over slew and $cap_over capacitance violations"
-    if {($slew_over == 0 && $cap_over == 0) || $electrical_pass > 2} {
+    if {($slew_over == 0 && $cap_over == 0) || $electrical_pass > $::env(ECO_ELECTRICAL_PASSES)} {
         set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports {scan_en test_mode}]
         break
     }
