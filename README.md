@@ -80,8 +80,9 @@ Open, each listed in signoff/pending:
   counterexample, and the bench case restart_twice, run by `make bench-misses`, shows it at the ports); the restart
   number that would cure it is not built. An unflagged tile in flight across a restart can cost one extra restart
   (specification, Status words and lost tiles).
-- The init-order check in the bench does not fail on the RTL before the interlock. Mutant 96 (a tile-store read
-  enable stuck at 1) survives; its extra reads reach no output.
+- Mutant 96 (a tile-store read enable stuck at 1) survives the sign-off's mutant run, whose bench sees only the
+  ports, where its extra reads change nothing. The project's SRAM port check (`make sram-ports`, a monitor on every
+  SRAM port in all ten bench runs) catches it: the idle run then enables a read port.
 
 The design is not signed off.
 
@@ -92,7 +93,8 @@ The test command, which CI runs through .ci/run:
     make ci
 
 It runs `signoff run` on the lock, design, bench, coverage and mutant checks, the listed bench misses (each must
-still fail with its expected line), the flow through placement (which
+still fail with its expected line), the init-order check on the RTL from before the interlock (it must fail), the
+SRAM port check on all ten bench runs and on mutant 96 (it must fail), the flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, the floorplan and scan checker, the four-state simulation and the scan
 flush through the stitched chains, each own check with its fault cases.
