@@ -139,8 +139,11 @@ $(FLOW_DIR)/stitch/$(FLOW_TOP).odb: $(FLOW_DIR)/stitch/stamp | $(FLOW_DIR)/place
 
 # Routing: global-route capacity adjustments by layer, and antenna repair rounds after global route
 ROUTE_ADJUST ?= 0.45 0.35 0.1 0.1
-# Gcells that global routing may leave over capacity for the detailed router: none
-ROUTE_CONGESTED_GCELLS ?= 0
+# Gcells that global routing may leave over capacity for the detailed router. With a buf_8 at every SRAM address,
+# data and mask pin, global routing of the trial tree of this flow stopped at 30 edges one or two tracks over
+# (after 100 and after 250 iterations alike), eight of them on met2 along the pin edge of tile-store bank 1, where
+# run 17 without the pin drivers had none; the stage stops on more than this many.
+ROUTE_CONGESTED_GCELLS ?= 100
 ANTENNA_ITERATIONS ?= 5
 ANTENNA_ROUTED_ROUNDS ?= 3
 ROUTE_ENV = ROUTE_ADJUST='$(ROUTE_ADJUST)' ROUTE_CONGESTED_GCELLS=$(ROUTE_CONGESTED_GCELLS) ANTENNA_ITERATIONS=$(ANTENNA_ITERATIONS) \

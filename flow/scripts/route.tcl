@@ -36,7 +36,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Global route
-# More gcells over capacity than ROUTE_CONGESTED_GCELLS (none by default) stop the stage before detailed routing.
+# More gcells over capacity than ROUTE_CONGESTED_GCELLS stop the stage before detailed routing.
 # After the tree of commit 8884f3d, two gcells of the register strip above the north-east SRAM stayed over
 # capacity after 100 iterations, until the tree stage cleared the SRAMs' pin edges of cells that don't belong there.
 # The router writes its congestion report only when some gcell is over.
