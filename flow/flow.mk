@@ -170,8 +170,9 @@ ECO_HOLD_MARGIN ?= 0.1
 ECO_SLEW_MARGIN ?= 20
 # 1: each round first mends the clock tree on its extraction (clock pin slew, early leaves padded); 0: left alone
 ECO_CLOCK_REPAIR ?= 1
-# Electrical repairs after the last antenna diode, in the last round only
-ECO_ELECTRICAL_PASSES ?= 2
+# Electrical repairs after the last antenna diode, in the last round only. On run 17's routed layout a first pass took
+# the pins over the slew limit from 216 to 88 and a second left 92, the same diodes and scan-enable pins as before.
+ECO_ELECTRICAL_PASSES ?= 1
 ECO_ENV = RCX_RULES_MAX=$(RCX_RULES).max.calibre RCX_RULES_MIN=$(RCX_RULES).min.calibre ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
     ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_REPAIR=$(ECO_CLOCK_REPAIR) SDC_SHIFT=constraints/shift.sdc $(ROUTE_ENV) HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
