@@ -6,7 +6,7 @@ RUMUR_FLAGS := --deadlock-detection stuck --threads $(MODEL_THREADS) --counterex
 MODEL_CC := cc -O2 -mcx16
 
 # run name, source model, constant overrides
-MODEL_RUNS := swap_fault_free swap_core_reset swap_packet_errors reorder_pipeline
+MODEL_RUNS := swap_fault_free swap_core_reset swap_double_restart swap_packet_errors reorder_pipeline
 
 swap_fault_free_SOURCE := swap_messages
 swap_fault_free_CONSTANTS := TILES=4 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=0 HEADER_ERRORS=0 CRC_ERRORS=0 \
@@ -15,6 +15,12 @@ swap_fault_free_CONSTANTS := TILES=4 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=0 HEADER_
 swap_core_reset_SOURCE := swap_messages
 swap_core_reset_CONSTANTS := TILES=2 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=1 HEADER_ERRORS=0 CRC_ERRORS=0 \
     FAULT_DIE=0 CHECK_LIVENESS=0 PEER_TILES_HOLD_EAST=0
+
+swap_double_restart_SOURCE := swap_messages
+# The double restart was found with 2 tiles, where the model with the restart number takes about 23 minutes and
+# 19 GB; 1 tile shows the same trace with the first wording (NUMBERED_ANSWERS=0)
+swap_double_restart_CONSTANTS := TILES=1 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=2 CONTROL_ERRORS=1 HEADER_ERRORS=0 \
+    CRC_ERRORS=0 FAULT_DIE=0 CHECK_LIVENESS=0 PEER_TILES_HOLD_EAST=0
 
 swap_packet_errors_SOURCE := swap_messages
 swap_packet_errors_CONSTANTS := TILES=2 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=0 HEADER_ERRORS=1 CRC_ERRORS=1 \

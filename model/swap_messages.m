@@ -6,6 +6,7 @@ const
   SHARE_R2: 2;
   LOCAL_SLOTS: 4;
   CHANNEL_DEPTH: 8;
+  RESTART_NUMBERS: 4;   -- restart numbers per partner, 2 bits
 
   -- fault budget over the whole run
   CORE_RESETS: 1;
@@ -24,6 +25,7 @@ const
   COUNT_FROM_FLAG: 1;         -- the sender's packet count restarts at the packet with the restart flag
   RELEASE_ORPHANS: 1;         -- a peer tile whose local operand is gone releases its slot
   LOWEST_FIRST: 1;            -- the merge takes the ready tile with the lowest ID
+  NUMBERED_ANSWERS: 1;        -- an init answer counts only if it carries the number of our latest request
 
 type
   die_t: 0..3;
@@ -35,6 +37,7 @@ type
   credit_t: 0..4;
   length_t: 0..CHANNEL_DEPTH;
   destination_t: 0..2;          -- 0 = display controller, else link_t
+  number_t: 0..RESTART_NUMBERS-1;
 
   message_kind: enum { Packet, Credit, InitRequest, InitAnswer, Status };
 
@@ -48,6 +51,7 @@ type
     count: count_t;
     next_frame: boolean;
     truncated: boolean;       -- the sender was reset before the trailer
+    number: number_t;         -- restart number of an init request, echoed by its answer
   end;
 
   channel: record
@@ -93,6 +97,7 @@ type
     count: count_t;
     status_due: boolean;
     next_frame_sent: boolean;
+    number: number_t;           -- number of our latest restart with the peer; a core reset keeps it
   end;
 
   east_port: record
@@ -226,6 +231,24 @@ begin
   endalias;
 end;
 
+procedure send_init(d: die_t; k: link_t; kind: message_kind; number: number_t);
+var m: message;
+begin
+  undefine m;
+  m.kind := kind;
+  m.number := number;
+  push(links[d][k], m);
+end;
+
+-- a new restart with the peer takes the next number, and its request carries it
+procedure send_request(d: die_t; k: link_t);
+begin
+  alias x: dies[d].transmit[k] do
+    x.number := (x.number + 1) % RESTART_NUMBERS;
+    send_init(d, k, InitRequest, x.number);
+  endalias;
+end;
+
 function has_room(d: die_t; k: link_t): boolean;
 begin
   return links[d][k].length < CHANNEL_DEPTH;
@@ -347,7 +370,7 @@ begin
       s.transmit[k].count := 0;
     endif;
     s.transmit[k].status_due := false;
-    send_control(d, k, InitRequest);
+    send_request(d, k);
   endalias;
 end;
 
@@ -582,7 +605,7 @@ begin
     for k: link_t do
       clear_receive(s.receive[k]);
       clear_transmit(s.transmit[k]);
-      send_control(d, k, InitRequest);
+      send_request(d, k);
     endfor;
     s.east.busy := false;
     undefine s.east.destination;
@@ -631,6 +654,7 @@ begin
       clear_transmit(dies[d].transmit[k]);
       dies[d].transmit[k].credit := share(k);
       dies[d].transmit[k].waiting := false;
+      dies[d].transmit[k].number := 0;
       links[d][k].length := 0;
       undefine links[d][k].entry;
     endfor;
@@ -782,7 +806,7 @@ ruleset d: die_t do
       & has_room(d, k)
     ==>
     begin
-      send_control(d, k, InitRequest);
+      send_init(d, k, InitRequest, dies[d].transmit[k].number);
     end;
 
     rule "receive"
@@ -828,19 +852,24 @@ ruleset d: die_t do
           if COUNT_FROM_FLAG = 0 then
             x.count := 0;
           endif;
-          send_control(d, k, InitAnswer);
+          -- the link layer repeats status words while the link pauses, and p has lost the ones it had
+          x.next_frame_sent := false;
+          send_init(d, k, InitAnswer, m.number);
 
         case InitAnswer:
-          r.answered := true;
-          if DROP_RULE = 2 then
-            r.dropping := false;
-          endif;
-          if x.waiting then
-            x.waiting := false;
-            x.credit := share(k);
-            x.flag_next := true;
-            if COUNT_FROM_FLAG = 0 then
-              x.count := 0;
+          -- an answer to an earlier request of ours says nothing about the latest one
+          if NUMBERED_ANSWERS = 0 | m.number = x.number then
+            r.answered := true;
+            if DROP_RULE = 2 then
+              r.dropping := false;
+            endif;
+            if x.waiting then
+              x.waiting := false;
+              x.credit := share(k);
+              x.flag_next := true;
+              if COUNT_FROM_FLAG = 0 then
+                x.count := 0;
+              endif;
             endif;
           endif;
 
@@ -964,7 +993,7 @@ invariant "a fault-free run gives only whole finals"
 liveness "frame completes"
   all_done() | CHECK_LIVENESS = 0;
 
-cover "stored result for p2" PEER_TILES_HOLD_EAST = 0 & TILES = 2 | exists d: die_t do exists t: tile_t do dies[d].local[t].state = ToPartner endexists endexists;
+cover "stored result for p2" PEER_TILES_HOLD_EAST = 0 & TILES <= 2 | exists d: die_t do exists t: tile_t do dies[d].local[t].state = ToPartner endexists endexists;
 cover "stored final" PEER_TILES_HOLD_EAST = 0 | exists d: die_t do exists t: tile_t do dies[d].local[t].state = ToDisplay endexists endexists;
 cover "credit exhausted" exists d: die_t do exists k: link_t do dies[d].transmit[k].credit = 0 & !dies[d].transmit[k].waiting endexists endexists;
 cover "flagged final"
