@@ -182,8 +182,8 @@ CRC-32 at about 7 XOR levels, credit return in 3 cycles (4 when two releases col
 even depth, the farthest SRAM clock pin at about 3.3 mm from the root, and the absence of a deadlock cycle in the
 swap under ascending tile order once the east stream respects credit.
 
-A second review of the revised plan found five more cases, all in the protocol and the resets. S6 is the open
-counterexample of the protocol models (specification, section Protocol models).
+A second review of the revised plan found five more cases, all in the protocol and the resets. S6 is the
+counterexample of the protocol models that is still open in the RTL (specification, section Protocol models).
 
 .. list-table:: Second review of the plan
    :header-rows: 1
@@ -239,8 +239,10 @@ counterexample of the protocol models (specification, section Protocol models).
      - Two restarts of one die in quick succession (two core resets, or a core reset and a bad link-control flit).
        A stale init answer from the first restart can raise a transmit credit count above its share. The message
        model gives a trace of 15 rule firings.
-     - Proposed: a restart number of a few bits carried in init words and packet headers (header bits 23:22 are
-       free). Not built yet.
-     - Murphi message model with two restarts of one die, and the bench case ``restart_twice`` from its trace
-       (``make bench-misses``)
-     - open: the bench case fails on the RTL as a listed miss; the cure is not built
+     - A 2-bit restart number per partner, which a core reset keeps, goes out with the init request and comes
+       back with the answer, and an answer with another number is ignored. Checked in the message model. Not
+       built in the RTL, whose credit port has no bits for the number.
+     - model run swap_double_restart (two core resets and a bad link-control flit on one die), and the bench case
+       ``restart_twice`` from the trace (``make bench-misses``)
+     - open: model run swap_double_restart passes, and fails with the first wording; the bench case fails on the
+       RTL as a listed miss

@@ -429,10 +429,14 @@ Four cases stay open under these rules:
   tell whether the source is behind or ahead. It waits until the source's next frame change. This can only happen
   when every remaining tile of that frame from that source was lost.
 * Two restarts of one die in quick succession (two core resets, or a core reset and a bad link-control flit) can
-  let a stale init answer raise a transmit credit count above its share. The message model found this case
-  (section Protocol models), and the bench case ``restart_twice`` shows it at the ports. The proposed cure is a
-  restart number of a few bits carried in init words and packet headers (header bits 23:22 are free). It is not
-  built.
+  let a stale init answer raise a transmit credit count above its share, and a credit above the share lets a tile
+  overwrite a slot in use. The message model found this case (section Protocol models), and the bench case
+  ``restart_twice`` shows it at the ports. The cure has been checked in the message model but is not built. Each
+  restart with p takes the next 2-bit restart number for p, which a core reset does not clear, the init request
+  carries it in P[9:8], p's answer returns it, and an answer with any other number is ignored, so it neither ends
+  the wait nor lets p's packets through. Packet headers need not carry the number. A number comes round again
+  after four restarts, so four restarts with p within one round trip would defeat it. The RTL cannot send the
+  number yet, because the credit port has no bits for it, and the testbench's partners do not return it.
 * An unflagged tile to p that started just before p's init request arrived, or while tx_ready was low, can leave
   after our init answer. p has then stopped waiting for the answer but is still dropping, so it drops the tile and
   restarts once more. The link recovers after that one extra restart. Holding p's init words back while a tile to
@@ -783,6 +787,57 @@ pin of every tree at ss, tt and ff in both modes. On run 17's routed layout 402 
 all of them buffer pins in the trunks and lane roots and the antenna diodes beside them, the worst 0.851 ns at
 clock_core_east_1_0_feed0/A. No register, gate, macro or mux pin is over.
 
+The test clock mux stays a mux2_2. The trial tree of run 4 measured 1.15 ns at ss for the clk_core port and its
+mux, which the tree builder had moved towards the centre of its loads. On run 17's routed layout the mux sits at its
+port and drives the two root buffers (19 fF with its wire): the port wire and the mux take 0.394 ns to the root
+buffers' input at ss, within the 0.45 ns of this budget, so the routed path does not call for a stronger cell. The
+ss Liberty would give a mux2_8 0.29 ns against 0.38 ns rising at that load, about 0.09 ns off every clock, which
+is small beside the 1.36 ns by which run 17's trunk exceeds its budget (section Clock tree on the routed layout).
+
+Clock tree on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run 17 the latest clk_core sink is u_tile_store.north_data[125] (a north-channel register at 3,170, 1,688 um),
+reached in 3.775 ns at ss, func mode, on extracted parasitics. Its path, stage by stage:
+
+=====  ==============================  =========  =======  =========  ========  ======  ======================================
+stage  cell                            type       in slew  cell (ns)  wire      fanout  routed wire (um)
+=====  ==============================  =========  =======  =========  ========  ======  ======================================
+1      u_core_clock_mux.mux            mux2_2     0.047    0.399      0.001     2       22 (met1 13, met2 9)
+2      clock_core_root_east            clkbuf_16  0.187    0.469      0.038     6       983 (met4 873)
+3      clock_core_east_branch5         clkbuf_16  0.306    0.385      0.002     6       36
+4      clock_core_east_3_1_4           clkbuf_16  0.111    0.416      0.033     1       910 (met3 901)
+5      clock_core_east_3_1_4_repeater  clkbuf_16  0.291    0.580      0.275     3       1,838 (met1 164, met2 822, met3 852)
+6      clock_core_east_3_1_feed11      clkbuf_16  0.718    0.524      0.001     2       116
+7      u_tile_store.hold_gate copy     sdlclkp_4  0.093    0.305      0.000     1       10
+8      balancing pad                   clkbuf_4   0.067    0.331      0.001     6       105
+=====  ==============================  =========  =======  =========  ========  ======  ======================================
+
+Against the budget above (delays without derate, the derate as its own line):
+
+==========================================  ======  ======  =========
+budget line                                 budget  routed  over (ns)
+==========================================  ======  ======  =========
+test clock mux, with the port wire          0.45    0.394   -0.056
+trunk                                       1.23    2.594   +1.364
+clock gate                                  0.36    0.290   -0.070
+branch below the gate                       0.80    0.317   -0.483
+5% late derate                              0.14    0.180   +0.040
+total                                       2.98    3.775   +0.795
+==========================================  ======  ======  =========
+
+The whole overrun is in the trunk. It has five clkbuf_16 levels where the budget has three: the branch buffer at
+the band centre (0.37 ns), added when 18 trunk drivers on one root buffer gave 0.62 ns, and the hub's feed buffer
+(0.50 ns), which splits a hub's gates by location. The repeater stage takes 0.81 ns against about 0.41 ns for a
+budgeted stage, since its 1,838 um net has 986 um on met1 and met2 (run 18) and reaches the feed with 0.718 ns of
+transition, which also slows the feed. The sink's path also runs a detour: down the centre gap to the band, east
+along it and back up the 60 um channel between tile-store banks 2 and 3, about 3,100 um for a register 1,430 um from
+the root. Below the gate the routed tree gives back 0.48 ns, with one pad where the budget has two levels. The
+earliest sink (u_output_stream.entry[6].word[123], 3.167 ns) has no repeater and two pads below its gate. The
+shift-mode tree is the same apart from the port (3.779 ns and 3.172 ns). The 259 sinks over 3.5 ns all sit behind
+feeds in or beside the SRAM channels.
+
+
 SRAM read
 ---------
 
@@ -1120,18 +1175,20 @@ Protocol models
 The swap and credit protocol was model-checked in Murphi before its RTL was written. ``model/swap_messages.m``
 models the messages between two pairs of dies, in which a message that a state does not expect is an error.
 ``model/reorder_pipeline.m`` models the reorder buffer, tile store and sequencer of one die cycle by cycle, with
-their tables. ``make model`` runs four configurations with rumur on 4 threads, outside CI:
+their tables. ``make model`` runs five configurations with rumur on 4 threads, outside CI:
 
-==================  ====================================================================  ==========  ======
-run                 size                                                                  states      time
-==================  ====================================================================  ==========  ======
-swap_fault_free     messages, 4 tiles, shares 1 and 1, no faults                          535,702     46 s
-swap_core_reset     messages, 2 tiles, shares 1 and 1, one core reset of die 0 at any     4,295,732   81 s
-                    point
-swap_packet_errors  messages, 2 tiles, shares 1 and 1, one header error and one CRC       3,998,964   79 s
-                    error in packets to die 0
-reorder_pipeline    pipeline, 2 pairs a tile, 3 merges, 1 CRC failure                     443,820     194 s
-==================  ====================================================================  ==========  ======
+===================  ====================================================================  ==========  ======
+run                  size                                                                  states      time
+===================  ====================================================================  ==========  ======
+swap_fault_free      messages, 4 tiles, shares 1 and 1, no faults                          535,702     57 s
+swap_core_reset      messages, 2 tiles, shares 1 and 1, one core reset of die 0 at any     5,122,460   106 s
+                     point
+swap_double_restart  messages, 1 tile, shares 1 and 1, two core resets and one bad         6,660,734   103 s
+                     link-control flit on die 0, each at any point
+swap_packet_errors   messages, 2 tiles, shares 1 and 1, one header error and one CRC       3,998,964   85 s
+                     error in packets to die 0
+reorder_pipeline     pipeline, 2 pairs a tile, 3 merges, 1 CRC failure                     443,820     201 s
+===================  ====================================================================  ==========  ======
 
 The message model checks ownership (no transmit credit above its share, no source holding more slots than its
 share, no tile started without credit, the local store within its slots), data (each final tile once, on its own
@@ -1146,13 +1203,15 @@ Both models assume one ordered channel per die pair, which carries packets, cred
 order, a tile taking its place at its first beat. The integration notes require this of the link layer. What the
 models leave out:
 
-* Message model: one frame, of 2 or 4 tiles, with shares of 1 and 1. A tile to a partner leaves the east port at
-  once. Bad link-control flits are not injected, faults hit die 0 alone in the fault runs, and there is at most one
-  fault of each kind. Status words are sent only after a fault, when the link pauses for want of credit or the
-  sender moves to the next frame. An init request is repeated only when neither it nor its answer is on the link.
-  The restart with p alone on a dropped unflagged packet is not modelled. An init word enters the channel when the
-  block sends it, so the wait of an init word behind slot releases in the credit queue, during which a flagged tile
-  could overtake it, is not modelled. The RTL closes that gap with the hold described in section Link restart.
+* Message model: one frame, of 1, 2 or 4 tiles, with shares of 1 and 1. A tile to a partner leaves the east port at
+  once. Faults hit die 0 alone in the fault runs, and there is at most one fault of each kind, apart from
+  swap_double_restart, which injects two core resets and one bad link-control flit on die 0. Status words are sent
+  only after a fault, when the link pauses for want of credit or the sender moves to the next frame, and once more
+  after an init request from the receiver. An init request is repeated only when neither it nor its answer is on the
+  link. Restart numbers do not wrap in these runs. The restart with p alone on a dropped unflagged packet is not
+  modelled. An init word enters the channel when the block sends it, so the wait of an init word behind slot
+  releases in the credit queue, during which a flagged tile could overtake it, is not modelled. The RTL closes that
+  gap with the hold described in section Link restart.
 * Pipeline model: 2 pairs a tile instead of 128, a fixed workload of three merges (tile 0 kept in round 1, tile 2
   for p2, tile 0 final), and an east port of three beats (output register and a two-entry skid buffer). A streaming
   tile that east cannot take continues by write-back there, whereas the RTL stalls the merge (section Memories), so
@@ -1187,10 +1246,22 @@ message model that selects it.
    * - An init request that arrives while we wait for p's answer counts as the answer.
      - As specified. Bench case "restart: an init request from partner 1 while we wait for its answer counts as
        the answer".
+   * - An init answer counts only if it returns the restart number of our latest request to p, and a core reset
+       keeps that number (section Status words and lost tiles).
+     - Not built. The credit port has no bits for the number, and the bench case ``restart_twice`` still fails.
 
-One counterexample is still open: the double restart in the list of open cases (section Status words and lost
-tiles). The checked configurations above have at most one restart per die, so they do not reach it. With
-CORE_RESETS set to 2 (2 tiles, shares 1 and 1) rumur finds it after 52,165 states, in 15 rule firings.
+One counterexample is still open in the RTL: the double restart in the list of open cases (section Status words and
+lost tiles). The other four configurations have at most one restart per die, so they do not reach it. With
+CORE_RESETS set to 2 (2 tiles, shares 1 and 1) rumur found it after 52,165 states, in 15 rule firings. The message
+model now carries the restart number (NUMBERED_ANSWERS = 1), and run swap_double_restart checks it with two core
+resets and one bad link-control flit on die 0. The run has one tile, so that it stays under five minutes. With the
+first wording (NUMBERED_ANSWERS = 0) the same run fails with "credit above the share" after 40,599 states, on a
+trace of 12 rule firings like the one above. The 2-tile configuration that found the case passes with the number as
+well, but took 1,358 s and 19 GB for 57,915,516 states on the shared build machine, so it was run once and is not
+part of ``make model``. That run first ended in a stuck state. Two core resets had cleared die 0's record of the
+status word that told it a partner tile was sent, and its local tile waited for that tile for good. The link layer
+repeats status words while the link pauses, so the model now lets the partner send them again after an init request.
+That closes a gap in the model and adds no rule.
 
 The bench case ``restart_twice`` (``make bench-misses``, outside the sign-off bench) drives that trace through the
 ports, with this block as die 1, the die that is never reset. Die 0 sends two init requests on the lanes, takes our
@@ -1198,8 +1269,9 @@ first answer as the answer to its second request, accepts a tile that we forward
 so its credit word lifts our count for die 0 from its share (1) to 2. Die 0's steps inside its own core are bench
 state only, and the model's steps on dies 2 and 3 are not driven. The block then starts two tiles to die 0 with
 none of its slots freed, and the bench fails with "tile to die 0 started without credit (1 held of 1)". The case
-stays as a listed miss until the restart number is built. The target fails if the case passes, or if its first
-failure is a different one.
+stays as a listed miss until the restart number is built, and it has to change with it, because its die 0 takes
+our first answer whatever number that answer returns, which the cure forbids. The target fails if the case passes,
+or if its first failure is a different one.
 
 Other checks
 ------------

@@ -46,7 +46,7 @@ it has not been run. Slow corner is ss 1.60 V 100 C with 5% OCV, fast corner ff 
 | `make signoff` from an empty build folder | recorded | 2 h 37 min (86 min to GDS) | run 13 |
 | coverage | 90% lines and branches | 97.2% / 96.5% | run 17 |
 | mutants | 85% and 70% | 30 of 30, 19 of 20 | run 17 |
-| protocol models | no violation | four configurations pass; a double restart fails (open) | make model |
+| protocol models | no violation | five configurations pass, the double restart among them with the restart number that the RTL lacks (open) | make model |
 
 ## Status
 
@@ -77,9 +77,11 @@ Open, each listed in signoff/pending:
 - On the final database two wrapper registers of tile-store bank 3 lie 36.3 and 22.7 um from their SRAM (20 um),
   and two placement buffers sit in the channel above it (floorplan checker).
 - Two restarts of one die in quick succession can raise a peer's credit above its share (a protocol-model
-  counterexample, and the bench case restart_twice, run by `make bench-misses`, shows it at the ports); the restart
-  number that would cure it is not built. An unflagged tile in flight across a restart can cost one extra restart
-  (specification, Status words and lost tiles).
+  counterexample, and the bench case restart_twice, run by `make bench-misses`, shows it at the ports). The message
+  model passes with a 2-bit restart number that the init answer returns (model run swap_double_restart), but the
+  RTL does not carry it: the credit port has no bits for it, and the bench's partners would have to return it. An
+  unflagged tile in flight across a restart can cost one extra restart (specification, Status words and lost
+  tiles).
 - Mutant 96 (a tile-store read enable stuck at 1) survives the sign-off's mutant run, whose bench sees only the
   ports, where its extra reads change nothing. The project's SRAM port check (`make sram-ports`, a monitor on every
   SRAM port in all ten bench runs) catches it: the idle run then enables a read port.
