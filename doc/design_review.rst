@@ -128,11 +128,12 @@ workload, idle, resets, skew, errors, credit, dies, ahb and restart all pass.
      - The SRAM's 0.04 ns limit on address and mask transitions is met by no cell at ss, and a 10% derate on the
        typical-only SRAM arcs undercounts its clock-to-output by about 0.5 ns, since the kit's cells are 1.7 to 2.1
        times slower at ss than at tt.
-     - The slow-corner SDC derates the SRAM arcs by 2.1 and sets its own transition limit on those pins, which are
-       listed as macro pins, with a buffer of drive 8 or more within 20 um of each. The half-cycle read keeps
-       about 3.4 ns.
-     - ``signoff run`` timing at ss and ff in both modes, and a run record that shows the SRAM read paths as
-       estimates
+     - The slow-corner SDC derates the SRAM arcs by 2.1. The flow's run-time copy of the SRAM view holds the
+       address, data and mask pins to 0.10 ns (OpenSTA takes no transition limit on pins from an SDC), placement
+       gives each pin a buffer of drive 8 or more within 20 um, and the sign-off lists them as macro pins. The
+       half-cycle read keeps about 3.4 ns.
+     - ``signoff run`` timing at ss and ff in both modes, a run record that shows the SRAM read paths as
+       estimates, and the SRAM pin check (make check-sram-pins) at ss and ff on the routed layout
      - closed: routed timing in run 17 meets setup and hold in both modes at every corner (+0.537 ns setup at ss in
        func mode), with the SRAM paths as estimates
    * - R13
