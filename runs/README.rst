@@ -178,6 +178,16 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `Trunk repeaters, and the clock mended on the extracted layout <17-trunk-repeaters.rst>`_
 
+   * - 18
+     - global route (trial on run 17's tree)
+     - n/a
+     - n/a
+     - n/a
+     - 0, and not converged with the trunk rule
+     - n/a
+     - 5,985,800
+     - `Trunk layers in global routing <18-trunk-layers.rst>`_
+
 runs/signoff.csv holds the main figures of run 17's sign-off run, which later sign-off runs are compared with.
 
 The layout picture of run 7 is placed.png, and that of run 17 routed.png (drawn by flow/scripts/stream.py and
