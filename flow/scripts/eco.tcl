@@ -399,36 +399,38 @@ proc next_size {name} {
     }
     return ""
 }
-set report [file join $stage_dir electrical_after_footprint_repair.txt]
-report_check_types -max_slew -max_capacitance -violators > $report
-set drivers {}
-set handle [open $report]
-while {[gets $handle line] >= 0} {
-    if {![regexp {^(\S+)/([^/\s]+)\s.*VIOLATED} $line - inst_name pin_name]} continue
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+proc upsize_drivers_over {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set drivers {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^(\S+)/([^/\s]+)\s.*VIOLATED} $line - inst_name pin_name]} continue
+        set inst [$::block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name in the database (from the electrical report)"
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && ![dict exists $::strip_masters [[$driver getInst] getName]]} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
     }
-    if {$inst eq "NULL"} {
-        error "eco: no instance $inst_name in the database (from the electrical report)"
+    close $handle
+    set upsized 0
+    dict for {name inst} $drivers {
+        set larger [next_size [[$inst getMaster] getName]]
+        if {$larger ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $larger]
+            incr upsized
+        }
     }
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && ![dict exists $::strip_masters [[$driver getInst] getName]]} {
-        dict set drivers [[$driver getInst] getName] [$driver getInst]
-    }
+    puts "eco: [dict size $drivers] drivers of nets still over, $upsized taken up a size"
 }
-close $handle
-set upsized 0
-dict for {name inst} $drivers {
-    set larger [next_size [[$inst getMaster] getName]]
-    if {$larger ne ""} {
-        $inst swapMaster [[ord::get_db] findMaster $larger]
-        incr upsized
-    }
-}
-puts "eco: [dict size $drivers] drivers of nets still over, $upsized taken up a size"
+upsize_drivers_over [file join $stage_dir electrical_after_footprint_repair.txt]
 report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir electrical_after_repair.txt]
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
@@ -611,7 +613,9 @@ route_changes $before
 # over at sign-off in run 17 were diodes on nets into the SRAM strips. In the last round the written database is
 # extracted again, and while pins are over, the repair runs once more on that extraction and its changes are routed
 # and repaired for antennas, at most ECO_ELECTRICAL_PASSES times. An earlier round leaves this to the next one,
-# whose own repair starts from a fresh extraction.
+# whose own repair starts from a fresh extraction. Each pass first takes the drivers of nets still over up a size:
+# on run 17's routed layout the repair alone left 88 of 216 pins over, on nets such as a buf_4 long-wire buffer
+# with a dozen diodes (0.81 ns at its own output), which it neither resized nor buffered.
 set electrical_pass 0
 while {$::env(ECO_ELECTRICAL_PASSES) > 0} {
     write_db [file join $stage_dir $top.odb]
@@ -626,6 +630,7 @@ while {$::env(ECO_ELECTRICAL_PASSES) > 0} {
     }
     set before [cell_snapshot]
     global_route -start_incremental
+    upsize_drivers_over [file join $stage_dir electrical_pass$electrical_pass.txt]
     set_dont_use $small_buffers
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
     unset_dont_use $small_buffers
