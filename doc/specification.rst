@@ -1088,6 +1088,35 @@ and all 350 of the swap sequencer's are among them. They take 4.07 mW at their c
 front of them 6.13 mW. Of the data power, 1.35 mW is the north input buffers, because the bench drives random words
 on lt_data and lt_header while lt_valid is low.
 
+By clock-tree level, from the same run and windows (the SRAM macros again left out):
+
+======================================================  ======  =========  ==============  =============
+level                                                   cells   idle (mW)  full load (mW)  share of idle
+======================================================  ======  =========  ==============  =============
+root clock muxes                                        6       0.02       0.02            0.1%
+trunk root and branch buffers                           28      0.74       0.74            2.8%
+trunk drivers                                           60      3.68       3.68            14.2%
+trunk repeaters                                         32      1.62       1.62            6.2%
+hub feed buffers                                        198     4.53       4.53            17.5%
+clock gates, clock pin                                  1,261   2.01       2.01            7.7%
+clock gates, output and gated net                       1,261   0.02       2.17            0.1%
+balancing pads of the tree stage                        2,378   6.13       13.52           23.6%
+balancing pads of the ECO rounds                        59      0.03       0.13            0.1%
+leaf buffers                                            152     1.13       1.13            4.4%
+SRAM clock buffers                                      16      0.00       0.13            0.0%
+tree-builder buffers (clk_fab)                          25      0.27       0.27            1.0%
+register clock pins (flop internal)                     8,799   4.07       9.73            15.7%
+registers, data part                                    8,799   0.18       4.22            0.7%
+logic, repair buffers and the rest                      35,893  1.52       19.76           5.9%
+total                                                           25.95      63.65           100%
+======================================================  ======  =========  ==============  =============
+
+Most of the idle figure lies above the gates and cannot stop in idle as the tree stands: the trunk drivers,
+repeaters and feeds (9.83 mW) and the gates' own clock pins, and the pads, which run 17 built as clkbuf_16. The flow
+now takes each balancing pad down to the smallest clock buffer that keeps its sinks within the clock's latest arrival
+(clkbuf_4 for most of them). Reaching 15% needs gates above the feeds, so that in idle a whole hub stands still,
+with enables registered early enough for a gate near the root.
+
 Verification
 ============
 
