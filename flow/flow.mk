@@ -49,10 +49,11 @@ cts: $(FLOW_DIR)/cts/$(FLOW_TOP).odb
 
 # Each stage keeps a stamp with a hash of its inputs (files, settings and the stamps of the stages before it), which
 # is rewritten only when the hash changes, so that a stage reruns on new content and never on a new date.
+# The new hash goes to a file of the shell's own, since make signoff runs several makes at once on one build folder.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum | cut -d ' ' -f 1 > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum | cut -d ' ' -f 1 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 # Run one stage in its folder, with its log and its run time
