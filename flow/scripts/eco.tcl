@@ -635,6 +635,9 @@ while {$::env(ECO_ELECTRICAL_PASSES) > 0} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
     unset_dont_use $small_buffers
     set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports {scan_en test_mode}]
+    # The larger drivers speed short paths too: in run 19 the shift round ended with a removal check from
+    # rst_rx1_n 0.081 ns short after its pass, so hold is repaired again before the route
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
     route_changes $before
 }
 
