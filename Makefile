@@ -70,10 +70,13 @@ own-checks: $(FINAL_DB)
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
-# The sign-off command and the own checks run side by side; the command's output goes to its log
+# The sign-off command and the own checks run side by side; the command's output goes to its log.
+# The abstract, timing models and constraints come first, since the sign-off compares them with their committed
+# copies
 signoff: $(FINAL_DB)
 	@status=0; \
 	mkdir -p $(BUILD)/signoff; \
+	$(MAKE) --no-print-directory views-compared || status=1; \
 	$(MAKE) --no-print-directory signoff-run > $(BUILD)/signoff/full.log 2>&1 & pid=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views views-fault || status=1; \

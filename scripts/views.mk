@@ -39,7 +39,10 @@ HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_
 
 HANDOFF_ENV = VIEW_DB=$(HANDOFF_DB) VIEW_TOP=$(FLOW_TOP) SRAM_LIB=$(SRAM_LIB_RUN) VIEW_THREADS=$(VIEWS_THREADS)
 
-.PHONY: views views-fault
+.PHONY: views views-fault views-compared
+
+# The views that the sign-off compares with their committed copies
+views-compared: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDC)
 
 views: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_DIR) && for file in $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)); do \
