@@ -213,3 +213,16 @@ build = "cp build/checks/idle_power/workload.json build/checks/idle_power/idle.j
 command = "make idle-power-judge"
 says = "FAIL idle power: idle at 100.0% of the workload"
 release = true
+
+# Hand-off views, committed from run 19 and built again by make signoff
+[[rebuilt]]
+committed = "views/coltsfoot_cmp.lef"
+built = "build/views/coltsfoot_cmp.lef"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built = "build/views/lib/*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/views/sdc/*.sdc"
