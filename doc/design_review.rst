@@ -134,16 +134,18 @@ workload, idle, resets, skew, errors, credit, dies, ahb and restart all pass.
        half-cycle read keeps about 3.4 ns.
      - ``signoff run`` timing at ss and ff in both modes, a run record that shows the SRAM read paths as
        estimates, and the SRAM pin check (make check-sram-pins) at ss and ff on the routed layout
-     - closed: routed timing in run 17 meets setup and hold in both modes at every corner (+0.537 ns setup at ss in
-       func mode), with the SRAM paths as estimates
+     - open: routed timing in run 19 meets setup and hold in both modes at every corner (+0.404 ns setup at ss in
+       func mode), with the SRAM paths as estimates, but 21 of 400 SRAM pins are over 0.10 ns at ss, behind repair
+       buffers that cut pin drivers off their pins
    * - R13
      - serious
      - One scan clock pin in the bottom centre gap adds 1.73 mm to the clk_core tree in shift mode (about 4.1 ns
        against 3.5) and about 1.5 ns to lane 0's root (3.1 ns against 3.0).
      - Three test clock pins, scan_clk_core, scan_clk_rx and scan_clk_fab, each beside the roots it replaces.
      - clock script: insertion and skew of every clock in both modes at ss and ff, failing over the caps
-     - open: on the routed layout of run 17 scan_clk_rx meets its caps (2.698 ns, 0.357 ns), and scan_clk_core
-       misses both (3.779 ns, 0.608 ns), as clk_core does in func mode (3.775 ns, 0.608 ns)
+     - open: on the routed layout of run 19 scan_clk_rx meets its caps (2.715 ns, 0.371 ns), and scan_clk_core
+       meets its skew cap but misses its insertion cap (3.671 ns, 0.524 ns), as clk_core does in func mode
+       (3.669 ns, 0.524 ns)
    * - R14
      - serious (estimate)
      - Ungated flit-path registers, lane front ends, synchronizers, the clock trunks to 16 SRAM pins and the gates'
@@ -159,7 +161,7 @@ workload, idle, resets, skew, errors, credit, dies, ahb and restart all pass.
      - 3% of 1.8 V is 54 mV, but the targets stand at 1.60 V, where 3% is 48 mV.
      - Power and IR drop are judged at the slow corner, so the budget is 48 mV.
      - ``signoff run`` ir at ss_100C_1v60
-     - closed: 0.17% (2.66 mV) at ss_100C_1v60 in run 17 (2.77 mV in run 15)
+     - closed: 0.23% (3.73 mV) at ss_100C_1v60 in run 19 (2.66 mV in run 17)
    * - R16
      - minor
      - Only dout1, clk1, addr1[1:0] and csb1 face the band. addr1[6:2] are on the right edge and addr1[8:7] on the
@@ -168,15 +170,16 @@ workload, idle, resets, skew, errors, credit, dies, ahb and restart all pass.
        pins, and soft blockages cover the rest of the channels.
      - floorplan check in CI (strips and keep-outs), and the placed database with no wrapper register farther than
        20 um from its strip
-     - closed: the floorplan check passes in CI on the placed database and fails on its four planted faults
+     - closed: the floorplan check passes in CI on the placed database and fails on its five planted faults; on run
+       19's final database every wrapper register lies within 20 um of its SRAM (17.7 um at most)
    * - R17
      - minor
      - Four lane regions 200 um high need 800 um of a 778 um band, and at EB_DEPTH 32 one lane needs about
        51,000 um2.
      - Lane regions of about 600 x 190 um, stacked at the west end of the band.
      - placement at the chosen depth, then the clock and Gray-bus scripts on the routed layout
-     - closed: placement at EB_DEPTH 16 passes, and on the routed layout of run 17 every Gray bus passes (1.029 ns,
-       0.236 ns worst at ss) and every lane clock meets its caps
+     - closed: placement at EB_DEPTH 16 passes, and on the routed layout of run 19 every Gray bus passes (1.272 ns,
+       0.512 ns worst at ss) and every lane clock meets its caps
 
 The reviewers also checked and found sound the outline arithmetic, pin pitches of 3.9 um or more on every edge, the
 CRC-32 at about 7 XOR levels, credit return in 3 cycles (4 when two releases collide), a one-bit-step code for every

@@ -747,7 +747,9 @@ A stock trial tree on the placed database gave 6.23 ns of clk_core insertion (ru
 clkbuf_16 ahead of the gates and moved the root mux towards the centre of its loads. The budget above needs the
 trunk from the north-centre root with the gates at its taps. The clock script measures the final tree on the
 routed layout. In run 17, clk_core reaches its latest sink in 3.775 ns at ss with 0.608 ns of skew, against 3.5 ns
-and 0.6 ns, and 1.361 ns and 0.217 ns at ff (run 15, without trunk repeaters: 3.477 ns and 0.761 ns). Run 17 puts a
+and 0.6 ns, and 1.361 ns and 0.217 ns at ff (run 15, without trunk repeaters: 3.477 ns and 0.761 ns). Run 19, whose
+balancing pads are the smallest clock buffers that hold the skew, gives 3.669 ns and 0.524 ns at ss, and 1.328 ns
+and 0.192 ns at ff. Run 17 puts a
 repeater halfway along every trunk path longer than 1.5 mm, since 2 mm trunks broke the met3 antenna rule and the
 antenna repair rerouted them onto met1 (run 16); the repeaters make the routed tree about 0.2 ns later, and the ECO
 rounds pad the early leaves on the extracted layout. The tree that meets this budget on paper is longer in practice: the

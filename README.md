@@ -6,46 +6,51 @@ render die, on sky130hd. It takes this die's local tiles on the north port and t
 tiles, round-1 results and final tiles on the east port. Eight 512x32 SRAMs hold four peer slots and four local
 slots. An AHB-Lite slave on the fabric clock carries configuration, status and counters.
 
-![Routed layout of run 17: the eight SRAMs in green, metal over the core](runs/routed.png)
+![Routed layout of run 19: the eight SRAMs in green, metal over the core](runs/routed.png)
 
-The picture is the final layout of run 17 (runs/README.rst), streamed to GDS by the flow. The specification is
+The picture is the final layout of run 19 (runs/README.rst), streamed to GDS by the flow. The specification is
 doc/specification.rst, the ports and registers doc/interface.rst, the chip-level duties doc/integration.rst and the
-design review doc/design_review.rst.
+design review doc/design_review.rst. The hand-off views of run 19 (abstract, timing models, plain SDCs) are in
+views/.
 
 ## Targets and results
 
-The layout figures come from run 17: RTL frozen at commit 69ab6fd, stages up to scan stitching as in runs 12 to 16,
-and the clock tree, routing, ECO and final stages, the whole `signoff run` and the own checks of commit 27291ec.
-Commit ab65703, after it, only makes the ECO stage repair antennas for up to four rounds and fail on a net left;
-it has not been run. Slow corner is ss 1.60 V 100 C with 5% OCV, fast corner ff 1.95 V -40 C. Run 13 timed
-`make signoff` from an empty build folder at commit 23b31dd, whose flow gave run 12's layout.
+The layout figures come from run 19, `make signoff` from an empty build folder in a fresh clone: RTL frozen at
+commit 69ab6fd, every flow stage to the func ECO round of commit 184b511, the shift ECO round and the final stage of
+commit 309ac07 (which adds a hold repair after the ECO's last electrical pass), and the sign-off run, the own checks
+and the views of commit 52ce67e (which changes only the order of `make signoff`). Slow corner is ss 1.60 V 100 C
+with 5% OCV, fast corner ff 1.95 V -40 C. Figures on the SRAM paths rest on the SRAM's typical-only model and are
+estimates: the SRAM read and write timing inside the slack figures, the SRAMs' 79.3 mW of the workload power and
+the IR drop, which assumes 6 mW for each SRAM.
 
-| target | limit | measured | run |
+| target | limit | measured | run (commit) |
 |---|---|---|---|
-| merge throughput (bench_tile_cycles) | at most 128 | 128 | sign-off bench, run 17 |
-| cells | about 35,000 (ceiling 70,000) | 38,302 at EB_DEPTH 16 (sign-off count) | run 17 |
-| die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2, 45.3% at the floorplan, 49.6% final | run 17 |
-| setup, func, ss / tt / ff | met | +0.537 / +3.089 / +4.100 ns | run 17 |
-| hold, func, ss / tt / ff | met | +0.358 / +0.191 / +0.100 ns | run 17 |
-| setup, shift, ss / tt / ff | met | +1.565 / +3.769 / +4.725 ns | run 17 |
-| hold, shift, ss / tt / ff | met | +0.358 / +0.185 / +0.100 ns | run 17 |
-| clk_core insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.775 / 0.608 ns routed (both missed); 1.361 / 0.217 ns at ff | run 17 |
-| scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.779 / 0.608 ns routed (both missed) | run 17 |
-| rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.298 / 0.357 ns, 2.698 / 0.357 ns worst | run 17 |
-| clock-pin slew at tt | 150 ps | 136.4 ps worst | run 17 |
-| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.851 / 0.555 / 0.392 ns worst, 402 / 59 / 17 pins over (missed) | run 17 layout, `make check-clock-slew` |
-| slew and capacitance | 0.75 ns, Liberty | 87 pins over at ss, worst 1.24 ns; capacitance met (missed; 147 in run 15) | run 17 |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | 1.029 ns, 0.236 ns worst at ss | run 17 |
-| idle standard-cell power | at most 15% of full load | 40.8% (25.95 mW against 63.65 mW; missed) | run 17 |
-| power on the workload, ss | recorded | 140.3 mW (79.3 mW SRAMs, 29.3 mW clock) | run 17 |
-| static IR drop | 3% | 0.17% (2.66 mV) | run 17 |
-| global route overflow | 0 | 0 | run 17 (and run 16) |
-| DRC | clean | 0 | run 17 |
-| LVS | clean | clean | run 17 |
-| antennas | clean | 1 net over (missed) | run 17 |
-| `make signoff` from an empty build folder | recorded | 2 h 37 min (86 min to GDS) | run 13 |
-| coverage | 90% lines and branches | 97.2% / 96.5% | run 17 |
-| mutants | 85% and 70% | 30 of 30, 19 of 20 | run 17 |
+| merge throughput (bench_tile_cycles) | at most 128 | 128 | run 19, sign-off bench (52ce67e) |
+| cells | about 35,000 (ceiling 70,000) | 38,302 at EB_DEPTH 16 (sign-off count) | run 19 (69ab6fd) |
+| die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 45.3% at the floorplan, 49.2% final | run 19 (309ac07) |
+| setup, func, ss / tt / ff | met | +0.404 / +3.010 / +4.053 ns (estimate on SRAM paths) | run 19 (309ac07) |
+| hold, func, ss / tt / ff | met | +0.317 / +0.173 / +0.088 ns | run 19 (309ac07) |
+| setup, shift, ss / tt / ff | met | +1.805 / +3.916 / +4.804 ns | run 19 (309ac07) |
+| hold, shift, ss / tt / ff | met | +0.316 / +0.165 / +0.088 ns | run 19 (309ac07) |
+| clk_core insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.669 / 0.524 ns routed (insertion missed); 1.328 / 0.192 ns at ff | run 19 (309ac07) |
+| scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.671 / 0.524 ns routed (insertion missed); 1.329 / 0.192 ns at ff | run 19 (309ac07) |
+| rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.306 / 0.371 ns, 2.715 / 0.371 ns worst | run 19 (309ac07) |
+| clock-pin slew at tt | 150 ps | 136.5 ps worst | run 19 (309ac07) |
+| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.845 / 0.550 / 0.389 ns worst, 370 / 62 / 9 pins over (missed) | run 19, `make check-clock-slew` |
+| SRAM address, data and mask pins, ss / ff | 0.10 ns | 21 / 10 of 400 pins over, worst 0.544 ns (missed; 236 at ss in run 17) | run 19, `make check-sram-pins` |
+| slew and capacitance | 0.75 ns, Liberty | 186 pins over the slew limit at ss, worst 2.257 ns, 1 over its capacitance limit (missed; 87 in run 17) | run 19 (309ac07) |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | 1.272 ns, 0.512 ns worst at ss (0.386 ns, 0.162 ns at ff) | run 19 (309ac07) |
+| idle standard-cell power | at most 15% of full load | IDLE_FIGURE | run 19 (309ac07) |
+| power on the workload, ss | recorded | 134.0 mW (79.3 mW SRAMs, estimate; 22.3 mW clock, 29.3 mW in run 17) | run 19 (309ac07) |
+| static IR drop | 3% | 0.23% (3.73 mV, estimate) | run 19 (309ac07) |
+| global route overflow | 0 before detailed routing | 30 edges (8 gcells) one or two tracks over, resolved by the detailed router (0 markers) | run 19 (184b511) |
+| DRC | clean | 0 | run 19 (309ac07) |
+| LVS | clean | clean | run 19 (309ac07) |
+| antennas | clean | clean | run 19 (309ac07) |
+| floorplan and scan checker on the final database | pass | wrapper registers within 17.7 um of their SRAM; 11 cells in the channels above tile-store banks 2 and 3 (missed) | run 19 (52ce67e) |
+| `make signoff` from an empty build folder | recorded | 2 h 22 min to GDS, with the eco_shift and final stages run twice (see runs/19-closing-run.rst); checks, sign-off and views RUN_POST | run 19 |
+| coverage | 90% lines and branches | 97.2% / 96.5% | run 19 sign-off (52ce67e) |
+| mutants | 85% and 70% | 30 of 30, 19 of 20 (survivor 96 caught by `make sram-ports`) | run 19 sign-off (52ce67e) |
 | protocol models | no violation | five configurations pass, the double restart among them with the restart number that the RTL lacks (open) | make model |
 
 ## Status
@@ -53,29 +58,35 @@ it has not been run. Slow corner is ss 1.60 V 100 C with 5% OCV, fast corner ff 
 Closed: the specification and its review table, the protocol models, the RTL of every unit at full size (frozen),
 the testbench with its reference model (ten runs, every model counterexample as a directed case, the double restart
 as a listed miss that still fails), mutants and coverage in CI, the flow from RTL to GDS in Yosys and OpenROAD
-(synthesis, scan, floorplan, grid, placement, scan stitching, clock tree with trunk repeaters and cleared SRAM pin
-edges, global routing with no gcell over capacity, detailed routing with antenna repair, ECO rounds in both modes on
-extracted parasitics with clock, electrical, setup and hold repair, fill and streaming), the floorplan and scan
-checker, the four-state simulation, the scan flush through all 16 chains, and the own clock, Gray-bus and
-idle-power scripts, each shown failing on a planted fault. `make signoff` has run from an empty build folder (run
-13, 2 h 37 min). The whole `signoff run` on the routed, streamed layout of run 17 passes routing, DRC, LVS,
-parasitics, slack in both modes at every corner, clocks (clock-pin slew, port skew), equivalence, gate-level
-simulation, crossings, power and IR drop; it ends SIGNOFF OPEN with electrical and antenna open.
-The outline is fixed at 3,460 x 1,730 um.
+(synthesis, scan, floorplan, grid, placement with a buf_8 pin driver at every SRAM address, data and mask pin, scan
+stitching, clock tree with trunk repeaters, cleared SRAM pin edges and pads of the smallest sufficient size, global
+and detailed routing with antenna repair, ECO rounds in both modes on extracted parasitics with clock, electrical,
+setup and hold repair and an electrical pass after the last antenna diode, fill and streaming), wrapper registers
+held in their strips through every stage, the floorplan and scan checker, the four-state simulation, the scan flush
+through all 16 chains, the init-order and SRAM port checks, the own clock, clock-path slew, SRAM pin, Gray-bus and
+idle-power scripts, each shown failing on a planted fault, the project's faults as sign-off fault entries, and the
+hand-off views (`make views`) with their checks. Run 19 ran `make signoff` from an empty build folder. Its whole
+`signoff run` passes lock, routing, antennas, DRC, LVS, parasitics, slack in both modes at every corner, clocks
+(clock-pin slew, port skew), equivalence, gate-level simulation, crossings, power, IR drop, goals (the outline) and
+the eight project faults; electrical is open, and the record of figures failed until runs/signoff.csv was renewed
+from it (runs/19-closing-run.rst). The outline is fixed at 3,460 x 1,730 um.
 
-Open, each listed in signoff/pending:
-- Electrical: 87 pins over the 0.75 ns slew limit at ss (worst 1.24 ns), 62 of them antenna diodes on nets into
-  the SRAMs.
-- Antennas: one net (met2 ratio 957 against 400) left by the shift-mode ECO round after its two rounds of repair;
-  the ECO stage now repairs up to four rounds and fails on a net left, which no run has tried yet.
-- clk_core's routed insertion is 3.775 ns against 3.5 and its skew 0.608 ns against 0.6: the trunk repeaters put
-  the tree about 0.2 ns later than in run 15 (3.477 ns, 0.761 ns).
-- Clock-path slew: 402 pins of the clk_core trunks and lane roots are over the 0.30 ns limit at ss (worst
-  0.851 ns), since the tree was built before the limit was set. No register, gate or macro clock pin is over.
-- Idle standard-cell power is 40.8% of the workload's against 15%, most of it the clock tree, whose ungated
-  leaves carry chains of clkbuf_16 pads from balancing and whose gate cells toggle at their clock inputs in idle.
-- On the final database two wrapper registers of tile-store bank 3 lie 36.3 and 22.7 um from their SRAM (20 um),
-  and two placement buffers sit in the channel above it (floorplan checker).
+Open, each listed in signoff/pending with its best figure and cause:
+- Electrical: 186 pins over the 0.75 ns slew limit at ss in run 19 (87 in run 17), worst 2.257 ns on a scan path
+  in tile-store bank 0's strip. The held strips keep the repairs from upsizing a register that does not fit in
+  place, and nothing buffers it instead.
+- clk_core's routed insertion is 3.669 ns against 3.5 (skew 0.524 ns now meets 0.6): the trunk has two clkbuf_16
+  levels more than its budget and repeater stages that reach their feeds at up to 0.85 ns. Three attempts (runs
+  15, 17 and 19) are listed with their figures.
+- Clock-path slew: 370 pins of the clk_core trunks are over the 0.30 ns limit at ss (worst 0.845 ns). No register,
+  gate or macro clock pin is over.
+- SRAM pins: 21 of 400 over 0.10 ns at ss, where repairs after placement put a small buffer between a pin driver
+  and its pin; the same buffers leave 11 cells in the channels above tile-store banks 2 and 3 on the final database
+  (floorplan checker). Every wrapper register stays within 20 um of its SRAM.
+- Idle standard-cell power: IDLE_STATUS
+- Trunks on met3 and met4: every clk_core trunk stays on them after detailed routing in run 19 (eleven did not in
+  run 17), but the ECO rounds reroute four lane branch nets and scan_clk_fab partly onto met1 and met2. The route
+  stage reports trunks below met3 and does not stop on them.
 - Two restarts of one die in quick succession can raise a peer's credit above its share (a protocol-model
   counterexample, and the bench case restart_twice, run by `make bench-misses`, shows it at the ports). The message
   model passes with a 2-bit restart number that the init answer returns (model run swap_double_restart), but the
@@ -85,6 +96,8 @@ Open, each listed in signoff/pending:
 - Mutant 96 (a tile-store read enable stuck at 1) survives the sign-off's mutant run, whose bench sees only the
   ports, where its extra reads change nothing. The project's SRAM port check (`make sram-ports`, a monitor on every
   SRAM port in all ten bench runs) catches it: the idle run then enables a read port.
+- Release 1.0 has not been made: its run from a fresh clone of the release commit, which would compare the views
+  committed in views/ with the ones it builds, is still to come.
 
 The design is not signed off.
 
