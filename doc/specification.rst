@@ -787,7 +787,8 @@ costs 0.35 ns, more than half the skew cap. OpenSTA applies a ``-clock_path`` li
 timer reports nothing against it on the built trees, and the own clock slew check reads the transition at every
 pin of every tree at ss, tt and ff in both modes. On run 17's routed layout 402 pins are over at ss in each mode,
 all of them buffer pins in the trunks and lane roots and the antenna diodes beside them, the worst 0.851 ns at
-clock_core_east_1_0_feed0/A. No register, gate, macro or mux pin is over.
+clock_core_east_1_0_feed0/A. No register, gate, macro or mux pin is over. Run 19 has 370 over at ss, the worst
+0.845 ns at the same pin.
 
 The test clock mux stays a mux2_2. The trial tree of run 4 measured 1.15 ns at ss for the clk_core port and its
 mux, which the tree builder had moved towards the centre of its loads. On run 17's routed layout the mux sits at its

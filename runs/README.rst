@@ -188,8 +188,18 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `Trunk layers in global routing <18-trunk-layers.rst>`_
 
-runs/signoff.csv holds the main figures of run 17's sign-off run, which later sign-off runs are compared with.
+   * - 19
+     - GDS, make signoff from an empty build folder, whole sign-off run
+     - +0.404 (sign-off)
+     - 0.000
+     - +0.088 (ff)
+     - 30 edges (8 gcells)
+     - 0
+     - 5,985,800
+     - `Closing run: pin drivers, held strips, smaller pads, repair after the last diode <19-closing-run.rst>`_
 
-The layout picture of run 7 is placed.png, and that of run 17 routed.png (drawn by flow/scripts/stream.py and
+runs/signoff.csv holds the main figures of run 19's sign-off runs, which later sign-off runs are compared with.
+
+The layout picture of run 7 is placed.png, and that of run 19 routed.png (drawn by flow/scripts/stream.py and
 reduced to 800 x 400 pixels). placed.png (standard-cell density in grey, SRAMs in blue), drawn by
 scripts/placement_picture.py from the placed DEF.
