@@ -9,17 +9,19 @@ test pins in the middle of that edge. Signals are routed inside the block on met
 its supply straps, which are its supply pins and stand where the chip's straps cross it.
 
 This note gives what the chip must do around the block. The ports and registers are specified in the interface
-specification, and the formats and rules in the specification. The layout figures come from run 17, the last routed
-run (RTL frozen at commit 69ab6fd, flow scripts of commit 27291ec), which is not signed off: sign-off ends OPEN on
-antennas and electrical rules, and clk_core misses its insertion and skew caps and idle power its limit (see the run
-record). Figures that rest on the SRAM's typical-only model are marked as estimates and listed at the end.
+specification, and the formats and rules in the specification. The clock insertion figures come from run 19, the
+last routed run (RTL frozen at commit 69ab6fd, flow of commit 309ac07), and the other layout figures from run 17
+(flow of commit 27291ec), each named where it stands. Neither run is signed off: in run 19 electrical rules stay
+open and clk_core misses its insertion cap (see the run records and the README). Figures that rest on the SRAM's
+typical-only model are marked as estimates and listed at the end.
 
 
 Hand-off views
 ==============
 
 ``make views`` builds every view from the final database and GDS into build/views and never starts a flow stage.
-``make signoff`` runs it after its own checks. The views below were built from run 17's final database.
+``make signoff`` runs it after its own checks. The views below were built from run 17's final database; those
+committed in views/ come from run 19's.
 
 .. list-table::
    :header-rows: 1
@@ -156,11 +158,11 @@ clk_fab           south   met2    x = 1,729.83
 scan_clk_fab      south   met2    x = 1,725.23
 ================  ======  ======  ===================
 
-The insertion delays below are the clock script's figures on run 17's routed layout, the late arrival of the rising
+The insertion delays below are the clock script's figures on run 19's routed layout, the late arrival of the rising
 edge from the pin to every register and SRAM clock pin, with the 5% OCV derate. The mean arrival is sign-off's figure
 from which the port budgets count.
 
-.. list-table:: Clock insertion, run 17 (ns)
+.. list-table:: Clock insertion, run 19 (ns)
    :header-rows: 1
    :widths: 20 8 12 12 10 12 12 10 14
 
@@ -175,88 +177,89 @@ from which the port budgets count.
      - mean ss / ff
    * - clk_core
      - 5,734
-     - 3.775
-     - 3.167
-     - 0.608
-     - 1.361
-     - 1.144
-     - 0.217
-     - 3.193 / 1.163
+     - 3.669
+     - 3.144
+     - 0.524
+     - 1.328
+     - 1.136
+     - 0.192
+     - 3.228 / 1.167
    * - rxclk0
      - 732
-     - 2.223
-     - 1.981
-     - 0.241
-     - 0.820
-     - 0.717
-     - 0.103
-     - 2.018 / 0.724
+     - 2.276
+     - 2.037
+     - 0.239
+     - 0.823
+     - 0.727
+     - 0.095
+     - 2.072 / 0.743
    * - rxclk1
      - 732
-     - 2.298
-     - 1.942
-     - 0.357
-     - 0.832
-     - 0.698
-     - 0.134
-     - 2.064 / 0.744
+     - 2.295
+     - 1.925
+     - 0.371
+     - 0.827
+     - 0.688
+     - 0.140
+     - 2.064 / 0.743
    * - rxclk2
      - 732
-     - 2.281
-     - 1.994
-     - 0.287
-     - 0.819
-     - 0.726
-     - 0.093
-     - 2.061 / 0.744
+     - 2.283
+     - 2.036
+     - 0.247
+     - 0.822
+     - 0.730
+     - 0.092
+     - 2.078 / 0.748
    * - rxclk3
      - 732
-     - 2.272
-     - 1.999
-     - 0.273
-     - 0.820
-     - 0.719
-     - 0.101
-     - 2.086 / 0.749
+     - 2.306
+     - 1.955
+     - 0.351
+     - 0.824
+     - 0.694
+     - 0.130
+     - 2.093 / 0.749
    * - clk_fab
      - 153
-     - 1.411
-     - 1.380
-     - 0.031
-     - 0.521
-     - 0.502
-     - 0.019
-     - 1.328 / 0.489
+     - 1.221
+     - 1.186
+     - 0.035
+     - 0.453
+     - 0.433
+     - 0.020
+     - 1.144 / 0.420
    * - scan_clk_core
      - 5,734
-     - 3.779
-     - 3.172
-     - 0.608
-     - 1.362
-     - 1.145
-     - 0.217
-     - 3.197 / 1.164
+     - 3.671
+     - 3.147
+     - 0.524
+     - 1.329
+     - 1.137
+     - 0.192
+     - 3.231 / 1.168
    * - scan_clk_rx, lanes 0 to 3
      - 4 x 732
-     - 2.622 to 2.698
-     - 2.342 to 2.402
-     - 0.357
-     - 0.972 to 0.984
-     - 0.851 to 0.879
-     - 0.134
-     - 2.439 / 0.886
+     - 2.683 to 2.715
+     - 2.331 to 2.444
+     - 0.371
+     - 0.978 to 0.983
+     - 0.844 to 0.886
+     - 0.140
+     - 2.465 / 0.895
    * - scan_clk_fab
      - 153
-     - 1.388
-     - 1.357
-     - 0.031
-     - 0.513
-     - 0.494
-     - 0.019
-     - 1.306 / 0.481
+     - 1.220
+     - 1.185
+     - 0.035
+     - 0.450
+     - 0.430
+     - 0.020
+     - 1.142 / 0.417
 
-The caps are 3.5 ns and 0.6 ns for clk_core and 3.0 ns and 0.5 ns for each lane clock, at ss. clk_core misses both
-by 0.275 ns and 0.008 ns in run 17, so the chip's clk_core tree must allow for up to 3.775 ns inside the block.
+The caps are 3.5 ns and 0.6 ns for clk_core and 3.0 ns and 0.5 ns for each lane clock, at ss. clk_core misses its
+insertion cap by 0.169 ns in run 19 and meets its skew cap, so the chip's clk_core tree must allow for up to
+3.669 ns inside the block (3.775 ns in run 17).
 scan_clk_rx feeds all four lane trees through the lane muxes, which adds about 0.4 ns to each of them at ss.
 
 
