@@ -208,6 +208,25 @@ Own checks
    * - Gray buses
      - pass: 1.272 ns and 0.512 ns worst at ss, 0.386 ns and 0.162 ns at ff; fault gray_bit caught
    * - idle power
-     - IDLE_RESULT
+     - fail: 23.02 mW in idle against 56.98 mW on the workload at ss, 40.4% (25.95 mW against 63.65 mW, 40.8%,
+       in run 17); fault busy_idle caught
    * - views and their faults
-     - VIEWS_RESULT
+     - pass: GDS 117.4 MB, abstract 99 kB, netlists 11.6 and 16.6 MB, SPEF at max, nominal and min RC (68 to
+       70 MB), six timing models of 420 to 428 kB, plain SDCs of 448 kB (func) and 1.47 MB (shift); faults
+       lef_pin, model_pin, sdc_object and sdc_case caught
+
+Times
+-----
+
+The flow from an empty build folder to GDS took 2 h 24 min (8,618 s, of which route 3,316 s, eco 1,580 s and
+eco_shift 2,166 s). eco_shift and final ran again with the hold fix in 2,469 s. The sign-off run, the own checks in
+three parallel groups and the views then took 1 h 16 min (4,584 s), the sign-off run's DRC alone 26 min. A clean
+``make signoff`` of the final commit should take about 3 h 40 min.
+
+What was not run
+----------------
+
+The release run (``signoff run --release`` on a fresh clone of a commit with views/ in place) was not made. The
+electrical pass's drivers-first step and the hold repair after it were each seen in one ECO round of this run, on
+one layout. The stamp fix (commit 24a9e1e) was not seen in a run that starts two makes on an empty folder; in this
+run the stamps were already written when the second make started.

@@ -40,7 +40,7 @@ the IR drop, which assumes 6 mW for each SRAM.
 | SRAM address, data and mask pins, ss / ff | 0.10 ns | 21 / 10 of 400 pins over, worst 0.544 ns (missed; 236 at ss in run 17) | run 19, `make check-sram-pins` |
 | slew and capacitance | 0.75 ns, Liberty | 186 pins over the slew limit at ss, worst 2.257 ns, 1 over its capacitance limit (missed; 87 in run 17) | run 19 (309ac07) |
 | Gray bus delay and spread | 6.0 ns, 1.0 ns | 1.272 ns, 0.512 ns worst at ss (0.386 ns, 0.162 ns at ff) | run 19 (309ac07) |
-| idle standard-cell power | at most 15% of full load | IDLE_FIGURE | run 19 (309ac07) |
+| idle standard-cell power | at most 15% of full load | 40.4% (23.02 mW against 56.98 mW; missed; 40.8% in run 17) | run 19 (309ac07) |
 | power on the workload, ss | recorded | 134.0 mW (79.3 mW SRAMs, estimate; 22.3 mW clock, 29.3 mW in run 17) | run 19 (309ac07) |
 | static IR drop | 3% | 0.23% (3.73 mV, estimate) | run 19 (309ac07) |
 | global route overflow | 0 before detailed routing | 30 edges (8 gcells) one or two tracks over, resolved by the detailed router (0 markers) | run 19 (184b511) |
@@ -48,7 +48,7 @@ the IR drop, which assumes 6 mW for each SRAM.
 | LVS | clean | clean | run 19 (309ac07) |
 | antennas | clean | clean | run 19 (309ac07) |
 | floorplan and scan checker on the final database | pass | wrapper registers within 17.7 um of their SRAM; 11 cells in the channels above tile-store banks 2 and 3 (missed) | run 19 (52ce67e) |
-| `make signoff` from an empty build folder | recorded | 2 h 22 min to GDS, with the eco_shift and final stages run twice (see runs/19-closing-run.rst); checks, sign-off and views RUN_POST | run 19 |
+| `make signoff` from an empty build folder | recorded | 2 h 24 min to GDS (eco_shift and final then ran again with a fix, 41 min); the sign-off run, the own checks and the views 1 h 16 min | run 19 |
 | coverage | 90% lines and branches | 97.2% / 96.5% | run 19 sign-off (52ce67e) |
 | mutants | 85% and 70% | 30 of 30, 19 of 20 (survivor 96 caught by `make sram-ports`) | run 19 sign-off (52ce67e) |
 | protocol models | no violation | five configurations pass, the double restart among them with the restart number that the RTL lacks (open) | make model |
@@ -83,7 +83,10 @@ Open, each listed in signoff/pending with its best figure and cause:
 - SRAM pins: 21 of 400 over 0.10 ns at ss, where repairs after placement put a small buffer between a pin driver
   and its pin; the same buffers leave 11 cells in the channels above tile-store banks 2 and 3 on the final database
   (floorplan checker). Every wrapper register stays within 20 um of its SRAM.
-- Idle standard-cell power: IDLE_STATUS
+- Idle standard-cell power is 40.4% of the workload's against 15% in run 19 (23.0 mW against 57.0 mW). The smaller
+  pads took 3 mW off idle and 7 mW off the workload, so the share barely moved: most of the idle figure is the
+  always-on trunk drivers, repeaters and feeds above the gates and the gates' own clock pins (specification, Idle
+  power budget). Gating above the feeds is not built.
 - Trunks on met3 and met4: every clk_core trunk stays on them after detailed routing in run 19 (eleven did not in
   run 17), but the ECO rounds reroute four lane branch nets and scan_clk_fab partly onto met1 and met2. The route
   stage reports trunks below met3 and does not stop on them.
