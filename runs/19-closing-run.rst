@@ -228,5 +228,6 @@ What was not run
 
 The release run (``signoff run --release`` on a fresh clone of a commit with views/ in place) was not made. The
 electrical pass's drivers-first step and the hold repair after it were each seen in one ECO round of this run, on
-one layout. The stamp fix (commit 24a9e1e) was not seen in a run that starts two makes on an empty folder; in this
-run the stamps were already written when the second make started.
+one layout. With the stamp fix (commit 24a9e1e), the second ``make signoff`` started the
+sign-off run's make and the own checks' makes together on the built folder, and each evaluated every stage stamp
+without a race.
