@@ -154,8 +154,8 @@ workload, idle, resets, skew, errors, credit, dies, ahb and restart all pass.
        specification keeps an idle budget per unit (12% estimated).
      - idle-power script on the routed layout: idle against workload standard-cell power at ss, with the activity
        of the bench runs idle and workload
-     - open: the idle-power script (make check-idle-power) gives 40.8% against 15% on run 17, most of it the
-       clock tree (26% on the scratch layout of run 9 with the older tree)
+     - open: the idle-power script (make check-idle-power) gives 40.4% against 15% on run 19 (40.8% on run 17),
+       most of it the clock tree above the gates (specification, Idle power budget)
    * - R15
      - minor
      - 3% of 1.8 V is 54 mV, but the targets stand at 1.60 V, where 3% is 48 mV.
