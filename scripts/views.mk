@@ -101,7 +101,7 @@ $(HANDOFF_SPEF) &: $(HANDOFF_WORK)/spef.stamp
 # Timing models, one session for each mode and corner: with several corners loaded, the fast model took the slow
 # corner's clock-to-output. The SDC copy leaves out set_driving_cell, which write_timing_model would count into
 # every arc. The three corners of a mode run together.
-HANDOFF_MODEL_SOURCES := $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/check_model.tcl $(LAYOUT_SCRIPTS)/load.tcl \
+HANDOFF_MODEL_SOURCES := $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/sort_liberty.tcl $(HANDOFF_SCRIPTS)/check_model.tcl $(LAYOUT_SCRIPTS)/load.tcl \
     $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) $(FLOW_SIGNOFF_SDC) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST)
 
 $(HANDOFF_WORK)/models.stamp: $(HANDOFF_WORK)/final.stamp $(HANDOFF_WORK)/spef.stamp $(HANDOFF_WORK)/abstract.stamp \

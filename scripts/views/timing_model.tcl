@@ -53,6 +53,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     lappend supplies "  voltage_map ($name, [expr {$type eq "POWER" ? $voltage : "0.0"}]);"
 }
 regsub -line {^(\s*nom_voltage\s*:.*)$} $text "\\1\n[join $supplies \n]" text
+# The timing groups of each pin in a fixed order, so that a model built again from one database equals its copy
+source [file join [file dirname [info script]] sort_liberty.tcl]
+set text [sort_liberty $text]
 set handle [open $model w]
 puts -nonewline $handle $text
 close $handle
