@@ -198,6 +198,16 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `Closing run: pin drivers, held strips, smaller pads, repair after the last diode <19-closing-run.rst>`_
 
+   * - 21
+     - final database (trial, not on main)
+     - +0.414 (ECO)
+     - 0.000
+     - +0.074 (ECO)
+     - 29 edges (8 gcells)
+     - 0
+     - 5,985,800
+     - `Trial: SRAM pin nets held during repairs, and held strip cells split <21-trial-pin-nets.rst>`_
+
 runs/signoff.csv holds the main figures of run 19's sign-off runs, which later sign-off runs are compared with.
 
 The layout picture of run 7 is placed.png, and that of run 19 routed.png (drawn by flow/scripts/stream.py and
