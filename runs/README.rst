@@ -204,7 +204,7 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 0.000
      - +0.074 (ECO)
      - 29 edges (8 gcells)
-     - 0
+     - not run (0 router markers)
      - 5,985,800
      - `Trial: SRAM pin nets held during repairs, and held strip cells split <21-trial-pin-nets.rst>`_
 
