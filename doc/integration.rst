@@ -9,19 +9,19 @@ test pins in the middle of that edge. Signals are routed inside the block on met
 its supply straps, which are its supply pins and stand where the chip's straps cross it.
 
 This note gives what the chip must do around the block. The ports and registers are specified in the interface
-specification, and the formats and rules in the specification. The clock insertion figures come from run 19, the
-last routed run (RTL frozen at commit 69ab6fd, flow of commit 309ac07), and the other layout figures from run 17
-(flow of commit 27291ec), each named where it stands. Neither run is signed off: in run 19 electrical rules stay
-open and clk_core misses its insertion cap (see the run records and the README). Figures that rest on the SRAM's
-typical-only model are marked as estimates and listed at the end.
+specification, and the formats and rules in the specification. The layout figures come from run 20, the release
+run of release 1.0 (RTL frozen at commit 69ab6fd, flow and views of commit b0c148a), whose final layout equals run
+19's. The release is not signed off: electrical rules stay open and clk_core misses its insertion cap (see the run
+records and the README). Figures that rest on the SRAM's typical-only model are marked as estimates and listed at
+the end.
 
 
 Hand-off views
 ==============
 
 ``make views`` builds every view from the final database and GDS into build/views and never starts a flow stage.
-``make signoff`` runs it after its own checks. The views below were built from run 17's final database; those
-committed in views/ come from run 19's.
+``make signoff`` runs it after its own checks. The views below were built from run 20's final database, and those
+committed in views/ equal them.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +29,10 @@ committed in views/ come from run 19's.
 
    * - view
      - file in build/views
-     - run 17
+     - run 20
    * - layout
      - coltsfoot_cmp.gds
-     - 117.3 MB
+     - 117.4 MB
    * - abstract
      - coltsfoot_cmp.lef
      - 99 kB, 614 signal pins, 2 supply pins
@@ -41,7 +41,7 @@ committed in views/ come from run 19's.
      - 11.6 MB, 16.6 MB
    * - parasitics at max, nominal and min RC
      - spef/coltsfoot_cmp.max.spef, .nom.spef, .min.spef
-     - 70.1 MB, 69.3 MB, 68.7 MB
+     - 69.8 MB, 69.1 MB, 68.4 MB
    * - timing models
      - lib/coltsfoot_cmp_MODE_CORNER.lib, MODE func or shift, CORNER ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95
      - 420 kB (func), 428 kB (shift)
@@ -56,7 +56,7 @@ committed in views/ come from run 19's.
      -
 
 The netlists leave out the fill cells, and nets named like an instance carry the suffix _net in the netlists and the
-SPEF alike (none in run 17). The timing models pair with the SPEF of their RC (max at ss, nominal at tt, min at ff).
+SPEF alike (none in run 20). The timing models pair with the SPEF of their RC (max at ss, nominal at tt, min at ff).
 
 Each view is checked as it is built. The abstract has a pin of the same layer and shape for every port of the
 database. Each timing model reads back alone with a pin for every signal pin of the abstract and the two supply pins.
@@ -71,10 +71,11 @@ the slow corner (2.1 late). At tt and ff the source SDC takes the SRAM's arcs 10
 
 The timing models were written one corner to a session, because with several corners loaded the fast model would get
 the slow clock-to-output and hide hold misses at the top. They were written without the SDC's driving cells, which
-write_timing_model would count into every arc. The models carry the clock tree as clock-tree-path arcs, for clk_core
-at ss from 2.98 ns (earliest, rising) to 3.68 ns (latest, falling) in run 17. These lie 5 to 6% under the clock
-script's arrivals below, about what the 5% OCV derate and the clock port's driving cell add there, so the chip applies
-its own OCV to the models.
+write_timing_model would count into every arc, and the timing groups of each pin are sorted, since the writer orders
+them differently from one session to the next. The models carry the clock tree as clock-tree-path arcs, for clk_core
+at ss from 2.959 ns (earliest, rising) to 3.590 ns (latest, falling) in run 20, against the clock script's 3.144 ns
+earliest and 3.669 ns latest below, which carry the 5% OCV derate and the clock port's driving cell. The chip
+applies its own OCV to the models.
 
 
 Floorplan and pins
@@ -118,10 +119,10 @@ y = c + 27.2 n needs Y + 24.48 = c + 27.2 m for some whole m. The straps stop 11
 east edges, so they cannot be met by abutment at the edge.
 
 Static IR drop has a limit of 3% per rail at 1.60 V, 48 mV, and the block's drop and the chip's drop add. The block's
-own drop in run 17, at ss with 140.3 mW of workload power and every met5 strap fed over its whole length, is 1.04 mV
-on VPWR and 2.66 mV on VGND (an estimate, see the last section). The chip may therefore spend up to 46.9 mV on VPWR and
-45.3 mV on VGND from its supply to the block's met5 straps, along those straps included, since the block's figure
-takes them as ideal. At 140.3 mW the block draws about 88 mA per rail.
+own drop in run 20, at ss with 134.0 mW of workload power and every met5 strap fed over its whole length, is 1.04 mV
+on VPWR and 3.73 mV on VGND (an estimate, see the last section). The chip may therefore spend up to 46.9 mV on VPWR
+and 44.2 mV on VGND from its supply to the block's met5 straps, along those straps included, since the block's figure
+takes them as ideal. At 134.0 mW the block draws about 84 mA per rail.
 
 
 Clocks
@@ -142,7 +143,7 @@ may stop or glitch while its CDR is out of lock must therefore have its lane res
 locked again, and for 200 ns after.
 
 Each root has its test clock mux at its input pins. clk_core and clk_fab sit 4.6 um from their test clocks, and
-scan_clk_rx sits between lanes 1 and 2 and feeds all four lane muxes. Pin centres in block coordinates (run 17):
+scan_clk_rx sits between lanes 1 and 2 and feeds all four lane muxes. Pin centres in block coordinates (run 20):
 
 ================  ======  ======  ===================
 pin               edge    layer   centre (um)
@@ -158,11 +159,11 @@ clk_fab           south   met2    x = 1,729.83
 scan_clk_fab      south   met2    x = 1,725.23
 ================  ======  ======  ===================
 
-The insertion delays below are the clock script's figures on run 19's routed layout, the late arrival of the rising
+The insertion delays below are the clock script's figures on run 20's routed layout, the late arrival of the rising
 edge from the pin to every register and SRAM clock pin, with the 5% OCV derate. The mean arrival is sign-off's figure
 from which the port budgets count.
 
-.. list-table:: Clock insertion, run 19 (ns)
+.. list-table:: Clock insertion, run 20 (ns)
    :header-rows: 1
    :widths: 20 8 12 12 10 12 12 10 14
 
@@ -258,8 +259,8 @@ from which the port budgets count.
      - 1.142 / 0.417
 
 The caps are 3.5 ns and 0.6 ns for clk_core and 3.0 ns and 0.5 ns for each lane clock, at ss. clk_core misses its
-insertion cap by 0.169 ns in run 19 and meets its skew cap, so the chip's clk_core tree must allow for up to
-3.669 ns inside the block (3.775 ns in run 17).
+insertion cap by 0.169 ns in run 20 and meets its skew cap, so the chip's clk_core tree must allow for up to
+3.669 ns inside the block.
 scan_clk_rx feeds all four lane trees through the lane muxes, which adds about 0.4 ns to each of them at ss.
 
 
@@ -270,8 +271,8 @@ Every port budget counts from the rising edge of its clock as it reaches the blo
 clock's mean arrival in the table above (the SDC names the register clock pin nearest that mean as -reference_pin).
 A maximum input delay of 7.0 ns on a lane input therefore means that the input must arrive at its pin at most 7.0 ns
 after the rising edge of rxclkK reaches the block's registers, about 2.064 + 7.0 = 9.064 ns after the edge at the
-rxclk1 pin at ss in run 17. The minimum delays are 0.0 ns, so an input must hold until that same arrival, about
-0.744 ns after the edge at the rxclk1 pin at ff. An output budget of 6.2 ns leaves the chip 6.2 ns from the block's
+rxclk1 pin at ss in run 20. The minimum delays are 0.0 ns, so an input must hold until that same arrival, about
+0.743 ns after the edge at the rxclk1 pin at ff. An output budget of 6.2 ns leaves the chip 6.2 ns from the block's
 pin to its capturing register, when that register's clock arrives with the block's mean arrival. Every output comes
 from a flop, and no path runs combinationally from an input to an output.
 
@@ -444,11 +445,11 @@ running, test_mode and scan_en low and no reset asserted. Only the lane monitors
 alignment and restart control, the register handshakes and the clock trees then toggle. The chip need not stop any
 clock for idle, and must not stop a clock whose domain it may reset (see Clocks).
 
-On run 17's routed layout at ss, the idle-power script measures 25.95 mW of standard-cell power in idle (25.59 mW
-dynamic, 0.35 mW leakage) against 63.65 mW on the bench's workload, 40.8% against the specification's limit of 15%.
+On run 20's routed layout at ss, the idle-power script measures 23.02 mW of standard-cell power in idle (22.68 mW
+dynamic, 0.34 mW leakage) against 56.98 mW on the bench's workload, 40.4% against the specification's limit of 15%.
 Most of the idle power is in the clock trees. These figures leave the SRAMs out, and their idle draw has not been
-measured. Sign-off's power for the whole block on the workload at ss is 140.3 mW, of which 79.3 mW are the SRAMs (an
-estimate) and 29.3 mW the clock tree.
+measured. Sign-off's power for the whole block on the workload at ss is 134.0 mW, of which 79.3 mW are the SRAMs (an
+estimate) and 22.3 mW the clock tree.
 
 
 Test
@@ -459,7 +460,7 @@ past its synchronizer, and scan_en high, which makes every flop shift and opens 
 scan_clk_core, scan_clk_rx and scan_clk_fab in phase from one 25 MHz source. Each chain stays inside one functional
 domain, so no chain needs a lockup latch.
 
-.. list-table:: Scan chains, stitched in the database of runs 12 to 17
+.. list-table:: Scan chains, stitched in the database of runs 12 to 20
    :header-rows: 1
    :widths: 20 30 20 30
 
@@ -480,7 +481,7 @@ domain, so no chain needs a lockup latch.
      - 153
      - scan_in[15] to scan_out[15]
 
-A full load takes 732 shift cycles, set by the lane chains, 29.3 us at 25 MHz. The scan flush of run 17 shifted 817
+A full load takes 732 shift cycles, set by the lane chains, 29.3 us at 25 MHz. The scan flush of run 20 shifted 817
 cycles through all 16 chains on the final netlist and passed. The SRAMs are not in the chains, and their wrapper
 registers are. All test pins are on met2 at the south edge, in the bottom centre gap: scan_en at x = 1,686.59 um,
 test_mode at 1,690.73 um, scan_in[0] to scan_in[15] from 1,694.41 to 1,767.09 um and scan_out[0] to scan_out[15] from
@@ -498,9 +499,9 @@ The SRAM has a typical view only, so these figures are estimates:
 
 * every setup and hold slack on a path into or out of an SRAM, in both modes and at every corner, since the SDC
   derates the typical arcs (2.1 times late at ss, 10% at tt and ff). The half-cycle SRAM read is the tightest of them,
-* the SRAMs' power, 79.3 mW of the 140.3 mW that sign-off gives for the workload at ss in run 17, since it comes from
+* the SRAMs' power, 79.3 mW of the 134.0 mW that sign-off gives for the workload at ss in run 20, since it comes from
   the typical view at 9.5 to 10.4 mW a macro where the specification counts 6 mW,
-* the block's supply current and its own static IR drop (1.04 mV on VPWR, 2.66 mV on VGND in run 17), which rest on
+* the block's supply current and its own static IR drop (1.04 mV on VPWR, 3.73 mV on VGND in run 20), which rest on
   that power, and with them the IR share left to the chip,
 * any idle power that includes the SRAMs.
 

@@ -198,6 +198,16 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `Closing run: pin drivers, held strips, smaller pads, repair after the last diode <19-closing-run.rst>`_
 
+   * - 20
+     - GDS, release 1.0: make signoff from an empty build folder and signoff run --release (b0c148a)
+     - +0.404 (sign-off)
+     - 0.000
+     - +0.088 (ff)
+     - 30 edges (8 gcells)
+     - 0
+     - 5,985,800
+     - `Release run: release 1.0 <20-release.rst>`_
+
    * - 21
      - final database (trial, not on main)
      - +0.414 (ECO)
@@ -208,8 +218,9 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `Trial: SRAM pin nets held during repairs, and held strip cells split <21-trial-pin-nets.rst>`_
 
-runs/signoff.csv holds the main figures of run 19's sign-off runs, which later sign-off runs are compared with.
+runs/signoff.csv holds the main figures of run 19's sign-off runs, which later sign-off runs are compared with;
+run 20's equal them.
 
-The layout picture of run 7 is placed.png, and that of run 19 routed.png (drawn by flow/scripts/stream.py and
-reduced to 800 x 400 pixels). placed.png (standard-cell density in grey, SRAMs in blue), drawn by
+The layout picture of run 7 is placed.png, and that of runs 19 and 20 routed.png (drawn by flow/scripts/stream.py
+and reduced to 800 x 400 pixels in 128 colours; run 20's full-size picture equals run 19's pixel for pixel). placed.png (standard-cell density in grey, SRAMs in blue), drawn by
 scripts/placement_picture.py from the placed DEF.

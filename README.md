@@ -6,51 +6,64 @@ render die, on sky130hd. It takes this die's local tiles on the north port and t
 tiles, round-1 results and final tiles on the east port. Eight 512x32 SRAMs hold four peer slots and four local
 slots. An AHB-Lite slave on the fabric clock carries configuration, status and counters.
 
-![Routed layout of run 19: the eight SRAMs in green, metal over the core](runs/routed.png)
+![Routed layout of release 1.0 (run 20): the eight SRAMs in green, metal over the core](runs/routed.png)
 
-The picture is the final layout of run 19 (runs/README.rst), streamed to GDS by the flow. The specification is
-doc/specification.rst, the ports and registers doc/interface.rst, the chip-level duties doc/integration.rst and the
-design review doc/design_review.rst. The hand-off views of run 19 (abstract, timing models, plain SDCs) are in
-views/.
+The picture is the final layout of run 20, the release run of release 1.0 (runs/20-release.rst), streamed to GDS by
+the flow. The specification is doc/specification.rst, the ports and registers doc/interface.rst, the chip-level
+duties doc/integration.rst and the design review doc/design_review.rst. The hand-off views of release 1.0
+(abstract, timing models, plain SDCs) are in views/.
+
+## Release 1.0
+
+Release 1.0 is commit b0c148a. It is not signed off. Its release run (run 20) was `make signoff` from an empty
+build folder in a fresh clone of that commit, beside the lock, and then `signoff run signoff/coltsfoot_cmp.toml
+--release`. make signoff's sign-off run gave SIGNOFF OPEN (31 passed, electrical open; lock, rebuilt 9 of 9, record
+and the eight faults pass), and the release run SIGNOFF FAIL (30 passed; failed electrical, which may not stand
+open at a release, and faults: four of the five release-only faults could not be judged, because the checks they
+plant into, clocks, clock-path slew, SRAM pins and idle power, already fail on this layout; gray_bit passed). The
+misses that keep it from sign-off are listed under Status and in signoff/pending: electrical slew, clk_core
+insertion, clock-path slew, SRAM pin slew, idle power, cells in the channels on the final layout, trunk wire below
+met3 after the ECO rounds, and the double restart. Electrical, clock insertion, SRAM pins and idle power stand after
+three attempts each; the others have had fewer. The views in views/ are release 1.0's: run 20 built them again and
+they equal the committed copies.
 
 ## Targets and results
 
-The layout figures come from run 19, `make signoff` from an empty build folder in a fresh clone: RTL frozen at
-commit 69ab6fd, every flow stage to the func ECO round of commit 184b511, the shift ECO round and the final stage of
-commit 309ac07 (which adds a hold repair after the ECO's last electrical pass), and the sign-off run, the own checks
-and the views of commit 52ce67e (which changes only the order of `make signoff`). Slow corner is ss 1.60 V 100 C
-with 5% OCV, fast corner ff 1.95 V -40 C. Figures on the SRAM paths rest on the SRAM's typical-only model and are
-estimates: the SRAM read and write timing inside the slack figures, the SRAMs' 79.3 mW of the workload power and
+The layout figures come from run 20, the release run: `make signoff` from an empty build folder in a fresh clone of
+commit b0c148a (release 1.0), RTL frozen at commit 69ab6fd. Its final layout reproduces run 19's (every stage's slack
+and electrical report and every committed view equal), so run 19's figures stand for it too. Slow corner is ss 1.60 V
+100 C with 5% OCV, fast corner ff 1.95 V -40 C. Figures on the SRAM paths rest on the SRAM's typical-only model and
+are estimates: the SRAM read and write timing inside the slack figures, the SRAMs' 79.3 mW of the workload power and
 the IR drop, which assumes 6 mW for each SRAM.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| merge throughput (bench_tile_cycles) | at most 128 | 128 | run 19, sign-off bench (52ce67e) |
-| cells | about 35,000 (ceiling 70,000) | 38,302 at EB_DEPTH 16 (sign-off count) | run 19 (69ab6fd) |
-| die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 45.3% at the floorplan, 49.2% final | run 19 (309ac07) |
-| setup, func, ss / tt / ff | met | +0.404 / +3.010 / +4.053 ns (estimate on SRAM paths) | run 19 (309ac07) |
-| hold, func, ss / tt / ff | met | +0.317 / +0.173 / +0.088 ns | run 19 (309ac07) |
-| setup, shift, ss / tt / ff | met | +1.805 / +3.916 / +4.804 ns | run 19 (309ac07) |
-| hold, shift, ss / tt / ff | met | +0.316 / +0.165 / +0.088 ns | run 19 (309ac07) |
-| clk_core insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.669 / 0.524 ns routed (insertion missed); 1.328 / 0.192 ns at ff | run 19 (309ac07) |
-| scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.671 / 0.524 ns routed (insertion missed); 1.329 / 0.192 ns at ff | run 19 (309ac07) |
-| rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.306 / 0.371 ns, 2.715 / 0.371 ns worst | run 19 (309ac07) |
-| clock-pin slew at tt | 150 ps | 136.5 ps worst | run 19 (309ac07) |
-| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.845 / 0.550 / 0.389 ns worst, 370 / 62 / 9 pins over (missed) | run 19, `make check-clock-slew` |
-| SRAM address, data and mask pins, ss / ff | 0.10 ns | 21 / 10 of 400 pins over, worst 0.544 ns (missed; 236 at ss in run 17) | run 19, `make check-sram-pins` |
-| slew and capacitance | 0.75 ns, Liberty | 186 pins over the slew limit at ss, worst 2.257 ns, 1 over its capacitance limit (missed; 87 in run 17) | run 19 (309ac07) |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | 1.272 ns, 0.512 ns worst at ss (0.386 ns, 0.162 ns at ff) | run 19 (309ac07) |
-| idle standard-cell power | at most 15% of full load | 40.4% (23.02 mW against 56.98 mW; missed; 40.8% in run 17) | run 19 (309ac07) |
-| power on the workload, ss | recorded | 134.0 mW (79.3 mW SRAMs, estimate; 22.3 mW clock, 29.3 mW in run 17) | run 19 (309ac07) |
-| static IR drop | 3% | 0.23% (3.73 mV, estimate) | run 19 (309ac07) |
-| global route overflow | 0 before detailed routing | 30 edges (8 gcells) one or two tracks over, resolved by the detailed router (0 markers) | run 19 (184b511) |
-| DRC | clean | 0 | run 19 (309ac07) |
-| LVS | clean | clean | run 19 (309ac07) |
-| antennas | clean | clean | run 19 (309ac07) |
-| floorplan and scan checker on the final database | pass | wrapper registers within 17.7 um of their SRAM; 11 cells in the channels above tile-store banks 2 and 3 (missed) | run 19 (52ce67e) |
-| `make signoff` from an empty build folder | recorded | 2 h 24 min to GDS (eco_shift and final then ran again with a fix, 41 min); the sign-off run, the own checks and the views 1 h 16 min | run 19 |
-| coverage | 90% lines and branches | 97.2% / 96.5% | run 19 sign-off (52ce67e) |
-| mutants | 85% and 70% | 30 of 30, 19 of 20 (survivor 96 caught by `make sram-ports`) | run 19 sign-off (52ce67e) |
+| merge throughput (bench_tile_cycles) | at most 128 | 128 | run 20, sign-off bench (b0c148a) |
+| cells | about 35,000 (ceiling 70,000) | 38,302 at EB_DEPTH 16 (sign-off count) | run 20 (69ab6fd) |
+| die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 45.3% at the floorplan, 49.2% final | run 20 (b0c148a) |
+| setup, func, ss / tt / ff | met | +0.404 / +3.010 / +4.053 ns (estimate on SRAM paths) | run 20 (b0c148a) |
+| hold, func, ss / tt / ff | met | +0.317 / +0.173 / +0.088 ns | run 20 (b0c148a) |
+| setup, shift, ss / tt / ff | met | +1.805 / +3.916 / +4.804 ns | run 20 (b0c148a) |
+| hold, shift, ss / tt / ff | met | +0.316 / +0.165 / +0.088 ns | run 20 (b0c148a) |
+| clk_core insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.669 / 0.524 ns routed (insertion missed); 1.328 / 0.192 ns at ff | run 20 (b0c148a) |
+| scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.671 / 0.524 ns routed (insertion missed); 1.329 / 0.192 ns at ff | run 20 (b0c148a) |
+| rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.306 / 0.371 ns, 2.715 / 0.371 ns worst | run 20 (b0c148a) |
+| clock-pin slew at tt | 150 ps | 136.5 ps worst | run 20 (b0c148a) |
+| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.845 / 0.550 / 0.389 ns worst, 370 / 62 / 9 pins over (missed) | run 20, `make check-clock-slew` (b0c148a) |
+| SRAM address, data and mask pins, ss / ff | 0.10 ns | 21 / 10 of 400 pins over, worst 0.544 ns (missed; 236 at ss in run 17) | run 20, `make check-sram-pins` (b0c148a) |
+| slew and capacitance | 0.75 ns, Liberty | 186 pins over the slew limit at ss, worst 2.257 ns, 1 over its capacitance limit (missed; 87 in run 17) | run 20 (b0c148a) |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | 1.272 ns, 0.512 ns worst at ss (0.386 ns, 0.162 ns at ff) | run 20 (b0c148a) |
+| idle standard-cell power | at most 15% of full load | 40.4% (23.02 mW against 56.98 mW; missed; 40.8% in run 17) | run 20 (b0c148a) |
+| power on the workload, ss | recorded | 134.0 mW (79.3 mW SRAMs, estimate; 22.3 mW clock, 29.3 mW in run 17) | run 20 (b0c148a) |
+| static IR drop | 3% | 0.23% (3.73 mV, estimate) | run 20 (b0c148a) |
+| global route overflow | 0 before detailed routing | 30 edges (8 gcells) one or two tracks over, resolved by the detailed router (0 markers) | run 20 (b0c148a) |
+| DRC | clean | 0 | run 20 (b0c148a) |
+| LVS | clean | clean | run 20 (b0c148a) |
+| antennas | clean | clean | run 20 (b0c148a) |
+| floorplan and scan checker on the final database | pass | wrapper registers within 17.7 um of their SRAM; 11 cells in the channels above tile-store banks 2 and 3 (missed) | run 20 (b0c148a) |
+| `make signoff` from an empty build folder | recorded | 3 h 24 min (2 h 17 min to GDS, 67 min for the sign-off run, own checks and views); the release run 27 min more | run 20 (b0c148a) |
+| coverage | 90% lines and branches | 97.2% / 96.5% | run 20 sign-off (b0c148a) |
+| mutants | 85% and 70% | 30 of 30, 19 of 20 (survivor 96 caught by `make sram-ports`) | run 20 sign-off (b0c148a) |
 | protocol models | no violation | five configurations pass, the double restart among them with the restart number that the RTL lacks (open) | make model |
 
 ## Status
@@ -65,16 +78,18 @@ setup and hold repair and an electrical pass after the last antenna diode, fill 
 held in their strips through every stage, the floorplan and scan checker, the four-state simulation, the scan flush
 through all 16 chains, the init-order and SRAM port checks, the own clock, clock-path slew, SRAM pin, Gray-bus and
 idle-power scripts, each shown failing on a planted fault, the project's faults as sign-off fault entries, and the
-hand-off views (`make views`) with their checks. Run 19 ran `make signoff` from an empty build folder. Its whole
-`signoff run` passes lock, routing, antennas, DRC, LVS, parasitics, slack in both modes at every corner, clocks
-(clock-pin slew, port skew), equivalence, gate-level simulation, crossings, power, IR drop, goals (the outline) and
-the eight project faults; electrical is open, and the record of figures failed until runs/signoff.csv was renewed
-from it (runs/19-closing-run.rst). The outline is fixed at 3,460 x 1,730 um.
+hand-off views (`make views`) with their checks and their committed copies, and release 1.0. Run 20, the release
+run, ran `make signoff` from an empty build folder and reproduced run 19's layout. Its whole `signoff run` passes
+lock, the rebuilt views (9 of 9 equal to views/), routing, antennas, DRC, LVS, parasitics, slack in both modes at
+every corner, clocks (clock-pin slew, port skew), equivalence, gate-level simulation, crossings, power, IR drop,
+goals (the outline), the record of figures and the eight project faults; electrical is open (runs/20-release.rst).
+The outline is fixed at 3,460 x 1,730 um.
 
 Open, each listed in signoff/pending with its best figure and cause:
-- Electrical: 186 pins over the 0.75 ns slew limit at ss in run 19 (87 in run 17), worst 2.257 ns on a scan path
-  in tile-store bank 0's strip. The held strips keep the repairs from upsizing a register that does not fit in
-  place, and nothing buffers it instead.
+- Electrical: 186 pins over the 0.75 ns slew limit at ss in runs 19 and 20 (87 in run 17), worst 2.257 ns on a
+  scan path in tile-store bank 0's strip. The held strips keep the repairs from upsizing a register that does not
+  fit in place, and nothing buffers it instead. A trial that buffers such cells (run 21, not on main) cured the
+  worst nets but left 200 pins over, nearly all antenna diodes on nets near the limit. Three attempts are listed.
 - clk_core's routed insertion is 3.669 ns against 3.5 (skew 0.524 ns now meets 0.6): the trunk has two clkbuf_16
   levels more than its budget and repeater stages that reach their feeds at up to 0.85 ns. Three attempts (runs
   15, 17 and 19) are listed with their figures.
@@ -82,7 +97,9 @@ Open, each listed in signoff/pending with its best figure and cause:
   gate or macro clock pin is over.
 - SRAM pins: 21 of 400 over 0.10 ns at ss, where repairs after placement put a small buffer between a pin driver
   and its pin; the same buffers leave 11 cells in the channels above tile-store banks 2 and 3 on the final database
-  (floorplan checker). Every wrapper register stays within 20 um of its SRAM.
+  (floorplan checker). Every wrapper register stays within 20 um of its SRAM. Keeping the buffers out (run 21, a
+  trial) left 19 pins over: the router reaches some met4 SRAM pins by long detours (215.6 fF on a 40 um net), so
+  the pin nets need a short route as well as a driver. Three attempts are listed.
 - Idle standard-cell power is 40.4% of the workload's against 15% in run 19 (23.0 mW against 57.0 mW). The smaller
   pads took 3 mW off idle and 7 mW off the workload, so the share barely moved: most of the idle figure is the
   always-on trunk drivers, repeaters and feeds above the gates and the gates' own clock pins (specification, Idle
@@ -99,10 +116,8 @@ Open, each listed in signoff/pending with its best figure and cause:
 - Mutant 96 (a tile-store read enable stuck at 1) survives the sign-off's mutant run, whose bench sees only the
   ports, where its extra reads change nothing. The project's SRAM port check (`make sram-ports`, a monitor on every
   SRAM port in all ten bench runs) catches it: the idle run then enables a read port.
-- Release 1.0 has not been made: its run from a fresh clone of the release commit, which would compare the views
-  committed in views/ with the ones it builds, is still to come.
 
-The design is not signed off.
+The design is not signed off, and release 1.0 goes out unsigned with these misses listed.
 
 ## Building and testing
 
