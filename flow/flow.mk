@@ -182,7 +182,7 @@ eco: $(FLOW_DIR)/eco/$(FLOW_TOP).odb
 eco_shift: $(FLOW_DIR)/eco_shift/$(FLOW_TOP).odb
 
 $(FLOW_DIR)/eco/stamp: $(FLOW_DIR)/route/stamp FORCE
-	$(call stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(RCX_RULES).max.calibre $(RCX_RULES).min.calibre $(filter %stamp,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_REPAIR) $(ECO_ELECTRICAL_PASSES) $(ECO_SHIFT) $(ROUTE_ADJUST))
+	$(call stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(RCX_RULES).max.calibre $(RCX_RULES).min.calibre $(filter %stamp,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_REPAIR) $(ECO_ELECTRICAL_PASSES) $(ECO_SHIFT) $(ROUTE_ADJUST))
 
 $(FLOW_DIR)/eco/$(FLOW_TOP).odb: $(FLOW_DIR)/eco/stamp | $(FLOW_DIR)/route/$(FLOW_TOP).odb
 	$(call run_stage,eco,route,ECO_MODE=func ECO_ELECTRICAL_PASSES=$(if $(filter yes,$(ECO_SHIFT)),0,$(ECO_ELECTRICAL_PASSES)) $(ECO_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl)
@@ -194,11 +194,30 @@ ECO_SHIFT ?= yes
 ECO_LAST := $(if $(filter yes,$(ECO_SHIFT)),eco_shift,eco)
 
 $(FLOW_DIR)/eco_shift/stamp: $(FLOW_DIR)/eco/stamp FORCE
-	$(call stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/load.tcl constraints/shift.sdc $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(RCX_RULES).max.calibre $(RCX_RULES).min.calibre $(filter %stamp,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_REPAIR) $(ECO_ELECTRICAL_PASSES) $(ROUTE_ADJUST))
+	$(call stamp,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/load.tcl constraints/shift.sdc $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(RCX_RULES).max.calibre $(RCX_RULES).min.calibre $(filter %stamp,$^),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_REPAIR) $(ECO_ELECTRICAL_PASSES) $(ROUTE_ADJUST))
 
 $(FLOW_DIR)/eco_shift/$(FLOW_TOP).odb: $(FLOW_DIR)/eco_shift/stamp | $(FLOW_DIR)/eco/$(FLOW_TOP).odb
 	$(call run_stage,eco_shift,eco,ECO_MODE=shift ECO_ELECTRICAL_PASSES=$(ECO_ELECTRICAL_PASSES) $(ECO_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl)
 	@cat $(FLOW_DIR)/eco_shift/slack.txt
+
+# Last electrical repair: each signal net still over the slew target on its own extraction gets a buffer half way
+# between its driver and its loads, in up to ELECTRICAL_ROUNDS rounds (flow/scripts/eco_electrical.tcl). The target
+# lies under the 0.75 ns limit, so that the diodes of the antenna repair after each round keep the nets within it.
+# ELECTRICAL=no leaves the stage out.
+ELECTRICAL ?= yes
+ELECTRICAL_SLEW_TARGET ?= 0.65
+ELECTRICAL_ROUNDS ?= 2
+ECO_FINAL := $(if $(filter yes,$(ELECTRICAL)),eco_electrical,$(ECO_LAST))
+
+.PHONY: eco_electrical
+eco_electrical: $(FLOW_DIR)/eco_electrical/$(FLOW_TOP).odb
+
+$(FLOW_DIR)/eco_electrical/stamp: $(FLOW_DIR)/$(ECO_LAST)/stamp FORCE
+	$(call stamp,$(FLOW_SCRIPTS)/eco_electrical.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(RCX_RULES).max.calibre $(RCX_RULES).min.calibre $(filter %stamp,$^),$(ELECTRICAL_SLEW_TARGET) $(ELECTRICAL_ROUNDS) $(ECO_LAST) $(ROUTE_ADJUST))
+
+$(FLOW_DIR)/eco_electrical/$(FLOW_TOP).odb: $(FLOW_DIR)/eco_electrical/stamp | $(FLOW_DIR)/$(ECO_LAST)/$(FLOW_TOP).odb
+	$(call run_stage,eco_electrical,$(ECO_LAST),ELECTRICAL_SLEW_TARGET=$(ELECTRICAL_SLEW_TARGET) ELECTRICAL_ROUNDS=$(ELECTRICAL_ROUNDS) $(ECO_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/eco_electrical.tcl)
+	@cat $(FLOW_DIR)/eco_electrical/summary.txt
 
 # Fill, final database, netlist, DEF, GDS merged with the kit's cell and SRAM layouts, and a picture
 CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
@@ -211,9 +230,9 @@ FINISH_ENV = CELL_GDS=$(CELL_GDS) SRAM_GDS=$(SRAM_GDS) KLAYOUT_TECH=$(KLAYOUT_TE
 .PHONY: finish
 finish: $(FLOW_DIR)/final/$(FLOW_TOP).odb
 
-$(FLOW_DIR)/final/stamp: $(FLOW_DIR)/$(ECO_LAST)/stamp FORCE
+$(FLOW_DIR)/final/stamp: $(FLOW_DIR)/$(ECO_FINAL)/stamp FORCE
 	$(call stamp,$(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream.py $(FLOW_SCRIPTS)/load.tcl $(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH) $(filter %stamp,$^),$(FILL_CELLS))
 
-$(FLOW_DIR)/final/$(FLOW_TOP).odb $(FLOW_DIR)/final/$(FLOW_TOP).gds &: $(FLOW_DIR)/final/stamp | $(FLOW_DIR)/$(ECO_LAST)/$(FLOW_TOP).odb
-	$(call run_stage,final,$(ECO_LAST),$(FINISH_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl)
+$(FLOW_DIR)/final/$(FLOW_TOP).odb $(FLOW_DIR)/final/$(FLOW_TOP).gds &: $(FLOW_DIR)/final/stamp | $(FLOW_DIR)/$(ECO_FINAL)/$(FLOW_TOP).odb
+	$(call run_stage,final,$(ECO_FINAL),$(FINISH_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl)
 	@cat $(FLOW_DIR)/final/summary.txt

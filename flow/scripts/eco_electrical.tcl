@@ -1,0 +1,311 @@
+# ECO: the last electrical repair on the routed database, after the func and shift rounds
+# The rounds before repair with repair_design on extracted parasitics, but once it has changed a net it judges that
+# net on an estimate, so long routed nets came out of the shift round of run 20 still over the slew limit: 186 pins
+# at sign-off at ss, on 25 nets. They are of three kinds:
+# - long nets from the logic to a wrapper register (u_tile_store.bank[1].ram.write_data[18]: a nand2_8 435 um below
+#   its register, 287 fF of wire and 11 antenna diodes, 0.95 ns at the far pins);
+# - read-data and address registers in the strips (sdfxtp_1, held in place and with no room to grow) driving
+#   180 to 300 um of wire to the logic, 0.75 to 1.14 ns;
+# - one strip register whose 30 um scan net carries 144 fF of router detour (2.26 ns).
+# Each round here extracts the routed database as sign-off does, takes every signal net with a pin over the slew
+# target (below the limit, so that diodes put in by the antenna repair afterwards keep it within), and puts one
+# buffer half way between the driver and its loads, which then drives the loads; a strip cell within reach of the
+# driver (the pin driver beside a wrapper register) stays on the driver's side. The new cells alone are legalized
+# and routed, and their antennas repaired, as in the rounds before. Nets of SRAM pins and clock nets are left to
+# their own repairs. What is left after the last round is reported (summary.txt, electrical.txt) and left to
+# sign-off's electrical check.
+set script_dir [file dirname [info script]]
+source [file join $script_dir load.tcl]
+
+read_db $::env(PREVIOUS_DB)
+define_corners slow fast
+read_liberty -corner slow $::env(LIB_SLOW)
+read_liberty -corner slow $::env(SRAM_LIB_RUN)
+read_liberty -corner fast $::env(LIB_FAST)
+read_liberty -corner fast $::env(SRAM_LIB_RUN)
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal met1-met4 -clock met3-met4
+foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+hold_strip_cells
+set block [ord::get_db_block]
+source [file join $script_dir eco_route.tcl]
+
+# Slew target at ss, in ns, and rounds
+set slew_limit 0.75
+set slew_target $::env(ELECTRICAL_SLEW_TARGET)
+set rounds $::env(ELECTRICAL_ROUNDS)
+# SRAM pin drivers within this reach of the driver (um) stay on its side
+set strip_reach 30.0
+# Buffers: the larger for a load side over this estimated capacitance (fF), at 0.2 fF per um of half-perimeter
+set buffer_small sky130_fd_sc_hd__buf_8
+set buffer_large sky130_fd_sc_hd__buf_16
+set large_load 120.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Areas a new buffer may not be put in: the SRAMs with 2 um around them, and the channel blockages
+set keep_out {}
+set margin [expr {2 * $dbu}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_out [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                              [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+proc free_point {x y} {
+    if {$x < [$::core xMin] || $x > [$::core xMax] - 10 * $::dbu || $y < [$::core yMin] || $y > [$::core yMax] - 3 * $::dbu} {
+        return 0
+    }
+    foreach area $::keep_out {
+        lassign $area x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Distances around the SRAMs
+# A net from the logic to a register beyond an SRAM is routed round the SRAM, so the point half way along it is
+# found on a grid of 20 um over the core: the SRAMs are walls, and distances run along the grid from the driver and
+# from the loads. A straight line from driver to loads crossed an SRAM on most of the nets of run 20.
+set grid [expr {20 * $dbu}]
+set grid_x0 [$core xMin]
+set grid_y0 [$core yMin]
+set nx [expr {([$core xMax] - $grid_x0) / $grid + 1}]
+set ny [expr {([$core yMax] - $grid_y0) / $grid + 1}]
+set wall [lrepeat [expr {$nx * $ny}] 0]
+set placeable [lrepeat [expr {$nx * $ny}] 0]
+for {set iy 0} {$iy < $ny} {incr iy} {
+    for {set ix 0} {$ix < $nx} {incr ix} {
+        set x [expr {$grid_x0 + $ix * $grid + $grid / 2}]
+        set y [expr {$grid_y0 + $iy * $grid + $grid / 2}]
+        lset placeable [expr {$iy * $nx + $ix}] [free_point $x $y]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set iy 0} {$iy < $ny} {incr iy} {
+        set y [expr {$grid_y0 + $iy * $grid + $grid / 2}]
+        if {$y < [$box yMin] || $y > [$box yMax]} continue
+        for {set ix 0} {$ix < $nx} {incr ix} {
+            set x [expr {$grid_x0 + $ix * $grid + $grid / 2}]
+            if {$x >= [$box xMin] && $x <= [$box xMax]} {
+                lset wall [expr {$iy * $nx + $ix}] 1
+            }
+        }
+    }
+}
+
+proc grid_cell {x y} {
+    set ix [expr {max(0, min($::nx - 1, int($x - $::grid_x0) / $::grid))}]
+    set iy [expr {max(0, min($::ny - 1, int($y - $::grid_y0) / $::grid))}]
+    return [expr {$iy * $::nx + $ix}]
+}
+
+# Grid steps from a point to every cell, around the walls; from a start on a wall (loads on both sides of an SRAM,
+# or a driver at its edge) the steps leave the wall by the shortest way
+proc grid_distances {x y} {
+    set distance [lrepeat [expr {$::nx * $::ny}] -1]
+    set start [grid_cell $x $y]
+    lset distance $start 0
+    set queue [list $start]
+    set head 0
+    while {$head < [llength $queue]} {
+        set cell [lindex $queue $head]
+        incr head
+        set d [expr {[lindex $distance $cell] + 1}]
+        set ix [expr {$cell % $::nx}]
+        set neighbours {}
+        if {$ix > 0} {lappend neighbours [expr {$cell - 1}]}
+        if {$ix < $::nx - 1} {lappend neighbours [expr {$cell + 1}]}
+        if {$cell >= $::nx} {lappend neighbours [expr {$cell - $::nx}]}
+        if {$cell < ($::ny - 1) * $::nx} {lappend neighbours [expr {$cell + $::nx}]}
+        set inside [lindex $::wall $cell]
+        foreach next $neighbours {
+            if {[lindex $distance $next] >= 0 || ([lindex $::wall $next] && !$inside)} continue
+            lset distance $next $d
+            lappend queue $next
+        }
+    }
+    return $distance
+}
+
+# The placeable cell half way between two points along the grid: the least of the longer leg, then of the sum
+proc half_way {dx dy lx ly} {
+    set from_driver [grid_distances $dx $dy]
+    set from_loads [grid_distances $lx $ly]
+    set best ""
+    set best_key ""
+    for {set cell 0} {$cell < $::nx * $::ny} {incr cell} {
+        if {![lindex $::placeable $cell]} continue
+        set a [lindex $from_driver $cell]
+        set b [lindex $from_loads $cell]
+        if {$a < 0 || $b < 0} continue
+        set key [list [expr {max($a, $b)}] [expr {$a + $b}]]
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] ||
+            ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $cell
+            set best_key $key
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    return [list [expr {$::grid_x0 + ($best % $::nx) * $::grid + $::grid / 2}] \
+                 [expr {$::grid_y0 + ($best / $::nx) * $::grid + $::grid / 2}]]
+}
+
+# Signal nets with a pin over the target: names from the report of violators against the target
+proc nets_over {report} {
+    set_max_transition $::slew_target [current_design]
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set_max_transition $::slew_limit [current_design]
+    set nets {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin]} {
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        } elseif {[set bterm [$::block findBTerm $pin_name]] ne "NULL"} {
+            set net [$bterm getNet]
+        } else {
+            error "eco_electrical: no pin or port $pin_name in the design (from the electrical report)"
+        }
+        dict set nets [$net getName] $net
+    }
+    close $handle
+    return [dict values $nets]
+}
+
+# One buffer half way between a net's driver and its loads
+proc buffer_net {net index} {
+    global dbu
+    if {[$net getSigType] ne "SIGNAL"} {
+        return "a [string tolower [$net getSigType]] net"
+    }
+    # The driver is a cell or an input port; an output port stays on the driver's side, so its net is left
+    set driver [$net getFirstOutput]
+    set port ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            return "a net to an output port"
+        }
+        set port $bterm
+    }
+    if {$driver ne "NULL"} {
+        lassign [iterm_centre $driver] dx dy
+    } elseif {$port ne ""} {
+        set box [$port getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        return "no driver"
+    }
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return "an SRAM pin net"
+        }
+        lassign [iterm_centre $iterm] x y
+        if {[is_strip_cell $inst] && ![[$inst getMaster] isSequential] &&
+            abs($x - $dx) + abs($y - $dy) < $::strip_reach * $dbu} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {![llength $pin]} {
+            error "eco_electrical: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        lappend loads [get_full_name $pin]
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $loads]} {
+        return "no load away from the driver"
+    }
+    set lx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set ly [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set place [half_way $dx $dy $lx $ly]
+    if {$place eq ""} {
+        return "no free place between driver and loads"
+    }
+    lassign $place x y
+    set reach [expr {([tcl::mathfunc::max $x {*}$xs] - [tcl::mathfunc::min $x {*}$xs] +
+                      [tcl::mathfunc::max $y {*}$ys] - [tcl::mathfunc::min $y {*}$ys]) / $dbu}]
+    set cell [expr {0.2 * $reach > $::large_load ? $::buffer_large : $::buffer_small}]
+    insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_electrical_$index -net_name eco_electrical_net_$index
+    return ""
+}
+
+unset_case_analysis [get_ports {scan_en test_mode}]
+set index 0
+set db $::env(PREVIOUS_DB)
+set summary {}
+for {set round 1} {1} {incr round} {
+    extract $db round$round
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set slew_over [sta::max_slew_violation_count]
+    set cap_over [sta::max_capacitance_violation_count]
+    set nets [nets_over [file join $stage_dir electrical_round$round.txt]]
+    set line [format "round %d: %d pins over the slew limit, %d over capacitance; %d nets with a pin over %.2f ns" \
+                  $round $slew_over $cap_over [llength $nets] $slew_target]
+    puts "eco_electrical: $line"
+    lappend summary $line
+    if {![llength $nets] || $round > $rounds} {
+        break
+    }
+    set before [cell_snapshot]
+    global_route -start_incremental
+    set buffered 0
+    foreach net $nets {
+        set why [buffer_net $net $index]
+        if {$why eq ""} {
+            incr index
+            incr buffered
+        } else {
+            puts "eco_electrical: [$net getName] left: $why"
+        }
+    }
+    puts "eco_electrical: round $round: $buffered buffers"
+    lappend summary "round $round: $buffered buffers"
+    route_changes $before
+    set db [file join $stage_dir $top.odb]
+    write_db $db
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Slack after, on the last extraction
+write_db [file join $stage_dir $top.odb]
+report_clock_slack [file join $stage_dir slack.txt]
+report_worst_slack -min -digits 3 >> [file join $stage_dir slack.txt]
+report_tns -min -digits 3 >> [file join $stage_dir slack.txt]
+report_checks -path_delay max -group_path_count 3 -digits 3 > [file join $stage_dir setup_paths.txt]
+report_checks -path_delay min -group_path_count 3 -digits 3 > [file join $stage_dir hold_paths.txt]
+report_check_types -max_slew -max_capacitance -violators > [file join $stage_dir electrical.txt]
+set handle [open [file join $stage_dir summary.txt] w]
+puts $handle [join $summary \n]
+close $handle
+puts "eco_electrical: $slew_over pins over the slew limit and $cap_over over capacitance at the end"

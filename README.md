@@ -139,7 +139,9 @@ database into build/views (GDS, abstract, netlists, SPEF at max, nominal and min
 ss, tt and ff, plain SDC of both modes, and the clock, Gray-bus and idle-power reports of the same run;
 doc/integration.rst lists them). Stages run
 one at a time with `make synth`, `make scan`, `make floorplan`, `make pdn`, `make place`, `make stitch`, `make cts`,
-`make route`, `make eco`, `make eco_shift` and `make finish` (`ECO_SHIFT=no` leaves the shift-mode ECO round out).
+`make route`, `make eco`, `make eco_shift`, `make eco_electrical` and `make finish` (`ECO_SHIFT=no` leaves the
+shift-mode ECO round out, `ELECTRICAL=no` the last electrical repair, which buffers each net still near the slew
+limit half way round the SRAMs between its driver and its loads).
 Each stage keeps a hash of its inputs and reruns only when their content changes. Outputs go to build/, which may
 be a link to a cache folder. `make model` runs the protocol models in rumur (not in CI).
 
