@@ -206,7 +206,7 @@ $(FLOW_DIR)/eco_shift/$(FLOW_TOP).odb: $(FLOW_DIR)/eco_shift/stamp | $(FLOW_DIR)
 # ELECTRICAL=no leaves the stage out.
 ELECTRICAL ?= yes
 ELECTRICAL_SLEW_TARGET ?= 0.65
-ELECTRICAL_ROUNDS ?= 2
+ELECTRICAL_ROUNDS ?= 3
 ECO_FINAL := $(if $(filter yes,$(ELECTRICAL)),eco_electrical,$(ECO_LAST))
 
 .PHONY: eco_electrical

@@ -11,9 +11,10 @@
 # target (below the limit, so that diodes put in by the antenna repair afterwards keep it within), and puts one
 # buffer half way between the driver and its loads, which then drives the loads; a strip cell within reach of the
 # driver (the pin driver beside a wrapper register) stays on the driver's side. The new cells alone are legalized
-# and routed, and their antennas repaired, as in the rounds before. Nets of SRAM pins and clock nets are left to
-# their own repairs. What is left after the last round is reported (summary.txt, electrical.txt) and left to
-# sign-off's electrical check.
+# and routed, and their antennas repaired, as in the rounds before. Nets of SRAM pins are left to their own
+# repairs; a clock net over the target gets a second driver where its driver is a clkbuf_16 (split_clock_net), and
+# is left to the clock repair otherwise. What is left after the last round is reported (summary.txt,
+# electrical.txt) and left to sign-off's electrical check.
 set script_dir [file dirname [info script]]
 source [file join $script_dir load.tcl]
 
@@ -41,10 +42,13 @@ set slew_target $::env(ELECTRICAL_SLEW_TARGET)
 set rounds $::env(ELECTRICAL_ROUNDS)
 # SRAM pin drivers within this reach of the driver (um) stay on its side
 set strip_reach 30.0
-# Buffers: the larger for a load side over this estimated capacitance (fF), at 0.2 fF per um of half-perimeter
+# Buffers: the larger for a load side over this estimated capacitance (fF), at 0.2 fF per um of half-perimeter,
 set buffer_small sky130_fd_sc_hd__buf_8
 set buffer_large sky130_fd_sc_hd__buf_16
 set large_load 120.0
+# or for more loads than this, or behind a driver of drive 12 or 16: in a trial a buf_8 put half way along a
+# buf_16's scan-enable net of 24 flops left them at 0.79 ns, and a second buf_8 behind it at 0.78 ns
+set large_fanout 8
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc iterm_centre {iterm} {
@@ -195,6 +199,78 @@ proc nets_over {report} {
     return [dict values $nets]
 }
 
+# A clock net over the target whose driver is already the largest clock buffer gets a second driver of that cell
+# beside it, from the same input, which takes the load farthest from the driver and the diodes within 30 um of that
+# load (a trial with 10 um left the far feed's diode, 16 um from its pin, on the old net, and so its wire). Both drivers stay where the first stands, so that the net into them keeps its length: a trial that moved
+# split trunk drivers to their loads made their subtrees 0.6 to 0.7 ns later (eco.tcl). In run 20 the one such net
+# was the clk_core trunk clock_core_east_1_0_net (476 fF of wire to four feeds up to 1,276 um away, 0.85 ns at
+# the farthest).
+proc split_clock_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return "a clock net from a port"
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+        return "a clock net whose driver is not a clkbuf_16, left to the clock repair"
+    }
+    lassign [iterm_centre $driver] dx dy
+    set far ""
+    set far_distance -1
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        incr count
+        lassign [iterm_centre $iterm] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > $far_distance} {
+            set far $iterm
+            set far_distance $distance
+        }
+    }
+    if {$count < 2} {
+        return "a clock net with one load"
+    }
+    lassign [iterm_centre $far] fx fy
+    set moved [list $far]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        lassign [iterm_centre $iterm] x y
+        if {abs($x - $fx) + abs($y - $fy) < 30 * $::dbu} {
+            lappend moved $iterm
+        }
+    }
+    set k 0
+    while {[$::block findInst [$inst getName]_split$k] ne "NULL"} {
+        incr k
+    }
+    set clone [odb::dbInst_create $::block [$inst getMaster] [$inst getName]_split$k]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set other [odb::dbNet_create $::block [$net getName]_split$k]
+    $other setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $other setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$clone findITerm X] connect $other
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $other
+    }
+    lassign [$inst getLocation] x y
+    $clone setOrient [$inst getOrient]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    # The old wire still reaches the loads that moved
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    return ""
+}
+
 # One buffer half way between a net's driver and its loads
 proc buffer_net {net index} {
     global dbu
@@ -253,7 +329,9 @@ proc buffer_net {net index} {
     lassign $place x y
     set reach [expr {([tcl::mathfunc::max $x {*}$xs] - [tcl::mathfunc::min $x {*}$xs] +
                       [tcl::mathfunc::max $y {*}$ys] - [tcl::mathfunc::min $y {*}$ys]) / $dbu}]
-    set cell [expr {0.2 * $reach > $::large_load ? $::buffer_large : $::buffer_small}]
+    set strong [expr {$driver ne "NULL" && [regexp {_(12|16)$} [[[$driver getInst] getMaster] getName]]}]
+    set cell [expr {$strong || 0.2 * $reach > $::large_load || [llength $loads] > $::large_fanout ?
+                    $::buffer_large : $::buffer_small}]
     insert_buffer -buffer_cell $cell -load_pins $loads \
         -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
         -buffer_name eco_electrical_$index -net_name eco_electrical_net_$index
@@ -281,6 +359,16 @@ for {set round 1} {1} {incr round} {
     global_route -start_incremental
     set buffered 0
     foreach net $nets {
+        if {[$net getSigType] eq "CLOCK"} {
+            set why [split_clock_net $net]
+            if {$why eq ""} {
+                puts "eco_electrical: [$net getName] split"
+                incr buffered
+            } else {
+                puts "eco_electrical: [$net getName] left: $why"
+            }
+            continue
+        }
         set why [buffer_net $net $index]
         if {$why eq ""} {
             incr index
@@ -309,3 +397,8 @@ set handle [open [file join $stage_dir summary.txt] w]
 puts $handle [join $summary \n]
 close $handle
 puts "eco_electrical: $slew_over pins over the slew limit and $cap_over over capacitance at the end"
+set handle [open [file join $stage_dir trunks.txt] w]
+dict for {name length} [trunk_low_wire] {
+    puts $handle [format "%-50s %8.1f um on met1 and met2" $name $length]
+}
+close $handle
