@@ -693,7 +693,7 @@ set_timing_derate -late -cell_delay 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r
 set_timing_derate -late -cell_check 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
 
 # West: lanes
-set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[11].value[17]$_DFF_P_/CLK}] -max 7.0 [get_ports {\
+set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[11].value[18]$_DFF_P_/CLK}] -max 7.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -732,7 +732,7 @@ set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buff
         rx0_ctrl[0] \
         rx0_valid \
     }]
-set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[11].value[17]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[11].value[18]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -1007,7 +1007,7 @@ set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buff
     }]
 
 # North: local tiles
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 5.5 [get_ports {\
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 5.5 [get_ports {\
         lt_data[127] \
         lt_data[126] \
         lt_data[125] \
@@ -1171,7 +1171,7 @@ set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[
         lt_first \
         lt_valid \
     }]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {\
         lt_data[127] \
         lt_data[126] \
         lt_data[125] \
@@ -1335,11 +1335,11 @@ set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[
         lt_first \
         lt_valid \
     }]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 5.5 [get_ports {lt_ready}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {lt_ready}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 5.5 [get_ports {lt_ready}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {lt_ready}]
 
 # East: output stream and credit return
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 6.2 [get_ports {\
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 6.2 [get_ports {\
         tx_data[127] \
         tx_data[126] \
         tx_data[125] \
@@ -1507,7 +1507,7 @@ set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry
         tx_credit_peer[1] \
         tx_credit_peer[0] \
     }]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {\
         tx_data[127] \
         tx_data[126] \
         tx_data[125] \
@@ -1675,8 +1675,8 @@ set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry
         tx_credit_peer[1] \
         tx_credit_peer[0] \
     }]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 6.2 [get_ports {tx_ready}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {tx_ready}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 6.2 [get_ports {tx_ready}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {tx_ready}]
 
 # South: AHB-Lite
 set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.read_capture[28]$_DFFE_PP_/CLK}] -max 9.0 [get_ports {\
@@ -1864,56 +1864,56 @@ set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.read_c
 
 # Test ports, 30% of the period of the domain that each scan chain runs in: chains 0 to 10 on clk_core,
 # 11 to 14 on rxclk0 to rxclk3, 15 on clk_fab
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[0]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[4]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[4]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[5]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[5]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[6]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[6]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[9]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[9]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[10]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[10]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
-set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[11].value[17]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[11]}]
-set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[11].value[17]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[11].value[17]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[11]}]
-set_output_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[11].value[17]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_in[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_out[0]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_in[4]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_out[4]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_out[5]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_in[6]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_out[6]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_in[9]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_out[9]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_in[10]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 3.71 [get_ports {scan_out[10]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
+set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[11].value[18]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[11]}]
+set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[11].value[18]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[11].value[18]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[11]}]
+set_output_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[11].value[18]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
 set_input_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[0].value[9]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[12]}]
 set_input_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[0].value[9]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
 set_output_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[0].value[9]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[12]}]

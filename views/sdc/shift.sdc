@@ -666,7 +666,7 @@ set_timing_derate -late -cell_delay 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r
 set_timing_derate -late -cell_check 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
 
 # West: lanes and their resets
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {\
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -820,7 +820,7 @@ set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_re
         rst_rx2_n \
         rst_rx3_n \
     }]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -976,7 +976,7 @@ set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_re
     }]
 
 # North and east
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {\
         lt_data[127] \
         lt_data[126] \
         lt_data[125] \
@@ -1144,7 +1144,7 @@ set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.e
         scan_en \
         test_mode \
     }]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {\
         lt_data[127] \
         lt_data[126] \
         lt_data[125] \
@@ -1312,7 +1312,7 @@ set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.e
         scan_en \
         test_mode \
     }]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {\
         lt_ready \
         tx_data[127] \
         tx_data[126] \
@@ -1481,7 +1481,7 @@ set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.
         tx_credit_peer[1] \
         tx_credit_peer[0] \
     }]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {\
         lt_ready \
         tx_data[127] \
         tx_data[126] \
@@ -1838,66 +1838,66 @@ set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.r
     }]
 
 # Scan chains: 0 to 10 on the core clock, 11 to 14 on the lane clocks, 15 on the fabric clock
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[0]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[0]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[1]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[1]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[2]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[2]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[3]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[3]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[4]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[4]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[5]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[5]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[6]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[6]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[7]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[7]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[8]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[8]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[9]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[9]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[10]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[10]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[51]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[11]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[11]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[12]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[12]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[12]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[13]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[13]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[14]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[14]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[1].u_lane_receiver.words_since_marker[7]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[0]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[0]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[1]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[1]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[2]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[2]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[3]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[3]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[4]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[4]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[5]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[5]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[6]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[6]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[7]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[7]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[8]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[8]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[9]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[9]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[10]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[10]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[11]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[11]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[12]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[12]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[12]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[13]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[13]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[14]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[14]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
 set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.read_capture[28]$_DFFE_PP_/CLK}] -max 12.0 [get_ports {scan_in[15]}]
 set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.read_capture[28]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.read_capture[28]$_DFFE_PP_/CLK}] -max 12.0 [get_ports {scan_out[15]}]
