@@ -218,6 +218,16 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `Trial: SRAM pin nets held during repairs, and held strip cells split <21-trial-pin-nets.rst>`_
 
+   * - 22
+     - GDS, make signoff from an empty build folder (38f9c8b), and trials of the electrical stage on run 20's layout
+     - +0.404 (sign-off)
+     - 0.000
+     - +0.088 (ff)
+     - 30 edges (8 gcells)
+     - 0
+     - 5,985,800
+     - `Last electrical repair stage: trials on run 20's layout, and run 22 <22-electrical-stage.rst>`_
+
 runs/signoff.csv holds the main figures of run 19's sign-off runs, which later sign-off runs are compared with;
 run 20's equal them.
 
