@@ -140,7 +140,10 @@ weaker driver for the larger half. Sign-off (``make signoff``'s whole run, 30 pa
     frozen, levels
 
 Setup at ss +0.4035 ns (func) and +1.806 ns (shift), hold +0.088 ns at ff in both modes, as in run 20; 55,237
-placed cells (49.3%), 134.1 mW. The flow to GDS took 9,352 s (stage times summed) on a machine that ran the trials and run 23 beside it.
+placed cells (49.3%), 134.1 mW. The own checks gave clk_core 3.687 / 0.543 ns at ss (3.669 / 0.524 ns in run 20),
+clock-path slew as in run 20 (370 / 64 / 9 pins over at ss / tt / ff, worst 0.845 ns at
+clock_core_east_1_0_feed0/A), idle power 40.5% of the workload's, and the floorplan checker's 11 channel cells;
+each own check caught its planted fault. The flow to GDS took 9,352 s (stage times summed) on a machine that ran the trials and run 23 beside it.
 
 What it decided: the stage takes electrical from 186 pins to 61 with buf_8s alone; the buffer must be as strong as
 the driver on large nets, and the clock trunk needs its own fix. Commit 6bb0191 made both changes (trial c), and

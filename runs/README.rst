@@ -228,9 +228,20 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `Last electrical repair stage: trials on run 20's layout, and run 22 <22-electrical-stage.rst>`_
 
-runs/signoff.csv holds the main figures of run 19's sign-off runs, which later sign-off runs are compared with;
-run 20's equal them.
+   * - 23
+     - GDS, make signoff from an empty build folder, whole sign-off run (2c791ca)
+     - +0.407 (sign-off)
+     - 0.000
+     - +0.034 (ff)
+     - 30 edges (8 gcells)
+     - 0
+     - 5,985,800
+     - `Closing run: the last electrical repair stage, SIGNOFF PASS <23-closing-run.rst>`_
 
-The layout picture of run 7 is placed.png, and that of runs 19 and 20 routed.png (drawn by flow/scripts/stream.py
+runs/signoff.csv holds the main figures of run 19's sign-off runs, which later sign-off runs are compared with;
+run 20's equal them, and run 23's lie within the record check's bounds (hold 0.054 ns lower, within 2% of the
+period).
+
+The layout picture of run 7 is placed.png, that of run 23 23-routed.png, and that of runs 19 and 20 routed.png (drawn by flow/scripts/stream.py
 and reduced to 800 x 400 pixels in 128 colours; run 20's full-size picture equals run 19's pixel for pixel). placed.png (standard-cell density in grey, SRAMs in blue), drawn by
 scripts/placement_picture.py from the placed DEF.

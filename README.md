@@ -9,9 +9,22 @@ slots. An AHB-Lite slave on the fabric clock carries configuration, status and c
 ![Routed layout of release 1.0 (run 20): the eight SRAMs in green, metal over the core](runs/routed.png)
 
 The picture is the final layout of run 20, the release run of release 1.0 (runs/20-release.rst), streamed to GDS by
-the flow. The specification is doc/specification.rst, the ports and registers doc/interface.rst, the chip-level
-duties doc/integration.rst and the design review doc/design_review.rst. The hand-off views of release 1.0
-(abstract, timing models, plain SDCs) are in views/.
+the flow; run 23's layout, which adds 108 buffers, a trunk driver and their diodes, is runs/23-routed.png. The specification is
+doc/specification.rst, the ports and registers doc/interface.rst, the chip-level duties doc/integration.rst and the
+design review doc/design_review.rst. The hand-off views in views/ (abstract, timing models, plain SDCs) are those
+of the current flow, which run 23 rebuilt equal; release 1.0 keeps its own in its commit.
+
+## Current state: run 23, SIGNOFF PASS
+
+Run 23 (runs/23-closing-run.rst) is `make signoff` from an empty build folder in a fresh clone of commit 2c791ca,
+beside the lock, with an empty HOME. It adds a last electrical repair stage after the ECO rounds
+(flow/scripts/eco_electrical.tcl): each net still near the slew limit on its own extraction gets a buffer half way
+between its driver and its loads, measured round the SRAMs, and the one clk_core trunk net over the limit gets a
+second driver. Its whole `signoff run` gave **SIGNOFF PASS** (32 passed; frozen and levels not applicable), with
+electrical passing at every corner in both modes and rebuilt 9 of 9. The own checks on the same layout still fail
+on clk_core insertion and now skew, clock-path slew, SRAM pin slew, idle power and cells in the channels (listed
+in signoff/pending), so the block is signed off by the sign-off command but not by every own check. No release has
+been made from it: release 1.0 below is the last release.
 
 ## Release 1.0
 
@@ -29,41 +42,40 @@ they equal the committed copies.
 
 ## Targets and results
 
-The layout figures come from run 20, the release run: `make signoff` from an empty build folder in a fresh clone of
-commit b0c148a (release 1.0), RTL frozen at commit 69ab6fd. Its final layout reproduces run 19's (every stage's slack
-and electrical report and every committed view equal), so run 19's figures stand for it too. Slow corner is ss 1.60 V
-100 C with 5% OCV, fast corner ff 1.95 V -40 C. Figures on the SRAM paths rest on the SRAM's typical-only model and
-are estimates: the SRAM read and write timing inside the slack figures, the SRAMs' 79.3 mW of the workload power and
-the IR drop, which assumes 6 mW for each SRAM.
+The layout figures come from run 23: `make signoff` from an empty build folder in a fresh clone of commit 2c791ca,
+RTL frozen at commit 69ab6fd. Every stage report before the electrical stage equals run 20's (release 1.0). Slow
+corner is ss 1.60 V 100 C with 5% OCV, fast corner ff 1.95 V -40 C. Figures on the SRAM paths rest on the SRAM's
+typical-only model and are estimates: the SRAM read and write timing inside the slack figures, the SRAMs' 79.3 mW
+of the workload power and the IR drop, which assumes 6 mW for each SRAM.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| merge throughput (bench_tile_cycles) | at most 128 | 128 | run 20, sign-off bench (b0c148a) |
-| cells | about 35,000 (ceiling 70,000) | 38,302 at EB_DEPTH 16 (sign-off count) | run 20 (69ab6fd) |
-| die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 45.3% at the floorplan, 49.2% final | run 20 (b0c148a) |
-| setup, func, ss / tt / ff | met | +0.404 / +3.010 / +4.053 ns (estimate on SRAM paths) | run 20 (b0c148a) |
-| hold, func, ss / tt / ff | met | +0.317 / +0.173 / +0.088 ns | run 20 (b0c148a) |
-| setup, shift, ss / tt / ff | met | +1.805 / +3.916 / +4.804 ns | run 20 (b0c148a) |
-| hold, shift, ss / tt / ff | met | +0.316 / +0.165 / +0.088 ns | run 20 (b0c148a) |
-| clk_core insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.669 / 0.524 ns routed (insertion missed); 1.328 / 0.192 ns at ff | run 20 (b0c148a) |
-| scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.671 / 0.524 ns routed (insertion missed); 1.329 / 0.192 ns at ff | run 20 (b0c148a) |
-| rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.306 / 0.371 ns, 2.715 / 0.371 ns worst | run 20 (b0c148a) |
-| clock-pin slew at tt | 150 ps | 136.5 ps worst | run 20 (b0c148a) |
-| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.845 / 0.550 / 0.389 ns worst, 370 / 62 / 9 pins over (missed) | run 20, `make check-clock-slew` (b0c148a) |
-| SRAM address, data and mask pins, ss / ff | 0.10 ns | 21 / 10 of 400 pins over, worst 0.544 ns (missed; 236 at ss in run 17) | run 20, `make check-sram-pins` (b0c148a) |
-| slew and capacitance | 0.75 ns, Liberty | 186 pins over the slew limit at ss, worst 2.257 ns, 1 over its capacitance limit (missed; 87 in run 17) | run 20 (b0c148a) |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | 1.272 ns, 0.512 ns worst at ss (0.386 ns, 0.162 ns at ff) | run 20 (b0c148a) |
-| idle standard-cell power | at most 15% of full load | 40.4% (23.02 mW against 56.98 mW; missed; 40.8% in run 17) | run 20 (b0c148a) |
-| power on the workload, ss | recorded | 134.0 mW (79.3 mW SRAMs, estimate; 22.3 mW clock, 29.3 mW in run 17) | run 20 (b0c148a) |
-| static IR drop | 3% | 0.23% (3.73 mV, estimate) | run 20 (b0c148a) |
-| global route overflow | 0 before detailed routing | 30 edges (8 gcells) one or two tracks over, resolved by the detailed router (0 markers) | run 20 (b0c148a) |
-| DRC | clean | 0 | run 20 (b0c148a) |
-| LVS | clean | clean | run 20 (b0c148a) |
-| antennas | clean | clean | run 20 (b0c148a) |
-| floorplan and scan checker on the final database | pass | wrapper registers within 17.7 um of their SRAM; 11 cells in the channels above tile-store banks 2 and 3 (missed) | run 20 (b0c148a) |
-| `make signoff` from an empty build folder | recorded | 3 h 24 min (2 h 17 min to GDS, 67 min for the sign-off run, own checks and views); the release run 27 min more | run 20 (b0c148a) |
-| coverage | 90% lines and branches | 97.2% / 96.5% | run 20 sign-off (b0c148a) |
-| mutants | 85% and 70% | 30 of 30, 19 of 20 (survivor 96 caught by `make sram-ports`) | run 20 sign-off (b0c148a) |
+| merge throughput (bench_tile_cycles) | at most 128 | 128 | run 23, sign-off bench (2c791ca) |
+| cells | about 35,000 (ceiling 70,000) | 38,302 at EB_DEPTH 16 (sign-off count) | run 23 (RTL 69ab6fd) |
+| die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 45.3% at the floorplan, 49.3% final | run 23 (2c791ca) |
+| setup, func, ss / tt / ff | met | +0.407 / +3.012 / +4.053 ns (estimate on SRAM paths) | run 23 (2c791ca) |
+| hold, func, ss / tt / ff | met | +0.308 / +0.098 / +0.034 ns | run 23 (2c791ca) |
+| setup, shift, ss / tt / ff | met | +1.805 / +3.916 / +4.804 ns | run 23 (2c791ca) |
+| hold, shift, ss / tt / ff | met | +0.308 / +0.098 / +0.034 ns | run 23 (2c791ca) |
+| clk_core insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.680 / 0.689 ns routed (both missed; 3.669 / 0.524 ns in run 20); 1.329 / 0.259 ns at ff | run 23 (2c791ca) |
+| scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.683 / 0.689 ns routed (both missed); 1.330 / 0.259 ns at ff | run 23 (2c791ca) |
+| rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.306 / 0.371 ns, 2.715 / 0.371 ns worst | run 23 (2c791ca) |
+| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.607 / 0.388 / 0.280 ns worst, 374 / 55 / 0 pins over (missed) | run 23, `make check-clock-slew` (2c791ca) |
+| SRAM address, data and mask pins, ss / ff | 0.10 ns | 20 / 10 of 400 pins over, worst 0.595 ns (missed; 236 at ss in run 17) | run 23, `make check-sram-pins` (2c791ca) |
+| slew and capacitance | 0.75 ns, Liberty | none over at any corner in either mode (186 pins at ss in run 20) | run 23 (2c791ca) |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | 1.272 ns, 0.512 ns worst at ss (0.386 ns, 0.162 ns at ff) | run 23 (2c791ca) |
+| idle standard-cell power | at most 15% of full load | 40.5% (23.16 mW against 57.21 mW; missed; 40.4% in run 20) | run 23 (2c791ca) |
+| power on the workload, ss | recorded | 134.2 mW (79.3 mW SRAMs, estimate; 22.4 mW clock) | run 23 (2c791ca) |
+| static IR drop | 3% | 0.22% (3.54 mV on VGND, estimate) | run 23 (2c791ca) |
+| global route overflow | 0 before detailed routing | 30 edges (8 gcells) one or two tracks over, resolved by the detailed router (0 markers) | run 23 (2c791ca) |
+| DRC | clean | 0 | run 23 (2c791ca) |
+| LVS | clean | clean | run 23 (2c791ca) |
+| antennas | clean | clean | run 23 (2c791ca) |
+| floorplan and scan checker on the final database | pass | wrapper registers within 17.7 um of their SRAM; 11 cells in the channels above tile-store banks 2 and 3 (missed) | run 23 (2c791ca) |
+| `make signoff` from an empty build folder | recorded | 4 h 18 min (3 h 1 min to GDS, on a shared machine; 77 min for the sign-off run, own checks and views) | run 23 (2c791ca) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 passed (SIGNOFF OPEN with electrical open in run 20) | run 23 (2c791ca) |
+| coverage | 90% lines and branches | 97.2% / 96.5% | run 23 sign-off (2c791ca) |
+| mutants | 85% and 70% | 30 of 30, 19 of 20 (survivor 96 caught by `make sram-ports`) | run 23 sign-off (2c791ca) |
 | protocol models | no violation | five configurations pass, the double restart among them with the restart number that the RTL lacks (open) | make model |
 
 ## Status
@@ -78,35 +90,37 @@ setup and hold repair and an electrical pass after the last antenna diode, fill 
 held in their strips through every stage, the floorplan and scan checker, the four-state simulation, the scan flush
 through all 16 chains, the init-order and SRAM port checks, the own clock, clock-path slew, SRAM pin, Gray-bus and
 idle-power scripts, each shown failing on a planted fault, the project's faults as sign-off fault entries, and the
-hand-off views (`make views`) with their checks and their committed copies, and release 1.0. Run 20, the release
-run, ran `make signoff` from an empty build folder and reproduced run 19's layout. Its whole `signoff run` passes
-lock, the rebuilt views (9 of 9 equal to views/), routing, antennas, DRC, LVS, parasitics, slack in both modes at
-every corner, clocks (clock-pin slew, port skew), equivalence, gate-level simulation, crossings, power, IR drop,
-goals (the outline), the record of figures and the eight project faults; electrical is open (runs/20-release.rst).
+hand-off views (`make views`) with their checks and their committed copies, release 1.0, and the last electrical
+repair stage. Run 23 ran `make signoff` from an empty build folder and reproduced run 20's layout up to that stage.
+Its whole `signoff run` passes every check: lock, the rebuilt views (9 of 9 equal to views/), routing, antennas,
+DRC, LVS, parasitics, electrical and slack in both modes at every corner, clocks (clock-pin slew, port skew),
+equivalence, gate-level simulation, crossings, power, IR drop, goals (the outline), the record of figures and the
+eight project faults: SIGNOFF PASS (runs/23-closing-run.rst).
 The outline is fixed at 3,460 x 1,730 um.
 
 Open, each listed in signoff/pending with its best figure and cause:
-- Electrical: 186 pins over the 0.75 ns slew limit at ss in runs 19 and 20 (87 in run 17), worst 2.257 ns on a
-  scan path in tile-store bank 0's strip. The held strips keep the repairs from upsizing a register that does not
-  fit in place, and nothing buffers it instead. A trial that buffers such cells (run 21, not on main) cured the
-  worst nets but left 200 pins over, nearly all antenna diodes on nets near the limit. Three attempts are listed.
-- clk_core's routed insertion is 3.669 ns against 3.5 (skew 0.524 ns now meets 0.6): the trunk has two clkbuf_16
-  levels more than its budget and repeater stages that reach their feeds at up to 0.85 ns. Three attempts (runs
-  15, 17 and 19) are listed with their figures.
-- Clock-path slew: 370 pins of the clk_core trunks are over the 0.30 ns limit at ss (worst 0.845 ns). No register,
-  gate or macro clock pin is over.
-- SRAM pins: 21 of 400 over 0.10 ns at ss, where repairs after placement put a small buffer between a pin driver
-  and its pin; the same buffers leave 11 cells in the channels above tile-store banks 2 and 3 on the final database
+- clk_core's routed insertion is 3.680 ns against 3.5 and its skew 0.689 ns against 0.6 in run 23: the trunk has
+  two clkbuf_16 levels more than its budget and repeater stages that reach their feeds at up to 0.85 ns, and the
+  electrical stage's second driver for the far feed of clock_core_east_1_0 made that feed's subtree 0.22 ns early
+  (in release 1.0 the skew met 0.6 at 0.524 ns). Three attempts at insertion (runs 15, 17 and 19) are listed; a
+  repeater in place of the second driver (trial d in runs/22-electrical-stage.rst) made the subtree 0.14 ns late.
+- Clock-path slew: 374 pins of the clk_core trunks are over the 0.30 ns limit at ss (worst 0.607 ns, 0.845 ns
+  before the electrical stage split the worst trunk), 55 at tt and none at ff. No register, gate or macro clock
+  pin is over.
+- SRAM pins: 20 of 400 over 0.10 ns at ss in run 23 (worst 0.595 ns), where repairs after placement put a small
+  buffer between a pin driver and its pin; the same buffers leave 11 cells in the channels above tile-store banks 2 and 3 on the final database
   (floorplan checker). Every wrapper register stays within 20 um of its SRAM. Keeping the buffers out (run 21, a
   trial) left 19 pins over: the router reaches some met4 SRAM pins by long detours (215.6 fF on a 40 um net), so
   the pin nets need a short route as well as a driver. Three attempts are listed.
-- Idle standard-cell power is 40.4% of the workload's against 15% in run 19 (23.0 mW against 57.0 mW). The smaller
+- Idle standard-cell power is 40.5% of the workload's against 15% in run 23 (23.2 mW against 57.2 mW; 40.4% in
+  runs 19 and 20). In run 19 the smaller
   pads took 3 mW off idle and 7 mW off the workload, so the share barely moved: most of the idle figure is the
   always-on trunk drivers, repeaters and feeds above the gates and the gates' own clock pins (specification, Idle
   power budget). Gating above the feeds is not built.
-- Trunks on met3 and met4: every clk_core trunk stays on them after detailed routing in run 19 (eleven did not in
-  run 17), but the ECO rounds reroute four lane branch nets and scan_clk_fab partly onto met1 and met2. The route
-  stage reports trunks below met3 and does not stop on them.
+- Trunks on met3 and met4: every clk_core trunk stays on them after detailed routing in runs 19 to 23 (eleven did
+  not in run 17), but the ECO rounds reroute four lane branch nets and scan_clk_fab partly onto met1 and met2, and
+  the electrical stage's new trunk net has 47.6 um there. The route stage reports trunks below met3 and does not
+  stop on them.
 - Two restarts of one die in quick succession can raise a peer's credit above its share (a protocol-model
   counterexample, and the bench case restart_twice, run by `make bench-misses`, shows it at the ports). The message
   model passes with a 2-bit restart number that the init answer returns (model run swap_double_restart), but the
@@ -117,7 +131,8 @@ Open, each listed in signoff/pending with its best figure and cause:
   ports, where its extra reads change nothing. The project's SRAM port check (`make sram-ports`, a monitor on every
   SRAM port in all ten bench runs) catches it: the idle run then enables a read port.
 
-The design is not signed off, and release 1.0 goes out unsigned with these misses listed.
+Run 23 is signed off by the sign-off command (SIGNOFF PASS); the own checks above still fail on it. Release 1.0
+went out unsigned with the misses listed at its time (electrical among them); no release has been made from run 23.
 
 ## Building and testing
 
