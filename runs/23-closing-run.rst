@@ -156,6 +156,25 @@ Own checks
    * - views and their faults
      - pass; faults lef_pin, model_pin, sdc_object and sdc_case caught
 
+Release bars
+------------
+
+``signoff run signoff/coltsfoot_cmp.toml --release`` in the same clone after make signoff (1,875 s), to see what a
+release from this layout would still lack; no release was made:
+
+::
+
+    ERROR faults       9 of 13 items passed
+          error busy_idle: the command fails without the fault
+          error sram_pin: the command fails without the fault
+          error clock_pin: the command fails without the fault
+          error clock_slew_weak_driver: the command fails without the fault
+    SIGNOFF FAIL coltsfoot_cmp (not signed off): 31 passed; failed: faults; not applicable: frozen, levels
+
+Every other check passed, electrical among them (in run 20's release run it failed, since nothing may stand open at
+a release). The four release-only faults plant into the idle-power, SRAM pin, clock and clock-path slew checks,
+which fail on this layout without them; each caught its fault in make signoff through its own fault target.
+
 What it decided
 ---------------
 

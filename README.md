@@ -24,7 +24,8 @@ second driver. Its whole `signoff run` gave **SIGNOFF PASS** (32 passed; frozen 
 electrical passing at every corner in both modes and rebuilt 9 of 9. The own checks on the same layout still fail
 on clk_core insertion and now skew, clock-path slew, SRAM pin slew, idle power and cells in the channels (listed
 in signoff/pending), so the block is signed off by the sign-off command but not by every own check. No release has
-been made from it: release 1.0 below is the last release.
+been made from it: release 1.0 below is the last release. `signoff run --release` on run 23's build fails only on
+the faults check: the four release-only faults plant into the own checks that already fail on this layout.
 
 ## Release 1.0
 
