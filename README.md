@@ -38,8 +38,8 @@ plant into, clocks, clock-path slew, SRAM pins and idle power, already fail on t
 misses that keep it from sign-off are listed under Status and in signoff/pending: electrical slew, clk_core
 insertion, clock-path slew, SRAM pin slew, idle power, cells in the channels on the final layout, trunk wire below
 met3 after the ECO rounds, and the double restart. Electrical, clock insertion, SRAM pins and idle power stand after
-three attempts each; the others have had fewer. The views in views/ are release 1.0's: run 20 built them again and
-they equal the committed copies.
+three attempts each; the others have had fewer. Release 1.0's views are those committed in its commit: run 20 built them again and
+they equal those copies. The views now in views/ are run 23's (see above).
 
 ## Targets and results
 
