@@ -74,8 +74,9 @@ column c:
      - final tile (kind 2), sent on the east port for the display controller
 
 Peer tiles therefore come from p1 as kind 0 with c[0] = d[0], and from p2 as kind 1 with c[1:0] = d. Anything else
-(a source other than p1 or p2, the wrong kind for its source, the wrong columns) is a protocol error: the packet is
-dropped, its slot is released with a credit and PROTOCOL_ERRORS counts it.
+(a source other than p1 or p2, a destination other than this die, header bits 31:22 not zero, the wrong kind for its
+source, the wrong columns) is a protocol error: the packet is dropped, PROTOCOL_ERRORS counts it and its slot is
+released with a credit, except for a source other than p1 or p2, whose credit the sender's status word returns.
 
 The gather in this block is the sending side only. Every die, the display die included, sends its 1,280 final tiles
 on its own east port, marked with kind 2 and its own die ID as destination. On the display die the other three
@@ -183,9 +184,9 @@ Lane words
 
 Each lane carries 32 data bits and 4 control flags, one flag per byte (byte 0 is bits [7:0]). Only words with
 rxK_valid high are used. The PHY may deliver words with their byte boundary rotated, so the receiver keeps the
-previous valid word and takes the 4-byte window {current, previous} >> 8r, with r from 0 to 3 bytes. Rotation 0 is
-the previous word whole, so every rotation leaves the receiver one word after its last byte came in, and a rotation
-adds no skew between lanes.
+previous valid word and takes the 4-byte window {current, previous} >> 8r, with r from 0 to 3 bytes. Rotation 0 gives
+the previous word whole, a word after its last byte came in, and rotation r of 1 to 3 gives the word (4 - r) bytes
+after its last byte, so lanes of rotations 0 and 3 differ by 3/4 of a word.
 
 =================  ==========  ==============================================================
 word               flags       data
@@ -198,9 +199,9 @@ link control       4'b0001     byte 0 8'h7C (K28.3), bytes 3 to 1 payload
 data               4'b0000     any
 =================  ==========  ==============================================================
 
-A flagged 0xBC appears only in markers. An unaligned lane searches every rotation for a complete marker and locks on
-the first one found. An aligned lane loses its lock on a flagged 0xBC in any byte other than byte 0, on any flag
-pattern that is not in the table (a code error), or after MARKER_TIMEOUT = 4096 valid words without a marker. It
+A flagged 0xBC appears only in markers. Any word that matches no row of the table, by its flags or its data, is a
+code error. An unaligned lane searches every rotation for a complete marker and locks on the first one found. An
+aligned lane loses its lock on a code error or after MARKER_TIMEOUT = 4096 valid words without a marker. It
 then stays unaligned until the next marker. Idle words are never written to the elastic buffer. Every other word,
 markers included, is written with its flags.
 
@@ -221,6 +222,8 @@ A packet is 130 flits:
 * 128 pixel flits with flit_ctrl = 0, pair 0 to pair 127 in order.
 * Trailer flit. P[31:0] is the CRC-32 of the 128 pixel flits and P[95:32] zero.
 
+The receiver ignores P[95:40] of a header and P[95:32] of a trailer.
+
 The CRC-8 has polynomial 0x07, initial value 0, no final XOR, and runs MSB first over P[31:0] from bit 31. These are
 the parameters of the SMBus packet error code, whose check value for the ASCII string "123456789" is 0xF4. The
 CRC-32 has polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection and a complemented result, and takes each
@@ -228,10 +231,15 @@ flit MSB first (bit 127 first). These are the parameters of CRC-32/BZIP2 (check 
 all-zero flits gives 0x795D178F.
 
 A header whose CRC-8 fails, or a header that arrives inside a packet, is a header error. The packet is dropped whole
-and HEADER_ERRORS counts it. Because the header has its own check, a packet whose pixel data fails still names its
+and HEADER_ERRORS counts it. A packet dropped for a header error is discarded up to the next header, trailer or
+link-control flit, and a header there starts a new packet.
+Because the header has its own check, a packet whose pixel data fails still names its
 tile and source. A CRC-32 mismatch, a missing trailer (a header, a link-control flit or an alignment loss before it)
 or a flag pattern out of place is a CRC error. The packet then fails: its slot is released at once with a credit, its
 tile is merged with a transparent peer tile, the result carries the error flag and CRC_ERRORS counts it.
+A packet whose 129th flit is not its trailer, or whose trailer comes early, fails as a CRC error, and pixel flits
+between packets are ignored. A framing error in a header flit is a header error, and within a packet or in a trailer
+a CRC error.
 
 As an example, die 1 sends its local tile at row 2, column 4 (tile ID 0x104) of a frame with frame bit 1 to die 0.
 The header is 0x00012104 and its CRC-8 is 0xCC, so the header flit is:
@@ -341,16 +349,19 @@ fabric reset alone does not restart the link. The block starts one with p alone 
 want of the restart flag while no init answer from p is awaited, because p's first packet after the restart was then
 lost. Starting a restart with p:
 
-1. Every slot that p holds is released as failed, without credit words, since the init replaces them. A slot that
+1. Every slot that p holds is released as failed, without credit words, since the init replaces them, and the
+   credits that status words queued for p are dropped. A slot that
    the merge is still reading is freed when the merge has read it.
 2. The open packet from p is closed as failed.
 3. The transmit credit count for p is set to 0.
-4. An init request goes to p, and again every INIT_RETRY = 4096 clk_core cycles until p answers. STATUS shows the
+4. An init request goes to p, and again every INIT_RETRY = 4096 clk_core cycles from the restart until p answers;
+   the credit queue can move a word on the port by a few cycles. STATUS shows the
    wait.
-5. Packets from p are dropped until p's answer or init request has arrived, and after that until one carries the
-   restart flag.
+5. Packets from p are dropped until p's answer or init request has arrived, and after that until one with a good
+   header carries the restart flag, whatever its outcome.
 
-On an init request from p the block releases p's slots as failed, closes p's open packet, drops p's packets until
+On an init request from p the block releases p's slots as failed, drops the credits that status words queued for
+p, closes p's open packet, drops p's packets until
 one carries the restart flag, sets its transmit credit for p to its share for p, flags its next packet to p and
 sends an init answer. If the block was itself waiting for p's answer, the request ends that wait as an answer would,
 because p cleared our slots when it started its own restart. On an init answer that it awaits, the block sets its
@@ -394,7 +405,8 @@ running:
 Status words and lost tiles
 ---------------------------
 
-The receive side keeps, for each source p, the highest tile ID with a good header, p's frame bit, and the number of
+The receive side keeps, for each source p, the highest tile ID with a good header or in a status word, p's frame
+bit, and the number of
 good-header packets taken from p since the packet with the restart flag (which counts as 1), modulo 8. The link
 layer sends status words while it is not sending packets to us. A status word with a different count means that
 many packets from p were dropped whole: that many credits go back to p and the count is taken from the word.
@@ -614,7 +626,9 @@ up to 8.9                never an alignment error
 9.9 and above            always an alignment error
 =======================  ==============================
 
-A test for a guaranteed error therefore uses 10 words of skew or more, and a test for no error at most 8.9.
+The table counts skew at the receiver outputs, so the 8 words of the requirements stay within 8.9 with any rotations
+(8.75). A test for a guaranteed error therefore uses 10 words of skew or more, and a test for no error at most 8.9,
+or 10.65 and 8.15 words of lane skew when rotations differ.
 
 
 Memories
