@@ -361,7 +361,9 @@ read of a fabric register                                  1 wait state, then OK
 write of a fabric register                                 2 wait states, then OKAY
 read of a core register                                    6 or 7 wait states while the read crosses
                                                            to clk_core and back (clk_core at 81 MHz,
-                                                           clk_fab at 50 MHz), then OKAY
+                                                           clk_fab at 50 MHz), 7 or 8 when its address
+                                                           phase comes in the last data-phase cycle of
+                                                           another core read, then OKAY
 size other than a word                                     no wait state, then ERROR
 read of an unmapped address, core read while the core      1 wait state, then ERROR
 is in reset
@@ -417,8 +419,8 @@ core reset.
    * - 0x00C
      - IRQ_STATUS
      - RW1C
-     - [0] CRC error. [1] header error. [2] lost tile. [3] alignment loss. [4] protocol error. [5] link restart.
-       Reset 0.
+     - [0] CRC error. [1] header error. [2] lost tile. [3] alignment loss. [4] protocol error. [5] link restart
+       started by the block. Reset 0.
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -446,8 +448,8 @@ core reset.
    * - 0x034
      - LOST_TILES
      - RO, core
-     - local operands merged with a transparent tile because their peer tile was lost, and peer tiles released
-       because their local operand could no longer come
+     - local operands merged with a transparent tile because their peer tile was lost or released by a link
+       restart, and peer tiles released because their local operand could no longer come
    * - 0x038
      - ALIGN_LOSSES
      - RO, core
@@ -457,7 +459,8 @@ core reset.
    * - 0x03C
      - PROTOCOL_ERRORS
      - RO, core
-     - packets with a wrong source, kind or columns, packets over their source's share, and bad link-control flits
+     - packets with a wrong source, destination, kind or columns or nonzero header bits 31:22, packets over their
+       source's share, and bad link-control flits
    * - 0x040
      - LINK_RESTARTS
      - RO, core
