@@ -141,7 +141,7 @@ clock                   requirement
 ======================  ==========================================================================
 clk_core                81 MHz from the display PLL, 3/4 of the 108 MHz pixel clock
 rxclk0 to rxclk3        each lane's recovered clock, 62.5 MHz +/-300 ppm
-clk_fab                 50 MHz at most
+clk_fab                 20.7 to 50 MHz
 scan clocks             25 MHz, all three in phase from one source, in shift mode only
 ======================  ==========================================================================
 
@@ -403,7 +403,8 @@ its receive side delivers the partners' traffic on this die's lanes. It must:
 * keep, for each receiving die, the ID and frame bit of the last tile sent to it and the number of packets sent to
   it since, and including, the last one with the restart flag, modulo 8,
 * send a status word (type 4) to a receiver within 1024 lane words after its last packet to it, and again every
-  1024 words while it sends no packet to it, so that a receiver can close a gap left by a packet that was dropped
+  1024 words while it sends no packet to it, and none before its first packet to it, so that a receiver can
+  close a gap left by a packet that was dropped
   whole,
 * send the same kind of word on all four lanes in each word slot, idle words when there is nothing to send, and a
   marker on all four lanes at least every 2048 words,
