@@ -112,7 +112,7 @@ reason = "event flags held stable by the core from request to acknowledge, captu
 scheme = "qualified"
 from = ["g_lane[*].u_elastic_buffer.entries[*].value"]
 to = ["g_lane[*].u_elastic_buffer.head_word"]
-reason = "elastic-buffer words written a cycle before the Gray write pointer moves, read only once the synchronized pointer shows them"
+reason = "both SDCs bound the word path at 6.0 ns, and head_word loads an entry no earlier than three clk_core edges after the first synchronizer stage takes the Gray write pointer that moved at the same rxclk edge as the entry"
 
 # SRAM pins whose Liberty limit no cell meets
 [[timing.macro_pin]]
