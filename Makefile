@@ -52,8 +52,10 @@ OWN_CHECKS := $(subst +, ,$(OWN_CHECK_GROUPS))
 OWN_CHECK_JOBS ?= 3
 OWN_CHECK_LOGS := $(BUILD)/checks/logs
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run
+SIGNOFF_FLAGS ?=
 signoff-run: $(FINAL_DB)
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
 # The parasitics come first, since every layout check reads them
 own-checks: $(FINAL_DB)

@@ -107,7 +107,9 @@
       "+test=dies",
       "+test=ahb",
       "+test=restart",
-      "+test=capture"
+      "+test=links",
+      "+test=capture",
+      "+test=frames"
     ]
   },
   "spec": "doc/specification.rst",

@@ -130,7 +130,7 @@ set_output_delay {*}$clock -max 5.5 [get_ports lt_ready]
 set_output_delay {*}$clock -min 0.0 [get_ports lt_ready]
 
 # East: output stream and credit return
-set outputs [get_ports {tx_data* tx_header* tx_first tx_valid tx_credit tx_credit_init tx_credit_peer*}]
+set outputs [get_ports {tx_data* tx_header* tx_first tx_valid tx_credit tx_credit_init tx_credit_peer* tx_credit_restart*}]
 set_output_delay {*}$clock -max 6.2 $outputs
 set_output_delay {*}$clock -min 0.0 $outputs
 set_input_delay {*}$clock -max 6.2 [get_ports tx_ready]

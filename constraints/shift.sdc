@@ -119,7 +119,7 @@ budget scan_clk_rx [get_ports {rx*_data* rx*_ctrl* rx*_valid rst_rx*_n}] {}
 
 # North and east
 budget scan_clk_core [get_ports {lt_data* lt_header* lt_first lt_valid tx_ready rst_core_n scan_en test_mode}] \
-    [get_ports {lt_ready tx_data* tx_header* tx_first tx_valid tx_credit tx_credit_init tx_credit_peer*}]
+    [get_ports {lt_ready tx_data* tx_header* tx_first tx_valid tx_credit tx_credit_init tx_credit_peer* tx_credit_restart*}]
 
 # South: AHB-Lite and the fabric reset
 budget scan_clk_fab [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready rst_fab_n}] \

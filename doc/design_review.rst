@@ -187,7 +187,8 @@ even depth, the farthest SRAM clock pin at about 3.3 mm from the root, and the a
 swap under ascending tile order once the east stream respects credit.
 
 A second review of the revised plan found five more cases, all in the protocol and the resets. S6 is the
-counterexample of the protocol models that is still open in the RTL (specification, section Protocol models).
+counterexample of the protocol models that the RTL now closes with the restart number (specification, section
+Protocol models).
 
 .. list-table:: Second review of the plan
    :header-rows: 1
@@ -244,9 +245,156 @@ counterexample of the protocol models that is still open in the RTL (specificati
        A stale init answer from the first restart can raise a transmit credit count above its share. The message
        model gives a trace of 15 rule firings.
      - A 2-bit restart number per partner, which a core reset keeps, goes out with the init request and comes
-       back with the answer, and an answer with another number is ignored. Checked in the message model. Not
-       built in the RTL, whose credit port has no bits for the number.
+       back with the answer, and an answer with another number is ignored. The credit port carries it on
+       tx_credit_restart.
      - model run swap_double_restart (two core resets and a bad link-control flit on one die), and the bench case
-       ``restart_twice`` from the trace (``make bench-misses``)
-     - open: model run swap_double_restart passes, and fails with the first wording; the bench case fails on the
-       RTL as a listed miss
+       ``restart_twice`` from the trace
+     - closed: model run swap_double_restart passes, and fails with the first wording; the bench case passes with
+       partners that return the number
+
+The first frozen RTL was then driven through its ports with inputs that the requirements and the documents allow.
+Eleven defects came to light, and the RTL was mended and frozen again. Each defect has a bench case that fails on the
+first frozen RTL and passes on the mended one.
+
+.. list-table:: Defects at the ports of the first frozen RTL
+   :header-rows: 1
+   :widths: 5 9 27 25 22 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - D1
+     - serious
+     - A restart decoded in the cycle in which the merge of that partner's slot starts freed the slot, and the
+       partner's next packet overwrote it.
+     - A link restart keeps a slot that merges or starts its merge in the same cycle, for every source of the
+       restart.
+     - bench run links: init request decoded as the merge of its last packet starts
+     - closed
+   * - D2
+     - serious
+     - A link-control flit whose lanes disagreed was counted as a header error and dropped, so its credit was lost
+       and the east port stalled.
+     - A flit of mixed flags or codes outside an open packet counts as a bad link-control flit and restarts the
+       link.
+     - bench run links: credit flit with different codes on its lanes; model run swap_framing_error
+     - closed
+   * - D3
+     - serious
+     - Deskew paired markers of different word slots after lane resets and core resets, and the link came up only
+       after further losses and restarts.
+     - Markers are paired by arrival time and each pairing is tried before deskew aligns.
+     - bench run links: lane resets across a marker, and core resets with markers every 8 to 80 words
+     - closed (see T1)
+   * - D4
+     - serious
+     - A tile that had started could leave after an init word for its partner, over the share or unflagged.
+     - A started tile holds its partner's init words until its first beat has left.
+     - bench run links: forwards, a streaming result and a stored result against restarts
+     - closed (see T2 and T3)
+   * - D5
+     - serious
+     - Two restarts of one partner in quick succession (S6).
+     - The restart number on tx_credit_restart.
+     - bench case ``restart_twice`` in run links; model run swap_double_restart
+     - closed (see T2 and T3)
+   * - D6
+     - serious
+     - A header error on a partner's flagged first packet after a restart left that partner without credit, and
+       its link never recovered.
+     - A header error while a partner's packets are dropped after its answer or request restarts the link with
+       it.
+     - bench run links: flagged first packet fails its header check with a share of 1
+     - closed
+   * - D7, D8, D10, D11
+     - serious
+     - The one-bit frame number: a round-1 result merged with p2's tile two frames later, lost tiles of a frame
+       deadlocked the die, a tile kept across a core reset merged with another frame's tile, a peer tile of a
+       finished frame was never released after a core reset, and LOST_TILES missed a loss two frames after a
+       failure.
+     - Frame counts modulo 8 per port, failed packets kept per tile, and the placement of each partner against
+       the north port after a core reset.
+     - bench run frames (eleven cases)
+     - closed
+   * - D9
+     - serious
+     - After a core reset the block sent its init requests while deskew still waited for a marker, and the
+       partners' answers and packets were lost without a trace.
+     - The restart of a core reset or an alignment loss waits until deskew has aligned.
+     - bench run links: core reset on a clean link with markers 600 words apart
+     - closed
+
+A review of the mended rules by a reviewer who had no part in them, given the requirements and the documents, found
+eight more cases. Five are closed in the documents, one of them (T1) by a tighter duty of the link layer. The
+three about the restart number and STATUS need RTL changes that the laid-out RTL does not have, and stand open.
+
+.. list-table:: Review of the mended rules
+   :header-rows: 1
+   :widths: 5 9 27 25 22 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - T1
+     - serious
+     - Markers in pairs 10 words apart, each pair followed by 2,000 words without a marker: the second marker ends
+       the first one's trial, is dropped with every head and times out on the trailing lanes, so deskew never
+       aligns and no init request leaves.
+     - The link layer sends at least one marker in every 2048 words with no other marker within 32 words before or
+       after it (integration notes, Link layer), which rules the pattern out. A trial that ends could instead keep
+       the markers at the heads and pair them next, which the laid-out RTL does not do.
+     - documents
+     - closed by the link-layer duty
+   * - T2
+     - serious
+     - rst_fab_n and rst_core_n together while a partner's answer waits behind a started tile: the fabric reset
+       clears the restart number, the new request takes the number of the old one, and the old answer lets a
+       flagged tile in over the share.
+     - Clear the restart numbers only at power-up, when every reset input is asserted.
+     - bench case restart_after_both_resets (known miss)
+     - open
+   * - T3
+     - serious
+     - A partner's answer held behind its started tile past INIT_RETRY: the repeat carries the same number, the old
+       answer ends the wait and a flagged tile arrives over the share.
+     - Each repeat takes the next restart number.
+     - bench case restart_repeat_number (known miss)
+     - open
+   * - T4
+     - minor
+     - The documents gave two rules for a header flit whose lanes disagree.
+     - One rule: a bad link-control flit (specification, Lane packets).
+     - documents
+     - closed
+   * - T5
+     - minor
+     - STATUS bits 5 and 6 are clear while a restart waits for alignment, so a read in the first aligned cycle can
+       show 0x1F before the init exchange has started.
+     - Show the wait bits from the cycle in which the restart falls due.
+     - bench case status_wait_bits (known miss)
+     - open
+   * - T6
+     - minor
+     - The interface timed the first request from the alignment alone, although the configuration copy can come
+       later.
+     - Timed from the later of the two (interface, Reset at the ports).
+     - documents
+     - closed
+   * - T7
+     - minor
+     - The link-layer duty to leave a gap after a marker gave no bound.
+     - The bound of T1.
+     - documents
+     - closed
+   * - T8
+     - minor
+     - The order in which ready local slots merge was not stated, and p2's frame order rests on it.
+     - The oldest local slot first (interface, Where requests meet).
+     - documents
+     - closed

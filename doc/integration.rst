@@ -303,7 +303,8 @@ from a flop, and no path runs combinationally from an input to an output.
      - 5.5 / 0.0
      - 5.5 / 0.0
      - 5.5 of 12.345
-   * - tx_data, tx_header, tx_first, tx_valid, tx_credit, tx_credit_init, tx_credit_peer, tx_ready
+   * - tx_data, tx_header, tx_first, tx_valid, tx_credit, tx_credit_init, tx_credit_peer, tx_credit_restart,
+       tx_ready
      - clk_core, rising
      - 6.2 / 0.0
      - 6.2 / 0.0
@@ -398,7 +399,8 @@ its receive side delivers the partners' traffic on this die's lanes. It must:
   that the block's check fails and a link restart follows, and is never dropped silently, because a lost credit or
   init flit leaves a credit count wrong until the next restart,
 * take one credit port word every clk_core cycle and send each as a link-control flit to the die named by
-  tx_credit_peer: a credit (type 1), an init request (type 2) or an init answer (type 3), with this die as sender,
+  tx_credit_peer: a credit (type 1), an init request (type 2) or an init answer (type 3), with this die as sender
+  and, in an init request or answer, tx_credit_restart in P[9:8],
 * deliver the partners' link-control flits on the lanes, only between packets,
 * keep, for each receiving die, the ID and frame bit of the last tile sent to it and the number of packets sent to
   it since, and including, the last one with the restart flag, modulo 8,
@@ -407,7 +409,8 @@ its receive side delivers the partners' traffic on this die's lanes. It must:
   close a gap left by a packet that was dropped
   whole,
 * send the same kind of word on all four lanes in each word slot, idle words when there is nothing to send, and a
-  marker on all four lanes at least every 2048 words,
+  marker on all four lanes at least every 2048 words, among them at least one in every 2048 words with no other
+  marker within 32 words before or after it, since deskew aligns only on such a marker,
 * hold tx_ready low only for its own flow control. The block starts a tile for a partner only when it has credit,
   so the link layer never has to wait for credit with a tile half sent.
 
@@ -437,7 +440,7 @@ A bring-up of one die:
 2. Write CONFIG with the die ID and the shares (share_r1 + share_r2 at most 4, the same on every die), and
    IRQ_ENABLE.
 3. Release rst_core_n, and each rst_rxK_n once its CDR is locked. The core copies CONFIG and starts a link restart
-   with both partners.
+   with both partners, whose init requests leave once deskew has aligned on a marker common to the four lanes.
 4. Wait until STATUS shows the four lanes and deskew aligned (bits 4 to 0) and both init answers received (bits 5
    and 6 clear).
 

@@ -174,6 +174,12 @@ Ports
      - clk_core
      - output 6.2 ns
      - die that the word is for
+   * - tx_credit_restart
+     - out
+     - 2
+     - clk_core
+     - output 6.2 ns
+     - restart number of an init request or answer, 0 with a credit
    * - **south**
      -
      -
@@ -288,7 +294,9 @@ Lanes
 Each lane delivers one word per rxclkK cycle in which rxK_valid is high. The block never stalls a lane. The words
 and the rules that the transmitter follows are those of the specification (section Formats). While rst_rxK_n is
 asserted, lane K's words are ignored. After the reset, lane K reads as unaligned until both halves of its buffer are
-out of reset and a marker has been written, and deskew aligns again on the next marker common to all four lanes.
+out of reset and a marker has been written. Deskew then aligns again on a marker common to all four lanes that the
+next marker follows by at least 32 words, normally the first such marker (specification, section Elastic buffer and
+deskew).
 
 
 North port
@@ -327,7 +335,9 @@ Credit port
 ===========
 
 The credit port carries one word per clk_core cycle, with no handshake, and the link layer must take every word.
-tx_credit_peer names the die that the word is for.
+tx_credit_peer names the die that the word is for. With an init request or answer, tx_credit_restart gives the
+restart number that the flit carries in P[9:8] (see the specification, Link-control flits): the block's own number
+for that partner in a request, and the number of the partner's request in an answer. It is 0 with a credit.
 
 ==================  ================  ====================================================
 {tx_credit_init,    word              the link layer sends to tx_credit_peer
@@ -335,17 +345,20 @@ tx_credit}
 ==================  ================  ====================================================
 00                  nothing
 01                  credit            a credit flit (type 1): a slot that die held is free
-10                  init request      an init request flit (type 2)
-11                  init answer       an init answer flit (type 3)
+10                  init request      an init request flit (type 2), P[9:8] = tx_credit_restart
+11                  init answer       an init answer flit (type 3), P[9:8] = tx_credit_restart
 ==================  ================  ====================================================
 
 When several words are due, the port sends slot releases first (p1 before p2), then init answers, then init
 requests, then the credits that status words return. Each slot release is on the port within 4 clk_core cycles of
-the release. An init request is repeated every 4096 clk_core cycles until its answer arrives.
+the release. An init request leaves only while deskew is aligned, and is repeated every 4096 clk_core cycles until
+its answer arrives. A request or repeat that falls due while deskew is unaligned leaves once it has aligned.
 
 A tile for a partner never starts on the east port while an init request or answer for that partner waits to go
-out, so every init word reaches the credit port before the first beat of the flagged packet that follows it. The
-link layer must keep that order on the lanes.
+out, so every init word reaches the credit port before the first beat of the flagged packet that follows it. An init
+word for a partner in turn waits while a tile for that partner has started and its first beat has not yet been
+taken on the east port, and it reaches the credit port at least 2 cycles after that beat. The link layer must keep
+both orders on the lanes.
 
 
 AHB-Lite slave
@@ -414,8 +427,8 @@ core reset.
    * - 0x008
      - STATUS
      - RO, core
-     - [3:0] lane K aligned and ready. [4] deskew aligned. [5] waiting for p1's init answer. [6] waiting for p2's
-       init answer.
+     - [3:0] lane K aligned and ready. [4] deskew aligned, set once a pairing of markers has passed its trial.
+       [5] waiting for p1's init answer. [6] waiting for p2's init answer.
    * - 0x00C
      - IRQ_STATUS
      - RW1C
@@ -454,17 +467,20 @@ core reset.
      - ALIGN_LOSSES
      - RO, core
      - losses of an established deskew alignment, whatever the cause (a lane losing its markers, a lane reset, a
-       marker missing on some lanes, or skew over the limit). An alignment error raised before deskew has locked
-       is not counted; STATUS shows deskew unaligned meanwhile.
+       marker missing on some lanes, or skew over the limit). An alignment error raised before deskew has aligned,
+       or a pairing of markers that fails its trial, is not counted; STATUS shows deskew unaligned meanwhile.
    * - 0x03C
      - PROTOCOL_ERRORS
      - RO, core
      - packets with a wrong source, destination, kind or columns or nonzero header bits 31:22, packets over their
-       source's share, and bad link-control flits
+       source's share, bad link-control flits, and flits outside an open packet whose lanes disagree in flags or
+       byte-0 code
    * - 0x040
      - LINK_RESTARTS
      - RO, core
-     - cycles in which the block started a link restart, with one partner or both
+     - cycles in which the block started a link restart, with one partner or both. The restart of a core reset or
+       an alignment loss starts, and counts, once deskew has aligned, so a core reset gives 1 and an alignment
+       loss 1 more
    * - 0x044
      - MERGE_BUSY
      - RO, core
@@ -494,14 +510,18 @@ Reset at the ports
      - after the reset ends
    * - lanes
      - words of lane K ignored (rst_rxK_n)
-     - lane unaligned until a marker, then deskew realigns and the link restarts
+     - lane unaligned until a marker, then deskew realigns on a marker common to the four lanes, and the link
+       restarts once it has
    * - north
      - lt_ready low (rst_core_n)
      - lt_ready rises 3 or 4 clk_core edges after rst_core_n rises, beats are dropped up to lt_first, and the first
        tile is granted once the configuration copy has arrived
    * - east
-     - tx_valid low, credit port 00 (rst_core_n)
-     - init requests to p1 and p2 once the configuration copy has arrived, then tiles once credit is restored
+     - tx_valid low, credit port 00 and tx_credit_restart 0 (rst_core_n)
+     - init requests to p1 and p2 once the configuration copy has arrived and deskew has aligned, the request to p1
+       two clk_core cycles after the later of the two (alignment is STATUS bit 4) and the request to p2 one cycle
+       later, each with
+       the next restart number for its partner (a core reset keeps the numbers), then tiles once credit is restored
    * - AHB
      - hreadyout low, hresp low, no transfer taken (rst_fab_n)
      - hreadyout rises at the third rising edge of clk_fab after rst_fab_n rises, and transfers are taken from
@@ -530,6 +550,9 @@ Where requests meet
        after its last write-back is in the array, and a slot is never read while it is being filled.
    * - reorder buffer ports
      - Only the framer writes and only the merge reads, so they never meet.
+   * - several local slots whose operands are all stored, or which merge with the transparent tile
+     - The slot whose local tile came in first on the north port merges first, so results for p2 keep the north
+       port's order, frame by frame.
    * - several sources for a free east port
      - Stored results whose destination has credit go first (final tiles, then results for p2, oldest first), then a
        merge that is starting and can stream, then a forwarded north tile. A tile owns the port until its 128th
@@ -542,13 +565,20 @@ Where requests meet
    * - an init word for p waiting in the credit queue and a tile for p ready to start on the east port
      - The tile waits until the word is on the credit port, and other tiles may take the east port meanwhile. The
        word thus always comes before the tile's first beat.
+   * - an init word for p due while a tile for p has started and not yet sent its first beat
+     - The word waits until that beat has been taken, and other words may use the credit port meanwhile. The tile
+       thus always comes before the word.
    * - credit flits from p while the block awaits p's init answer
      - Ignored, since they refer to slots from before the restart.
    * - an init request from p while the block's own init request to p is unanswered
      - Handled as any request (p's slots released, an answer sent, the next packet to p flagged), and it also ends
-       the wait. p's answer that follows is ignored.
-   * - an init answer from p that is not awaited
+       the wait, whatever its restart number. p's answer that follows is ignored.
+   * - an init answer from p that is not awaited, or that returns another restart number than the block's latest
+       request to p
      - Ignored.
+   * - a header error while p's packets are dropped after p's answer or request has arrived
+     - A link restart with p (with each partner in that state), since the lost packet may have been p's flagged
+       one.
    * - a status word from p and a packet from p still in the block
      - Link-control flits arrive only between packets, so the status word takes effect after the packet ahead of
        it has ended, accepted or failed, and its count and last ID are compared with that packet included. While

@@ -86,6 +86,12 @@ lanes would add another 3,840 packets a frame and fill 96% of the lane time.
 Every source sends its tiles in ascending tile ID order within a frame, and the frame bit in its headers changes at
 each new frame. The swap rules below rest on that order.
 
+The block counts frames modulo 8 for the north port and for each partner, one step at each change of that port's
+frame bit, and keeps the count with every local slot and every stored peer tile. A local tile therefore only matches
+a peer tile of its own frame, and a partner is known to be behind, in or ahead of an operand's frame while the two
+are less than four frames apart (four apart counts as ahead). Section Status words and lost tiles gives the rules
+that use the count and how it starts again after a core reset.
+
 
 Units
 =====
@@ -206,15 +212,28 @@ then stays unaligned until the next marker. Idle words are never written to the 
 markers included, is written with its flags.
 
 The transmitter sends the same kind of word on all four lanes in the same word slot, and a marker on all four lanes
-at least every 2048 words. Markers may fall inside a packet, since deskew removes them.
+at least every 2048 words. Markers may fall inside a packet, since deskew removes them. Markers may follow each other
+closely, but deskew aligns only on a marker after which the next one is at least 32 words away (section Elastic
+buffer and deskew), so at least one marker in every 2048 words must have no other marker within 32 words before or
+after it. Two markers closer together can end each other's trial.
 
 Lane packets
 ------------
 
 After deskew a flit is {lane3, lane2, lane1, lane0}, so lane K carries flit bits [32K+31:32K], and the flags form
 flit_ctrl[15:0] the same way. For header, trailer and link-control flits, all four lanes carry the same byte-0 code
-and the 96 payload bits are P = {lane3[31:8], lane2[31:8], lane1[31:8], lane0[31:8]}. Different codes on the four
-lanes are a framing error.
+and the 96 payload bits are P = {lane3[31:8], lane2[31:8], lane1[31:8], lane0[31:8]}. A flit whose lanes disagree,
+with flags 0001 on some lanes and 0000 on others or with different byte-0 codes, is a framing error. What follows
+depends on where the framer stands:
+
+* Inside an open packet, whether the flit stands for a pixel flit or the trailer, the packet fails as a CRC error
+  (below) and the rest of it is discarded.
+* Outside an open packet, between packets or while the rest of a dropped or failed packet is discarded, the framer
+  cannot tell a damaged header from a damaged link-control flit, and a lost credit or init word would leave a credit
+  count wrong until the next restart. The flit counts as a bad link-control flit (section Link-control flits): it is
+  counted in PROTOCOL_ERRORS, not in HEADER_ERRORS, and starts a link restart with both partners. Flits are then
+  discarded up to the next header, trailer or link-control flit. A header flit whose lanes disagree is such a flit,
+  so its packet is lost, and the restart takes back its slot and credit.
 
 A packet is 130 flits:
 
@@ -238,8 +257,7 @@ tile and source. A CRC-32 mismatch, a missing trailer (a header, a link-control 
 or a flag pattern out of place is a CRC error. The packet then fails: its slot is released at once with a credit, its
 tile is merged with a transparent peer tile, the result carries the error flag and CRC_ERRORS counts it.
 A packet whose 129th flit is not its trailer, or whose trailer comes early, fails as a CRC error, and pixel flits
-between packets are ignored. A framing error in a header flit is a header error, and within a packet or in a trailer
-a CRC error.
+between packets are ignored.
 
 As an example, die 1 sends its local tile at row 2, column 4 (tile ID 0x104) of a frame with frame bit 1 to die 0.
 The header is 0x00012104 and its CRC-8 is 0xCC, so the header flit is:
@@ -266,15 +284,16 @@ receiving die, P[31:8] the payload and P[39:32] a CRC-8 over P[31:0] as for the 
 type    name            meaning
 ======  ==============  ============================================================================================
 1       credit          the sender released one of its slots that the receiver held
-2       init request    the sender has started a link restart with the receiver
-3       init answer     the sender has handled the receiver's init request
+2       init request    the sender has started a link restart with the receiver, P[9:8] its restart number
+3       init answer     the sender has handled the receiver's init request, P[9:8] that request's restart number
 4       status          P[20:8] last tile ID sent to the receiver, P[21] its frame bit, P[24:22] packets sent to the
                         receiver since the last restart, modulo 8
 ======  ==============  ============================================================================================
 
 A link-control flit with a bad check, one for another receiving die, one from a die that is not a partner, or one of
-an unknown type is counted in PROTOCOL_ERRORS and starts a link restart with both partners. For example, a credit
-from die 0 to die 1 has P[31:0] = 0x00000041 and CRC-8 0xC0, so lane 0 carries 32'h0000417C and lane 1 32'h00C0007C.
+an unknown type is counted in PROTOCOL_ERRORS and starts a link restart with both partners. So does a framing error
+outside an open packet (section Lane packets). For example, a credit from die 0 to die 1 has P[31:0] = 0x00000041
+and CRC-8 0xC0, so lane 0 carries 32'h0000417C and lane 1 32'h00C0007C.
 
 
 Merge arithmetic
@@ -344,29 +363,50 @@ Link restart
 
 A link restart puts the credits between the block and one partner p back in step. The block starts one with both
 partners when its configuration copy first arrives after a core reset, when deskew loses an established alignment,
-and on a bad link-control flit. A later copy, after a fabric reset, only updates the die ID and the shares, so a
-fabric reset alone does not restart the link. The block starts one with p alone when a packet from p is dropped for
-want of the restart flag while no init answer from p is awaited, because p's first packet after the restart was then
-lost. Starting a restart with p:
+and on a bad link-control flit or a framing error between packets. A later copy, after a fabric reset, only updates
+the die ID and the shares, so a fabric reset alone does not restart the link. The block starts one with p alone when
+a packet from p is dropped for want of the restart flag while no init answer from p is awaited, because p's first
+packet after the restart was then lost. Starting a restart with p:
 
 1. Every slot that p holds is released as failed, without credit words, since the init replaces them, and the
    credits that status words queued for p are dropped. A slot that
    the merge is still reading is freed when the merge has read it.
 2. The open packet from p is closed as failed.
 3. The transmit credit count for p is set to 0.
-4. An init request goes to p, and again every INIT_RETRY = 4096 clk_core cycles from the restart until p answers;
-   the credit queue can move a word on the port by a few cycles. STATUS shows the
-   wait.
+4. The restart takes the next restart number for p. An init request with that number goes to p, and again every
+   INIT_RETRY = 4096 clk_core cycles from the restart until p answers; the credit queue can move a word on the port
+   by a few cycles. A request goes out only while deskew is aligned. STATUS shows the wait.
 5. Packets from p are dropped until p's answer or init request has arrived, and after that until one with a good
-   header carries the restart flag, whatever its outcome.
+   header carries the restart flag, whatever its outcome. A header error in that second phase starts a new restart
+   with p, since the failed header may have been p's flagged packet, after which p can be left without credit to
+   send another. The header does not say whose packet it was, so every partner in that phase is restarted.
 
 On an init request from p the block releases p's slots as failed, drops the credits that status words queued for
 p, closes p's open packet, drops p's packets until
 one carries the restart flag, sets its transmit credit for p to its share for p, flags its next packet to p and
-sends an init answer. If the block was itself waiting for p's answer, the request ends that wait as an answer would,
-because p cleared our slots when it started its own restart. On an init answer that it awaits, the block sets its
-transmit credit for p to its share for p and flags its next packet to p. An answer that is not awaited is ignored,
-and so are credit flits from p while p's answer is awaited, since they refer to slots from before the restart.
+sends an init answer that returns the request's restart number. If the block was itself waiting for p's answer, the
+request ends that wait as an answer would, whatever its number, because p cleared our slots when it started its own
+restart. On an init answer that it awaits and that returns the number of its latest request to p, the block sets
+its transmit credit for p to its share for p and flags its next packet to p. Any other answer is ignored, so an
+answer to an earlier request neither ends the wait nor lets p's packets through. Credit flits from p are ignored
+while p's answer is awaited, since they refer to slots from before the restart.
+
+Each partner has its own 2-bit restart number, which a core reset does not clear. Two restarts with p in quick
+succession (two core resets, or a core reset and a bad link-control flit) would otherwise let p's answer to the
+first request end the wait for the second, and with it raise the transmit count above what p has free. A number
+comes round again after four restarts, so four restarts with p within one round trip would defeat it. The numbers
+are held in flops without reset and are cleared while the fabric reset is asserted and no answer from that partner
+is awaited. This sets them at power-up, when every reset is asserted, and a fabric reset alone leaves an init
+exchange in progress undisturbed. Packet headers do not carry the number.
+
+A core reset or an alignment loss leaves deskew unaligned, so the restart that it calls for waits until deskew has
+aligned again. Meanwhile both transmit counts are held at 0, so no tile for a partner starts, and steps 1 to 4 are
+taken in the first aligned cycle, which LINK_RESTARTS counts once. p answers our request and then sends flagged
+packets, so every flit that p sends after our request finds the lanes aligned and none is lost without a trace.
+Packets that p sent before our request reached it are dropped by step 5, as after any restart. With no slot release
+queued, the request to p1 is on the credit port two clk_core cycles after the later of the configuration copy and
+the alignment (STATUS bit 4), and the request to p2 one cycle later. A repeat that falls due while deskew is unaligned, and the request of a restart on a
+link-control flit that was still in the framer when the alignment dropped, wait for the alignment in the same way.
 
 Init words share the credit queue with slot releases, which go first, so an init answer can wait there for a few
 cycles while the flagged packet that follows it is ready to start. The link layer keeps words and packets in the
@@ -374,8 +414,17 @@ order in which they leave the block, and p drops a flagged packet that overtakes
 above). To avoid this, a tile for p does not start on the east port while an init request or answer for p waits in
 the credit queue. A word that leaves the queue is on the credit port in the next cycle, and the first beat of a tile
 reaches tx_valid at least three cycles after the tile starts, so the word always leaves first. A repeated request
-holds p's tiles in the same way. With no release queued, the answer is on the credit port 2 cycles after p's
-request arrives.
+holds p's tiles in the same way.
+
+The other order matters as well. A tile for p that has started before the init word was queued, but has not yet
+sent its first beat (tx_ready low, or a stored result waiting for the read port behind a merge), holds p's init
+words in the queue until that beat has been taken. The word then reaches the credit port at least two cycles after
+the beat, and the tile reaches p under the rules from before the word. Ahead of our request it is taken or dropped
+as p's state before the request decides, and a tile that p takes is released as failed by the request. Ahead of our
+answer it is dropped, because p still awaits that answer. Either way it holds no slot of p's new share, so the
+transmit count that p's request or answer sets to the full share is exact, and the restart flag goes on the next
+tile that starts. With no release queued and no tile to p waiting for its first beat, the answer is on the credit
+port 2 cycles after p's request arrives.
 
 A die sets its transmit credit for p to its own share for p, which equals the share that p grants it only because
 CONFIG is programmed alike on every die. A restart example, after die 0 leaves a core reset with dies 1 and 2
@@ -388,8 +437,9 @@ running:
    * - step
      - event
    * - 1
-     - Die 0 takes its configuration copy, releases every slot, sets both transmit counts to 0 and puts init
-       requests for die 1 and then die 2 on its credit port. STATUS bits 5 and 6 are set.
+     - Die 0 takes its configuration copy and waits for its deskew to align on the lanes. It then releases every
+       slot, sets both transmit counts to 0, puts init requests for die 1 and then die 2 on its credit port and
+       sets STATUS bits 5 and 6.
    * - 2
      - Die 1 gets the request. It drops die 0's slots and open packet, drops die 0's packets until the restart flag,
        sets its count for die 0 to its share_r1 (2), and answers.
@@ -411,48 +461,51 @@ good-header packets taken from p since the packet with the restart flag (which c
 layer sends status words while it is not sending packets to us. A status word with a different count means that
 many packets from p were dropped whole: that many credits go back to p and the count is taken from the word.
 While p's packets are dropped after a restart, the count of a status word from p is ignored, since it may date from
-before the restart, but its last ID and frame bit still count.
+before the restart, but its last ID and frame bit still count. The credits of a flagged packet whose header failed
+are therefore not returned by status words, and the new restart of step 5 (section Link restart) returns them
+instead.
 
-Within a frame, a local operand waiting for p's tile t is lost when a packet from p with a higher ID arrives, when a
-status word from p reports a last ID of t or higher while t has not arrived, or when p's frame bit changes after p
-was seen in the operand's frame. A lost operand merges with the transparent tile, its result carries the error flag
-and LOST_TILES counts it. A packet from p whose ID is not above p's highest ID in the current frame arrived too late:
-it is dropped and its slot released with a credit.
+A local operand waiting for p's tile t is lost, unless t is stored or arriving, when p is in the operand's frame and
+a packet from p with a higher ID has arrived or a status word from p reports a last ID of t or higher, and when p is
+in a later frame than the operand. The second rule holds whatever round the operand is in when p moves on, and
+whenever the operand was stored. A lost operand merges with the transparent tile, its result carries the error flag
+and LOST_TILES counts it. This includes an operand whose stored peer tile a link restart released. A packet from p
+whose ID is not above p's highest ID in the current frame arrived too late: it is dropped and its slot released with
+a credit.
+
+A packet that fails (section Lane packets) marks the local slot of its tile and frame as failed for that round,
+whether the slot holds the tile already or is filled later, and the operand merges with the transparent tile as soon
+as it waits for that round. CRC_ERRORS has counted the packet, so LOST_TILES does not count the operand. The block
+keeps the latest failed packet of each partner until the north port has left that packet's frame, so that a local
+tile that comes later still finds it. If a second packet from p fails before the local tile of the first has
+arrived, that first operand is counted in LOST_TILES as well.
 
 A peer tile can also lose its local operand, when a core reset has cleared the local slots. A peer tile that is
 stored whole and not being merged is such an orphan when no local slot still wants it and the north port can no
 longer bring its operand. A round-1 tile is wanted by a local slot of the same tile ID and frame that is filling or
 waits for round 1, and a round-2 tile also by one that merges or waits in round 1 or waits for round 2. The north
 port can no longer bring the operand once it has taken a tile of the peer tile's frame with the same or a higher ID,
-or has moved on to the other frame after taking a tile of the peer tile's frame while the peer tile was held. An
-orphan is released with a credit and counted in LOST_TILES. Orphans go one at a time, in a cycle without another
-release and with the credit queue empty, so every release still reaches the credit port within 4 cycles.
+or is in a later frame than the peer tile. An orphan is released with a credit and counted in LOST_TILES. Orphans go
+one at a time, in a cycle without another release and with the credit queue empty, so every release still reaches
+the credit port within 4 cycles.
+
+A core reset clears the frame counts, and the block then does not know how each partner's frames stand against the
+north port's. It places a partner's count against the north port's in the first cycle in which the two show the same
+frame bit, the partner by a packet header or a status word, and takes them to be in the same frame from then on.
+Until then the partner is one frame behind or one ahead, and the block cannot tell which. A peer tile matches a local
+slot of the same tile ID and frame bit. A stored tile of the partner with the other frame bit than the north port's
+is an orphan unless a local slot wants it, because holding it could keep the partner's slots for good. A local
+operand of the other frame bit than the partner's waits, since the partner may be behind, but it is lost once it
+holds up the north port, that is when a local tile to be kept finds no free slot. As an example, die 0 leaves a core
+reset with tile T, the last of frame 0, still to come on the north port, while its partners lost T on the link and
+have gone on to frame 1. When the north port moves on to frame 1, the partners are placed in frame 1, so T merges
+with the transparent tile and is counted in LOST_TILES. Had p2 instead held back its last tile of frame 0 and sent it
+after the reset, while the north port brings frame 1, that tile would be released as an orphan with a credit, and the
+operands of frame 1 wait for p2's tiles of frame 1.
 
 The status word is what closes a gap at the end of a frame. If the header of the last tile before a static page
 fails, no later packet from p arrives to show the gap, but p's status word reports the last ID and count, so the
 local operand merges with a transparent tile and p gets its credit back.
-
-Four cases stay open under these rules:
-
-* If the header of p's first packet after a restart fails, the block keeps dropping p's packets. The next packet
-  from p restarts the link and recovers, but if p sends nothing more, the tile waits until the next frame or the
-  next restart.
-* The frame bit has one bit, so a local operand stored after its source has already moved to the next frame cannot
-  tell whether the source is behind or ahead. It waits until the source's next frame change. This can only happen
-  when every remaining tile of that frame from that source was lost.
-* Two restarts of one die in quick succession (two core resets, or a core reset and a bad link-control flit) can
-  let a stale init answer raise a transmit credit count above its share, and a credit above the share lets a tile
-  overwrite a slot in use. The message model found this case (section Protocol models), and the bench case
-  ``restart_twice`` shows it at the ports. The cure has been checked in the message model but is not built. Each
-  restart with p takes the next 2-bit restart number for p, which a core reset does not clear, the init request
-  carries it in P[9:8], p's answer returns it, and an answer with any other number is ignored, so it neither ends
-  the wait nor lets p's packets through. Packet headers need not carry the number. A number comes round again
-  after four restarts, so four restarts with p within one round trip would defeat it. The RTL cannot send the
-  number yet, because the credit port has no bits for it, and the testbench's partners do not return it.
-* An unflagged tile to p that started just before p's init request arrived, or while tx_ready was low, can leave
-  after our init answer. p has then stopped waiting for the answer but is still dropping, so it drops the tile and
-  restarts once more. The link recovers after that one extra restart. Holding p's init words back while a tile to
-  p has started but not yet sent its first beat would close the case; it is not built.
 
 
 Clocks, resets and modes
@@ -510,19 +563,21 @@ assertion as well as in release. No port takes a transfer while the logic behind
        Deskew loses alignment, which counts an alignment loss and starts a link restart with both partners. The
        other lanes, the core and the fabric keep running.
    * - rst_core_n
-     - Clears everything on clk_core at once: every slot of both stores (the SRAM contents become meaningless),
-       every credit count, the merge, the counters and the core copy of the configuration. lt_ready, tx_valid and the
-       credit port go low. The lane half of every elastic buffer and the fabric half of every register handshake are
-       cleared through their synchronizers. Core registers answer ERROR and fabric registers keep working. After the
-       release the core takes a fresh configuration copy, starts a link restart with both partners and drops north
-       beats until one carries lt_first.
+     - Clears everything on clk_core at once: every slot of both stores (the SRAM contents become meaningless), every
+       credit count, the frame counts, the merge, the counters and the core copy of the configuration, but not the
+       restart numbers (section Link restart). lt_ready, tx_valid and the credit port go low. The lane half of every
+       elastic buffer and the fabric half of every register handshake are cleared through their synchronizers. Core
+       registers answer ERROR and fabric registers keep working. After the release the core takes a fresh
+       configuration copy, starts a link restart with both partners once deskew has aligned and drops north beats
+       until one carries lt_first.
    * - rst_fab_n
      - Clears the AHB slave and the fabric half of the register file at once: CONFIG, IRQ_STATUS and IRQ_ENABLE
        return to their reset values and ahb_irq falls. ahb_hreadyout stays low until the slave is out of reset, so
        that a transfer offered meanwhile waits (see the interface). The core half of each handshake is cleared
        through its synchronizer. The core marks its configuration copy as stale and takes no new north tile until a
        fresh copy arrives after the release. Until then it keeps the old values whole, and the fresh copy holds the
-       reset values. The counters keep their values and the link is not restarted. Because CONFIG returns to die 0
+       reset values. The counters keep their values and the link is not restarted. The restart number of each
+       partner whose init answer is not awaited returns to 0. Because CONFIG returns to die 0
        and 2 and 2 slots, a fabric reset on a running die with another configuration must go with a core reset (see
        the integration notes).
 
@@ -604,15 +659,37 @@ end is the worst case. The four recovered clocks follow one transmitter clock, s
 markers.
 
 Deskew reads the four buffers in lockstep once aligned, one word from each lane per clk_core cycle when all four
-have one, and removes markers. While unaligned, each lane drops head words until its head is a marker, and when all
-four heads are markers and all four lanes are ready they are popped together. While waiting, a lane whose head is a
-marker and which holds more than SKEW_LIMIT = 8 words behind it raises an alignment error. While aligned, a marker at
-the head of some lanes but not all, or a lane that stops being ready, drops the alignment. So does a lane whose fill
-is above SKEW_LIMIT + 1 while another lane has no word. The fill does not see idle words, so a marker can stay at the
-head while only idles follow, and this check bounds every buffer below its depth whatever the skew at lock.
+have one, and removes markers. While aligned, a marker at the head of some lanes but not all, or a lane that stops
+being ready, drops the alignment. So does a lane whose fill is above SKEW_LIMIT + 1 while another lane has no word.
+The fill does not see idle words, so a marker can stay at the head while only idles follow, and this check bounds
+every buffer below its depth whatever the skew at lock.
+
+Aligning is harder than staying aligned, because a marker says nothing about its word slot. Idle words are not
+written, so on a quiet link a lane's buffer holds only its markers, and a lane that kept running while another was
+reset or lost its lock holds a marker that the other lane never wrote. After a core reset the four write halves start
+at different lane edges, so a marker that arrives between them is written on some lanes only. Deskew therefore pairs
+markers by their arrival in time and then checks the pairing:
+
+1. Searching. Each lane drops head words until its head is a marker. When all four heads are markers and all four
+   lanes are ready, the markers are popped together and the trial starts. A marker that has waited MARKER_WAIT = 16
+   clk_core cycles without the other three is dropped, with any other held marker, because 8 words of skew take at
+   most 10.4 cycles at the slow end of the lane tolerance, plus a cycle for each pointer synchronizer. A lane whose
+   head is a marker and which holds more than SKEW_LIMIT = 8 words behind it raises an alignment error, and every
+   head is dropped.
+2. Trial. For CHECK_CYCLES = 26 clk_core cycles the four lanes are read in lockstep as when aligned, but no flit is
+   made. A marker at any head, a lane that is not ready, a lane that holds words while another has none for
+   MARKER_WAIT cycles, or the fill check above ends the trial: every head is dropped and the search starts again.
+   A lane that missed the paired slot holds the slot after its partners', and shows its next marker within the trial.
+3. Aligned. STATUS bit 4 is set after the trial, and flits are made from the next words.
+
+Deskew thus aligns on a marker common to the four lanes after which the next marker is at least 32 words away, about
+37 clk_core cycles after that marker is on the pins of the last lane. It is the first such marker unless the marker
+before it came less than 13 words earlier and is missing on some lanes, in which case the two can be paired, fail
+their trial, and deskew aligns on a later marker. A marker followed more closely by the next may pass its trial or
+not.
 
 The loss of an established alignment, whatever its cause, is counted in ALIGN_LOSSES and starts a link restart. An
-alignment error raised while deskew is not locked is neither counted nor a restart.
+alignment error raised while deskew is not aligned, or a trial that fails, is neither counted nor a restart.
 
 Both lanes are sampled by the same core edges, but their two synchronizers resolve independently, so the measured
 count carries one word of uncertainty. A phase sweep of the buffer and the check (all core phases, both outcomes of
@@ -671,7 +748,9 @@ address in one cycle, since the macro gives no defined result there, and the RTL
 The local tile store holds local tiles that wait for their round-1 peer tile, round-1 results that wait for p2's
 tile, and results that could not leave at once. A merge never waits for the east port to become free. A round-1
 result for p2 streams straight to the east port only when the port is free, p2 has credit, and no earlier result
-for p2 waits in the store, so p2 sees its tile IDs in ascending order. A final tile streams when the port is free.
+for p2 waits in the store, so p2 sees its tile IDs in ascending order. No operand waits for a partner that is in a
+later frame (section Status words and lost tiles), so a result for p2 never falls behind the next frame's results
+either. A final tile streams when the port is free.
 Otherwise the result is written back over its own local operand and sent later, oldest first.
 
 The choice is made when the merge starts. Every beat of a streaming tile needs room in the 12-beat skid buffer of
@@ -1180,8 +1259,25 @@ restart       Link restarts: a partner late at power-up, a lost answer and the r
               partner's request in the next lane word, so that the repeat waits behind two answers and the
               forwarded tile behind the repeat. A status word with the other frame bit while packets are
               dropped loses the waiting local tile.
+links         The link layer against restarts: an init request decoded as the merge of that partner's slot
+              starts, a credit flit with different codes on its lanes, four lane resets and one lane reset
+              across markers, core resets with markers every 8 to 80 words and skewed lanes, tiles that have
+              started when an init word for their partner is due (forwards, a streaming and a stored result),
+              a header error on a partner's flagged first packet, a core reset on a clean link with every
+              packet after our requests counted, and two restarts of one partner in quick succession
+              (``restart_twice``).
 capture       Test mode with the scan clocks at 40 ns and scan_en low, resets through the bypass, tiles in test
               mode, and the return to functional mode with the resets held across the change.
+frames        The frame bit, with frames that reuse tile IDs. Partner 2's frame-0 tiles fail (by its restart or
+              their CRC-32) while their local tiles wait for round 1, or before the local tile comes in, and
+              partner 2 moves on to frame 1. Partner 1 loses its last four kept tiles of a frame, or its last
+              one, and moves on before their local tiles come in. A core reset clears the partners' tiles for
+              the last kept tile of a frame before its local tile comes in. A peer tile arrives after a core
+              reset cleared its local tile (shares 3 and 1, and 2 and 2). A tile is lost two frames after it
+              failed. After a core reset partner 2's first tile is an orphan of the frame before the north port's,
+              and partner 2 then crosses four frames. Each lost or failed operand merges with
+              the transparent tile, LOST_TILES counts the losses and orphans, and partner 2 gets every round-1
+              result of a frame before any of the next.
 ============  ==================================================================================================
 
 The tile_cycles figure is MERGE_BUSY / TILES_MERGED, rounded up. An idle merge starts in the very cycle in which
@@ -1221,7 +1317,7 @@ Protocol models
 The swap and credit protocol was model-checked in Murphi before its RTL was written. ``model/swap_messages.m``
 models the messages between two pairs of dies, in which a message that a state does not expect is an error.
 ``model/reorder_pipeline.m`` models the reorder buffer, tile store and sequencer of one die cycle by cycle, with
-their tables. ``make model`` runs five configurations with rumur on 4 threads, outside CI:
+their tables. ``make model`` runs six configurations with rumur on 4 threads, outside CI:
 
 ===================  ====================================================================  ==========  ======
 run                  size                                                                  states      time
@@ -1229,10 +1325,12 @@ run                  size                                                       
 swap_fault_free      messages, 4 tiles, shares 1 and 1, no faults                          535,702     57 s
 swap_core_reset      messages, 2 tiles, shares 1 and 1, one core reset of die 0 at any     5,122,460   106 s
                      point
-swap_double_restart  messages, 1 tile, shares 1 and 1, two core resets and one bad         6,660,734   103 s
-                     link-control flit on die 0, each at any point
+swap_double_restart  messages, 1 tile, shares 1 and 1, two core resets and one bad         7,515,554   130 s
+                     link-control flit or framing error on die 0, each at any point
 swap_packet_errors   messages, 2 tiles, shares 1 and 1, one header error and one CRC       3,998,964   85 s
                      error in packets to die 0
+swap_framing_error   messages, 2 tiles, shares 1 and 1, one bad link-control flit or       6,464,236   163 s
+                     framing error between packets to die 0, on a packet as well
 reorder_pipeline     pipeline, 2 pairs a tile, 3 merges, 1 CRC failure                     443,820     201 s
 ===================  ====================================================================  ==========  ======
 
@@ -1254,14 +1352,23 @@ models leave out:
   swap_double_restart, which injects two core resets and one bad link-control flit on die 0. Status words are sent
   only after a fault, when the link pauses for want of credit or the sender moves to the next frame, and once more
   after an init request from the receiver. An init request is repeated only when neither it nor its answer is on the
-  link. Restart numbers do not wrap in these runs. The restart with p alone on a dropped unflagged packet is not
-  modelled. An init word enters the channel when the block sends it, so the wait of an init word behind slot
-  releases in the credit queue, during which a flagged tile could overtake it, is not modelled. The RTL closes that
-  gap with the hold described in section Link restart.
+  link. Restart numbers do not wrap in these runs, and they start at 0 in the initial state, as the fabric reset is
+  not modelled. The restart with p alone on a dropped unflagged packet is not modelled. An init word enters the
+  channel when the block sends it and a tile when it starts, so neither the wait of an init word behind slot
+  releases in the credit queue, during which a flagged tile could overtake it, nor a started tile whose first beat
+  has not yet left when an init word is queued is modelled. The RTL closes both gaps with the two holds described
+  in section Link restart. The bad link-control flit stands for a framing error
+  between packets as well (FRAMING_RESTARTS = 1), so it may take the place of a packet, which is then lost. The
+  channel loses nothing, so the wait of a restart for deskew alignment (section Link restart) is not modelled. That
+  wait is what lets the lanes stand for such a channel after a core reset or an alignment loss.
 * Pipeline model: 2 pairs a tile instead of 128, a fixed workload of three merges (tile 0 kept in round 1, tile 2
   for p2, tile 0 final), and an east port of three beats (output register and a two-entry skid buffer). A streaming
   tile that east cannot take continues by write-back there, whereas the RTL stalls the merge (section Memories), so
   the stall is not covered.
+* Frames: the message model has one frame, so it has no frame counts. Its rules are those of section Status words
+  and lost tiles within a frame, where a partner that has moved on to the next frame loses every operand that still
+  waits for it, and a failed peer tile is kept per tile. The counts, their wrap and their placement after a core
+  reset are not modelled.
 
 The counterexamples against the plan's first wording produced the rules below. Each rule has a constant in the
 message model that selects it.
@@ -1284,8 +1391,8 @@ message model that selects it.
        after the answer is taken".
    * - A peer tile whose local operand can no longer come is released with a credit and counted in LOST_TILES
        (section Status words and lost tiles).
-     - As specified, with the frame bit taken into account. Bench case "restart: peer tiles whose local tiles a
-       core reset cleared are released as orphans".
+     - As specified, with the frame counts taken into account. Bench case "restart: peer tiles whose local tiles
+       a core reset cleared are released as orphans".
    * - The sender's packet count restarts at 1 on the packet that carries the restart flag.
      - As specified on the receive side, and required of the link layer. Bench case "restart: partner 1's packet
        count restarts at 1 on its flagged packet, checked by status words with the right and a wrong count".
@@ -1293,15 +1400,18 @@ message model that selects it.
      - As specified. Bench case "restart: an init request from partner 1 while we wait for its answer counts as
        the answer".
    * - An init answer counts only if it returns the restart number of our latest request to p, and a core reset
-       keeps that number (section Status words and lost tiles).
-     - Not built. The credit port has no bits for the number, and the bench case ``restart_twice`` still fails.
+       keeps that number.
+     - As specified (section Link restart). The number of each init word is on tx_credit_restart, and the
+       reorder buffer returns the number of p's request in its answer. Bench case ``restart_twice``.
+   * - A header error while a partner's packets are dropped after its answer or request restarts the link with
+       that partner (HEADER_ERROR_RESTART).
+     - As specified, with every partner in that phase restarted, since the header does not name its source.
 
-One counterexample is still open in the RTL: the double restart in the list of open cases (section Status words and
-lost tiles). The other four configurations have at most one restart per die, so they do not reach it. With
-CORE_RESETS set to 2 (2 tiles, shares 1 and 1) rumur found it after 52,165 states, in 15 rule firings. The message
-model now carries the restart number (NUMBERED_ANSWERS = 1), and run swap_double_restart checks it with two core
-resets and one bad link-control flit on die 0. The run has one tile, so that it stays under five minutes. With the
-first wording (NUMBERED_ANSWERS = 0) the same run fails with "credit above the share" after 40,599 states, on a
+The double restart was the last of these counterexamples. The other configurations have at most one restart per die, so
+they do not reach it. With CORE_RESETS set to 2 (2 tiles, shares 1 and 1) rumur found it after 52,165 states, in 15 rule
+firings. The message model now carries the restart number (NUMBERED_ANSWERS = 1), and run swap_double_restart checks it
+with two core resets and one bad link-control flit on die 0. The run has one tile, so that it stays under five minutes.
+With the first wording (NUMBERED_ANSWERS = 0) the same run fails with "credit above the share" after 40,599 states, on a
 trace of 12 rule firings like the one above. The 2-tile configuration that found the case passes with the number as
 well, but took 1,358 s and 19 GB for 57,915,516 states on the shared build machine, so it was run once and is not
 part of ``make model``. That run first ended in a stuck state. Two core resets had cleared die 0's record of the
@@ -1309,15 +1419,11 @@ status word that told it a partner tile was sent, and its local tile waited for 
 repeats status words while the link pauses, so the model now lets the partner send them again after an init request.
 That closes a gap in the model and adds no rule.
 
-The bench case ``restart_twice`` (``make bench-misses``, outside the sign-off bench) drives that trace through the
-ports, with this block as die 1, the die that is never reset. Die 0 sends two init requests on the lanes, takes our
-first answer as the answer to its second request, accepts a tile that we forwarded between the two and frees it,
-so its credit word lifts our count for die 0 from its share (1) to 2. Die 0's steps inside its own core are bench
-state only, and the model's steps on dies 2 and 3 are not driven. The block then starts two tiles to die 0 with
-none of its slots freed, and the bench fails with "tile to die 0 started without credit (1 held of 1)". The case
-stays as a listed miss until the restart number is built, and it has to change with it, because its die 0 takes
-our first answer whatever number that answer returns, which the cure forbids. The target fails if the case passes,
-or if its first failure is a different one.
+The bench case ``restart_twice`` drives that trace through the ports, with this block as die 1, the die that is
+never reset. Die 0 sends two init requests on the lanes with two restart numbers. Our first answer returns the first
+number, so die 0 ignores it while it waits for the answer to its second request, and it drops the tile that we
+forwarded between the two. The block must never start more tiles to die 0 than die 0 has slots free. Die 0's steps
+inside its own core are bench state only, and the model's steps on dies 2 and 3 are not driven.
 
 Other checks
 ------------

@@ -6,7 +6,8 @@ RUMUR_FLAGS := --deadlock-detection stuck --threads $(MODEL_THREADS) --counterex
 MODEL_CC := cc -O2 -mcx16
 
 # run name, source model, constant overrides
-MODEL_RUNS := swap_fault_free swap_core_reset swap_double_restart swap_packet_errors reorder_pipeline
+MODEL_RUNS := swap_fault_free swap_core_reset swap_double_restart swap_packet_errors swap_framing_error \
+    reorder_pipeline
 
 swap_fault_free_SOURCE := swap_messages
 swap_fault_free_CONSTANTS := TILES=4 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=0 HEADER_ERRORS=0 CRC_ERRORS=0 \
@@ -25,6 +26,11 @@ swap_double_restart_CONSTANTS := TILES=1 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=2 CON
 swap_packet_errors_SOURCE := swap_messages
 swap_packet_errors_CONSTANTS := TILES=2 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=0 HEADER_ERRORS=1 CRC_ERRORS=1 \
     FAULT_DIE=0 CHECK_LIVENESS=0 PEER_TILES_HOLD_EAST=0
+
+# One flit between packets to die 0 with lanes that disagree, which may hit a header as well as a link-control flit
+swap_framing_error_SOURCE := swap_messages
+swap_framing_error_CONSTANTS := TILES=2 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=0 CONTROL_ERRORS=1 HEADER_ERRORS=0 \
+    CRC_ERRORS=0 FAULT_DIE=0 CHECK_LIVENESS=0 PEER_TILES_HOLD_EAST=0
 
 reorder_pipeline_SOURCE := reorder_pipeline
 reorder_pipeline_CONSTANTS :=
@@ -49,7 +55,7 @@ $(MODEL_BUILD)/$(1): $(MODEL_BUILD)/$(1).m
 $(MODEL_BUILD)/$(1).pass: $(MODEL_BUILD)/$(1)
 	@rm -f $$@
 	@echo "model $(1)"
-	@/usr/bin/time -f "$(1): %e s, %M KB" ./$$< > $$<.log 2>&1 \
+	@/usr/bin/time -f "$(1): %e s, %M KB" $$< > $$<.log 2>&1 \
 	    || { grep -v "^	 thread" $$<.log | tail -60; exit 1; }
 	@grep -q "No error found" $$<.log || { tail -60 $$<.log; exit 1; }
 	@grep -E "states,|KB" $$<.log

@@ -26,6 +26,10 @@ const
   RELEASE_ORPHANS: 1;         -- a peer tile whose local operand is gone releases its slot
   LOWEST_FIRST: 1;            -- the merge takes the ready tile with the lowest ID
   NUMBERED_ANSWERS: 1;        -- an init answer counts only if it carries the number of our latest request
+  HEADER_ERROR_RESTART: 1;    -- a header error while a peer's packets are dropped after its answer or request
+                              -- restarts the link with that peer
+  FRAMING_RESTARTS: 1;        -- a flit between packets whose lanes disagree restarts both links, and may have been
+                              -- a header, whose packet is then lost
 
 type
   die_t: 0..3;
@@ -907,7 +911,15 @@ ruleset d: die_t do
       check_order(d, k, links[partner(d, k)][k].entry[0]);
       pop(links[partner(d, k)][k]);
       header_errors_left := header_errors_left - 1;
-    fault_seen := true;
+      fault_seen := true;
+      -- the header does not say whose packet failed, so every peer whose flagged packet is still awaited restarts
+      if HEADER_ERROR_RESTART = 1 then
+        for j: link_t do
+          if dies[d].receive[j].dropping & dies[d].receive[j].answered then
+            start_restart(d, j);
+          endif;
+        endfor;
+      endif;
     end;
 
     rule "packet fails its CRC"
@@ -928,9 +940,12 @@ ruleset d: die_t do
     rule "bad link-control flit"
       (FAULT_DIE = 4 | FAULT_DIE = d) & faults_enabled & control_errors_left > 0
       & links[partner(d, k)][k].length > 0
-      & links[partner(d, k)][k].entry[0].kind != Packet
+      & (links[partner(d, k)][k].entry[0].kind != Packet | FRAMING_RESTARTS = 1)
     ==>
     begin
+      if links[partner(d, k)][k].entry[0].kind = Packet then
+        check_order(d, k, links[partner(d, k)][k].entry[0]);
+      endif;
       pop(links[partner(d, k)][k]);
       control_errors_left := control_errors_left - 1;
       fault_seen := true;

@@ -49,6 +49,7 @@ module coltsfoot_cmp #(
     output logic         tx_credit,
     output logic         tx_credit_init,
     output logic [1:0]   tx_credit_peer,
+    output logic [1:0]   tx_credit_restart,
 
     // AHB-Lite
     input  logic         clk_fab,
@@ -326,6 +327,8 @@ module coltsfoot_cmp #(
     logic [1:0]   peer_reset;
     logic [1:0]   send_init_request;
     logic [1:0]   send_init_answer;
+    logic [3:0]   restart_number;
+    logic [1:0]   tile_pending;
     logic         peer_merge_start;
     logic [1:0]   peer_merge_slot;
     logic         peer_release;
@@ -366,6 +369,7 @@ module coltsfoot_cmp #(
         .header            (header),
         .packet_end        (packet_end),
         .packet_good       (packet_good),
+        .header_error      (header_error),
         .control_valid     (control_valid),
         .control_type      (control_type),
         .control_sender    (control_sender),
@@ -374,6 +378,8 @@ module coltsfoot_cmp #(
         .init_wait         (init_wait),
         .send_init_request (send_init_request),
         .send_init_answer  (send_init_answer),
+        .restart_number    (restart_number),
+        .tile_pending      (tile_pending),
         .merge_start       (peer_merge_start),
         .merge_start_slot  (peer_merge_slot),
         .merge_release     (peer_release),
@@ -401,7 +407,8 @@ module coltsfoot_cmp #(
         .init_queued       (init_queued),
         .tx_credit         (tx_credit),
         .tx_credit_init    (tx_credit_init),
-        .tx_credit_peer    (tx_credit_peer)
+        .tx_credit_peer    (tx_credit_peer),
+        .tx_credit_restart (tx_credit_restart)
     );
 
     // Tile store
@@ -513,6 +520,7 @@ module coltsfoot_cmp #(
         .share_p2        (share_p2),
         .init_queued     (init_queued),
         .credit_available(credit_available),
+        .tile_pending    (tile_pending),
         .tile_sent       (tile_sent),
         .tx_data         (tx_data),
         .tx_header       (tx_header),
@@ -525,6 +533,7 @@ module coltsfoot_cmp #(
     swap_sequencer u_swap_sequencer (
         .clk                      (core_clk),
         .rst_n                    (core_rst_n),
+        .fab_rst_n                (fab_rst_n),
         .cfg_die_id               (cfg_die_id),
         .cfg_share_r1             (cfg_share_r1),
         .cfg_share_r2             (cfg_share_r2),
@@ -534,8 +543,10 @@ module coltsfoot_cmp #(
         .control_valid            (control_valid),
         .control_type             (control_type),
         .control_sender           (control_sender),
+        .control_number           (control_payload[1:0]),
         .control_error            (control_error),
         .align_loss               (align_loss),
+        .deskew_aligned           (deskew_aligned),
         .header_error             (header_error),
         .crc_error                (crc_error),
         .slot_valid               (slot_valid),
@@ -556,6 +567,7 @@ module coltsfoot_cmp #(
         .peer_reset               (peer_reset),
         .send_init_request        (send_init_request),
         .send_init_answer         (send_init_answer),
+        .restart_number           (restart_number),
         .peer_merge_start         (peer_merge_start),
         .peer_merge_slot          (peer_merge_slot),
         .peer_release             (peer_release),

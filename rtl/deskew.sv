@@ -1,6 +1,11 @@
 // Lane deskew and flit assembly in clk_core.
 // Unaligned, each lane drops head words until a marker is at its head, and the
-// four markers are popped together once every lane holds one and is ready.
+// four markers are popped together once every lane holds one and is ready. A
+// marker that waits longer than any legal skew for the other three is dropped,
+// since it is stale or its slot was missed by a lane that started late. The
+// pairing then stands on trial for CHECK_CYCLES: the four heads are read in
+// lockstep without making flits, and a marker, a lane that is no longer ready,
+// or a head that waits too long for the others sends deskew back to searching.
 // Aligned, the four heads are read in lockstep: four data or control words make
 // a flit, four markers are consumed, and a partial marker set or a lane that is
 // no longer ready drops the alignment. A lane that holds more than SKEW_LIMIT
@@ -28,6 +33,16 @@ module deskew (
     // compared one entry higher because it counts the head as well.
     localparam int SKEW_LIMIT = 8;
 
+    // Cycles that a head waits for the other lanes before the pairing is
+    // given up: 8 words of skew at the slow end of the lane tolerance are
+    // 10.4 cycles, plus a cycle of each pointer synchronizer and margin.
+    localparam int MARKER_WAIT = 16;
+
+    // Trial after a pairing. A lane that holds the slot after its partners'
+    // shows its next marker within 23 cycles, when it must first read 17 words
+    // in lockstep with a lane that writes one word a lane cycle.
+    localparam int CHECK_CYCLES = 26;
+
     // Head words
     // A marker can be held while only idles follow it, which the fill does not
     // see, so the same fill check also runs while aligned. It bounds every
@@ -49,31 +64,68 @@ module deskew (
     end
 
     // Lane reads and alignment state
-    logic all_ready;
-    logic all_available;
-    logic all_held;
-    logic flit_load;
-    logic align_next;
-    logic error_next;
+    logic       all_ready;
+    logic       all_available;
+    logic       all_held;
+    logic       flit_load;
+    logic       align_next;
+    logic       error_next;
+    logic       checking;
+    logic       checking_next;
+    logic [4:0] wait_count;
+    logic [4:0] wait_count_next;
+    logic [4:0] check_count;
+    logic [4:0] check_count_next;
+    logic       wait_over;
+    logic       check_done;
 
     assign all_ready = &lane_ready;
     assign all_available = &lane_available;
     assign all_held = &held;
+    assign wait_over = (wait_count == 5'(MARKER_WAIT - 1));
+    assign check_done = (check_count == 5'(CHECK_CYCLES - 1));
 
     always_comb begin
         lane_read = 4'b0000;
         flit_load = 1'b0;
         align_next = deskew_aligned;
         error_next = 1'b0;
-        if (!deskew_aligned) begin
+        checking_next = checking;
+        wait_count_next = 5'd0;
+        check_count_next = 5'd0;
+        if (!deskew_aligned && !checking) begin
+            // Searching
             if (all_held && all_ready) begin
                 lane_read = 4'b1111;
-                align_next = 1'b1;
+                checking_next = 1'b1;
             end else if (|over_limit) begin
                 lane_read = lane_available;
                 error_next = 1'b1;
+            end else if (|held && wait_over) begin
+                lane_read = lane_available;
             end else begin
                 lane_read = lane_available & ~head_marker;
+                if (|held) begin
+                    wait_count_next = wait_count + 5'd1;
+                end
+            end
+        end else if (!deskew_aligned) begin
+            // Trial of the pairing
+            if (!all_ready || |held || wait_over || (!all_available && |over_fill)) begin
+                lane_read = lane_available;
+                checking_next = 1'b0;
+            end else begin
+                if (all_available) begin
+                    lane_read = 4'b1111;
+                end else if (|lane_available) begin
+                    wait_count_next = wait_count + 5'd1;
+                end
+                if (check_done) begin
+                    align_next = 1'b1;
+                    checking_next = 1'b0;
+                end else begin
+                    check_count_next = check_count + 5'd1;
+                end
             end
         end else if (!all_ready) begin
             align_next = 1'b0;
@@ -99,10 +151,16 @@ module deskew (
             deskew_aligned <= 1'b0;
             align_error <= 1'b0;
             flit_valid <= 1'b0;
+            checking <= 1'b0;
+            wait_count <= 5'd0;
+            check_count <= 5'd0;
         end else begin
             deskew_aligned <= align_next;
             align_error <= error_next;
             flit_valid <= flit_load;
+            checking <= checking_next;
+            wait_count <= wait_count_next;
+            check_count <= check_count_next;
         end
     end
 

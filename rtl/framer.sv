@@ -279,12 +279,14 @@ module framer (
                     end
                     state_next = BETWEEN;
                 end
+                // Lanes that disagree. Outside an open packet the flit may be a damaged link-control flit, whose
+                // credit or init word must not vanish, so it counts as a bad link-control flit and the link restarts.
                 default: begin
                     if (state == IN_PACKET) begin
                         end_next       = 1'b1;
                         crc_error_next = 1'b1;
-                    end else if (state == BETWEEN) begin
-                        header_error_next = 1'b1;
+                    end else begin
+                        control_error_next = 1'b1;
                     end
                     state_next = DISCARD;
                 end

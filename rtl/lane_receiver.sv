@@ -99,10 +99,10 @@ module lane_receiver (
     end
 
     // Rotation windows
-    // Rotation r starts at byte r of the previous word, so rotation 0 is the
-    // previous word whole. Every rotation then leaves the receiver one word
-    // after its last byte came in, and a byte rotation adds no skew between
-    // lanes.
+    // Rotation r starts at byte r of the previous word. Rotation 0 leaves the
+    // receiver a word after its last byte came in and rotation r of 1 to 3
+    // (4 - r) bytes after, so lanes of different rotations differ by up to
+    // 3/4 of a word.
     logic [35:0] window [4];
 
     always_comb begin

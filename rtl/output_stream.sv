@@ -2,6 +2,7 @@
 // Every beat is counted against the skid buffer when it is issued, so a source issues only when the buffer has room
 // for it, and the beats in flight when tx_ready falls always fit. The stream also keeps the transmit credit
 // count for each partner die, and withholds a partner's credit while an init word for it waits for the credit port.
+// A tile that has started for a partner holds that partner's init words until its first beat has left.
 module output_stream #(
     parameter int DEPTH = 12
 ) (
@@ -29,6 +30,7 @@ module output_stream #(
     input  logic [2:0]   share_p2,
     input  logic [1:0]   init_queued,
     output logic [1:0]   credit_available,
+    output logic [1:0]   tile_pending,
     output logic         tile_sent,
     output logic [127:0] tx_data,
     output logic [31:0]  tx_header,
@@ -217,6 +219,28 @@ module output_stream #(
             room_two <= reserved_kept < COUNT_BITS'(DEPTH);
         end
     end
+
+    // Tiles to each partner that have started and not yet sent their first beat. The partner's init words wait
+    // for them in the credit queue. Kind 0 goes to the round-1 partner and kind 1 to the round-2 partner.
+    logic [1:0] started [2];
+    logic [1:0] first_sent;
+
+    assign first_sent[0] = tx_valid && tx_ready && tx_first && tx_header[15:14] == 2'd0;
+    assign first_sent[1] = tx_valid && tx_ready && tx_first && tx_header[15:14] == 2'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            started[0] <= 2'd0;
+            started[1] <= 2'd0;
+        end else begin
+            for (int s = 0; s < 2; s++) begin
+                started[s] <= started[s] + {1'b0, credit_take[s]} - {1'b0, first_sent[s]};
+            end
+        end
+    end
+
+    assign tile_pending[0] = started[0] != 2'd0;
+    assign tile_pending[1] = started[1] != 2'd0;
 
     // Transmit credit per partner
     logic [2:0] credit [2];

@@ -4,7 +4,8 @@
 // merge has read its last pair or at once when its packet fails, and every release with a credit goes out on
 // tx_credit through a small queue that serves releases before init words and status-word credits. While an init
 // word for a partner waits in that queue the output stream holds back tiles for that partner, whose next packet
-// carries the restart flag and must follow the word on the link.
+// carries the restart flag and must follow the word on the link. The word in turn waits behind a tile to that
+// partner that has already started, so that the tile reaches the partner under the rules from before the word.
 module reorder_buffer (
     input  logic         clk,
     input  logic         rst_n,
@@ -19,6 +20,7 @@ module reorder_buffer (
     input  logic [31:0]  header,
     input  logic         packet_end,
     input  logic         packet_good,
+    input  logic         header_error,
     input  logic         control_valid,
     input  logic [3:0]   control_type,
     input  logic [1:0]   control_sender,
@@ -27,6 +29,8 @@ module reorder_buffer (
     input  logic [1:0]   init_wait,
     input  logic [1:0]   send_init_request,
     input  logic [1:0]   send_init_answer,
+    input  logic [3:0]   restart_number,
+    input  logic [1:0]   tile_pending,
     input  logic         merge_start,
     input  logic [1:0]   merge_start_slot,
     input  logic         merge_release,
@@ -54,7 +58,8 @@ module reorder_buffer (
     output logic [1:0]   init_queued,
     output logic         tx_credit,
     output logic         tx_credit_init,
-    output logic [1:0]   tx_credit_peer
+    output logic [1:0]   tx_credit_peer,
+    output logic [1:0]   tx_credit_restart
 );
 
     logic [1:0] partner [2];
@@ -215,7 +220,7 @@ module reorder_buffer (
         end else begin
             for (int i = 0; i < 4; i++) begin
                 if (peer_reset[slot_source[i]] && slot_valid[i]) begin
-                    if (slot_merging[i]) begin
+                    if (slot_merging[i] || (merge_start && merge_start_slot == 2'(i))) begin
                         no_credit[i]     <= 1'b1;
                         slot_complete[i] <= 1'b0;
                     end else begin
@@ -352,6 +357,11 @@ module reorder_buffer (
                     if (status_counted && status_index == s[0]) begin
                         packet_count[s] <= status_count;
                     end
+                    // The header that failed may be p's flagged packet, and p may have no credit left to send
+                    // another, so a header error while p's packets are dropped after its init word restarts the link
+                    if (header_error && drop_mode[s] && !init_wait[s]) begin
+                        unflagged_drop[s] <= 1'b1;
+                    end
                 end
 
                 if (header_track && header_index == s[0]) begin
@@ -368,10 +378,10 @@ module reorder_buffer (
                     end
                 end
 
-                // The last failed packet of each source, so that its operand counts as failed rather than lost
+                // Each failed packet for one cycle, and the tile of the latest one until the next
+                source_failed[s] <= end_fail && open_source == s[0];
                 if (end_fail && open_source == s[0]) begin
-                    source_failed[s] <= 1'b1;
-                    failed_tile[s]   <= {slot_frame[open_slot], tile_id[open_slot]};
+                    failed_tile[s] <= {slot_frame[open_slot], tile_id[open_slot]};
                 end
             end
         end
@@ -399,6 +409,15 @@ module reorder_buffer (
     logic [1:0] take_status;
     logic [1:0] word;
     logic [1:0] word_peer;
+    logic [1:0] word_number;
+    logic [1:0] answer_number [2];
+    logic [1:0] answer_ready;
+    logic [1:0] request_ready;
+
+    // An init word for p waits behind a tile to p that has started and not yet sent its first beat, so that the
+    // tile reaches p ahead of the word
+    assign answer_ready  = answer_pending & ~tile_pending;
+    assign request_ready = request_pending & ~tile_pending;
 
     always_comb begin
         take_release = 2'b0;
@@ -407,6 +426,7 @@ module reorder_buffer (
         take_status  = 2'b0;
         word         = 2'b00;
         word_peer    = 2'd0;
+        word_number  = 2'd0;
         if (release_pending[0] != 3'd0) begin
             take_release[0] = 1'b1;
             word            = 2'b01;
@@ -415,22 +435,26 @@ module reorder_buffer (
             take_release[1] = 1'b1;
             word            = 2'b01;
             word_peer       = partner[1];
-        end else if (answer_pending[0]) begin
+        end else if (answer_ready[0]) begin
             take_answer[0] = 1'b1;
             word           = 2'b11;
             word_peer      = partner[0];
-        end else if (answer_pending[1]) begin
+            word_number    = answer_number[0];
+        end else if (answer_ready[1]) begin
             take_answer[1] = 1'b1;
             word           = 2'b11;
             word_peer      = partner[1];
-        end else if (request_pending[0]) begin
+            word_number    = answer_number[1];
+        end else if (request_ready[0]) begin
             take_request[0] = 1'b1;
             word            = 2'b10;
             word_peer       = partner[0];
-        end else if (request_pending[1]) begin
+            word_number     = restart_number[1:0];
+        end else if (request_ready[1]) begin
             take_request[1] = 1'b1;
             word            = 2'b10;
             word_peer       = partner[1];
+            word_number     = restart_number[3:2];
         end else if (status_pending[0] != 4'd0) begin
             take_status[0] = 1'b1;
             word           = 2'b01;
@@ -444,20 +468,27 @@ module reorder_buffer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            answer_pending  <= 2'b0;
-            request_pending <= 2'b0;
-            tx_credit       <= 1'b0;
-            tx_credit_init  <= 1'b0;
-            tx_credit_peer  <= 2'd0;
+            answer_pending    <= 2'b0;
+            request_pending   <= 2'b0;
+            tx_credit         <= 1'b0;
+            tx_credit_init    <= 1'b0;
+            tx_credit_peer    <= 2'd0;
+            tx_credit_restart <= 2'd0;
             for (int s = 0; s < 2; s++) begin
                 release_pending[s] <= 3'd0;
                 status_pending[s]  <= 4'd0;
+                answer_number[s]   <= 2'd0;
             end
         end else begin
-            tx_credit      <= word[0];
-            tx_credit_init <= word[1];
-            tx_credit_peer <= word_peer;
+            tx_credit         <= word[0];
+            tx_credit_init    <= word[1];
+            tx_credit_peer    <= word_peer;
+            tx_credit_restart <= word_number;
             for (int s = 0; s < 2; s++) begin
+                // our answer returns the restart number of p's latest request
+                if (send_init_answer[s]) begin
+                    answer_number[s] <= control_payload[1:0];
+                end
                 release_pending[s] <= release_pending[s] + release_add[s] - {2'd0, take_release[s]};
                 answer_pending[s]  <= send_init_answer[s] || (answer_pending[s] && !take_answer[s]);
                 request_pending[s] <= send_init_request[s] || (request_pending[s] && !take_request[s]);

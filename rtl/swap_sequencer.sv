@@ -8,6 +8,7 @@
 module swap_sequencer (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         fab_rst_n,
     input  logic [1:0]   cfg_die_id,
     input  logic [2:0]   cfg_share_r1,
     input  logic [2:0]   cfg_share_r2,
@@ -18,8 +19,10 @@ module swap_sequencer (
     input  logic         control_valid,
     input  logic [3:0]   control_type,
     input  logic [1:0]   control_sender,
+    input  logic [1:0]   control_number,
     input  logic         control_error,
     input  logic         align_loss,
+    input  logic         deskew_aligned,
     input  logic         header_error,
     input  logic         crc_error,
     // reorder buffer
@@ -41,6 +44,7 @@ module swap_sequencer (
     output logic [1:0]   peer_reset,
     output logic [1:0]   send_init_request,
     output logic [1:0]   send_init_answer,
+    output logic [3:0]   restart_number,
     output logic         peer_merge_start,
     output logic [1:0]   peer_merge_slot,
     output logic         peer_release,
@@ -150,11 +154,11 @@ module swap_sequencer (
     // Local slot table
     slot_state_t slot_state [4];
     logic [12:0] slot_id [4];
-    logic [3:0]  slot_frame_bit;
+    logic [2:0]  slot_number [4];
     logic [3:0]  local_error;
     logic [3:0]  slot_for_p2;
     logic [3:0]  slot_writeback;
-    logic [3:0]  slot_seen;
+    logic [1:0]  slot_failed [4];
     logic [3:0]  slot_older [4];
 
     logic [12:0] peer_tile [4];
@@ -168,6 +172,99 @@ module swap_sequencer (
         highest[1] = source_highest[25:13];
     end
 
+    // Frame numbers. Each port's frames are counted modulo 8, one step at each change of its frame bit, so that
+    // a partner is known to be behind, in or ahead of an operand's frame. Every comparison uses the north port's
+    // count. After a core reset a partner's count is placed against it in the first cycle in which both show the
+    // same frame bit. Until then the partner is one frame behind or ahead, which the block cannot tell, so its
+    // tiles match by frame bit alone, its stored tiles of the other frame bit than the north port's are orphans,
+    // and an operand of the other frame bit than the partner's waits only while the north port is not held up.
+    logic        north_seen;
+    logic [2:0]  north_number;
+    logic [2:0]  north_number_next;
+    logic [1:0]  source_known;
+    logic [1:0]  source_placed;
+    logic [1:0]  source_unsure;
+    logic [2:0]  source_count [2];
+    logic [2:0]  source_count_now [2];
+    logic [2:0]  source_offset [2];
+    logic [2:0]  source_number [2];
+    logic [3:0]  peer_known;
+    logic [2:0]  peer_count [4];
+    logic [2:0]  peer_number [4];
+    logic [3:0]  peer_placed;
+    logic        north_blocked;
+
+    // Frame a comes after frame b; a distance of four counts as after, so that nothing waits on it
+    function automatic logic later(input logic [2:0] a, input logic [2:0] b);
+        logic [2:0] distance;
+        distance = a - b;
+        later    = distance != 3'd0 && distance <= 3'd4;
+    endfunction
+
+    always_comb begin
+        north_number_next = north_number;
+        if (north_grant && !north_seen) begin
+            north_number_next = {2'b00, north_pending_tile[13]};
+        end else if (north_grant && north_pending_tile[13] != north_number[0]) begin
+            north_number_next = north_number + 3'd1;
+        end
+        for (int s = 0; s < 2; s++) begin
+            if (!source_known[s]) begin
+                source_count_now[s] = {2'b00, source_frame[s]};
+            end else if (source_frame[s] != source_count[s][0]) begin
+                source_count_now[s] = source_count[s] + 3'd1;
+            end else begin
+                source_count_now[s] = source_count[s];
+            end
+            source_number[s] = source_count_now[s] + source_offset[s];
+            source_unsure[s] = north_seen && source_known[s] && !source_placed[s];
+        end
+        // A peer tile takes its source's count in the cycle after its header
+        for (int i = 0; i < 4; i++) begin
+            peer_number[i] = (peer_known[i] ? peer_count[i] : source_count_now[slot_source[i]])
+                             + source_offset[slot_source[i]];
+            peer_placed[i] = source_placed[slot_source[i]];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            north_seen    <= 1'b0;
+            north_number  <= 3'd0;
+            source_known  <= 2'b00;
+            source_placed <= 2'b00;
+            peer_known    <= 4'b0;
+            for (int s = 0; s < 2; s++) begin
+                source_count[s]  <= 3'd0;
+                source_offset[s] <= 3'd0;
+            end
+            for (int i = 0; i < 4; i++) begin
+                peer_count[i] <= 3'd0;
+            end
+        end else begin
+            if (north_grant) begin
+                north_seen   <= 1'b1;
+                north_number <= north_number_next;
+            end
+            for (int s = 0; s < 2; s++) begin
+                if (source_seen[s]) begin
+                    source_known[s] <= 1'b1;
+                    source_count[s] <= source_count_now[s];
+                end
+                if (source_unsure[s] && north_number[0] == source_count[s][0]) begin
+                    source_placed[s] <= 1'b1;
+                    source_offset[s] <= north_number - source_count[s];
+                end
+            end
+            peer_known <= slot_valid;
+            for (int i = 0; i < 4; i++) begin
+                if (slot_valid[i] && !peer_known[i]) begin
+                    peer_count[i] <= source_count_now[slot_source[i]];
+                end
+            end
+        end
+    end
+
     logic [3:0] is_free;
     logic [3:0] is_wait1;
     logic [3:0] is_wait2;
@@ -175,7 +272,6 @@ module swap_sequencer (
     logic [3:0] is_send;
     logic [3:0] is_occupied;
     logic [3:0] wants_p1;
-    logic [3:0] wants_p2;
     logic [3:0] wants_p2_later;
 
     always_comb begin
@@ -187,7 +283,6 @@ module swap_sequencer (
             is_send[j]        = slot_state[j] == SLOT_SEND;
             is_occupied[j]    = !is_free[j];
             wants_p1[j]       = slot_state[j] == SLOT_FILL || is_wait1[j];
-            wants_p2[j]       = is_wait2[j];
             wants_p2_later[j] = wants_p1[j] || slot_state[j] == SLOT_MERGE1 || is_wait2[j];
         end
     end
@@ -199,7 +294,9 @@ module swap_sequencer (
     always_comb begin
         for (int j = 0; j < 4; j++) begin
             for (int i = 0; i < 4; i++) begin
-                same_tile[j][i] = peer_tile[i] == slot_id[j] && slot_frame[i] == slot_frame_bit[j];
+                same_tile[j][i] = peer_tile[i] == slot_id[j]
+                                  && (peer_placed[i] ? peer_number[i] == slot_number[j]
+                                                     : slot_frame[i] == slot_number[j][0]);
             end
         end
     end
@@ -218,43 +315,83 @@ module swap_sequencer (
         end
     end
 
-    // Lost-tile rules, registered
+    // Failed packets. The latest one of each source is kept until the north port has left its frame, and marks
+    // the local slot of its tile, whether that slot exists already or comes later. The reorder buffer holds its ID.
+    logic [1:0]  failed_record;
+    logic [12:0] failed_record_tile [2];
+    logic [2:0]  failed_record_count [2];
+    logic [2:0]  failed_record_number [2];
+    logic [2:0]  failed_count [2];
+
+    always_comb begin
+        for (int s = 0; s < 2; s++) begin
+            if (source_failed_tile[14*s+13] == source_count_now[s][0]) begin
+                failed_count[s] = source_count_now[s];
+            end else begin
+                failed_count[s] = source_count_now[s] - 3'd1;
+            end
+            failed_record_tile[s]   = source_failed_tile[14*s +: 13];
+            failed_record_number[s] = failed_record_count[s] + source_offset[s];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            failed_record <= 2'b00;
+            for (int s = 0; s < 2; s++) begin
+                failed_record_count[s] <= 3'd0;
+            end
+        end else begin
+            for (int s = 0; s < 2; s++) begin
+                if (source_failed[s]) begin
+                    failed_record[s]       <= 1'b1;
+                    failed_record_count[s] <= failed_count[s];
+                end else if (north_seen && source_placed[s] && later(north_number, failed_record_number[s])) begin
+                    failed_record[s] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Lost-tile rules, registered. An operand is lost once its source is in a later frame, or in the operand's
+    // frame past its ID, with no matching tile stored or arriving.
     logic [3:0] lost_next;
     logic [3:0] lost;
     logic [3:0] failed_next;
     logic [3:0] failed;
-    logic [3:0] seen_next;
 
     always_comb begin
         for (int j = 0; j < 4; j++) begin
             logic source;
             logic any_match;
             logic same_frame;
+            logic source_ahead;
             source    = is_wait2[j];
             any_match = 1'b0;
             for (int i = 0; i < 4; i++) begin
                 any_match = any_match
                             || (slot_valid[i] && !slot_merging[i] && slot_source[i] == source && same_tile[j][i]);
             end
-            same_frame     = source_frame[source] == slot_frame_bit[j];
-            lost_next[j]   = is_waiting[j] && !any_match && source_seen[source]
-                             && ((same_frame && highest[source] >= slot_id[j]) || (!same_frame && slot_seen[j]));
-            failed_next[j] = source_failed[source]
-                             && source_failed_tile[14*source +: 14] == {slot_frame_bit[j], slot_id[j]};
-            seen_next[j]   = (wants_p1[j] && (slot_seen[j] || (source_seen[0] && source_frame[0] == slot_frame_bit[j])))
-                             || (wants_p2[j] && (slot_seen[j] || (source_seen[1] && source_frame[1] == slot_frame_bit[j])));
+            if (source_placed[source]) begin
+                same_frame   = source_number[source] == slot_number[j];
+                source_ahead = later(source_number[source], slot_number[j]);
+            end else begin
+                same_frame   = source_frame[source] == slot_number[j][0];
+                source_ahead = !same_frame && north_blocked;
+            end
+            lost_next[j]   = is_waiting[j] && !any_match && (source_placed[source] || source_unsure[source])
+                             && ((same_frame && highest[source] >= slot_id[j]) || source_ahead);
+            failed_next[j] = is_waiting[j] && slot_failed[j][source];
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lost      <= 4'b0;
-            failed    <= 4'b0;
-            slot_seen <= 4'b0;
+            lost   <= 4'b0;
+            failed <= 4'b0;
         end else begin
-            lost      <= lost_next;
-            failed    <= failed_next;
-            slot_seen <= seen_next;
+            lost   <= lost_next;
+            failed <= failed_next;
         end
     end
 
@@ -337,7 +474,7 @@ module swap_sequencer (
                                    && slot_source[i] == is_wait2[j];
             end
             ready[j]      = is_waiting[j] && (|ready_peer[j]);
-            candidate[j]  = ready[j] || (is_waiting[j] && lost[j]);
+            candidate[j]  = ready[j] || (is_waiting[j] && (lost[j] || failed[j]));
             may_stream[j] = is_wait2[j] || (slot_id[j][1] != die[1] && credit_available[1] && !p2_waiting);
         end
 
@@ -510,6 +647,7 @@ module swap_sequencer (
     end
 
     assign pending_keep        = north_pending_tile[0] == die[0];
+    assign north_blocked       = north_pending && pending_keep && !free_any;
     assign north_keep_start    = north_pending && cfg_valid && pending_keep && free_any;
     assign north_forward_start = north_pending && cfg_valid && !pending_keep && east_free_next
                                  && arrive_base == 4'd0 && credit_available[0] && !store_start && !load;
@@ -529,12 +667,12 @@ module swap_sequencer (
 
     always_ff @(posedge clk) begin
         if (store_start) begin
-            tile_header <= make_header(slot_id[pick_slot], slot_frame_bit[pick_slot],
+            tile_header <= make_header(slot_id[pick_slot], slot_number[pick_slot][0],
                                        slot_for_p2[pick_slot] ? 2'd1 : 2'd2,
                                        slot_for_p2[pick_slot] ? partner[1] : die, die, local_error[pick_slot],
                                        slot_for_p2[pick_slot] && flag_next[1]);
         end else if (load_stream) begin
-            tile_header <= make_header(load_tile, slot_frame_bit[choice_local], load_for_p2 ? 2'd1 : 2'd2,
+            tile_header <= make_header(load_tile, slot_number[choice_local][0], load_for_p2 ? 2'd1 : 2'd2,
                                        load_for_p2 ? partner[1] : die, die, load_error, load_for_p2 && flag_next[1]);
         end else if (north_forward_start) begin
             tile_header <= make_header(north_pending_tile[12:0], north_pending_tile[13], 2'd0, partner[0], die,
@@ -673,20 +811,29 @@ module swap_sequencer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int j = 0; j < 4; j++) begin
-                slot_state[j] <= SLOT_FREE;
-                slot_id[j]    <= 13'd0;
-                slot_older[j] <= 4'b0;
+                slot_state[j]  <= SLOT_FREE;
+                slot_id[j]     <= 13'd0;
+                slot_number[j] <= 3'd0;
+                slot_failed[j] <= 2'b00;
+                slot_older[j]  <= 4'b0;
             end
-            slot_frame_bit <= 4'b0;
             local_error    <= 4'b0;
             slot_for_p2    <= 4'b0;
             slot_writeback <= 4'b0;
         end else begin
             for (int j = 0; j < 4; j++) begin
+                for (int s = 0; s < 2; s++) begin
+                    if (failed_record[s] && !source_failed[s] && failed_record_tile[s] == slot_id[j]
+                        && (source_placed[s] ? failed_record_number[s] == slot_number[j]
+                                             : failed_record_count[s][0] == slot_number[j][0])) begin
+                        slot_failed[j][s] <= 1'b1;
+                    end
+                end
                 if (north_keep_start && free_slot == 2'(j)) begin
                     slot_state[j]     <= SLOT_FILL;
                     slot_id[j]        <= north_pending_tile[12:0];
-                    slot_frame_bit[j] <= north_pending_tile[13];
+                    slot_number[j]    <= north_number_next;
+                    slot_failed[j]    <= 2'b00;
                     local_error[j]    <= 1'b0;
                     slot_for_p2[j]    <= 1'b0;
                     slot_writeback[j] <= 1'b0;
@@ -717,14 +864,12 @@ module swap_sequencer (
     end
 
     // Peer tiles whose local operand can no longer come. The north port takes tiles in ascending order within a
-    // frame, so once it has passed a peer tile's ID in that frame, or has moved on from that frame, only a local
-    // slot that already holds the ID can still take the peer tile.
-    logic        north_seen;
-    logic        north_frame;
+    // frame, so once it has passed a peer tile's ID in that frame, or is in a later frame, only a local slot that
+    // already holds the ID can still take the peer tile.
     logic [12:0] north_last;
-    logic [3:0]  north_seen_frame;
-    logic [3:0]  north_seen_frame_next;
     logic [3:0]  wanted;
+    logic [3:0]  north_same;
+    logic [3:0]  north_ahead;
     logic [3:0]  orphan_next;
 
     always_comb begin
@@ -733,34 +878,35 @@ module swap_sequencer (
             for (int j = 0; j < 4; j++) begin
                 wanted[i] = wanted[i] || (same_tile[j][i] && (slot_source[i] ? wants_p2_later[j] : wants_p1[j]));
             end
-            north_seen_frame_next[i] = slot_valid[i]
-                                       && (north_seen_frame[i] || (north_seen && north_frame == slot_frame[i]));
+            if (peer_placed[i]) begin
+                north_same[i]  = north_number == peer_number[i];
+                north_ahead[i] = later(north_number, peer_number[i]);
+            end else begin
+                north_same[i]  = north_number[0] == slot_frame[i];
+                north_ahead[i] = !north_same[i];
+            end
             orphan_next[i] = slot_complete[i] && !slot_merging[i] && !wanted[i] && north_seen
-                             && (north_frame == slot_frame[i] ? north_last >= peer_tile[i] : north_seen_frame[i]);
+                             && (north_same[i] ? north_last >= peer_tile[i] : north_ahead[i]);
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            north_seen       <= 1'b0;
-            north_frame      <= 1'b0;
-            north_last       <= 13'd0;
-            north_seen_frame <= 4'b0;
-            peer_orphan      <= 4'b0;
+            north_last  <= 13'd0;
+            peer_orphan <= 4'b0;
         end else begin
             if (north_grant) begin
-                north_seen  <= 1'b1;
-                north_frame <= north_pending_tile[13];
-                north_last  <= north_pending_tile[12:0];
+                north_last <= north_pending_tile[12:0];
             end
-            north_seen_frame <= north_seen_frame_next;
-            peer_orphan      <= orphan_next;
+            peer_orphan <= orphan_next;
         end
     end
 
     // Link restart and init exchange per partner
     logic [11:0] retry_timer [2];
     logic        restart_all;
+    logic        restart_due;
+    logic        restart_held;
     logic        control_bad;
     logic        control_from [2];
     logic [1:0]  restart;
@@ -768,18 +914,31 @@ module swap_sequencer (
     logic [1:0]  got_answer;
     logic [1:0]  got_credit;
     logic [1:0]  tile_to;
+    logic [1:0]  number [2];
 
     assign control_from[0] = control_sender == partner[0];
     assign control_from[1] = control_sender == partner[1];
     assign control_bad     = configured && (control_error || (control_valid && !control_from[0] && !control_from[1]));
-    assign restart_all     = (cfg_valid && !configured) || (configured && align_loss) || control_bad;
+    // The restart of a core reset or an alignment loss waits until deskew has aligned, since p answers our request
+    // with its init answer and flagged packets, which unaligned lanes would lose without a trace. Meanwhile the
+    // transmit counts stay at 0, so no tile for a partner starts and none is in flight when the request leaves.
+    assign restart_due     = (cfg_valid && !configured) || (configured && align_loss) || restart_held;
+    assign restart_all     = (restart_due && deskew_aligned) || control_bad;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_held <= 1'b0;
+        end else begin
+            restart_held <= restart_due && !deskew_aligned;
+        end
+    end
 
     always_comb begin
         for (int s = 0; s < 2; s++) begin
             restart[s]     = restart_all || (configured && unflagged_drop[s]);
             got_request[s] = configured && control_valid && control_from[s] && control_type == 4'd2 && !restart[s];
             got_answer[s]  = configured && control_valid && control_from[s] && control_type == 4'd3 && !restart[s]
-                             && init_wait[s];
+                             && init_wait[s] && control_number == number[s];
             got_credit[s]  = configured && control_valid && control_from[s] && control_type == 4'd1 && !restart[s]
                              && !init_wait[s];
         end
@@ -788,13 +947,16 @@ module swap_sequencer (
     end
 
     assign peer_reset   = restart | got_request;
-    assign credit_clear = restart;
+    assign credit_clear = restart | {2{restart_due}};
     assign credit_init  = got_request | got_answer;
     assign credit_add   = got_credit;
 
+    // A request goes out only while deskew is aligned. A restart on a link-control flit still in the framer when the
+    // alignment drops, or a repeat that falls due while unaligned, parks the timer at its last count, and the request
+    // leaves in the first aligned cycle.
     always_comb begin
         for (int s = 0; s < 2; s++) begin
-            send_init_request[s] = restart[s] || (init_wait[s] && retry_timer[s] == 12'hFFF);
+            send_init_request[s] = deskew_aligned && (restart[s] || (init_wait[s] && retry_timer[s] == 12'hFFF));
             send_init_answer[s]  = got_request[s];
         end
     end
@@ -811,7 +973,7 @@ module swap_sequencer (
                 if (restart[s]) begin
                     init_wait[s]   <= 1'b1;
                     flag_next[s]   <= 1'b0;
-                    retry_timer[s] <= 12'd0;
+                    retry_timer[s] <= deskew_aligned ? 12'd0 : 12'hFFF;
                 end else begin
                     if (got_request[s] || got_answer[s]) begin
                         init_wait[s] <= 1'b0;
@@ -819,11 +981,42 @@ module swap_sequencer (
                     end else if (tile_to[s]) begin
                         flag_next[s] <= 1'b0;
                     end
-                    retry_timer[s] <= init_wait[s] ? retry_timer[s] + 12'd1 : 12'd0;
+                    if (!init_wait[s]) begin
+                        retry_timer[s] <= 12'd0;
+                    end else if (deskew_aligned || retry_timer[s] != 12'hFFF) begin
+                        retry_timer[s] <= retry_timer[s] + 12'd1;
+                    end
                 end
             end
         end
     end
+
+    // Restart numbers. Each restart with p takes the next number, which its requests carry and p's answer must
+    // return. A core reset keeps them, so that an answer to a request from before the reset cannot end the wait
+    // for a later one. The flops have no reset and are cleared while the fabric is in reset and no answer is
+    // awaited, which sets them at power-up, and a fabric reset alone leaves a running init exchange alone.
+    logic fab_up;
+
+    sync_2ff #(
+        .WIDTH(1)
+    ) fabric_reset_sync (
+        .clk  (clk),
+        .rst_n(1'b1),
+        .d    (fab_rst_n),
+        .q    (fab_up)
+    );
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 2; s++) begin
+            if (restart[s]) begin
+                number[s] <= number[s] + 2'd1;
+            end else if (!fab_up && !init_wait[s]) begin
+                number[s] <= 2'd0;
+            end
+        end
+    end
+
+    assign restart_number = {number[1], number[0]};
 
     // Lost tiles: a local operand merged with the transparent tile and an orphan peer tile can meet in one
     // cycle, so the second count waits in a small backlog

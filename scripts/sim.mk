@@ -56,8 +56,10 @@ scan-flush-fault-%: $(abspath $(SCAN_FLUSH_DB))
 # Bench cases that fail on the current RTL for a known cause. The bench is built with the sign-off bench's Verilator
 # options, the kit's cell models and no sign-off probes. Each case must still fail first with its expected line, or
 # it leaves this list.
-BENCH_MISSES := restart_twice
-miss_restart_twice := to die 0 started without credit
+BENCH_MISSES := restart_after_both_resets restart_repeat_number status_wait_bits
+miss_restart_after_both_resets := above its share
+miss_restart_repeat_number := above its share
+miss_status_wait_bits := bits 5 and 6 must be set while the restart is due or its answers awaited
 
 BENCH_MISSES_DIR := $(SIM_DIR)/bench_misses
 BENCH_SOURCES = $(shell python3 -c 'import json; design = json.load(open("design.json")); \

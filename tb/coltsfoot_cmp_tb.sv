@@ -61,6 +61,7 @@ module coltsfoot_cmp_tb;
         longint      not_before;
         bit          bad_check;
         bit          lost;
+        int          damage;
     } control_item_t;
 
     typedef struct {
@@ -128,6 +129,7 @@ module coltsfoot_cmp_tb;
     logic         tx_credit;
     logic         tx_credit_init;
     logic [1:0]   tx_credit_peer;
+    logic [1:0]   tx_credit_restart;
 
     logic         ahb_hsel;
     logic         ahb_hwrite;
@@ -193,6 +195,7 @@ module coltsfoot_cmp_tb;
         .tx_credit     (tx_credit),
         .tx_credit_init(tx_credit_init),
         .tx_credit_peer(tx_credit_peer),
+        .tx_credit_restart(tx_credit_restart),
         .clk_fab       (clk_fab_pin),
         .scan_clk_fab  (scan_clock),
         .rst_fab_n     (rst_fab_n),
@@ -329,7 +332,7 @@ module coltsfoot_cmp_tb;
     end
 
     always @(lt_ready or tx_data or tx_header or tx_first or tx_valid or tx_credit or tx_credit_init
-             or tx_credit_peer) begin
+             or tx_credit_peer or tx_credit_restart) begin
         if (rst_core_n && $realtime != core_edge_time) begin
             fail($sformatf("north or east outputs change %0.3f ns after the last rising edge of the core clock",
                            $realtime - core_edge_time));
@@ -387,6 +390,15 @@ module coltsfoot_cmp_tb;
     bit     peer_status_hold[4];
     int     peer_init_queued[4];
     int     peer_dropped_since_status[4];
+    logic [1:0] peer_restart_number[4];
+    int     peer_answers_sent[4];
+    // A partner whose link layer holds its next tile with tx_ready low. The tile has started on the partner's side,
+    // so its link-control words wait behind it until the hold ends.
+    bit           peer_stalled[4];
+    bit           peer_stall_pending[4];
+    queued_tile_t peer_stall_tile[4];
+    bit           peer_stall_flag[4];
+    int           peer_stall_epoch[4];
     int     release_min_cycles;
     int     release_max_cycles;
     timed_event_t peer_releases[$];
@@ -402,6 +414,9 @@ module coltsfoot_cmp_tb;
     longint answer_deadline[4];
     int     dut_answers[4];
     longint dut_answer_cycle[4];
+    bit         dut_request_seen[4];
+    logic [1:0] dut_request_number[4];
+    logic [1:0] dut_answer_number[4];
 
     // Init words on the credit port against the first beats of flagged tiles
     bit     init_word_seen[4];
@@ -444,6 +459,10 @@ module coltsfoot_cmp_tb;
     int          produced_slots;
     int          last_marker_slot;
     int          marker_interval;
+    int          marker_spacing_low;
+    int          marker_spacing_high;
+    int          marker_cycle[$];
+    int          marker_cycle_index;
     bit          marker_request;
     int          lane_position[4];
     int          lane_skew[4];
@@ -500,6 +519,8 @@ module coltsfoot_cmp_tb;
     logic [31:0] east_header;
     int          east_key;
     bit          east_alive[4];
+    // operands of each result that merged with the transparent tile, by tile key; -1 where the data fits more than one
+    int          east_lost_operands[int];
     bit          east_r1_lost[4];
     bit          east_r2_lost[4];
     bit          east_to_peer_counted;
@@ -571,6 +592,7 @@ module coltsfoot_cmp_tb;
             int index;
             if (q != p1() && q != p2()) continue;
             if (!peer_alive[q] || peer_hold_traffic[q] || peer_queue[q].size() == 0) continue;
+            if (peer_stall_pending[q]) continue;
             if (peer_wait_answer[q]) continue;
             // the flagged packet must follow the init word, or the block drops it
             if (peer_init_queued[q] > 0) continue;
@@ -588,18 +610,38 @@ module coltsfoot_cmp_tb;
 
     function automatic void start_packet(input int peer);
         queued_tile_t entry;
+        bit           restart_flag;
+        entry = peer_queue[peer].pop_front();
+        if (entry.fault != FAULT_OVER) peer_credit[peer]--;
+        peer_count[peer]++;
+        restart_flag = peer_flag_next[peer];
+        peer_flag_next[peer] = 0;
+        start_entry(peer, entry, restart_flag, 0);
+    endfunction
+
+    // The partner's link layer takes its next tile and holds it: credit and restart flag are taken now
+    function automatic void peer_stall_next(input int peer);
+        peer_stall_tile[peer] = peer_queue[peer].pop_front();
+        peer_stall_flag[peer] = peer_flag_next[peer];
+        peer_stall_epoch[peer] = peer_epoch[peer];
+        peer_flag_next[peer] = 0;
+        peer_credit[peer]--;
+        peer_count[peer]++;
+        peer_stalled[peer] = 1;
+        peer_stall_pending[peer] = 1;
+    endfunction
+
+    // A held tile that leaves after the partner took a restart is dropped or kept as the block's own restart goes
+    function automatic void start_entry(input int peer, input queued_tile_t entry, input bit restart_flag,
+                                        input bit stale);
         logic [1:0]   kind;
         int           key;
-        entry = peer_queue[peer].pop_front();
         kind = (peer == p2()) ? KIND_ROUND1 : KIND_LOCAL;
         if (entry.fault == FAULT_KIND) begin
             kind = (peer == p2()) ? KIND_LOCAL : KIND_ROUND1;
         end
-        if (entry.fault != FAULT_OVER) peer_credit[peer]--;
-        peer_count[peer]++;
         packet_header = tile_header(entry.id, entry.frame, kind, peer[1:0], die[1:0], entry.fault == FAULT_FLAG,
-                                    peer_flag_next[peer]);
-        peer_flag_next[peer] = 0;
+                                    restart_flag);
         peer_last_id[peer] = entry.id;
         peer_last_frame[peer] = entry.frame;
         packet_peer = peer;
@@ -622,6 +664,7 @@ module coltsfoot_cmp_tb;
                 FAULT_CRC, FAULT_ALIGN:              fate = FATE_FAILED;
                 default:                             fate = FATE_LOST;
             endcase
+            if (stale && fate == FATE_GOOD) fate = FATE_UNSURE;
             if (peer == p2()) begin
                 tiles[key].fate2 = fate;
                 tiles[key].flag2 = (entry.fault == FAULT_FLAG);
@@ -681,9 +724,19 @@ module coltsfoot_cmp_tb;
         packet_flit++;
     endfunction
 
+    // The next link-control word to send, passing the words of a partner whose held tile goes first
+    function automatic int next_control();
+        foreach (control_queue[i]) begin
+            if (peer_stall_pending[control_queue[i].word[5:4]]) continue;
+            return (control_queue[i].not_before <= core_cycle) ? i : -1;
+        end
+        return -1;
+    endfunction
+
     function automatic void produce_slot(input int n);
         int slot;
         int peer;
+        int control_index;
         last_slot_index = n;
         last_slot_time = $realtime;
         slot = n % SLOTS;
@@ -693,6 +746,13 @@ module coltsfoot_cmp_tb;
             put_all(slot, {4'b0001, WORD_MARKER});
             last_marker_slot = n;
             marker_request = 0;
+            // spacing to the next marker drawn from a range, or taken in turn from a list
+            if (marker_cycle.size() > 0) begin
+                marker_interval = marker_cycle[marker_cycle_index % marker_cycle.size()];
+                marker_cycle_index++;
+            end else if (marker_spacing_high > 0) begin
+                marker_interval = random_range(marker_spacing_low, marker_spacing_high);
+            end
             return;
         end
         if (packet_active) begin
@@ -700,10 +760,25 @@ module coltsfoot_cmp_tb;
             emit_packet_flit(slot);
             return;
         end
-        if (link_ready && control_queue.size() > 0 && control_queue[0].not_before <= core_cycle) begin
+        if (link_ready) begin
+            for (int q = 0; q < 4; q++) begin
+                if (peer_stall_pending[q] && !peer_stalled[q]) begin
+                    peer_stall_pending[q] = 0;
+                    start_entry(q, peer_stall_tile[q], peer_stall_flag[q], peer_epoch[q] != peer_stall_epoch[q]);
+                    if (packet_active) begin
+                        slot_packet[slot] = 1;
+                        emit_packet_flit(slot);
+                        return;
+                    end
+                end
+            end
+        end
+        control_index = next_control();
+        if (link_ready && control_index >= 0) begin
             control_item_t item;
             logic [95:0]   payload;
-            item = control_queue.pop_front();
+            item = control_queue[control_index];
+            control_queue.delete(control_index);
             if (item.word[3:0] == LINK_INIT_REQUEST || item.word[3:0] == LINK_INIT_ANSWER) begin
                 peer_init_queued[item.word[5:4]]--;
             end
@@ -714,6 +789,13 @@ module coltsfoot_cmp_tb;
             end else begin
                 control_produced_time = $realtime;
                 put_coded(slot, payload, CODE_CONTROL);
+                // one lane's word damaged on the link: its flag lost, or another code in byte 0
+                case (item.damage)
+                    1:       slot_word[slot][2][32] = 1'b0;
+                    2:       slot_word[slot][2][7:0] = CODE_START;
+                    3:       slot_word[slot][2][7:0] = CODE_TRAILER;
+                    default: ;
+                endcase
                 note_control_sent(item.word);
             end
             return;
@@ -745,7 +827,8 @@ module coltsfoot_cmp_tb;
         int sender;
         sender = word[5:4];
         if (verbose) $display("bench: link-control %h from die %0d at cycle %0d", word, sender, core_cycle);
-        if (word[3:0] == LINK_INIT_ANSWER && dut_waiting[sender]) begin
+        if (word[3:0] == LINK_INIT_ANSWER) peer_answers_sent[sender]++;
+        if (word[3:0] == LINK_INIT_ANSWER && dut_waiting[sender] && word[9:8] == dut_request_number[sender]) begin
             dut_waiting[sender] = 0;
             flag_required[sender] = flag_allowed[sender];
         end
@@ -891,7 +974,7 @@ module coltsfoot_cmp_tb;
         dut_waiting[peer] = 1;
         flag_allowed[peer] = 1;
         flag_required[peer] = 0;
-        queue_control(peer, LINK_INIT_ANSWER, 24'd0, core_cycle + random_range(4, 40));
+        queue_control(peer, LINK_INIT_ANSWER, {22'd0, dut_request_number[peer]}, core_cycle + random_range(4, 40));
     endfunction
 
     // The peer starts its own restart
@@ -907,7 +990,18 @@ module coltsfoot_cmp_tb;
         peer_drop_until_flag[peer] = 1;
         flag_allowed[peer] = 1;
         flag_required[peer] = 0;
-        queue_control(peer, LINK_INIT_REQUEST, 24'd0, core_cycle);
+        peer_restart_number[peer]++;
+        queue_control(peer, LINK_INIT_REQUEST, {22'd0, peer_restart_number[peer]}, core_cycle);
+    endfunction
+
+    // The peer takes our init answer only with the number of its latest request
+    function automatic void peer_take_answer(input int peer, input logic [1:0] number);
+        if (peer_wait_answer[peer] && number == peer_restart_number[peer]) begin
+            peer_wait_answer[peer] = 0;
+            peer_credit[peer] = effective_share(peer);
+            peer_flag_next[peer] = 1;
+            peer_count[peer] = 0;
+        end
     endfunction
 
     function automatic void peer_send_status(input int peer);
@@ -916,7 +1010,7 @@ module coltsfoot_cmp_tb;
     endfunction
 
     // One word on the credit return port
-    function automatic void credit_port_word(input bit init, input bit credit, input int peer);
+    function automatic void credit_port_word(input bit init, input bit credit, input int peer, input logic [1:0] number);
         credit_words_total++;
         if (verbose) $display("bench: credit port %b%b to die %0d at cycle %0d", init, credit, peer, core_cycle);
         if (peer != p1() && peer != p2()) begin
@@ -933,6 +1027,7 @@ module coltsfoot_cmp_tb;
             init_word_cycle[peer] = core_cycle;
         end
         if (!init && credit) begin
+            if (number != 0) fail($sformatf("credit word to die %0d with restart number %0d", peer, number));
             credit_words_to[peer]++;
             if (peer_wait_answer[peer] || !peer_alive[peer]) return;
             peer_credit[peer]++;
@@ -947,6 +1042,14 @@ module coltsfoot_cmp_tb;
                 unsure_until_slot = last_marker_slot + marker_interval + 64;
             end
             dut_requests[peer]++;
+            // only a repeat, INIT_RETRY cycles on, keeps the number of the request before it
+            if (dut_request_seen[peer] && number == dut_request_number[peer]
+                    && core_cycle - dut_request_cycle[peer] < INIT_RETRY - 8) begin
+                fail($sformatf("init request to die %0d %0d cycles after the last one carries the same restart number %0d",
+                               peer, core_cycle - dut_request_cycle[peer], number));
+            end
+            dut_request_seen[peer] = 1;
+            dut_request_number[peer] = number;
             if (dut_request_cycle[peer] > 0) begin
                 dut_request_gap[peer] = core_cycle - dut_request_cycle[peer];
             end
@@ -960,17 +1063,13 @@ module coltsfoot_cmp_tb;
         end else begin
             dut_answers[peer]++;
             dut_answer_cycle[peer] = core_cycle;
+            dut_answer_number[peer] = number;
             if (!answer_due[peer]) begin
                 fail($sformatf("init answer to die %0d, which sent no request", peer));
                 return;
             end
             answer_due[peer] = 0;
-            if (peer_wait_answer[peer]) begin
-                peer_wait_answer[peer] = 0;
-                peer_credit[peer] = effective_share(peer);
-                peer_flag_next[peer] = 1;
-                peer_count[peer] = 0;
-            end
+            peer_take_answer(peer, number);
             flag_required[peer] = flag_allowed[peer];
         end
     endfunction
@@ -1130,9 +1229,12 @@ module coltsfoot_cmp_tb;
                 flagged_beat_cycle[destination] = core_cycle;
                 east_restart_flags[destination]++;
                 if (!flag_allowed[destination]) fail($sformatf("tile %0d to die %0d has the restart flag without a restart", id, destination));
-                flag_allowed[destination] = 0;
-                flag_required[destination] = 0;
-                peer_drop_until_flag[destination] = 0;
+                // a partner that waits for our answer to its own request drops even a flagged tile
+                if (!peer_wait_answer[destination]) begin
+                    flag_allowed[destination] = 0;
+                    flag_required[destination] = 0;
+                    peer_drop_until_flag[destination] = 0;
+                end
             end else if (flag_required[destination]) begin
                 fail($sformatf("first tile %0d to die %0d after its restart lacks the restart flag", id, destination));
                 flag_required[destination] = 0;
@@ -1157,6 +1259,17 @@ module coltsfoot_cmp_tb;
         key = east_key;
         east_active = 0;
         if (east_header[15:14] != KIND_LOCAL) stored_tiles.delete(key);
+        if (east_header[15:14] != KIND_LOCAL) begin
+            int alive;
+            alive = 0;
+            for (int c = 0; c < 4; c++) begin
+                if (east_alive[c]) begin
+                    alive++;
+                    east_lost_operands[key] = int'(east_r1_lost[c]) + int'(east_r2_lost[c]);
+                end
+            end
+            if (alive != 1) east_lost_operands[key] = -1;
+        end
 
         // merge activity and credit return for the merged slots
         if (east_header[15:14] != KIND_LOCAL) begin
@@ -1333,6 +1446,7 @@ module coltsfoot_cmp_tb;
     logic         credit_sample;
     logic         credit_init_sample;
     logic [1:0]   credit_peer_sample;
+    logic [1:0]   credit_restart_sample;
     bit           core_in_reset;
 
     task automatic run_core_side();
@@ -1348,6 +1462,7 @@ module coltsfoot_cmp_tb;
             credit_sample = tx_credit;
             credit_init_sample = tx_credit_init;
             credit_peer_sample = tx_credit_peer;
+            credit_restart_sample = tx_credit_restart;
             for (int i = 0; i < SRAM_MACROS; i++) begin
                 sram_reads_sample[i] = sram_activity::reads[i];
                 sram_writes_sample[i] = sram_activity::writes[i];
@@ -1358,7 +1473,7 @@ module coltsfoot_cmp_tb;
             check_sram_ports(rst_core_n && !core_in_reset);
             if (rst_core_n && !core_in_reset) begin
                 if (credit_sample || credit_init_sample) begin
-                    credit_port_word(credit_init_sample, credit_sample, credit_peer_sample);
+                    credit_port_word(credit_init_sample, credit_sample, credit_peer_sample, credit_restart_sample);
                 end
                 if (tx_valid_sample && !east_beat_held) east_offer_cycle = core_cycle;
                 east_beat_held = tx_valid_sample && !tx_ready_sample;
@@ -1632,6 +1747,8 @@ module coltsfoot_cmp_tb;
             peer_status_hold[q] = 0;
             peer_init_queued[q] = 0;
             peer_dropped_since_status[q] = 0;
+            peer_stalled[q] = 0;
+            peer_stall_pending[q] = 0;
             dut_waiting[q] = 0;
             flag_allowed[q] = 0;
             flag_required[q] = 0;
@@ -1641,6 +1758,7 @@ module coltsfoot_cmp_tb;
             answer_due[q] = 0;
             dut_answers[q] = 0;
             dut_answer_cycle[q] = 0;
+            dut_request_seen[q] = 0;
             init_word_seen[q] = 0;
             flagged_beat_seen[q] = 0;
             credits_received[q] = 0;
@@ -2202,6 +2320,7 @@ module coltsfoot_cmp_tb;
         real         spread;
         logic [31:0] status;
         read_counter(REG_ALIGN_LOSSES, losses_before);
+        requests = dut_requests[p1()];
         link_ready = 0;
         while (packet_active) @(posedge rxclk[0]);
         #(lane_period_ns * 16);
@@ -2217,9 +2336,12 @@ module coltsfoot_cmp_tb;
         markers_held = 0;
         link_ready = 1;
         measure_skew((skew_words > 0) ? real'(skew_words) : 0.5, spread);
+        if (dut_requests[p1()] != requests) begin
+            fail($sformatf("init request sent before deskew aligned again with %0d words of skew", skew_words));
+        end
 
-        // the deskew locks on this marker with the packets right behind it, and the answers get through
-        requests = dut_requests[p1()];
+        // the deskew locks on this marker with the packets right behind it, the restart's one request follows the
+        // alignment, and the answers get through
         wait_cycles(300);
         reg_read(REG_STATUS, status);
         if (status[6:0] != 7'h1F) begin
@@ -2227,12 +2349,34 @@ module coltsfoot_cmp_tb;
                            status, skew_words));
         end
         wait_link_up(12000);
-        if (dut_requests[p1()] != requests) fail($sformatf("init request repeated with %0d words of skew", skew_words));
+        if (dut_requests[p1()] != requests + 1) begin
+            fail($sformatf("%0d init requests for one alignment loss with %0d words of skew, expected 1",
+                           dut_requests[p1()] - requests, skew_words));
+        end
         wait_tiles_out(4, 6000);
         read_counter(REG_ALIGN_LOSSES, losses_after);
         align_delta = losses_after - losses_before;
         $display("skew: %0d words at %0.4f ns, alignment losses %0d -> %0d, %0d init requests so far", skew_words,
                  period_ns, losses_before, losses_after, dut_requests[p1()]);
+    endtask
+
+    // A restart releases the partners' stored tiles as failed, and their local operands merge with the transparent
+    // tile and count in LOST_TILES when their merges come, which may be well after the link is up again
+    task automatic wait_restart_losses(input int timeout_cycles);
+        longint limit;
+        bit     waiting;
+        limit = core_cycle + timeout_cycles;
+        do begin
+            waiting = 0;
+            foreach (tiles[key]) begin
+                if (!tiles[key].output_done && (tiles[key].fate1 == FATE_UNSURE || tiles[key].fate2 == FATE_UNSURE)) begin
+                    waiting = 1;
+                end
+            end
+            if (waiting) wait_cycles(16);
+        end while (waiting && core_cycle < limit);
+        if (waiting) fail("bench: tiles whose peer tiles the restart may have released are still not out");
+        wait_cycles(8);
     endtask
 
     // 8 words locked, held in traffic, then one more word on lane 2 while aligned: the specification allows either
@@ -2249,6 +2393,7 @@ module coltsfoot_cmp_tb;
         realign(8, period_ns, delta);
         if (delta != baseline) fail($sformatf("8 words of skew at %s: %0d alignment losses, baseline %0d", period_text,
                                               delta, baseline));
+        wait_restart_losses(6000);
         skew_snapshot(earlier);
         wait_tiles_out(6, 6000);
         measure_skew(8.0, spread);
@@ -2281,6 +2426,8 @@ module coltsfoot_cmp_tb;
         logic [31:0] status;
         skew_snapshot_t earlier;
         skew_snapshot_t later;
+        int          restarts_before;
+        int          restarts_after;
         start_case("skew: bring-up at 15.995 ns lanes");
         lane_period_ns = LANE_FAST_NS;
         bring_up(2, 2, 2, 1);
@@ -2299,6 +2446,7 @@ module coltsfoot_cmp_tb;
         start_case("skew: 10 words at 16.0048 ns, lane 2 two more words behind while aligned");
         reg_write(REG_IRQ_STATUS, 32'h3F);
         skew_snapshot(earlier);
+        read_counter(REG_LINK_RESTARTS, restarts_before);
         skew_step('{0, 0, 2, 0});
         measure_skew(10.0, spread);
         wait_cycles(200);
@@ -2307,12 +2455,22 @@ module coltsfoot_cmp_tb;
         reg_read(REG_IRQ_STATUS, status);
         if (!status[IRQ_ALIGN]) fail("IRQ_STATUS alignment bit clear after 10 words of skew");
         if (!ahb_irq) fail("ahb_irq low after an alignment error with the interrupt enabled");
-        if (later.requests == earlier.requests) fail("10 words of skew: no link restart");
+        // the restart waits for the alignment, which 10 words of skew never reach
+        if (later.requests != earlier.requests) fail("10 words of skew: init request sent while deskew is not aligned");
 
         start_case("skew: back to 8 words at 16.0048 ns, the link realigns and restarts and tiles flow");
         skew_step('{2, 2, 0, 2});
         measure_skew(8.0, spread);
         wait_status_linked(12000);
+        skew_snapshot(later);
+        if (later.requests != earlier.requests + 2) begin
+            fail($sformatf("10 words of skew: %0d init requests once deskew aligned again, expected 1 to each partner",
+                           later.requests - earlier.requests));
+        end
+        read_counter(REG_LINK_RESTARTS, restarts_after);
+        if (restarts_after != restarts_before + 1) begin
+            fail($sformatf("10 words of skew: LINK_RESTARTS grew by %0d, expected 1", restarts_after - restarts_before));
+        end
         wait_link_up(6000);
         wait_tiles_out(6, 8000);
 
@@ -3673,10 +3831,10 @@ module coltsfoot_cmp_tb;
     endtask
 
     // Two restarts of partner 1 in quick succession, after the double-restart trace of the message model. The block
-    // is die 1 and the bench plays die 0, whose two core resets reach the block only as two init requests. Die 0
-    // takes our answer to its first request as the answer to its second, so it also takes our flagged tile and
-    // frees that slot. The credit arrives after the second request has set our count for die 0 to the share again.
-    // The case stays a known miss until the restart number that would reject the stale answer is built.
+    // is die 1 and the bench plays die 0, whose two core resets reach the block only as two init requests. Our
+    // answer to the first request reaches die 0 after its second request, and carries the first request's restart
+    // number, so die 0 ignores it and drops our flagged tile, which comes while it waits. It frees no slot for that
+    // tile, and our count for it must stay within its share.
     task automatic test_restart_twice();
         logic [12:0] forwarded;
         logic [12:0] peer_tile;
@@ -3686,8 +3844,9 @@ module coltsfoot_cmp_tb;
         int          later;
         int          sent;
         int          flagged;
+        logic [1:0]  first_answer;
         longint      limit;
-        start_case("restart_twice: partner 1 restarts twice, and the credit for a tile taken between the restarts lifts our count for it above its share");
+        start_case("restart_twice: partner 1 restarts twice, ignores our answer to its first request, and gets no tile over its share");
         bring_up(1, 1, 1, 1);
         north_gate_on_peers = 0;
         peer_starved[p1()] = 1;
@@ -3716,22 +3875,16 @@ module coltsfoot_cmp_tb;
             fail($sformatf("tile %s to partner 1 lacks the restart flag", tile_name(forwarded)));
         end
 
-        // Second restart of die 0. Our first answer, still on its way, ends its wait, so it takes tile 20/0 by its
-        // flag and frees the slot at once, because its reset cleared the local tile that 20/0 was to merge with.
+        // Second restart of die 0, and our first answer, still on its way, reaches it with the old number
+        first_answer = dut_answer_number[p1()];
         peer_send_request(p1());
-        peer_wait_answer[p1()] = 0;
-        peer_credit[p1()] = effective_share(p1());
-        peer_flag_next[p1()] = 1;
-        peer_count[p1()] = 0;
-        peer_drop_until_flag[p1()] = 0;
+        peer_take_answer(p1(), first_answer);
+        if (!peer_wait_answer[p1()]) fail("bench: partner 1 took our answer to its first request as the answer to its second");
 
-        // die 0's flagged tile, then the credit for 20/0
+        // die 0's flagged tile after our answer to its second request
         peer_hold_traffic[p1()] = 0;
         wait_sent(p1(), peer_tile, 2000);
         peer_hold_traffic[p1()] = 1;
-        queue_control(p1(), LINK_CREDIT, 24'd0, core_cycle);
-        limit = core_cycle + 1000;
-        while (control_queue.size() > 0 && core_cycle < limit) wait_cycles(1);
         wait_trailer(peer_tile, 2000);
         wait_cycles(60);
         read_counter(REG_TILES_IN, later);
@@ -3740,7 +3893,7 @@ module coltsfoot_cmp_tb;
                            tile_name(peer_tile), later - taken));
         end
 
-        // Die 0 now holds none of our tiles and frees none, so at most its share may start
+        // Die 0 holds none of our tiles and frees none, so at most its share may start
         sent = east_kind_seen[KIND_LOCAL];
         queue_tiles(20, 2, 1, 0, 1);
         queue_tiles(20, 4, 1, 0, 1);
@@ -3758,6 +3911,646 @@ module coltsfoot_cmp_tb;
         drain(4000, 1);
         north_gate_on_peers = 1;
         error_counts_expect(counts, 0, 0, 1, 0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Link cases: restarts that meet merges and started tiles, damaged link-control flits, deskew after resets
+
+    // Ports watched for the whole links run. A tile to a partner whose first beat follows an init word for that
+    // partner must carry the restart flag, or the partner drops it and restarts once more.
+    bit links_init_pending[4];
+    bit links_check_results;
+
+    task automatic watch_link_ports();
+        forever begin
+            @(negedge clk_core);
+            if (!rst_core_n || core_in_reset) begin
+                for (int q = 0; q < 4; q++) links_init_pending[q] = 0;
+                continue;
+            end
+            if (tx_credit_init) links_init_pending[tx_credit_peer] = 1;
+            if (tx_valid && tx_ready && tx_first) begin
+                int destination;
+                int key;
+                destination = tx_header[19:18];
+                key = tile_key(tx_header[13], tx_header[12:0]);
+                if (tx_header[15:14] != KIND_FINAL) begin
+                    if (links_init_pending[destination] && !tx_header[21]) begin
+                        fail($sformatf("tile %s kind %0d to die %0d has its first beat after an init word for die %0d and lacks the restart flag, so the partner drops it",
+                                       tile_name(tx_header[12:0]), tx_header[15:14], destination, destination));
+                    end
+                    links_init_pending[destination] = 0;
+                end
+                if (links_check_results && tx_header[15:14] == KIND_ROUND1 && tx_header[20] && tiles.exists(key)
+                        && tiles[key].fate1 == FATE_GOOD && !tiles[key].flag1) begin
+                    fail($sformatf("round-1 result %s carries the error flag although partner 1's packet came whole after its restart: its slot was freed while an earlier merge still read it",
+                                   tile_name(tx_header[12:0])));
+                end
+            end
+        end
+    endtask
+
+    // Fresh start for each case, so that a case also runs alone. A packet on the lanes ends first, and a tile on
+    // the north port is abandoned, since the core reset of the bring-up cuts it.
+    task automatic links_bring_up(input int die_id, input int share1, input int share2);
+        longint limit;
+        for (int q = 0; q < 4; q++) peer_hold_traffic[q] = 1;
+        limit = core_cycle + 400;
+        while (packet_active && core_cycle < limit) wait_cycles(1);
+        north_queue.delete();
+        north_active = 0;
+        north_resume = 0;
+        north_paused = 0;
+        north_gate_on_peers = 1;
+        tx_ready_hold = 0;
+        links_check_results = 0;
+        marker_interval = 256;
+        bring_up(die_id, share1, share2, 1);
+    endtask
+
+    // Words that the partners' link layer sends as idles, to place the next link-control word
+    function automatic void queue_idle_words(input int count);
+        for (int i = 0; i < count; i++) begin
+            control_item_t item;
+            item.word = control_word(LINK_STATUS, p1(), die[1:0], 24'd0);
+            item.not_before = core_cycle;
+            item.bad_check = 0;
+            item.lost = 1;
+            item.damage = 0;
+            control_queue.push_back(item);
+        end
+    endfunction
+
+    // The partner frees one of our tiles that it holds while starved
+    function automatic void free_one_held(input int peer);
+        peer_withheld[peer]--;
+        peer_held[peer]--;
+        queue_control(peer, LINK_CREDIT, 24'd0, core_cycle);
+    endfunction
+
+    task automatic wait_output_done(input logic [12:0] id, input int timeout_cycles);
+        longint limit;
+        limit = core_cycle + timeout_cycles;
+        while (!tiles[tile_key(0, id)].output_done && core_cycle < limit) wait_cycles(4);
+        if (!tiles[tile_key(0, id)].output_done) begin
+            fail($sformatf("bench: tile %s never left on the east port", tile_name(id)));
+        end
+    endtask
+
+    // Next marker on every lane in lanes after slot after, as sent on the ports
+    task automatic wait_marker_on(input bit [3:0] lanes, input int after, output int slot);
+        longint limit;
+        bit     seen;
+        limit = core_cycle + 6000;
+        do begin
+            @(posedge rxclk[0]);
+            seen = 1;
+            for (int k = 0; k < 4; k++) begin
+                if (lanes[k] && marker_slot_seen[k] <= after) seen = 0;
+            end
+        end while (!seen && core_cycle < limit);
+        slot = after;
+        for (int k = 0; k < 4; k++) begin
+            if (lanes[k] && marker_slot_seen[k] > slot) slot = marker_slot_seen[k];
+        end
+        if (!seen) fail($sformatf("bench: no marker after slot %0d on lanes %b", after, lanes));
+    endtask
+
+    // Die 0 keeps the columns 2 mod 4 in round 1 and streams their results to partner 2. Partner 1's packet is the
+    // last operand of each, and its init request follows that packet after 0 or 1 idle words, which decodes it one
+    // to three cycles after the packet's trailer, about when the merge of the packet's slot starts. The lane and
+    // core clocks drift from try to try, so some try lands in that very cycle. Partner 1's next packet, flagged
+    // after our answer, must then take another slot.
+    localparam int MERGE_START_TRIES = 8;
+
+    task automatic restart_at_merge_start();
+        logic [12:0] id;
+        int          answers;
+        int          failures_before;
+        longint      limit;
+        start_case("links: partner 1's init request decoded as the merge of its last packet starts; that slot stays in use until the merge has read it");
+        links_bring_up(0, 2, 2);
+        north_gate_on_peers = 0;
+        peer_status_hold[p1()] = 1;
+        peer_status_hold[p2()] = 1;
+        peer_hold_traffic[p1()] = 1;
+        links_check_results = 1;
+        for (int i = 0; i < MERGE_START_TRIES + 2; i++) queue_tiles(24, 2 + 4 * i, 1, 0, 1);
+        failures_before = failures;
+        for (int attempt = 0; attempt < MERGE_START_TRIES && failures == failures_before; attempt++) begin
+            id = make_tile_id(24, 2 + 4 * attempt);
+            wait_north_done(id, 3000);
+            peer_hold_traffic[p1()] = 0;
+            wait_sent(p1(), id, 2000);
+            peer_hold_traffic[p1()] = 1;
+            queue_idle_words(attempt % 2);
+            answers = dut_answers[p1()];
+            peer_send_request(p1());
+            limit = core_cycle + 1000;
+            while (dut_answers[p1()] == answers && core_cycle < limit) wait_cycles(1);
+            if (dut_answers[p1()] == answers) fail("no init answer to partner 1's request");
+        end
+        peer_hold_traffic[p1()] = 0;
+        peer_status_hold[p1()] = 0;
+        peer_status_hold[p2()] = 0;
+        drain(4000, 0);
+        links_check_results = 0;
+    endtask
+
+    // Die 0 forwards the odd columns to partner 1, which has a share of 1 and holds each tile until the bench
+    // frees it. Its credit for the last forward reaches our lanes with lane 2 damaged.
+    task automatic damaged_credit_flit();
+        logic [12:0]   id;
+        control_item_t item;
+        int            requests;
+        longint        limit;
+        string         damage_name[4] = '{"", "its flag bit 0 lost", "0xFB in place of 0x7C", "0xFD in place of 0x7C"};
+        start_case("links: a credit flit from partner 1 with different codes on its lanes restarts the link, so its credit is not lost");
+        links_bring_up(0, 1, 3);
+        north_gate_on_peers = 0;
+        peer_starved[p1()] = 1;
+        for (int damage = 1; damage <= 3; damage++) begin
+            id = make_tile_id(25, 2 * damage - 1);
+            queue_tiles(25, 2 * damage - 1, 1, 0, 1);
+            wait_output_done(id, 2000);
+            limit = core_cycle + 1000;
+            while (peer_withheld[p1()] == 0 && core_cycle < limit) wait_cycles(1);
+            requests = dut_requests[p1()];
+            peer_withheld[p1()]--;
+            peer_held[p1()]--;
+            item.word = control_word(LINK_CREDIT, p1(), die[1:0], 24'd0);
+            item.not_before = core_cycle;
+            item.bad_check = 0;
+            item.lost = 0;
+            item.damage = damage;
+            control_queue.push_back(item);
+            limit = core_cycle + 400;
+            while (dut_requests[p1()] == requests && core_cycle < limit) wait_cycles(4);
+            if (dut_requests[p1()] == requests) begin
+                fail($sformatf("credit flit from partner 1 with lane 2's word damaged (%s) was dropped without a link restart, so its credit is lost",
+                               damage_name[damage]));
+                return;
+            end
+            wait_link_up(2000);
+        end
+        queue_tiles(25, 7, 1, 0, 1);
+        queue_tiles(25, 9, 1, 0, 1);
+        unstarve(p1(), 50);
+        drain(3000, 0);
+    endtask
+
+    // An idle link, markers every 150 words. The lanes in early come out of reset between two markers, those in
+    // late only after the next marker has passed the others, so the first marker common to the four lanes is the
+    // one after that. The block must align on it, and the partners' init answers must get through.
+    task automatic lane_resets_across_marker(input string name, input bit [3:0] early, input bit [3:0] late);
+        int          losses_before;
+        int          restarts_before;
+        int          losses;
+        int          restarts;
+        int          marker;
+        longint      limit;
+        longint      ready_cycle;
+        logic [31:0] status;
+        start_case(name);
+        links_bring_up(1, 2, 2);
+        marker_interval = 150;
+        wait_cycles(100);
+        read_counter(REG_ALIGN_LOSSES, losses_before);
+        read_counter(REG_LINK_RESTARTS, restarts_before);
+        wait_marker_on(4'b1111, marker_slot_seen[3], marker);
+        #(lane_period_ns * 4);
+        link_ready = 0;
+        for (int k = 0; k < 4; k++) begin
+            if (early[k] || late[k]) rst_rx_n[k] = 0;
+        end
+        #(RESET_MIN_NS);
+        markers_held = 0;
+        for (int k = 0; k < 4; k++) begin
+            if (early[k]) rst_rx_n[k] = 1;
+        end
+        wait_marker_on(~late, marker, marker);
+        #(lane_period_ns * 8);
+        for (int k = 0; k < 4; k++) begin
+            if (late[k]) rst_rx_n[k] = 1;
+        end
+        wait_marker_on(4'b1111, marker, marker);
+        limit = core_cycle + longint'(real'(marker_interval) * LANE_SLOT_CYCLES) - 40;
+        #(lane_period_ns * 8);
+        link_ready = 1;
+        ready_cycle = core_cycle;
+
+        // on an idle link the markers that the lane in reset missed time out, so deskew locks before the next marker
+        status = 0;
+        while (!status[4] && core_cycle < limit) reg_read(REG_STATUS, status);
+        if (!status[4]) begin
+            fail($sformatf("STATUS %h: deskew not aligned on the first marker common to the four lanes before the next one",
+                           status));
+        end
+        if (core_cycle < ready_cycle + 300) wait_cycles(int'(ready_cycle + 300 - core_cycle));
+        reg_read(REG_STATUS, status);
+        read_counter(REG_ALIGN_LOSSES, losses);
+        read_counter(REG_LINK_RESTARTS, restarts);
+        if (status[6:0] != 7'h1F) begin
+            fail($sformatf("STATUS %h 300 cycles after the first marker common to the four lanes: not aligned on it, or the partners' init answers lost",
+                           status));
+        end
+        if (losses - losses_before != 1 || restarts - restarts_before != 1) begin
+            fail($sformatf("ALIGN_LOSSES +%0d and LINK_RESTARTS +%0d for one lane reset, expected +1 and +1",
+                           losses - losses_before, restarts - restarts_before));
+        end
+    endtask
+
+    bit links_status_words;
+
+    // Lanes running with their skews, markers every 8 to 80 words and status words from both partners, and
+    // rst_core_n alone for 200 to 260 ns
+    task automatic core_reset_fast_markers();
+        string       spacings[3] = '{"8 to 80 words at random", "8 words with 32 after every sixth marker",
+                                     "8 to 80 words at random"};
+        int          losses;
+        int          restarts;
+        int          requests1;
+        int          requests2;
+        real         length;
+        longint      limit;
+        start_case("links: rst_core_n alone with markers every 8 to 80 words and status words on the lanes; after it ALIGN_LOSSES 0 and LINK_RESTARTS 1");
+        links_bring_up(2, 2, 2);
+        links_status_words = 1;
+        fork
+            while (links_status_words) begin
+                wait_cycles(40);
+                if (link_ready) begin
+                    peer_send_status(p1());
+                    peer_send_status(p2());
+                end
+            end
+        join_none
+        // deskew aligns only on a marker followed by a gap of 32 words or more, which the spacing must leave
+        foreach (spacings[i]) begin
+            marker_cycle.delete();
+            marker_spacing_low = 8;
+            marker_spacing_high = 0;
+            if (i == 1) begin
+                marker_cycle = '{8, 8, 8, 8, 8, 32};
+            end else begin
+                marker_spacing_high = 80;
+            end
+            wait_cycles(100);
+            length = RESET_MIN_NS + real'(random_range(0, 60));
+            requests1 = dut_requests[p1()];
+            requests2 = dut_requests[p2()];
+            rst_core_n = 0;
+            #(1.0);
+            markers_held = 0;
+            #(length - 1.0);
+            rst_core_n = 1;
+            limit = core_cycle + 1500;
+            while (core_cycle < limit && (dut_requests[p1()] == requests1 || dut_requests[p2()] == requests2
+                                          || dut_waiting[p1()] || dut_waiting[p2()])) begin
+                wait_cycles(16);
+            end
+            wait_cycles(200);
+            read_counter(REG_ALIGN_LOSSES, losses);
+            read_counter(REG_LINK_RESTARTS, restarts);
+            if (losses != 0 || restarts != 1) begin
+                fail($sformatf("ALIGN_LOSSES %0d and LINK_RESTARTS %0d after a core reset of %0.0f ns with markers every %s, expected 0 and 1",
+                               losses, restarts, length, spacings[i]));
+                break;
+            end
+        end
+        links_status_words = 0;
+        marker_cycle.delete();
+        marker_spacing_high = 0;
+        marker_interval = 256;
+    endtask
+
+    // tx_ready is low while a forward to partner 1 has started, and a bad link-control flit restarts the link.
+    // Then partner 1 starts a restart of its own just after the next forward, flagged, has started, and tx_ready
+    // stays low until our answer has left. Partner 1 holds every tile it gets.
+    task automatic started_forward_tx_ready_low();
+        logic [12:0]   opening;
+        logic [12:0]   first;
+        logic [12:0]   second;
+        logic [12:0]   last;
+        control_item_t item;
+        int            requests;
+        int            answers;
+        int            failures_before;
+        longint        limit;
+        start_case("links: forwards to partner 1 start while tx_ready is low and restarts follow; none reaches partner 1 unflagged after an init word, none over its share");
+        links_bring_up(0, 2, 2);
+        north_gate_on_peers = 0;
+        peer_starved[p1()] = 1;
+        failures_before = failures;
+        opening = make_tile_id(26, 1);
+        first = make_tile_id(26, 3);
+        second = make_tile_id(26, 5);
+        last = make_tile_id(26, 9);
+
+        // the opening forward carries the flag of the bring-up's restart
+        queue_tiles(26, 1, 1, 0, 1);
+        wait_output_done(opening, 1000);
+        tx_ready_hold = 1;
+        queue_tiles(26, 3, 1, 0, 1);
+        limit = core_cycle + 1000;
+        while (!tiles[tile_key(0, first)].north_started && core_cycle < limit) wait_cycles(1);
+        wait_cycles(4);
+        requests = dut_requests[p1()];
+        item.word = control_word(LINK_CREDIT, p1(), die[1:0], 24'd0);
+        item.not_before = core_cycle;
+        item.bad_check = 1;
+        item.lost = 0;
+        item.damage = 0;
+        control_queue.push_back(item);
+        limit = core_cycle + 200;
+        while (dut_requests[p1()] == requests && core_cycle < limit) wait_cycles(1);
+        tx_ready_hold = 0;
+        wait_output_done(first, 1000);
+        wait_link_up(2000);
+        if (failures != failures_before) return;
+
+        // partner 1's own restart just after the flagged forward has started
+        queue_tiles(26, 5, 1, 0, 1);
+        limit = core_cycle + 1000;
+        while (!tiles[tile_key(0, second)].north_started && core_cycle < limit) wait_cycles(1);
+        tx_ready_hold = 1;
+        answers = dut_answers[p1()];
+        peer_send_request(p1());
+        limit = core_cycle + 200;
+        while (dut_answers[p1()] == answers && core_cycle < limit) wait_cycles(1);
+        tx_ready_hold = 0;
+        wait_output_done(second, 1000);
+        if (failures != failures_before) return;
+        queue_tiles(26, 7, 1, 0, 1);
+        queue_tiles(26, 9, 1, 0, 1);
+        wait_output_done(last, 1500);
+        if (failures != failures_before) return;
+        unstarve(p1(), 50);
+        drain(3000, 0);
+    endtask
+
+    // Partner 1 has a share of 1 and holds our forward, and the next forward waits on the north port. Partner 1
+    // frees its slot and starts a restart right behind the credit, after 0 to 3 idle words, so that the waiting
+    // forward starts in the cycles before the request is decoded.
+    task automatic forward_starts_before_request();
+        logic [12:0] held;
+        logic [12:0] waiting;
+        int          failures_before;
+        longint      limit;
+        start_case("links: a forward starts just before partner 1's init request is decoded; it never reaches partner 1 unflagged after our answer");
+        links_bring_up(0, 1, 3);
+        north_gate_on_peers = 0;
+        peer_starved[p1()] = 1;
+        failures_before = failures;
+        for (int words = 0; words < 4 && failures == failures_before; words++) begin
+            held = make_tile_id(27, 1 + 8 * words);
+            waiting = make_tile_id(27, 5 + 8 * words);
+            if (peer_withheld[p1()] == 0) begin
+                queue_tiles(27, 1 + 8 * words, 1, 0, 1);
+                wait_output_done(held, 2000);
+                limit = core_cycle + 1000;
+                while (peer_withheld[p1()] == 0 && core_cycle < limit) wait_cycles(1);
+            end
+            queue_tiles(27, 5 + 8 * words, 1, 0, 1);
+            wait_cycles(30);
+            free_one_held(p1());
+            queue_idle_words(words);
+            peer_send_request(p1());
+            wait_output_done(waiting, 1500);
+            wait_link_up(2000);
+        end
+        if (failures != failures_before) return;
+        unstarve(p1(), 50);
+        drain(3000, 0);
+    endtask
+
+    // Die 0 keeps the columns 2 mod 4 in round 1 and sends their results to partner 2, which has a share of 2 and
+    // holds them. The third result is written back to the store. Partner 2 frees a slot while the merge of the
+    // fourth reads the store, and starts a restart right behind that credit, so the stored result has started
+    // and waits for the read port while our answer to partner 2 leaves.
+    task automatic stored_result_behind_merge();
+        logic [12:0] stored;
+        logic [12:0] merging;
+        int          failures_before;
+        start_case("links: a stored round-1 result for partner 2 starts and waits behind a merge while our init answer to partner 2 leaves; it never reaches partner 2 unflagged after the answer");
+        links_bring_up(0, 2, 2);
+        north_gate_on_peers = 0;
+        peer_starved[p2()] = 1;
+        peer_hold_traffic[p1()] = 1;
+        peer_status_hold[p1()] = 1;
+        peer_status_hold[p2()] = 1;
+        stored = make_tile_id(28, 10);
+        merging = make_tile_id(28, 14);
+        for (int i = 0; i < 4; i++) queue_tiles(28, 2 + 4 * i, 1, 0, 1);
+        wait_north_done(merging, 3000);
+        peer_hold_traffic[p1()] = 0;
+        wait_sent(p1(), stored, 2000);
+        peer_hold_traffic[p1()] = 1;
+        wait_trailer(stored, 2000);
+        wait_cycles(300);
+        peer_hold_traffic[p1()] = 0;
+        wait_sent(p1(), merging, 2000);
+        peer_hold_traffic[p1()] = 1;
+        queue_idle_words(12);
+        free_one_held(p2());
+        queue_idle_words(2);
+        failures_before = failures;
+        peer_send_request(p2());
+        wait_output_done(stored, 1500);
+        wait_link_up(2000);
+        if (failures != failures_before) return;
+        unstarve(p2(), 50);
+        peer_hold_traffic[p1()] = 0;
+        peer_status_hold[p1()] = 0;
+        peer_status_hold[p2()] = 0;
+        drain(3000, 0);
+    endtask
+
+    // Shares 1 and 3, the link just restarted by bring-up, and partner 1's first packet, which carries the restart
+    // flag, fails its header check. Partner 1 then has no credit, and its link layer sends status words.
+    task automatic flagged_packet_header_error();
+        logic [12:0] failed;
+        logic [12:0] next;
+        longint      status_cycle;
+        longint      limit;
+        start_case("links: partner 1's flagged first packet after a restart fails its header check with a share of 1; the link with partner 1 recovers and later tiles merge");
+        links_bring_up(0, 1, 3);
+        failed = make_tile_id(29, 2);
+        next = make_tile_id(29, 6);
+        peer_status_hold[p1()] = 1;
+        for (int i = 0; i < 4; i++) queue_tiles(29, 2 + 4 * i, 1, 0, 1);
+        set_fault(p1(), failed, FAULT_HEADER);
+        wait_sent(p1(), failed, 2000);
+        peer_dropped_since_status[p1()] = 0;
+        status_cycle = core_cycle + 200;
+        limit = core_cycle + 3000;
+        while (!tiles[tile_key(0, next)].output_done && core_cycle < limit) begin
+            wait_cycles(4);
+            if (core_cycle >= status_cycle && !packet_active) begin
+                peer_send_status(p1());
+                status_cycle = core_cycle + 600;
+            end
+        end
+        if (!tiles[tile_key(0, next)].output_done) begin
+            fail($sformatf("partner 1 spent its one credit on its flagged first packet, which failed its header check, and its link does not recover: tile %s still waits after 3000 cycles",
+                           tile_name(next)));
+            return;
+        end
+        peer_status_hold[p1()] = 0;
+        drain(3000, 0);
+    endtask
+
+    // A clean link with markers 600 words apart. rst_core_n is asserted alone for 200 to 260 ns just after a
+    // marker, and each partner sends tile 30/0, which die 0 keeps in both rounds, once it has our init request.
+    task automatic core_reset_clean_link();
+        logic [12:0]  id;
+        int           key;
+        int           marker;
+        int           requests[4];
+        int           counts[4];
+        int           taken;
+        int           losses;
+        int           restarts;
+        real          length;
+        longint       limit;
+        logic [31:0]  status;
+        queued_tile_t entry;
+        int           failures_before;
+        start_case("links: rst_core_n alone on a clean link with markers 600 words apart; every answer and packet that the partners send after our init requests reaches the block");
+        links_bring_up(0, 2, 2);
+        north_gate_on_peers = 0;
+        id = make_tile_id(30, 0);
+        key = tile_key(0, id);
+        peer_hold_traffic[p1()] = 1;
+        peer_hold_traffic[p2()] = 1;
+        failures_before = failures;
+        queue_tiles(30, 0, 1, 0, 0);
+        wait_marker_on(4'b0001, marker_slot_seen[0], marker);
+        marker_interval = 600;
+        #(lane_period_ns * 10);
+        requests[p1()] = dut_requests[p1()];
+        requests[p2()] = dut_requests[p2()];
+        length = RESET_MIN_NS + real'(random_range(0, 60));
+        rst_core_n = 0;
+        #(1.0);
+        markers_held = 0;
+        #(length - 1.0);
+        rst_core_n = 1;
+        entry.id = id;
+        entry.frame = 0;
+        entry.fault = FAULT_NONE;
+        north_queue.push_back(entry);
+
+        // each partner sends the tile once it has our request
+        limit = core_cycle + 2000;
+        while ((peer_hold_traffic[p1()] || peer_hold_traffic[p2()]) && core_cycle < limit) begin
+            wait_cycles(1);
+            if (dut_requests[p1()] != requests[p1()]) peer_hold_traffic[p1()] = 0;
+            if (dut_requests[p2()] != requests[p2()]) peer_hold_traffic[p2()] = 0;
+        end
+        if (core_cycle >= limit) fail("no init request to both partners within 2000 cycles of the core reset");
+        limit = core_cycle + 1500;
+        while ((tiles[key].trailer1_cycle == 0 || tiles[key].trailer2_cycle == 0) && core_cycle < limit) wait_cycles(4);
+        wait_cycles(60);
+        read_counter(REG_TILES_IN, taken);
+        error_counts(counts);
+        reg_read(REG_STATUS, status);
+        read_counter(REG_ALIGN_LOSSES, losses);
+        read_counter(REG_LINK_RESTARTS, restarts);
+        if (taken + counts[0] + counts[1] + counts[3] < 2) begin
+            fail($sformatf("2 packets sent by the partners after our init requests, but TILES_IN %0d, CRC_ERRORS %0d, HEADER_ERRORS %0d, PROTOCOL_ERRORS %0d: packets lost without a trace",
+                           taken, counts[0], counts[1], counts[3]));
+        end
+        if (status[6:5] != 2'b00) begin
+            fail($sformatf("STATUS %h after the partners answered our init requests: an answer was lost", status));
+        end
+        if (losses != 0 || restarts != 1) begin
+            fail($sformatf("ALIGN_LOSSES %0d and LINK_RESTARTS %0d after the core reset, expected 0 and 1", losses, restarts));
+        end
+        if (failures != failures_before) return;
+        drain(2000, 0);
+        marker_interval = 256;
+    endtask
+
+    // Two bad link-control flits a few words apart restart the link twice. Partner 1 answers both requests, and its
+    // answer to the second is held back, so the answer to the first reaches the block while it waits for the
+    // second. The block must go on waiting, and the forward on the north port must not leave.
+    task automatic stale_answer_ignored();
+        logic [12:0]   forwarded;
+        control_item_t item;
+        int            requests;
+        longint        limit;
+        logic [31:0]   status;
+        bit            held;
+        start_case("links: partner 1's answer to our earlier init request, arriving after our next request, neither ends our wait nor lets a tile to partner 1 start");
+        links_bring_up(0, 2, 2);
+        north_gate_on_peers = 0;
+        forwarded = make_tile_id(31, 1);
+        requests = dut_requests[p1()];
+        // the second flit comes once the first request has left, and before its answer can be back
+        for (int i = 0; i < 2; i++) begin
+            if (i == 1) queue_idle_words(4);
+            item.word = control_word(LINK_CREDIT, p1(), die[1:0], 24'd0);
+            item.not_before = core_cycle;
+            item.bad_check = 1;
+            item.lost = 0;
+            item.damage = 0;
+            control_queue.push_back(item);
+        end
+        limit = core_cycle + 400;
+        while (dut_requests[p1()] - requests < 2 && core_cycle < limit) wait_cycles(1);
+        if (dut_requests[p1()] - requests < 2) begin
+            fail($sformatf("%0d init requests to partner 1 after two bad link-control flits, expected 2", dut_requests[p1()] - requests));
+            return;
+        end
+
+        // hold back the answer that carries the number of the second request
+        held = 0;
+        foreach (control_queue[i]) begin
+            if (control_queue[i].word[3:0] == LINK_INIT_ANSWER && control_queue[i].word[5:4] == p1()
+                    && control_queue[i].word[9:8] == dut_request_number[p1()]) begin
+                control_queue[i].not_before = core_cycle + 400;
+                held = 1;
+            end
+        end
+        if (!held) fail("bench: partner 1's answer to our second request is not queued");
+        queue_tiles(31, 1, 1, 0, 1);
+        wait_cycles(250);
+        reg_read(REG_STATUS, status);
+        if (!status[5]) fail($sformatf("STATUS %h: partner 1's answer to our first request ended the wait for the answer to the second", status));
+        if (tiles[tile_key(0, forwarded)].output_done) begin
+            fail($sformatf("forward %s to partner 1 left on the answer to our earlier request", tile_name(forwarded)));
+        end
+        wait_link_up(1000);
+        drain(2000, 0);
+    endtask
+
+    // The merge-start case goes last, because the RTL's assertion on the reorder buffer's read port ends the run
+    // where that case fails
+    task automatic test_links();
+        int only;
+        if (!$value$plusargs("links_case=%d", only)) only = 0;
+        fork
+            watch_link_ports();
+        join_none
+        if (only == 0 || only == 1) damaged_credit_flit();
+        if (only == 0 || only == 2) begin
+            lane_resets_across_marker("links: four lane resets, three released between two markers and the fourth after the next; one alignment on the first common marker",
+                                      4'b0111, 4'b1000);
+        end
+        if (only == 0 || only == 3) begin
+            lane_resets_across_marker("links: one lane reset held across a marker while the other lanes run; one alignment on the first common marker",
+                                      4'b0000, 4'b0100);
+        end
+        if (only == 0 || only == 4) core_reset_fast_markers();
+        if (only == 0 || only == 5) started_forward_tx_ready_low();
+        if (only == 0 || only == 6) forward_starts_before_request();
+        if (only == 0 || only == 7) stored_result_behind_merge();
+        if (only == 0 || only == 8) flagged_packet_header_error();
+        if (only == 0 || only == 9) core_reset_clean_link();
+        if (only == 0 || only == 10) test_restart_twice();
+        if (only == 0 || only == 11) stale_answer_ignored();
+        if (only == 0 || only == 12) restart_at_merge_start();
     endtask
 
     // Capture mode: the bench clocks reach every root through the scan clock pins at 40 ns, in phase, with scan_en
@@ -3819,6 +4612,700 @@ module coltsfoot_cmp_tb;
         drain(8 * 700, 1);
         reg_expect(REG_TILES_OUT, 8, 32'hFFFF_FFFF);
         counters_expect(0, 0, 0, 0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Frame bit: operands whose peer tile was lost or failed in a frame that its source has left, and peer tiles
+    // whose local operand a core reset cleared. Frames 0 and 2 share tile IDs and the frame bit, and so do their
+    // records here, so a tile of frame 2 is queued only once the tile of frame 0 with that ID has left. A frame
+    // before another with the same IDs carries a tile each way with each partner, or the frame change between them
+    // would pass unseen.
+
+    // Round-1 results due to partner 2, by frame number
+    bit frames_due[int];
+    int frames_due_count[8];
+
+    function automatic int frames_due_key(input int number, input logic [12:0] id);
+        return number * 8192 + int'(id);
+    endfunction
+
+    function automatic string frames_first_due(input int number);
+        foreach (frames_due[key]) begin
+            if (key / 8192 == number) return tile_name(13'(key % 8192));
+        end
+        return "none";
+    endfunction
+
+    // Tiles of one frame, given by its number, on north and to the peers or to the peers alone
+    function automatic void frames_queue(input int row, input int column, input int count, input int number,
+                                         input bit to_north);
+        logic [12:0] id;
+        queue_tiles(row, column, count, number[0], to_north);
+        id = make_tile_id(row, column);
+        for (int i = 0; i < count; i++) begin
+            if (kept_round1(id, die[1:0]) && !kept_round2(id, die[1:0])) begin
+                frames_due[frames_due_key(number, id)] = 1;
+                frames_due_count[number]++;
+            end
+            id = next_tile_id(id);
+        end
+    endfunction
+
+    function automatic void frames_north(input int row, input int column, input int count, input bit frame);
+        logic [12:0] id;
+        id = make_tile_id(row, column);
+        for (int i = 0; i < count; i++) begin
+            queued_tile_t entry;
+            entry.id = id;
+            entry.frame = frame;
+            entry.fault = FAULT_NONE;
+            north_queue.push_back(entry);
+            id = next_tile_id(id);
+        end
+    endfunction
+
+    // Partner 2 takes round-1 results frame by frame, so every result of a frame must leave before any of the next
+    task automatic frames_watch_order();
+        forever begin
+            logic [12:0] id;
+            int          number;
+            @(east_tiles_seen);
+            if (east_header[15:14] != KIND_ROUND1) continue;
+            id = east_header[12:0];
+            number = -1;
+            for (int f = 0; f < 8; f++) begin
+                if (f % 2 == int'(east_header[13]) && frames_due.exists(frames_due_key(f, id))) begin
+                    number = f;
+                    break;
+                end
+            end
+            if (number < 0) continue;
+            frames_due.delete(frames_due_key(number, id));
+            frames_due_count[number]--;
+            for (int f = 0; f < number; f++) begin
+                if (frames_due_count[f] > 0) begin
+                    fail($sformatf("round-1 result %s of frame %0d leaves for die %0d before result %s of frame %0d, so die %0d sees its tile IDs out of frame order",
+                                   tile_name(id), number, p2(), frames_first_due(f), f, p2()));
+                    break;
+                end
+            end
+        end
+    endtask
+
+    task automatic frames_bring_up(input int die_id, input int share1, input int share2);
+        longint limit;
+        north_queue.delete();
+        north_active = 0;
+        north_resume = 0;
+        north_paused = 0;
+        north_gate_on_peers = 0;
+        limit = core_cycle + 400;
+        while (packet_active && core_cycle < limit) wait_cycles(1);
+        bring_up(die_id, share1, share2, 1);
+        frames_due.delete();
+        foreach (frames_due_count[f]) frames_due_count[f] = 0;
+    endtask
+
+    task automatic frames_wait_trailer(input int peer, input bit frame, input logic [12:0] id, input int timeout_cycles);
+        longint limit;
+        int     key;
+        key = tile_key(frame, id);
+        limit = core_cycle + timeout_cycles;
+        while ((peer == p2() ? tiles[key].trailer2_cycle : tiles[key].trailer1_cycle) == 0 && core_cycle < limit) begin
+            wait_cycles(4);
+        end
+        if ((peer == p2() ? tiles[key].trailer2_cycle : tiles[key].trailer1_cycle) == 0) begin
+            fail($sformatf("bench: die %0d never sent tile %s of frame bit %0d", peer, tile_name(id), frame));
+        end
+        wait_cycles(40);
+    endtask
+
+    // Wait until every tile of the range has left on east, and name those that have not
+    task automatic frames_wait_out(input int row, input int column, input int count, input bit frame,
+                                   input int timeout_cycles, output string missing);
+        longint limit;
+        limit = core_cycle + timeout_cycles;
+        forever begin
+            logic [12:0] id;
+            missing = "";
+            id = make_tile_id(row, column);
+            for (int i = 0; i < count; i++) begin
+                int key;
+                key = tile_key(frame, id);
+                if (tiles.exists(key) && !tiles[key].output_done && !tiles[key].optional) begin
+                    missing = {missing, " ", tile_name(id)};
+                end
+                id = next_tile_id(id);
+            end
+            if (missing == "" || core_cycle >= limit) return;
+            wait_cycles(8);
+        end
+    endtask
+
+    task automatic frames_core_reset();
+        link_ready = 0;
+        pulse_resets(1, 0, 4'b0000, RESET_MIN_NS + 30.0);
+        relink_lanes();
+        wait_link_up(6000);
+    endtask
+
+    task automatic frames_expect_lost(input int expected, input string reason);
+        int value;
+        read_counter(REG_LOST_TILES, value);
+        if (value != expected) fail($sformatf("LOST_TILES %0d, expected %0d: %s", value, expected, reason));
+    endtask
+
+    // Die 0 keeps 30/0 and 30/4 in both rounds. Partner 1 holds its tiles back, so their local tiles wait for round 1
+    // while partner 2's frame-0 tiles for them fail, by a restart of partner 2 or by their CRC-32, and partner 2
+    // goes on to frame 1. Both round-1 results must then merge with the transparent tile.
+    task automatic frames_round2_failed(input bit by_restart);
+        logic [12:0] first;
+        logic [12:0] second;
+        int          counts[4];
+        int          earlier_failures;
+        string       missing;
+        if (by_restart) begin
+            start_case("frames: partner 2's frame-0 tiles released as failed by its restart while their local tiles wait for round 1, and partner 2 moves on to frame 1");
+        end else begin
+            start_case("frames: partner 2's frame-0 tiles fail their CRC-32 while their local tiles wait for round 1, and partner 2 moves on to frame 1");
+        end
+        frames_bring_up(0, 2, 2);
+        earlier_failures = failures;
+        error_counts(counts);
+        first = make_tile_id(30, 0);
+        second = make_tile_id(30, 4);
+        peer_hold_traffic[p1()] = 1;
+        frames_queue(30, 0, 5, 0, 1);
+        frames_queue(30, 0, 1, 1, 1);
+        if (!by_restart) begin
+            set_fault(p2(), first, FAULT_CRC);
+            set_fault(p2(), second, FAULT_CRC);
+        end
+        frames_wait_trailer(p2(), 0, second, 2000);
+        if (by_restart) begin
+            peer_send_request(p2());
+            tiles[tile_key(0, first)].fate2 = FATE_FAILED;
+            tiles[tile_key(0, second)].fate2 = FATE_FAILED;
+            wait_link_up(2000);
+        end
+        frames_wait_trailer(p2(), 1, first, 2000);
+        if (failures > earlier_failures) return;
+
+        peer_hold_traffic[p1()] = 0;
+        frames_wait_out(30, 0, 5, 0, 2500, missing);
+        if (missing != "") begin
+            fail($sformatf("tiles%s of frame 0 still wait 2500 cycles after partner 1 resumed: their partner 2 tiles failed and partner 2 has moved on to frame 1, so they merge with the transparent tile",
+                           missing));
+            return;
+        end
+        drain(2000, 0);
+        if (!by_restart) error_counts_expect(counts, 2, 0, 0, 0);
+    endtask
+
+    // Shares 1 and 3, partner 1 holds its tiles and our forward. Local tile 30/4 waits on north behind forward 30/3
+    // while partner 2's frame-0 tile 30/4 fails its CRC-32 and partner 2 sends its first tile of frame 1.
+    task automatic frames_failed_before_north();
+        logic [12:0] middle;
+        int          counts[4];
+        int          earlier_failures;
+        string       missing;
+        start_case("frames: partner 2's middle frame-0 tile fails its CRC-32, and partner 2 moves on to frame 1 before the local tile comes in on north");
+        frames_bring_up(0, 1, 3);
+        earlier_failures = failures;
+        error_counts(counts);
+        middle = make_tile_id(30, 4);
+        peer_hold_traffic[p1()] = 1;
+        peer_starved[p1()] = 1;
+        frames_queue(30, 0, 9, 0, 1);
+        frames_queue(30, 0, 1, 1, 1);
+        set_fault(p2(), middle, FAULT_CRC);
+        frames_wait_trailer(p2(), 1, make_tile_id(30, 0), 3000);
+        if (tiles[tile_key(0, middle)].north_started) begin
+            fail($sformatf("bench: local tile %s came in before partner 2 moved on to frame 1", tile_name(middle)));
+        end
+        if (failures > earlier_failures) return;
+
+        peer_hold_traffic[p1()] = 0;
+        unstarve(p1(), 20);
+        frames_wait_out(30, 0, 9, 0, 4000, missing);
+        if (missing != "") begin
+            fail($sformatf("tiles%s of frame 0 still wait 4000 cycles after partner 1 resumed: partner 2's tile %s failed and partner 2 had moved on to frame 1, so its local tile merges with the transparent tile",
+                           missing, tile_name(middle)));
+            return;
+        end
+        drain(2000, 0);
+        error_counts_expect(counts, 1, 0, 0, 0);
+    endtask
+
+    // Partner 1 loses kept tiles at the end of frame 0 on the link and sends its frame-1 tiles before the north port
+    // brings the local tiles of the lost ones. Four of them fill the local store, and one sends its result to
+    // partner 2.
+    task automatic frames_lost_before_north(input bit four);
+        int    first;
+        int    earlier_failures;
+        string missing;
+        if (four) begin
+            start_case("frames: partner 1 loses its last four kept tiles of frame 0 on the link and moves on to frame 1 before their local tiles come in on north");
+            first = 2;
+        end else begin
+            start_case("frames: partner 1 loses its last kept tile of frame 0 on the link and moves on to frame 1 before its local tile comes in on north");
+            first = 8;
+        end
+        frames_bring_up(0, 2, 2);
+        earlier_failures = failures;
+        frames_queue(30, first, 2, 0, 1);
+        frames_queue(30, first + 2, 10 - first, 0, 0);
+        for (int column = first + 2; column <= 10; column += 2) begin
+            withdraw(p1(), make_tile_id(30, column));
+            tiles[tile_key(0, make_tile_id(30, column))].fate1 = FATE_LOST;
+        end
+        frames_queue(30, 0, 4, 1, 0);
+        frames_wait_trailer(p1(), 1, make_tile_id(30, 2), 3000);
+        if (failures > earlier_failures) return;
+
+        frames_north(30, first + 2, 10 - first, 0);
+        frames_north(30, 0, 4, 1);
+        frames_wait_out(30, first, 12 - first, 0, 3000, missing);
+        if (missing != "") begin
+            fail($sformatf("tiles%s of frame 0 still wait 3000 cycles after their local tiles came in: partner 1 lost them and had moved on to frame 1, so they merge with the transparent tile",
+                           missing));
+            return;
+        end
+        frames_wait_out(30, 0, 4, 1, 3000, missing);
+        if (missing != "") begin
+            fail($sformatf("tiles%s of frame 1 still wait 3000 cycles after the lost tiles of frame 0 left", missing));
+            return;
+        end
+        drain(2000, 0);
+        frames_expect_lost(four ? 4 : 1, "each lost tile counts once");
+    endtask
+
+    // The partners send tile 30/6, the last that this die keeps in frame 0, before a core reset clears it, and its
+    // local tile comes in after the reset, followed by frame 1 and frame 2 with the IDs of frame 0. Die 0 sends
+    // the round-1 result of 30/6 to partner 2, and die 2 keeps it as a final tile.
+    localparam int ORPHAN_EARLY_CYCLES = 100;
+    localparam int ORPHAN_LATE_CYCLES = 8;
+
+    task automatic frames_core_reset_before_last(input int die_id);
+        logic [12:0] last;
+        logic [12:0] first;
+        logic [12:0] id;
+        int          earlier_failures;
+        int          lost;
+        int          orphans;
+        int          orphans_min;
+        int          orphans_max;
+        longint      change;
+        longint      limit;
+        string       missing;
+        if (die_id == 0) begin
+            start_case("frames: a core reset clears partner 1's tile for 30/6, the last kept tile of frame 0, before its local tile comes in, and its round-1 result goes to partner 2");
+        end else begin
+            start_case("frames: a core reset clears both partners' tiles for 30/6, the last kept tile of frame 0, before its local tile comes in, and it is a final tile");
+        end
+        frames_bring_up(die_id, 2, 2);
+        earlier_failures = failures;
+        last = make_tile_id(30, 6);
+        frames_queue(30, 4, 2, 0, 1);
+        frames_queue(30, 6, 2, 0, 0);
+        frames_wait_trailer(p1(), 0, last, 2000);
+        if (kept_round2(last, die[1:0])) frames_wait_trailer(p2(), 0, last, 2000);
+        frames_wait_out(30, 4, 2, 0, 2000, missing);
+        if (missing != "") fail($sformatf("bench: tiles%s of frame 0 not out before the core reset", missing));
+        if (failures > earlier_failures) return;
+
+        frames_core_reset();
+        tiles[tile_key(0, last)].fate1 = FATE_LOST;
+        lost = 1;
+        if (kept_round2(last, die[1:0])) begin
+            tiles[tile_key(0, last)].fate2 = FATE_LOST;
+            lost = 2;
+        end
+        frames_north(30, 6, 2, 0);
+        first = make_tile_id(30, 4);
+        id = first;
+        for (int i = 0; i < 4; i++) begin
+            east_lost_operands.delete(tile_key(1, id));
+            id = next_tile_id(id);
+        end
+        frames_queue(30, 4, 4, 1, 1);
+
+        // A partner's frame-1 tile stored whole while the north port is still in frame 0 is an orphan, since no
+        // local slot wants it, and its local operand of frame 1 then merges with the transparent tile: two counts.
+        // A tile stored once the north port has moved on is placed in frame 1 and merges. The trailer on the pins
+        // comes a few cycles before the tile is stored, and an orphan waits for a cycle without other releases.
+        limit = core_cycle + 3000;
+        while (!tiles[tile_key(1, first)].north_started && core_cycle < limit) wait_cycles(1);
+        change = tiles[tile_key(1, first)].north_first_cycle;
+        wait_cycles(ORPHAN_LATE_CYCLES + 1);
+        orphans_min = 0;
+        orphans_max = 0;
+        id = first;
+        for (int i = 0; i < 4; i++) begin
+            int key;
+            key = tile_key(1, id);
+            for (int round = 1; round <= 2; round++) begin
+                longint trailer;
+                if (round == 1 && !kept_round1(id, die[1:0])) continue;
+                if (round == 2 && !kept_round2(id, die[1:0])) continue;
+                trailer = (round == 1) ? tiles[key].trailer1_cycle : tiles[key].trailer2_cycle;
+                if (trailer == 0 || trailer > change + ORPHAN_LATE_CYCLES) continue;
+                orphans_max++;
+                if (trailer < change - ORPHAN_EARLY_CYCLES) begin
+                    orphans_min++;
+                    if (round == 1) tiles[key].fate1 = FATE_LOST;
+                    else tiles[key].fate2 = FATE_LOST;
+                end else begin
+                    if (round == 1) tiles[key].fate1 = FATE_UNSURE;
+                    else tiles[key].fate2 = FATE_UNSURE;
+                end
+            end
+            id = next_tile_id(id);
+        end
+        frames_wait_out(30, 4, 4, 1, 3000, missing);
+        if (missing != "") begin
+            fail($sformatf("tiles%s of frame 1 still wait 3000 cycles after they came in", missing));
+            return;
+        end
+        orphans = 0;
+        id = first;
+        for (int i = 0; i < 4; i++) begin
+            int key;
+            key = tile_key(1, id);
+            if (east_lost_operands.exists(key)) begin
+                if (east_lost_operands[key] < 0) fail($sformatf("bench: result %s of frame 1 fits more than one outcome", tile_name(id)));
+                else orphans += east_lost_operands[key];
+            end
+            id = next_tile_id(id);
+        end
+        if (orphans < orphans_min || orphans > orphans_max) begin
+            fail($sformatf("%0d operands of frame 1 merged with the transparent tile, expected %0d to %0d: one for each partner tile of frame 1 stored while the north port was still in frame 0",
+                           orphans, orphans_min, orphans_max));
+        end
+        lost += 2 * orphans;
+
+        // frame 2 up to 30/6, whose tile of frame 0 must have left before the one of frame 2 comes
+        frames_queue(30, 4, 2, 2, 1);
+        frames_wait_out(30, 4, 2, 0, 2000, missing);
+        frames_wait_out(30, 6, 1, 0, 1000, missing);
+        if (missing != "") begin
+            fail($sformatf("tile %s of frame 0 has not left after the partners moved on to frame 1 and then frame 2: its peer tiles were cleared by the core reset, so it merges with the transparent tile before the tile of frame 2 comes",
+                           tile_name(last)));
+            return;
+        end
+        frames_queue(30, 6, 2, 2, 1);
+        drain(2000, 0);
+        frames_expect_lost(lost, $sformatf("tile %s merged with the transparent tile in each of its kept rounds after the core reset, and %0d orphans of frame 1 with their operands",
+                                           tile_name(last), orphans));
+    endtask
+
+    // Die 1 keeps 30/5 in both rounds. Its local tile has had its round-1 merge and waits for partner 2's tile, the
+    // last of partner 2's frame 0, when a core reset clears it. Partner 2 sends the tile after the reset, and then
+    // the north port brings frame 1 (and with shares 2 and 2 frame 2 with the IDs of frame 0).
+    task automatic frames_orphan_after_core_reset(input int share1, input int share2);
+        logic [12:0]  orphan;
+        queued_tile_t entry;
+        int           earlier_failures;
+        int           lost;
+        string        missing;
+        start_case($sformatf("frames: shares %0d and %0d, partner 2's last tile of frame 0 arrives after a core reset cleared its local tile, and the north port brings frame 1",
+                             share1, share2));
+        frames_bring_up(1, share1, share2);
+        earlier_failures = failures;
+        orphan = make_tile_id(30, 5);
+        frames_queue(30, 4, 2, 0, 1);
+        withdraw(p2(), orphan);
+        frames_wait_trailer(p1(), 0, orphan, 2000);
+        frames_wait_out(30, 4, 1, 0, 2000, missing);
+        if (missing != "") fail($sformatf("bench: tile%s of frame 0 not out before the core reset", missing));
+        wait_north_done(orphan, 2000);
+        wait_cycles(300);
+        if (failures > earlier_failures) return;
+
+        frames_core_reset();
+        entry.id = orphan;
+        entry.frame = 0;
+        entry.fault = FAULT_NONE;
+        peer_queue[p2()].push_front(entry);
+        frames_wait_trailer(p2(), 0, orphan, 2000);
+        if (failures > earlier_failures) return;
+        frames_queue(30, 4, 2, 1, 1);
+        frames_wait_out(30, 4, 2, 1, 3000, missing);
+        if (missing != "") begin
+            read_counter(REG_LOST_TILES, lost);
+            fail($sformatf("tiles%s of frame 1 still wait 3000 cycles after they came in (LOST_TILES %0d): partner 2's tile %s of frame 0 is not released as an orphan, although the north port has moved on to frame 1, so partner 2 gets no credit for it",
+                           missing, lost, tile_name(orphan)));
+            return;
+        end
+        if (share2 > 1) begin
+            // frame 2 up to the orphan's ID, whose tile of frame 0 must be gone before the local tile of frame 2 comes
+            frames_queue(30, 4, 1, 2, 1);
+            frames_wait_out(30, 4, 1, 0, 2000, missing);
+            wait_cycles(release_max_cycles + 200);
+            read_counter(REG_LOST_TILES, lost);
+            if (lost != 1 || peer_credit[p2()] != effective_share(p2())) begin
+                fail($sformatf("partner 2's tile %s of frame 0 is not released as an orphan by the time the north port brings frame 2 (LOST_TILES %0d, partner 2 holds %0d of its %0d credits), so it would merge with the local tile of frame 2",
+                               tile_name(orphan), lost, peer_credit[p2()], effective_share(p2())));
+                return;
+            end
+            frames_queue(30, 5, 1, 2, 1);
+        end
+        drain(2000, 0);
+        frames_expect_lost(1, $sformatf("partner 2's tile %s released as an orphan", tile_name(orphan)));
+    endtask
+
+    // Partner 1's second tile (30/2) fails its CRC-32 in frame 0 and its header CRC-8 in frame 2, where its status
+    // word then shows the tile lost
+    task automatic frames_failure_comes_round();
+        logic [12:0] second;
+        int          counts[4];
+        int          later[4];
+        string       missing;
+        start_case("frames: partner 1's second tile fails its CRC-32 in frame 0 and its header CRC-8 in frame 2");
+        frames_bring_up(0, 2, 2);
+        error_counts(counts);
+        second = make_tile_id(30, 2);
+        frames_queue(30, 0, 4, 0, 1);
+        frames_queue(30, 0, 4, 1, 1);
+        set_fault(p1(), second, FAULT_CRC);
+        frames_wait_out(30, 0, 4, 0, 3000, missing);
+        if (missing == "") frames_wait_out(30, 0, 4, 1, 3000, missing);
+        if (missing != "") begin
+            fail($sformatf("tiles%s still wait 3000 cycles", missing));
+            return;
+        end
+        frames_queue(30, 0, 4, 2, 1);
+        set_fault(p1(), second, FAULT_HEADER);
+        drain(3000, 0);
+        error_counts(later);
+        if (later[2] - counts[2] != 1) begin
+            fail($sformatf("LOST_TILES grew by %0d, expected 1: tile %s of frame 2 lost its partner 1 tile to a header error and merged with the transparent tile, whatever the same tile did in frame 0",
+                           later[2] - counts[2], tile_name(second)));
+        end else begin
+            error_counts_expect(counts, 1, 1, 1, 0);
+        end
+    endtask
+
+    // Die 0 keeps 30/4 in both rounds, forwards 30/5 and sends 30/6 to partner 2. After a core reset the north
+    // port goes on with frame 2, while partner 2's first tile is its 30/4 of frame 1, which is then an orphan, so
+    // partner 2 must be placed in frame 2 only by its next tile. Its count must then follow it through frames 3 to
+    // 5. In each frame the partners hold their tiles until the north port has moved on to it.
+    task automatic frames_partner2_after_core_reset();
+        logic [12:0] kept;
+        longint      limit;
+        int          counts[4];
+        string       missing;
+        start_case("frames: after a core reset partner 2's first tile is an orphan of frame 1 while the north port brings frame 2, and partner 2 then crosses frames 2 to 5, each final tile merging with partner 2's tile of its own frame");
+        frames_bring_up(0, 2, 2);
+        kept = make_tile_id(30, 4);
+        frames_queue(30, 4, 3, 0, 1);
+        frames_wait_out(30, 4, 3, 0, 2000, missing);
+        if (missing != "") begin
+            fail($sformatf("bench: tiles%s of frame 0 not out before the core reset", missing));
+            return;
+        end
+        frames_core_reset();
+        error_counts(counts);
+
+        // partner 2's 30/4 of frame 1, whose local tile never comes
+        peer_hold_traffic[p1()] = 1;
+        peer_hold_traffic[p2()] = 1;
+        queue_tiles(30, 4, 1, 1'b1, 0);
+        withdraw(p1(), kept);
+        tiles[tile_key(1, kept)].optional = 1;
+        for (int number = 2; number <= 5; number++) begin
+            peer_hold_traffic[p1()] = 1;
+            peer_hold_traffic[p2()] = 1;
+            frames_queue(30, 4, 3, number, 1);
+            limit = core_cycle + 2000;
+            while (!tiles[tile_key(number % 2, kept)].north_started && core_cycle < limit) wait_cycles(1);
+            peer_hold_traffic[p1()] = 0;
+            peer_hold_traffic[p2()] = 0;
+            frames_wait_out(30, 4, 3, number % 2, 2000, missing);
+            if (missing != "") begin
+                fail($sformatf("tiles%s of frame %0d after the core reset still wait 2000 cycles after they came in",
+                               missing, number));
+                return;
+            end
+        end
+        drain(2000, 0);
+        error_counts_expect(counts, 0, 0, 1, 0);
+    endtask
+
+    task automatic test_frames();
+        // partners free our tiles sooner than in the other runs, to keep this one short
+        release_min_cycles = 20;
+        release_max_cycles = 80;
+        fork
+            frames_watch_order();
+        join_none
+        frames_round2_failed(1);
+        frames_round2_failed(0);
+        frames_failed_before_north();
+        frames_lost_before_north(1);
+        frames_lost_before_north(0);
+        frames_core_reset_before_last(0);
+        frames_core_reset_before_last(2);
+        frames_orphan_after_core_reset(3, 1);
+        frames_orphan_after_core_reset(2, 2);
+        frames_failure_comes_round();
+        frames_partner2_after_core_reset();
+    endtask
+
+
+    // ------------------------------------------------------------------
+    // Restart numbers and wait bits against a partner whose answer is held behind its own tile. These cases are
+    // not in the regular runs, since the block fails them.
+
+    // Both resets and the configuration, as software changes the die or the shares. The bench drops what it knows
+    // of our earlier requests' numbers, because the partner judges the next one by what it then receives.
+    task automatic core_and_fabric_reset();
+        rst_core_n = 0;
+        rst_fab_n = 0;
+        #(1.0);
+        markers_held = 0;
+        #(RESET_MIN_NS - 1.0);
+        rst_fab_n = 1;
+        repeat (3) @(posedge clk_fab);
+        reg_write(REG_CONFIG, {21'd0, 3'(share_r2), 1'b0, 3'(share_r1), 2'd0, 2'(die)});
+        reg_write(REG_IRQ_ENABLE, 32'h3F);
+        dut_request_seen[p1()] = 0;
+        dut_request_seen[p2()] = 0;
+        rst_core_n = 1;
+    endtask
+
+    // Partner 1 lets its held tile, its old answer and its flagged tile go, and takes our latest request only once
+    // the flagged tile has started. Its pool is then its full share, so a credit for the flagged tile takes it over
+    // the share unless the block dropped that tile.
+    task automatic release_held_answer(input int row, input int column);
+        logic [12:0] flagged;
+        flagged = make_tile_id(row, column);
+        peer_ignore_requests[p1()] = 1;
+        queue_tiles(row, column, 1, 0, 1);
+        peer_stalled[p1()] = 0;
+        peer_hold_traffic[p1()] = 0;
+        wait_peer_started(p1(), flagged, 1500);
+        peer_ignore_requests[p1()] = 0;
+        peer_take_request(p1());
+        queue_tiles(row, column + 4, 1, 0, 1);
+        drain(6000, 1);
+        north_gate_on_peers = 1;
+    endtask
+
+    task automatic restart_after_both_resets();
+        int requests;
+        start_case("restart_after_both_resets: rst_core_n and rst_fab_n together while partner 1's answer to our init request waits behind its held tile; the old answer must not end the wait for the next request");
+        links_bring_up(0, 2, 2);
+        north_gate_on_peers = 0;
+        queue_tiles(34, 2, 1, 0, 0);
+        peer_stall_next(p1());
+
+        // partner 1 takes the first request after the resets, and its answer queues behind the held tile
+        requests = dut_requests[p1()];
+        core_and_fabric_reset();
+        wait_request(p1(), requests, 3000);
+        wait_cycles(100);
+
+        // the next request meets that answer on its way
+        requests = dut_requests[p1()];
+        peer_ignore_requests[p1()] = 1;
+        core_and_fabric_reset();
+        wait_request(p1(), requests, 3000);
+        release_held_answer(34, 6);
+    endtask
+
+    task automatic restart_repeat_number();
+        control_item_t item;
+        int            requests;
+        longint        first_cycle;
+        start_case("restart_repeat_number: partner 1's answer is held behind its tile until our repeated init request; the answer to the first request must not end the wait for the repeat");
+        links_bring_up(0, 2, 2);
+        north_gate_on_peers = 0;
+        queue_tiles(35, 2, 1, 0, 0);
+        peer_stall_next(p1());
+
+        // a damaged link-control flit from partner 2 restarts the link with both partners
+        requests = dut_requests[p1()];
+        item.word = control_word(LINK_CREDIT, p2(), die[1:0], 24'd0);
+        item.not_before = core_cycle;
+        item.bad_check = 1;
+        item.lost = 0;
+        item.damage = 0;
+        control_queue.push_back(item);
+        wait_request(p1(), requests, 1000);
+        first_cycle = dut_request_cycle[p1()];
+
+        // the repeat INIT_RETRY cycles later meets the answer to the first request
+        requests = dut_requests[p1()];
+        peer_ignore_requests[p1()] = 1;
+        wait_request(p1(), requests, INIT_RETRY + 500);
+        $display("bench: repeated request to die %0d %0d cycles after the first, numbers %0d", p1(),
+                 dut_request_cycle[p1()] - first_cycle, dut_request_number[p1()]);
+        release_held_answer(35, 6);
+    endtask
+
+    // STATUS is read back to back across the alignment after each core reset. Bits 5 and 6 show the wait for
+    // each partner's answer, so while a partner has sent no answer since the reset, a read with bits 4 to 0 set
+    // must also show that partner's bit.
+    bit status_watch;
+    bit status_running;
+    int status_answers_before[4];
+    int status_aligned_reads;
+
+    task automatic status_reads();
+        while (status_running) begin
+            if (!status_watch || !rst_core_n) begin
+                @(posedge clk_fab);
+                continue;
+            end
+            ahb_access(0, REG_STATUS, 0, 3'd2);
+            if (ahb_error || ahb_aborted || ahb_data[4:0] !== 5'h1F) continue;
+            if (peer_answers_sent[p1()] == status_answers_before[p1()]
+                    && peer_answers_sent[p2()] == status_answers_before[p2()]) begin
+                status_aligned_reads++;
+            end
+            if ((!ahb_data[5] && peer_answers_sent[p1()] == status_answers_before[p1()])
+                    || (!ahb_data[6] && peer_answers_sent[p2()] == status_answers_before[p2()])) begin
+                fail($sformatf("STATUS %h with deskew aligned after a core reset, before the init exchange has ended: bits 5 and 6 must be set while the restart is due or its answers awaited (answers sent since the reset %0d/%0d)",
+                               ahb_data, peer_answers_sent[p1()] - status_answers_before[p1()],
+                               peer_answers_sent[p2()] - status_answers_before[p2()]));
+                status_watch = 0;
+            end
+        end
+    endtask
+
+    task automatic status_wait_bits();
+        int failures_before;
+        int requests[2];
+        start_case("status_wait_bits: STATUS read back to back across the alignment after 40 core resets; no read shows 0x1F before the init exchange has ended");
+        links_bring_up(0, 2, 2);
+        status_running = 1;
+        status_watch = 0;
+        status_aligned_reads = 0;
+        failures_before = failures;
+        fork
+            status_reads();
+        join_none
+        for (int trial = 0; trial < 40 && failures == failures_before; trial++) begin
+            rst_core_n = 0;
+            #(1.0);
+            markers_held = 0;
+            #(RESET_MIN_NS + real'(random_range(0, 400)) / 10.0);
+            status_answers_before[p1()] = peer_answers_sent[p1()];
+            status_answers_before[p2()] = peer_answers_sent[p2()];
+            requests[0] = dut_requests[p1()];
+            requests[1] = dut_requests[p2()];
+            status_watch = 1;
+            rst_core_n = 1;
+            wait_request(p1(), requests[0], 3000);
+            wait_request(p2(), requests[1], 3000);
+            wait_link_up(3000);
+            status_watch = 0;
+            wait_cycles(random_range(20, 60));
+        end
+        status_running = 0;
+        $display("bench: %0d STATUS reads with deskew aligned before the init answers", status_aligned_reads);
+        wait_cycles(40);
     endtask
 
     // ------------------------------------------------------------------
@@ -3949,12 +5436,18 @@ module coltsfoot_cmp_tb;
             lane_gapped[k] = 0;
         end
         core_in_reset = 1;
-        for (int q = 0; q < 4; q++) peer_epoch[q] = 0;
+        for (int q = 0; q < 4; q++) begin
+            peer_epoch[q] = 0;
+            peer_restart_number[q] = 0;
+            peer_answers_sent[q] = 0;
+        end
         reset_peers();
 
         case (test_name)
             "workload": watchdog_ns = 3.0e6;
             "restart":  watchdog_ns = 2.0e6;
+            "links":    watchdog_ns = 6.0e5;
+            "frames":   watchdog_ns = 8.0e5;
             default:    watchdog_ns = 1.5e6;
         endcase
 
@@ -4004,6 +5497,11 @@ module coltsfoot_cmp_tb;
             "restart":  test_restart();
             "capture":  test_capture();
             "restart_twice": test_restart_twice();
+            "links":    test_links();
+            "frames":   test_frames();
+            "restart_after_both_resets": restart_after_both_resets();
+            "restart_repeat_number":     restart_repeat_number();
+            "status_wait_bits":          status_wait_bits();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 

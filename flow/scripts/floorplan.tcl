@@ -364,7 +364,8 @@ set header [bus lt_header]
 spread [concat [lrange $header 0 15] lt_first lt_valid] north [expr {$gap_left + 10}] [expr {$centre - 10}]
 spread [concat lt_ready [lrange $header 16 end]] north [expr {$centre + 10}] [expr {$gap_right - 10}]
 
-set east [concat [bus tx_header] tx_first tx_valid tx_ready tx_credit tx_credit_init [bus tx_credit_peer] [bus tx_data]]
+set east [concat [bus tx_header] tx_first tx_valid tx_ready tx_credit tx_credit_init [bus tx_credit_peer] \
+    [bus tx_credit_restart] [bus tx_data]]
 spread [lreverse $east] east $band_bottom $band_top
 
 pin_at clk_fab met2 $centre 0

@@ -81,6 +81,7 @@ module four_state_tb;
     logic         tx_credit;
     logic         tx_credit_init;
     logic [1:0]   tx_credit_peer;
+    logic [1:0]   tx_credit_restart;
     logic         ahb_hreadyout;
     logic [31:0]  ahb_hrdata;
     logic         ahb_hresp;
@@ -125,6 +126,7 @@ module four_state_tb;
         .tx_credit     (tx_credit),
         .tx_credit_init(tx_credit_init),
         .tx_credit_peer(tx_credit_peer),
+        .tx_credit_restart(tx_credit_restart),
         .clk_fab       (clk_fab),
         .scan_clk_fab  (scan_clock),
         .rst_fab_n     (rst_fab_n),
@@ -146,7 +148,7 @@ module four_state_tb;
     );
 
     // Control outputs, watched from the change of test_mode to the end
-    localparam int OUTPUTS = 10;
+    localparam int OUTPUTS = 11;
 
     logic [OUTPUTS-1:0] unknown;
     logic               watching = 1'b0;
@@ -154,7 +156,7 @@ module four_state_tb;
 
     assign unknown = {
         $isunknown(scan_out), $isunknown(ahb_irq), $isunknown(ahb_hresp), $isunknown(ahb_hreadyout),
-        $isunknown(tx_credit_peer), $isunknown(tx_credit_init), $isunknown(tx_credit), $isunknown(tx_first),
+        $isunknown(tx_credit_restart), $isunknown(tx_credit_peer), $isunknown(tx_credit_init), $isunknown(tx_credit), $isunknown(tx_first),
         $isunknown(tx_valid), $isunknown(lt_ready)
     };
 
@@ -176,9 +178,10 @@ module four_state_tb;
             3: return "tx_credit";
             4: return "tx_credit_init";
             5: return "tx_credit_peer";
-            6: return "ahb_hreadyout";
-            7: return "ahb_hresp";
-            8: return "ahb_irq";
+            6: return "tx_credit_restart";
+            7: return "ahb_hreadyout";
+            8: return "ahb_hresp";
+            9: return "ahb_irq";
             default: return "scan_out";
         endcase
     endfunction
@@ -191,9 +194,10 @@ module four_state_tb;
             3: return $sformatf("%b", tx_credit);
             4: return $sformatf("%b", tx_credit_init);
             5: return $sformatf("%b", tx_credit_peer);
-            6: return $sformatf("%b", ahb_hreadyout);
-            7: return $sformatf("%b", ahb_hresp);
-            8: return $sformatf("%b", ahb_irq);
+            6: return $sformatf("%b", tx_credit_restart);
+            7: return $sformatf("%b", ahb_hreadyout);
+            8: return $sformatf("%b", ahb_hresp);
+            9: return $sformatf("%b", ahb_irq);
             default: return $sformatf("%h", scan_out);
         endcase
     endfunction

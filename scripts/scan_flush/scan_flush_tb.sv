@@ -65,6 +65,7 @@ module scan_flush_tb;
         .tx_credit     (),
         .tx_credit_init(),
         .tx_credit_peer(),
+        .tx_credit_restart(),
         .clk_fab       (1'b0),
         .scan_clk_fab  (scan_clock),
         .rst_fab_n     (1'b1),

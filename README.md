@@ -14,7 +14,16 @@ doc/specification.rst, the ports and registers doc/interface.rst, the chip-level
 design review doc/design_review.rst. The hand-off views in views/ (abstract, timing models, plain SDCs) are those
 of the current flow, which run 23 rebuilt equal; release 1.0 keeps its own in its commit.
 
-## Current state: run 23, SIGNOFF PASS
+## Current state: RTL mended and frozen again, not yet laid out
+
+The RTL was mended for eleven defects found at the ports of the RTL frozen at 69ab6fd (restarts, credits, deskew
+and the frame bit; design review, table Defects at the ports of the first frozen RTL) and is frozen again at the
+commit that mends it. Each defect has a bench case in the new runs links and frames. The credit port has a new
+output, tx_credit_restart[1:0], the restart number. A review of the mended rules left three faults in the restart
+number and STATUS open, each a listed bench miss. Every layout figure below is still run 23's, on the RTL frozen at
+69ab6fd, and does not describe this RTL.
+
+## Run 23, SIGNOFF PASS on the RTL frozen at 69ab6fd
 
 Run 23 (runs/23-closing-run.rst) is `make signoff` from an empty build folder in a fresh clone of commit 2c791ca,
 beside the lock, with an empty HOME. It adds a last electrical repair stage after the ECO rounds
@@ -82,8 +91,8 @@ of the workload power and the IR drop, which assumes 6 mW for each SRAM.
 ## Status
 
 Closed: the specification and its review table, the protocol models, the RTL of every unit at full size (frozen),
-the testbench with its reference model (ten runs, every model counterexample as a directed case, the double restart
-as a listed miss that still fails), mutants and coverage in CI, the flow from RTL to GDS in Yosys and OpenROAD
+the testbench with its reference model (twelve runs, every model counterexample as a directed case, and a
+bench case for each defect found at the ports), mutants and coverage in CI, the flow from RTL to GDS in Yosys and OpenROAD
 (synthesis, scan, floorplan, grid, placement with a buf_8 pin driver at every SRAM address, data and mask pin, scan
 stitching, clock tree with trunk repeaters, cleared SRAM pin edges and pads of the smallest sufficient size, global
 and detailed routing with antenna repair, ECO rounds in both modes on extracted parasitics with clock, electrical,
@@ -122,15 +131,13 @@ Open, each listed in signoff/pending with its best figure and cause:
   not in run 17), but the ECO rounds reroute four lane branch nets and scan_clk_fab partly onto met1 and met2, and
   the electrical stage's new trunk net has 47.6 um there. The route stage reports trunks below met3 and does not
   stop on them.
-- Two restarts of one die in quick succession can raise a peer's credit above its share (a protocol-model
-  counterexample, and the bench case restart_twice, run by `make bench-misses`, shows it at the ports). The message
-  model passes with a 2-bit restart number that the init answer returns (model run swap_double_restart), but the
-  RTL does not carry it: the credit port has no bits for it, and the bench's partners would have to return it. An
-  unflagged tile in flight across a restart can cost one extra restart (specification, Status words and lost
-  tiles).
+- The restart number (tx_credit_restart) closes the double restart, but a core and a fabric reset together clear
+  it, a repeated request carries the number of the first, and STATUS bits 5 and 6 are clear while a restart waits
+  for alignment (bench misses restart_after_both_resets, restart_repeat_number and status_wait_bits, `make
+  bench-misses`; design review T2, T3 and T5).
 - Mutant 96 (a tile-store read enable stuck at 1) survives the sign-off's mutant run, whose bench sees only the
   ports, where its extra reads change nothing. The project's SRAM port check (`make sram-ports`, a monitor on every
-  SRAM port in all ten bench runs) catches it: the idle run then enables a read port.
+  SRAM port in all bench runs) catches it: the idle run then enables a read port.
 
 Run 23 is signed off by the sign-off command (SIGNOFF PASS); the own checks above still fail on it. Release 1.0
 went out unsigned with the misses listed at its time (electrical among them); no release has been made from run 23.
@@ -143,7 +150,7 @@ The test command, which CI runs through .ci/run:
 
 It runs `signoff run` on the lock, design, bench, coverage and mutant checks, the listed bench misses (each must
 still fail with its expected line), the init-order check on the RTL from before the interlock (it must fail), the
-SRAM port check on all ten bench runs and on mutant 96 (it must fail), the flow through placement (which
+SRAM port check on all twelve bench runs and on mutant 96 (it must fail), the flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, the floorplan and scan checker, the four-state simulation and the scan
 flush through the stitched chains, each own check with its fault cases.
