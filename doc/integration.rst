@@ -97,7 +97,7 @@ edge   pins   layer   contents
 west   157    met3    four lanes, lane 0 at the top, each with its clock and reset, and scan_clk_rx
 north  166    met2    lt_data over the local banks, lt_header, lt_first, lt_valid, lt_ready, clk_core,
                       scan_clk_core and rst_core_n over the top centre gap
-east   167    met3    the tx and credit ports, along the middle band
+east   169    met3    the tx and credit ports, along the middle band
 south  124    met2    AHB-Lite, clk_fab, scan_clk_fab, rst_fab_n, test_mode, scan_en and the scan ports
 =====  =====  ======  =============================================================================
 

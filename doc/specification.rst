@@ -805,7 +805,7 @@ edge   pins   length                    pitch
 west   157    778 um of the band        5.0 um
 north  166    lt_data over its banks,   21 um over the banks,
               the rest over the gap     13 um in the gap
-east   167    778 um of the band        4.7 um
+east   169    778 um of the band        4.6 um
 south  124    489 um of the centre gap  3.9 um
 =====  =====  ========================  ==============
 

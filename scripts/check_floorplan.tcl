@@ -580,7 +580,7 @@ proc side_of {name} {
     return none
 }
 
-set pin_counts {west 157 north 166 east 167 south 124}
+set pin_counts {west 157 north 166 east 169 south 124}
 set max_level [[$tech findLayer met4] getRoutingLevel]
 set pins {}
 set high_pins {}
