@@ -238,6 +238,16 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `Closing run: the last electrical repair stage, SIGNOFF PASS <23-closing-run.rst>`_
 
+   * - 24
+     - routing of the mended RTL (4bfa5bb); ECO rounds, final stage and sign-off not finished
+     - +0.033 (extracted, before the ECO round)
+     - 0.000
+     - -0.016 (ss, before the ECO round)
+     - 3 gcells
+     - 0 router markers
+     - 5,985,800
+     - `The mended RTL through routing <24-mended-rtl.rst>`_
+
 runs/signoff.csv holds the main figures of run 19's sign-off runs, which later sign-off runs are compared with;
 run 20's equal them, and run 23's lie within the record check's bounds (hold 0.054 ns lower, within 2% of the
 period).

@@ -14,14 +14,21 @@ doc/specification.rst, the ports and registers doc/interface.rst, the chip-level
 design review doc/design_review.rst. The hand-off views in views/ (abstract, timing models, plain SDCs) are those
 of the current flow, which run 23 rebuilt equal; release 1.0 keeps its own in its commit.
 
-## Current state: RTL mended and frozen again, not yet laid out
+## Current state: RTL mended and frozen again at 4203f69, laid out through routing only
 
 The RTL was mended for eleven defects found at the ports of the RTL frozen at 69ab6fd (restarts, credits, deskew
-and the frame bit; design review, table Defects at the ports of the first frozen RTL) and is frozen again at the
-commit that mends it. Each defect has a bench case in the new runs links and frames. The credit port has a new
-output, tx_credit_restart[1:0], the restart number. A review of the mended rules left three faults in the restart
-number and STATUS open, each a listed bench miss. Every layout figure below is still run 23's, on the RTL frozen at
-69ab6fd, and does not describe this RTL.
+and the frame bit; design review, table Defects at the ports of the first frozen RTL) and is frozen again at commit
+4203f69. Each defect has a bench case in the new runs links and frames that fails on the RTL frozen before and
+passes now. The credit port has a new output, tx_credit_restart[1:0], the restart number. A review of the mended
+rules found eight more cases: five are closed in the documents, and three in the restart number and STATUS need RTL
+changes that this RTL does not have, so they stand open as listed bench misses.
+
+On the mended RTL the sign-off's lock, design, bench (twelve runs), coverage (97.6% of lines, 97.0% of branches) and
+mutant checks (28 of 30, 18 of 20) pass, in CI on commit 4203f69. Run 24 (runs/24-mended-rtl.rst) laid it out
+through routing at the fixed outline: 39,509 cells at synthesis, no router marker, setup met on the extracted
+layout before the ECO rounds. The ECO rounds, the final stage, the sign-off run, the own layout checks and the views
+did not finish in the session that started it. The mended RTL is therefore not signed off, and every layout figure
+below is run 23's, on the RTL frozen at 69ab6fd. The hand-off views in views/ and runs/signoff.csv are run 23's too.
 
 ## Run 23, SIGNOFF PASS on the RTL frozen at 69ab6fd
 
@@ -53,15 +60,15 @@ they equal those copies. The views now in views/ are run 23's (see above).
 ## Targets and results
 
 The layout figures come from run 23: `make signoff` from an empty build folder in a fresh clone of commit 2c791ca,
-RTL frozen at commit 69ab6fd. Every stage report before the electrical stage equals run 20's (release 1.0). Slow
+RTL frozen at commit 69ab6fd. They do not describe the mended RTL, whose layout (run 24) reached routing only. Every stage report before the electrical stage equals run 20's (release 1.0). Slow
 corner is ss 1.60 V 100 C with 5% OCV, fast corner ff 1.95 V -40 C. Figures on the SRAM paths rest on the SRAM's
 typical-only model and are estimates: the SRAM read and write timing inside the slack figures, the SRAMs' 79.3 mW
 of the workload power and the IR drop, which assumes 6 mW for each SRAM.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| merge throughput (bench_tile_cycles) | at most 128 | 128 | run 23, sign-off bench (2c791ca) |
-| cells | about 35,000 (ceiling 70,000) | 38,302 at EB_DEPTH 16 (sign-off count) | run 23 (RTL 69ab6fd) |
+| merge throughput (bench_tile_cycles) | at most 128 | 128 | CI on the mended RTL (4203f69); run 23 (2c791ca) |
+| cells | about 35,000 (ceiling 70,000) | 38,302 at EB_DEPTH 16 (sign-off count); 39,501 for the mended RTL | run 23 (RTL 69ab6fd); sign-off size check on 1b134d9 |
 | die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 45.3% at the floorplan, 49.3% final | run 23 (2c791ca) |
 | setup, func, ss / tt / ff | met | +0.407 / +3.012 / +4.053 ns (estimate on SRAM paths) | run 23 (2c791ca) |
 | hold, func, ss / tt / ff | met | +0.308 / +0.098 / +0.034 ns | run 23 (2c791ca) |
@@ -84,9 +91,9 @@ of the workload power and the IR drop, which assumes 6 mW for each SRAM.
 | floorplan and scan checker on the final database | pass | wrapper registers within 17.7 um of their SRAM; 11 cells in the channels above tile-store banks 2 and 3 (missed) | run 23 (2c791ca) |
 | `make signoff` from an empty build folder | recorded | 4 h 18 min (3 h 1 min to GDS, on a shared machine; 77 min for the sign-off run, own checks and views) | run 23 (2c791ca) |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 passed (SIGNOFF OPEN with electrical open in run 20) | run 23 (2c791ca) |
-| coverage | 90% lines and branches | 97.2% / 96.5% | run 23 sign-off (2c791ca) |
-| mutants | 85% and 70% | 30 of 30, 19 of 20 (survivor 96 caught by `make sram-ports`) | run 23 sign-off (2c791ca) |
-| protocol models | no violation | five configurations pass, the double restart among them with the restart number that the RTL lacks (open) | make model |
+| coverage | 90% lines and branches | 97.6% / 97.0% | CI on the mended RTL (4203f69) |
+| mutants | 85% and 70% | 28 of 30, 18 of 20 (survivors 12, 22, 95 and 97; see Status) | CI on the mended RTL (4203f69) |
+| protocol models | no violation | six configurations pass, the double restart with the restart number and the framing error among them | make model on the mended models (4203f69) |
 
 ## Status
 
@@ -109,6 +116,10 @@ eight project faults: SIGNOFF PASS (runs/23-closing-run.rst).
 The outline is fixed at 3,460 x 1,730 um.
 
 Open, each listed in signoff/pending with its best figure and cause:
+- The mended RTL (4203f69) has no signed-off layout. Run 24 routed it, and its ECO rounds, final stage, sign-off
+  run, own layout checks and views were not finished (runs/24-mended-rtl.rst); `make signoff` is the next step.
+  Every layout miss below is run 23's, on the RTL frozen at 69ab6fd, and run 24's clock tree misses the clk_core
+  caps as well (3.537 / 0.672 ns at ss after the tree).
 - clk_core's routed insertion is 3.680 ns against 3.5 and its skew 0.689 ns against 0.6 in run 23: the trunk has
   two clkbuf_16 levels more than its budget and repeater stages that reach their feeds at up to 0.85 ns, and the
   electrical stage's second driver for the far feed of clock_core_east_1_0 made that feed's subtree 0.22 ns early
@@ -135,11 +146,16 @@ Open, each listed in signoff/pending with its best figure and cause:
   it, a repeated request carries the number of the first, and STATUS bits 5 and 6 are clear while a restart waits
   for alignment (bench misses restart_after_both_resets, restart_repeat_number and status_wait_bits, `make
   bench-misses`; design review T2, T3 and T5).
-- Mutant 96 (a tile-store read enable stuck at 1) survives the sign-off's mutant run, whose bench sees only the
-  ports, where its extra reads change nothing. The project's SRAM port check (`make sram-ports`, a monitor on every
-  SRAM port in all bench runs) catches it: the idle run then enables a read port.
+- Four mutants survive the sign-off's mutant run on the mended RTL, within its bars. Mutant 97 (a tile-store read
+  enable stuck at 1) changes only reads that nothing uses, which the project's SRAM port check (`make sram-ports`,
+  a monitor on every SRAM port in all bench runs) catches: the idle run then enables a read port. Mutant 22
+  (north_number without reset) cannot show at the ports, since the first north tile after a reset sets it before
+  any use. Mutant 95 (the trial's wait counter one step off) needs a lane that stalls within a deskew trial, which
+  no legal input gives. Mutant 12 (the search's wait counter held below 8) fails the links run's lane-reset cases
+  in a hand-made copy of the mutant, but the sign-off still counts it a survivor; the difference is not found.
 
-Run 23 is signed off by the sign-off command (SIGNOFF PASS); the own checks above still fail on it. Release 1.0
+Run 23, on the RTL frozen at 69ab6fd, is signed off by the sign-off command (SIGNOFF PASS); the own checks above still
+fail on it. The mended RTL is not signed off. Release 1.0
 went out unsigned with the misses listed at its time (electrical among them); no release has been made from run 23.
 
 ## Building and testing
