@@ -11,8 +11,8 @@ slots. An AHB-Lite slave on the fabric clock carries configuration, status and c
 The picture is the final layout of run 20, the release run of release 1.0 (runs/20-release.rst), streamed to GDS by
 the flow; run 23's layout, which adds 108 buffers, a trunk driver and their diodes, is runs/23-routed.png. The specification is
 doc/specification.rst, the ports and registers doc/interface.rst, the chip-level duties doc/integration.rst and the
-design review doc/design_review.rst. The hand-off views in views/ (abstract, timing models, plain SDCs) are those
-of the current flow, which run 23 rebuilt equal; release 1.0 keeps its own in its commit.
+design review doc/design_review.rst. The hand-off views in views/ (abstract, timing models, plain SDCs) are run
+23's, of the RTL frozen at 69ab6fd; release 1.0 keeps its own in its commit.
 
 ## Current state: RTL mended and frozen again at 4203f69, laid out through routing only
 
@@ -23,8 +23,8 @@ passes now. The credit port has a new output, tx_credit_restart[1:0], the restar
 rules found eight more cases: five are closed in the documents, and three in the restart number and STATUS need RTL
 changes that this RTL does not have, so they stand open as listed bench misses.
 
-On the mended RTL the sign-off's lock, design, bench (twelve runs), coverage (97.6% of lines, 97.0% of branches) and
-mutant checks (28 of 30, 18 of 20) pass, in CI on commit 4203f69. Run 24 (runs/24-mended-rtl.rst) laid it out
+On the mended RTL the sign-off's design, bench (twelve runs), coverage (97.6% of lines, 97.0% of branches) and
+mutant checks (28 of 30, 18 of 20) pass (CI on commit 4203f69). Run 24 (runs/24-mended-rtl.rst) laid it out
 through routing at the fixed outline: 39,509 cells at synthesis, no router marker, setup met on the extracted
 layout before the ECO rounds. The ECO rounds, the final stage, the sign-off run, the own layout checks and the views
 did not finish in the session that started it. The mended RTL is therefore not signed off, and every layout figure
@@ -107,8 +107,10 @@ setup and hold repair and an electrical pass after the last antenna diode, fill 
 held in their strips through every stage, the floorplan and scan checker, the four-state simulation, the scan flush
 through all 16 chains, the init-order and SRAM port checks, the own clock, clock-path slew, SRAM pin, Gray-bus and
 idle-power scripts, each shown failing on a planted fault, the project's faults as sign-off fault entries, and the
-hand-off views (`make views`) with their checks and their committed copies, release 1.0, and the last electrical
-repair stage. Run 23 ran `make signoff` from an empty build folder and reproduced run 20's layout up to that stage.
+hand-off views (`make views`) with their checks and their committed copies, release 1.0, the last electrical
+repair stage, the mends of the eleven defects found at the ports with a bench case each (runs links and frames),
+the restart number on tx_credit_restart, and the review of the mended rules (design review). Run 23, on the RTL
+frozen at 69ab6fd, ran `make signoff` from an empty build folder and reproduced run 20's layout up to that stage.
 Its whole `signoff run` passes every check: lock, the rebuilt views (9 of 9 equal to views/), routing, antennas,
 DRC, LVS, parasitics, electrical and slack in both modes at every corner, clocks (clock-pin slew, port skew),
 equivalence, gate-level simulation, crossings, power, IR drop, goals (the outline), the record of figures and the
