@@ -148,6 +148,16 @@ Open, each listed in signoff/pending with its best figure and cause:
   it, a repeated request carries the number of the first, and STATUS bits 5 and 6 are clear while a restart waits
   for alignment (bench misses restart_after_both_resets, restart_repeat_number and status_wait_bits, `make
   bench-misses`; design review T2, T3 and T5).
+- After a core reset, a partner's tiles of the next frame that are stored before the north port reaches that frame
+  are released as orphans, flagged and counted in LOST_TILES with their operands, since the block cannot yet tell
+  whether the partner is ahead or behind (specification, Status words and lost tiles). No tile is merged across
+  frames, but good tiles are lost.
+- Gaps in the bench cases of the mended defects: the restart in the cycle of a merge start is driven only from
+  partner 1's request (not from partner 2 or a restart the block starts itself) and hits that cycle by trying eight
+  lane timings, not by construction; a header error is driven only on a share of 1 (not on two failed headers with a
+  share of 2); the first half of the started-tile case (4a) does not fail on the RTL frozen before; the frame-bit
+  deadlock is driven with frames of 10 and 4 tiles instead of 24, 16, 16 and 8, and a tile lost two frames after a
+  failure only by a header error, not by a tile that is not sent.
 - Four mutants survive the sign-off's mutant run on the mended RTL, within its bars. Mutant 97 (a tile-store read
   enable stuck at 1) changes only reads that nothing uses, which the project's SRAM port check (`make sram-ports`,
   a monitor on every SRAM port in all bench runs) catches: the idle run then enables a read port. Mutant 22
