@@ -6,9 +6,9 @@ That commit holds the RTL mended for the eleven defects at the ports (design rev
 the first frozen RTL). Every input of the flow (RTL, design.json, flow scripts, constraints and kit files) is the
 same in commit 4203f69, where the mended RTL was frozen on main, and in the later commits, which change documents,
 the testbench and the own checks only. The run started at 16:27 on a machine that also ran the testbench and model
-work, the mutant and coverage runs and a CI run beside it. When this record was written the shift-mode ECO round,
-the electrical stage, the final stage, the sign-off run, the own checks and the views had not run, so the mended RTL
-has no signed-off layout yet.
+work, the mutant and coverage runs and a CI run beside it. It was stopped at 19:59 in its func ECO round, after an
+hour in that stage, since the shift-mode ECO round, the electrical stage, the final stage and the sign-off run could
+not finish within the session. The mended RTL therefore has no signed-off layout yet.
 
 Stages
 ------
@@ -32,12 +32,13 @@ Stages
      - 6,163
      - 2,933
    * - eco (func)
-     - over 3,600, not finished when this was written
+     - stopped after 3,600 in its sixth antenna round
      - 1,659
 
 Routing took twice run 23's time: its antenna repair needed three rounds, each with another detailed route (111, 9
 and 1 antenna violations found; 1 net left for the ECO rounds), and the machine ran other jobs beside it. The func
-ECO round needed five rounds of antenna repair (57, 8, 3 and 3 violations after its first detailed route).
+ECO round found 57, 8, 3 and 3 antenna violations in its first four rounds of repair, each followed by another
+detailed route, and was stopped in the next.
 
 Figures so far
 --------------

@@ -239,7 +239,7 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - `Closing run: the last electrical repair stage, SIGNOFF PASS <23-closing-run.rst>`_
 
    * - 24
-     - routing of the mended RTL (4bfa5bb); ECO rounds, final stage and sign-off not finished
+     - routing of the mended RTL (4bfa5bb); stopped in the func ECO round, no sign-off
      - +0.033 (extracted, before the ECO round)
      - 0.000
      - -0.016 (ss, before the ECO round)
