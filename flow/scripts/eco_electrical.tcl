@@ -380,7 +380,9 @@ for {set round 1} {1} {incr round} {
     puts "eco_electrical: round $round: $buffered buffers"
     lappend summary "round $round: $buffered buffers"
     route_changes $before
-    set db [file join $stage_dir $top.odb]
+    # The extraction reads a written database. It takes a working name: the stage's own database, which make
+    # takes as the stage's result, is written only at the end, so a stage stopped between rounds reruns.
+    set db [file join $stage_dir $top.round$round.odb]
     write_db $db
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]
