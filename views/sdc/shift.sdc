@@ -481,6 +481,8 @@ set_load 0.015 [get_ports {\
         tx_credit_init \
         tx_credit_peer[0] \
         tx_credit_peer[1] \
+        tx_credit_restart[0] \
+        tx_credit_restart[1] \
         tx_data[0] \
         tx_data[100] \
         tx_data[101] \
@@ -666,7 +668,7 @@ set_timing_derate -late -cell_delay 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r
 set_timing_derate -late -cell_check 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
 
 # West: lanes and their resets
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -820,7 +822,7 @@ set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic
         rst_rx2_n \
         rst_rx3_n \
     }]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -976,7 +978,7 @@ set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic
     }]
 
 # North and east
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {\
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
         lt_data[127] \
         lt_data[126] \
         lt_data[125] \
@@ -1144,7 +1146,7 @@ set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elast
         scan_en \
         test_mode \
     }]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         lt_data[127] \
         lt_data[126] \
         lt_data[125] \
@@ -1312,7 +1314,7 @@ set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elast
         scan_en \
         test_mode \
     }]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {\
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
         lt_ready \
         tx_data[127] \
         tx_data[126] \
@@ -1480,8 +1482,10 @@ set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elas
         tx_credit_init \
         tx_credit_peer[1] \
         tx_credit_peer[0] \
+        tx_credit_restart[1] \
+        tx_credit_restart[0] \
     }]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {\
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         lt_ready \
         tx_data[127] \
         tx_data[126] \
@@ -1649,10 +1653,12 @@ set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elas
         tx_credit_init \
         tx_credit_peer[1] \
         tx_credit_peer[0] \
+        tx_credit_restart[1] \
+        tx_credit_restart[0] \
     }]
 
 # South: AHB-Lite and the fabric reset
-set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.read_capture[28]$_DFFE_PP_/CLK}] -max 12.0 [get_ports {\
+set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -max 12.0 [get_ports {\
         ahb_hsel \
         ahb_haddr[11] \
         ahb_haddr[10] \
@@ -1707,7 +1713,7 @@ set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.re
         ahb_hready \
         rst_fab_n \
     }]
-set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.read_capture[28]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -min 0.0 [get_ports {\
         ahb_hsel \
         ahb_haddr[11] \
         ahb_haddr[10] \
@@ -1762,7 +1768,7 @@ set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.re
         ahb_hready \
         rst_fab_n \
     }]
-set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.read_capture[28]$_DFFE_PP_/CLK}] -max 12.0 [get_ports {\
+set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -max 12.0 [get_ports {\
         ahb_hreadyout \
         ahb_hrdata[31] \
         ahb_hrdata[30] \
@@ -1799,7 +1805,7 @@ set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.r
         ahb_hresp \
         ahb_irq \
     }]
-set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.read_capture[28]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {\
+set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -min 0.0 [get_ports {\
         ahb_hreadyout \
         ahb_hrdata[31] \
         ahb_hrdata[30] \
@@ -1838,70 +1844,70 @@ set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.r
     }]
 
 # Scan chains: 0 to 10 on the core clock, 11 to 14 on the lane clocks, 15 on the fabric clock
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[0]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[0]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[1]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[1]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[2]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[2]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[3]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[3]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[4]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[4]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[5]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[5]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[6]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[6]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[7]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[7]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[8]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[8]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[9]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[9]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_in[10]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -max 12.0 [get_ports {scan_out[10]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {g_lane[3].u_elastic_buffer.odd_index[2]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[11]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[11]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[12]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[12]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[12]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[13]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[13]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[14]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[14]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[3].value[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
-set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.read_capture[28]$_DFFE_PP_/CLK}] -max 12.0 [get_ports {scan_in[15]}]
-set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.read_capture[28]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.read_capture[28]$_DFFE_PP_/CLK}] -max 12.0 [get_ports {scan_out[15]}]
-set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.read_capture[28]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_out[15]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[0]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[0]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[1]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[1]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[2]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[2]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[3]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[3]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[4]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[4]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[5]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[5]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[6]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[6]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[7]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[7]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[8]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[8]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[9]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[9]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[10]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[10]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[11]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[11]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[12]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[12]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[12]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[13]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[13]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[14]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[14]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
+set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -max 12.0 [get_ports {scan_in[15]}]
+set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -max 12.0 [get_ports {scan_out[15]}]
+set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -min 0.0 [get_ports {scan_out[15]}]
 
 # Crossings
 # The functional crossings carry no data in shift, since every flop takes SCD, but their D paths still exist
@@ -5211,7 +5217,13 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_core_reset_sync.stage1$_DFF_PN0_ \
         u_core_reset_sync.stage2$_DFF_PN0_ \
         u_deskew.align_error$_DFF_PN0_ \
-        u_deskew.deskew_aligned$_DFF_PN0_ \
+        u_deskew.check_count[0]$_DFF_PN0_ \
+        u_deskew.check_count[1]$_DFF_PN0_ \
+        u_deskew.check_count[2]$_DFF_PN0_ \
+        u_deskew.check_count[3]$_DFF_PN0_ \
+        u_deskew.check_count[4]$_DFF_PN0_ \
+        u_deskew.checking$_DFFE_PN0P_ \
+        u_deskew.deskew_aligned$_DFFE_PN0N_ \
         u_deskew.flit_ctrl[0]$_DFF_PN0_ \
         u_deskew.flit_ctrl[10]$_DFF_PN0_ \
         u_deskew.flit_ctrl[11]$_DFF_PN0_ \
@@ -5357,6 +5369,11 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_deskew.flit_data[99]$_DFF_P_ \
         u_deskew.flit_data[9]$_DFF_P_ \
         u_deskew.flit_valid$_DFF_PN0_ \
+        u_deskew.wait_count[0]$_DFF_PN0_ \
+        u_deskew.wait_count[1]$_DFF_PN0_ \
+        u_deskew.wait_count[2]$_DFF_PN0_ \
+        u_deskew.wait_count[3]$_DFF_PN0_ \
+        u_deskew.wait_count[4]$_DFF_PN0_ \
         u_fab_reset_sync.stage1$_DFF_PN0_ \
         u_fab_reset_sync.stage2$_DFF_PN0_ \
         u_framer.align_loss$_DFF_PN0_ \
@@ -8418,6 +8435,10 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_output_stream.reserved[3]$_DFF_PN0_ \
         u_output_stream.room$_DFF_PN0_ \
         u_output_stream.room_two$_DFF_PN0_ \
+        u_output_stream.started[0]$_DFF_PN0_ \
+        u_output_stream.started[1]$_DFF_PN0_ \
+        u_output_stream.started[2]$_DFF_PN0_ \
+        u_output_stream.started[3]$_DFF_PN0_ \
         u_output_stream.store_beat[0]$_DFF_P_ \
         u_output_stream.store_beat[100]$_DFF_P_ \
         u_output_stream.store_beat[101]$_DFF_P_ \
@@ -9044,6 +9065,10 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_register_file.read_sender.held_data[2]$_SDFFCE_PP1P_ \
         u_register_file.read_sender.held_data[3]$_SDFFCE_PP1P_ \
         u_register_file.read_sender.req$_DFFE_PN0P_ \
+        u_reorder_buffer.answer_number[0]$_DFFE_PN0P_ \
+        u_reorder_buffer.answer_number[1]$_DFFE_PN0P_ \
+        u_reorder_buffer.answer_number[2]$_DFFE_PN0P_ \
+        u_reorder_buffer.answer_number[3]$_DFFE_PN0P_ \
         u_reorder_buffer.answer_pending[0]$_DFF_PN0_ \
         u_reorder_buffer.answer_pending[1]$_DFF_PN0_ \
         u_reorder_buffer.bank[0].ram.macro \
@@ -9496,8 +9521,8 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_reorder_buffer.slot_valid[1]$_DFF_PN0_ \
         u_reorder_buffer.slot_valid[2]$_DFF_PN0_ \
         u_reorder_buffer.slot_valid[3]$_DFF_PN0_ \
-        u_reorder_buffer.source_failed[0]$_DFFE_PN0P_ \
-        u_reorder_buffer.source_failed[1]$_DFFE_PN0P_ \
+        u_reorder_buffer.source_failed[0]$_DFF_PN0_ \
+        u_reorder_buffer.source_failed[1]$_DFF_PN0_ \
         u_reorder_buffer.source_frame[0]$_DFFE_PN0P_ \
         u_reorder_buffer.source_frame[1]$_DFFE_PN0P_ \
         u_reorder_buffer.source_seen[0]$_DFFE_PN0P_ \
@@ -9566,6 +9591,8 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_reorder_buffer.tx_credit_init$_DFF_PN0_ \
         u_reorder_buffer.tx_credit_peer[0]$_DFF_PN0_ \
         u_reorder_buffer.tx_credit_peer[1]$_DFF_PN0_ \
+        u_reorder_buffer.tx_credit_restart[0]$_DFF_PN0_ \
+        u_reorder_buffer.tx_credit_restart[1]$_DFF_PN0_ \
         u_reorder_buffer.unflagged_drop[0]$_DFF_PN0_ \
         u_reorder_buffer.unflagged_drop[1]$_DFF_PN0_ \
         u_reorder_buffer.write_address[0]$_DFF_P_ \
@@ -9722,10 +9749,20 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.events[6]$_DFF_PN0_ \
         u_swap_sequencer.events[7]$_DFF_PN0_ \
         u_swap_sequencer.events[8]$_DFF_PN0_ \
+        u_swap_sequencer.fabric_reset_sync.stage1$_DFF_P_ \
+        u_swap_sequencer.fabric_reset_sync.stage2$_DFF_P_ \
         u_swap_sequencer.failed[0]$_DFF_PN0_ \
         u_swap_sequencer.failed[1]$_DFF_PN0_ \
         u_swap_sequencer.failed[2]$_DFF_PN0_ \
         u_swap_sequencer.failed[3]$_DFF_PN0_ \
+        u_swap_sequencer.failed_record[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record_count[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record_count[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record_count[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record_count[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record_count[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record_count[5]$_DFFE_PN0P_ \
         u_swap_sequencer.flag_next[0]$_DFFE_PN0P_ \
         u_swap_sequencer.flag_next[1]$_DFFE_PN0P_ \
         u_swap_sequencer.init_wait[0]$_DFFE_PN0P_ \
@@ -9756,7 +9793,6 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.merge_round2$_DFFE_PN0P_ \
         u_swap_sequencer.merge_stream$_DFFE_PN0P_ \
         u_swap_sequencer.merge_transparent$_DFFE_PN0P_ \
-        u_swap_sequencer.north_frame$_DFFE_PN0P_ \
         u_swap_sequencer.north_keep$_DFF_PN0_ \
         u_swap_sequencer.north_last[0]$_DFFE_PN0P_ \
         u_swap_sequencer.north_last[10]$_DFFE_PN0P_ \
@@ -9771,15 +9807,34 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.north_last[7]$_DFFE_PN0P_ \
         u_swap_sequencer.north_last[8]$_DFFE_PN0P_ \
         u_swap_sequencer.north_last[9]$_DFFE_PN0P_ \
+        u_swap_sequencer.north_number[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.north_number[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.north_number[2]$_DFFE_PN0P_ \
         u_swap_sequencer.north_seen$_DFFE_PN0P_ \
-        u_swap_sequencer.north_seen_frame[0]$_DFF_PN0_ \
-        u_swap_sequencer.north_seen_frame[1]$_DFF_PN0_ \
-        u_swap_sequencer.north_seen_frame[2]$_DFF_PN0_ \
-        u_swap_sequencer.north_seen_frame[3]$_DFF_PN0_ \
         u_swap_sequencer.north_slot[0]$_DFF_PN1_ \
         u_swap_sequencer.north_slot[1]$_DFF_PN0_ \
         u_swap_sequencer.north_slot[2]$_DFF_PN0_ \
         u_swap_sequencer.north_slot[3]$_DFF_PN0_ \
+        u_swap_sequencer.number[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.number[1]$_SDFFE_PP0P_ \
+        u_swap_sequencer.number[2]$_SDFFE_PP0P_ \
+        u_swap_sequencer.number[3]$_SDFFE_PP0P_ \
+        u_swap_sequencer.peer_count[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[10]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[11]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[5]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[6]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[7]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[8]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[9]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_known[0]$_DFF_PN0_ \
+        u_swap_sequencer.peer_known[1]$_DFF_PN0_ \
+        u_swap_sequencer.peer_known[2]$_DFF_PN0_ \
+        u_swap_sequencer.peer_known[3]$_DFF_PN0_ \
         u_swap_sequencer.peer_orphan[0]$_DFF_PN0_ \
         u_swap_sequencer.peer_orphan[1]$_DFF_PN0_ \
         u_swap_sequencer.peer_orphan[2]$_DFF_PN0_ \
@@ -9788,30 +9843,41 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.pick_slot[1]$_DFF_PN0_ \
         u_swap_sequencer.pick_stale$_DFF_PN0_ \
         u_swap_sequencer.pick_valid$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[0]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[10]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[11]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[12]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[13]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[14]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[15]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[16]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[17]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[18]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[19]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[1]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[20]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[21]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[22]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[23]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[2]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[3]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[4]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[5]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[6]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[7]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[8]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[9]$_DFF_PN0_ \
+        u_swap_sequencer.power_up_sync.stage1[0]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage1[1]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage1[2]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage1[3]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage1[4]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage2[0]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage2[1]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage2[2]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage2[3]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage2[4]$_DFF_P_ \
+        u_swap_sequencer.restart_held$_DFF_PN0_ \
+        u_swap_sequencer.retry_timer[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[10]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[11]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[12]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[13]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[14]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[15]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[16]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[17]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[18]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[19]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[20]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[21]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[22]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[23]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[5]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[6]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[7]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[8]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[9]$_DFFE_PN0P_ \
         u_swap_sequencer.same_tile_q[0]$_DFF_PN0_ \
         u_swap_sequencer.same_tile_q[10]$_DFF_PN0_ \
         u_swap_sequencer.same_tile_q[11]$_DFF_PN0_ \
@@ -9844,14 +9910,18 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.share_p2[0]$_DFF_PN0_ \
         u_swap_sequencer.share_p2[1]$_DFF_PN1_ \
         u_swap_sequencer.share_p2[2]$_DFF_PN0_ \
+        u_swap_sequencer.slot_failed[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[5]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[6]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[7]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_for_p2[0]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_for_p2[1]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_for_p2[2]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_for_p2[3]$_DFFE_PN0P_ \
-        u_swap_sequencer.slot_frame_bit[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.slot_frame_bit[1]$_DFFE_PN0P_ \
-        u_swap_sequencer.slot_frame_bit[2]$_DFFE_PN0P_ \
-        u_swap_sequencer.slot_frame_bit[3]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_id[0]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_id[10]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_id[11]$_DFFE_PN0P_ \
@@ -9904,6 +9974,18 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.slot_id[7]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_id[8]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_id[9]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[10]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[11]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[5]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[6]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[7]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[8]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[9]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_older[0]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_older[10]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_older[11]$_DFFE_PN0P_ \
@@ -9920,10 +10002,6 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.slot_older[7]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_older[8]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_older[9]$_DFFE_PN0P_ \
-        u_swap_sequencer.slot_seen[0]$_DFF_PN0_ \
-        u_swap_sequencer.slot_seen[1]$_DFF_PN0_ \
-        u_swap_sequencer.slot_seen[2]$_DFF_PN0_ \
-        u_swap_sequencer.slot_seen[3]$_DFF_PN0_ \
         u_swap_sequencer.slot_state[0]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_state[10]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_state[11]$_DFFE_PN0P_ \
@@ -9940,6 +10018,22 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.slot_writeback[1]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_writeback[2]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_writeback[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[5]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_known[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_known[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_offset[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_offset[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_offset[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_offset[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_offset[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_offset[5]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_placed[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_placed[1]$_DFFE_PN0P_ \
         u_swap_sequencer.tile_header[0]$_DFFE_PP_ \
         u_swap_sequencer.tile_header[10]$_DFFE_PP_ \
         u_swap_sequencer.tile_header[11]$_DFFE_PP_ \
@@ -10787,6 +10881,12 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_register_file.fab_reset_sync.stage1$_DFF_PN0_/D \
         u_register_file.read_receiver.req_sync.stage1$_DFF_PN0_/D \
         u_register_file.read_sender.ack_sync.stage1$_DFF_PN1_/D \
+        u_swap_sequencer.fabric_reset_sync.stage1$_DFF_P_/D \
+        u_swap_sequencer.power_up_sync.stage1[0]$_DFF_P_/D \
+        u_swap_sequencer.power_up_sync.stage1[1]$_DFF_P_/D \
+        u_swap_sequencer.power_up_sync.stage1[2]$_DFF_P_/D \
+        u_swap_sequencer.power_up_sync.stage1[3]$_DFF_P_/D \
+        u_swap_sequencer.power_up_sync.stage1[4]$_DFF_P_/D \
     }]
 
 # no hold check into a synchronizer
@@ -14090,7 +14190,13 @@ set_false_path -hold -from [get_cells {\
         u_core_reset_sync.stage1$_DFF_PN0_ \
         u_core_reset_sync.stage2$_DFF_PN0_ \
         u_deskew.align_error$_DFF_PN0_ \
-        u_deskew.deskew_aligned$_DFF_PN0_ \
+        u_deskew.check_count[0]$_DFF_PN0_ \
+        u_deskew.check_count[1]$_DFF_PN0_ \
+        u_deskew.check_count[2]$_DFF_PN0_ \
+        u_deskew.check_count[3]$_DFF_PN0_ \
+        u_deskew.check_count[4]$_DFF_PN0_ \
+        u_deskew.checking$_DFFE_PN0P_ \
+        u_deskew.deskew_aligned$_DFFE_PN0N_ \
         u_deskew.flit_ctrl[0]$_DFF_PN0_ \
         u_deskew.flit_ctrl[10]$_DFF_PN0_ \
         u_deskew.flit_ctrl[11]$_DFF_PN0_ \
@@ -14236,6 +14342,11 @@ set_false_path -hold -from [get_cells {\
         u_deskew.flit_data[99]$_DFF_P_ \
         u_deskew.flit_data[9]$_DFF_P_ \
         u_deskew.flit_valid$_DFF_PN0_ \
+        u_deskew.wait_count[0]$_DFF_PN0_ \
+        u_deskew.wait_count[1]$_DFF_PN0_ \
+        u_deskew.wait_count[2]$_DFF_PN0_ \
+        u_deskew.wait_count[3]$_DFF_PN0_ \
+        u_deskew.wait_count[4]$_DFF_PN0_ \
         u_fab_reset_sync.stage1$_DFF_PN0_ \
         u_fab_reset_sync.stage2$_DFF_PN0_ \
         u_framer.align_loss$_DFF_PN0_ \
@@ -17297,6 +17408,10 @@ set_false_path -hold -from [get_cells {\
         u_output_stream.reserved[3]$_DFF_PN0_ \
         u_output_stream.room$_DFF_PN0_ \
         u_output_stream.room_two$_DFF_PN0_ \
+        u_output_stream.started[0]$_DFF_PN0_ \
+        u_output_stream.started[1]$_DFF_PN0_ \
+        u_output_stream.started[2]$_DFF_PN0_ \
+        u_output_stream.started[3]$_DFF_PN0_ \
         u_output_stream.store_beat[0]$_DFF_P_ \
         u_output_stream.store_beat[100]$_DFF_P_ \
         u_output_stream.store_beat[101]$_DFF_P_ \
@@ -17923,6 +18038,10 @@ set_false_path -hold -from [get_cells {\
         u_register_file.read_sender.held_data[2]$_SDFFCE_PP1P_ \
         u_register_file.read_sender.held_data[3]$_SDFFCE_PP1P_ \
         u_register_file.read_sender.req$_DFFE_PN0P_ \
+        u_reorder_buffer.answer_number[0]$_DFFE_PN0P_ \
+        u_reorder_buffer.answer_number[1]$_DFFE_PN0P_ \
+        u_reorder_buffer.answer_number[2]$_DFFE_PN0P_ \
+        u_reorder_buffer.answer_number[3]$_DFFE_PN0P_ \
         u_reorder_buffer.answer_pending[0]$_DFF_PN0_ \
         u_reorder_buffer.answer_pending[1]$_DFF_PN0_ \
         u_reorder_buffer.bank[0].ram.macro \
@@ -18375,8 +18494,8 @@ set_false_path -hold -from [get_cells {\
         u_reorder_buffer.slot_valid[1]$_DFF_PN0_ \
         u_reorder_buffer.slot_valid[2]$_DFF_PN0_ \
         u_reorder_buffer.slot_valid[3]$_DFF_PN0_ \
-        u_reorder_buffer.source_failed[0]$_DFFE_PN0P_ \
-        u_reorder_buffer.source_failed[1]$_DFFE_PN0P_ \
+        u_reorder_buffer.source_failed[0]$_DFF_PN0_ \
+        u_reorder_buffer.source_failed[1]$_DFF_PN0_ \
         u_reorder_buffer.source_frame[0]$_DFFE_PN0P_ \
         u_reorder_buffer.source_frame[1]$_DFFE_PN0P_ \
         u_reorder_buffer.source_seen[0]$_DFFE_PN0P_ \
@@ -18445,6 +18564,8 @@ set_false_path -hold -from [get_cells {\
         u_reorder_buffer.tx_credit_init$_DFF_PN0_ \
         u_reorder_buffer.tx_credit_peer[0]$_DFF_PN0_ \
         u_reorder_buffer.tx_credit_peer[1]$_DFF_PN0_ \
+        u_reorder_buffer.tx_credit_restart[0]$_DFF_PN0_ \
+        u_reorder_buffer.tx_credit_restart[1]$_DFF_PN0_ \
         u_reorder_buffer.unflagged_drop[0]$_DFF_PN0_ \
         u_reorder_buffer.unflagged_drop[1]$_DFF_PN0_ \
         u_reorder_buffer.write_address[0]$_DFF_P_ \
@@ -18601,10 +18722,20 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.events[6]$_DFF_PN0_ \
         u_swap_sequencer.events[7]$_DFF_PN0_ \
         u_swap_sequencer.events[8]$_DFF_PN0_ \
+        u_swap_sequencer.fabric_reset_sync.stage1$_DFF_P_ \
+        u_swap_sequencer.fabric_reset_sync.stage2$_DFF_P_ \
         u_swap_sequencer.failed[0]$_DFF_PN0_ \
         u_swap_sequencer.failed[1]$_DFF_PN0_ \
         u_swap_sequencer.failed[2]$_DFF_PN0_ \
         u_swap_sequencer.failed[3]$_DFF_PN0_ \
+        u_swap_sequencer.failed_record[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record_count[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record_count[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record_count[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record_count[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record_count[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.failed_record_count[5]$_DFFE_PN0P_ \
         u_swap_sequencer.flag_next[0]$_DFFE_PN0P_ \
         u_swap_sequencer.flag_next[1]$_DFFE_PN0P_ \
         u_swap_sequencer.init_wait[0]$_DFFE_PN0P_ \
@@ -18635,7 +18766,6 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.merge_round2$_DFFE_PN0P_ \
         u_swap_sequencer.merge_stream$_DFFE_PN0P_ \
         u_swap_sequencer.merge_transparent$_DFFE_PN0P_ \
-        u_swap_sequencer.north_frame$_DFFE_PN0P_ \
         u_swap_sequencer.north_keep$_DFF_PN0_ \
         u_swap_sequencer.north_last[0]$_DFFE_PN0P_ \
         u_swap_sequencer.north_last[10]$_DFFE_PN0P_ \
@@ -18650,15 +18780,34 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.north_last[7]$_DFFE_PN0P_ \
         u_swap_sequencer.north_last[8]$_DFFE_PN0P_ \
         u_swap_sequencer.north_last[9]$_DFFE_PN0P_ \
+        u_swap_sequencer.north_number[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.north_number[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.north_number[2]$_DFFE_PN0P_ \
         u_swap_sequencer.north_seen$_DFFE_PN0P_ \
-        u_swap_sequencer.north_seen_frame[0]$_DFF_PN0_ \
-        u_swap_sequencer.north_seen_frame[1]$_DFF_PN0_ \
-        u_swap_sequencer.north_seen_frame[2]$_DFF_PN0_ \
-        u_swap_sequencer.north_seen_frame[3]$_DFF_PN0_ \
         u_swap_sequencer.north_slot[0]$_DFF_PN1_ \
         u_swap_sequencer.north_slot[1]$_DFF_PN0_ \
         u_swap_sequencer.north_slot[2]$_DFF_PN0_ \
         u_swap_sequencer.north_slot[3]$_DFF_PN0_ \
+        u_swap_sequencer.number[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.number[1]$_SDFFE_PP0P_ \
+        u_swap_sequencer.number[2]$_SDFFE_PP0P_ \
+        u_swap_sequencer.number[3]$_SDFFE_PP0P_ \
+        u_swap_sequencer.peer_count[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[10]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[11]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[5]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[6]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[7]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[8]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_count[9]$_DFFE_PN0P_ \
+        u_swap_sequencer.peer_known[0]$_DFF_PN0_ \
+        u_swap_sequencer.peer_known[1]$_DFF_PN0_ \
+        u_swap_sequencer.peer_known[2]$_DFF_PN0_ \
+        u_swap_sequencer.peer_known[3]$_DFF_PN0_ \
         u_swap_sequencer.peer_orphan[0]$_DFF_PN0_ \
         u_swap_sequencer.peer_orphan[1]$_DFF_PN0_ \
         u_swap_sequencer.peer_orphan[2]$_DFF_PN0_ \
@@ -18667,30 +18816,41 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.pick_slot[1]$_DFF_PN0_ \
         u_swap_sequencer.pick_stale$_DFF_PN0_ \
         u_swap_sequencer.pick_valid$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[0]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[10]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[11]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[12]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[13]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[14]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[15]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[16]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[17]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[18]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[19]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[1]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[20]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[21]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[22]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[23]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[2]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[3]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[4]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[5]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[6]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[7]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[8]$_DFF_PN0_ \
-        u_swap_sequencer.retry_timer[9]$_DFF_PN0_ \
+        u_swap_sequencer.power_up_sync.stage1[0]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage1[1]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage1[2]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage1[3]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage1[4]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage2[0]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage2[1]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage2[2]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage2[3]$_DFF_P_ \
+        u_swap_sequencer.power_up_sync.stage2[4]$_DFF_P_ \
+        u_swap_sequencer.restart_held$_DFF_PN0_ \
+        u_swap_sequencer.retry_timer[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[10]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[11]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[12]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[13]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[14]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[15]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[16]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[17]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[18]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[19]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[20]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[21]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[22]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[23]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[5]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[6]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[7]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[8]$_DFFE_PN0P_ \
+        u_swap_sequencer.retry_timer[9]$_DFFE_PN0P_ \
         u_swap_sequencer.same_tile_q[0]$_DFF_PN0_ \
         u_swap_sequencer.same_tile_q[10]$_DFF_PN0_ \
         u_swap_sequencer.same_tile_q[11]$_DFF_PN0_ \
@@ -18723,14 +18883,18 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.share_p2[0]$_DFF_PN0_ \
         u_swap_sequencer.share_p2[1]$_DFF_PN1_ \
         u_swap_sequencer.share_p2[2]$_DFF_PN0_ \
+        u_swap_sequencer.slot_failed[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[5]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[6]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_failed[7]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_for_p2[0]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_for_p2[1]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_for_p2[2]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_for_p2[3]$_DFFE_PN0P_ \
-        u_swap_sequencer.slot_frame_bit[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.slot_frame_bit[1]$_DFFE_PN0P_ \
-        u_swap_sequencer.slot_frame_bit[2]$_DFFE_PN0P_ \
-        u_swap_sequencer.slot_frame_bit[3]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_id[0]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_id[10]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_id[11]$_DFFE_PN0P_ \
@@ -18783,6 +18947,18 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.slot_id[7]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_id[8]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_id[9]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[10]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[11]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[5]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[6]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[7]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[8]$_DFFE_PN0P_ \
+        u_swap_sequencer.slot_number[9]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_older[0]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_older[10]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_older[11]$_DFFE_PN0P_ \
@@ -18799,10 +18975,6 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.slot_older[7]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_older[8]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_older[9]$_DFFE_PN0P_ \
-        u_swap_sequencer.slot_seen[0]$_DFF_PN0_ \
-        u_swap_sequencer.slot_seen[1]$_DFF_PN0_ \
-        u_swap_sequencer.slot_seen[2]$_DFF_PN0_ \
-        u_swap_sequencer.slot_seen[3]$_DFF_PN0_ \
         u_swap_sequencer.slot_state[0]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_state[10]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_state[11]$_DFFE_PN0P_ \
@@ -18819,6 +18991,22 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.slot_writeback[1]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_writeback[2]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_writeback[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[5]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_known[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_known[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_offset[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_offset[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_offset[2]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_offset[3]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_offset[4]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_offset[5]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_placed[0]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_placed[1]$_DFFE_PN0P_ \
         u_swap_sequencer.tile_header[0]$_DFFE_PP_ \
         u_swap_sequencer.tile_header[10]$_DFFE_PP_ \
         u_swap_sequencer.tile_header[11]$_DFFE_PP_ \
@@ -19666,6 +19854,12 @@ set_false_path -hold -from [get_cells {\
         u_register_file.fab_reset_sync.stage1$_DFF_PN0_/D \
         u_register_file.read_receiver.req_sync.stage1$_DFF_PN0_/D \
         u_register_file.read_sender.ack_sync.stage1$_DFF_PN1_/D \
+        u_swap_sequencer.fabric_reset_sync.stage1$_DFF_P_/D \
+        u_swap_sequencer.power_up_sync.stage1[0]$_DFF_P_/D \
+        u_swap_sequencer.power_up_sync.stage1[1]$_DFF_P_/D \
+        u_swap_sequencer.power_up_sync.stage1[2]$_DFF_P_/D \
+        u_swap_sequencer.power_up_sync.stage1[3]$_DFF_P_/D \
+        u_swap_sequencer.power_up_sync.stage1[4]$_DFF_P_/D \
     }]
 
 # Elastic buffer words: the lane-clock registers are read through the read mux in clk_core, qualified by the
