@@ -399,3 +399,66 @@ froze the RTL again at 26b4045, each with a bench case in run links that fails o
      - The oldest local slot first (interface, Where requests meet).
      - documents
      - closed
+
+Cases driven through the ports of the RTL frozen at 26b4045, with inputs that the requirements and the documents
+allow, found four more defects in the restart numbers, the frame counts after a core reset and the lost-tile count.
+Each is mended in the RTL with the rule that the specification now states, and the verification section names its
+bench case.
+
+.. list-table:: Defects at the ports of the RTL frozen at 26b4045
+   :header-rows: 1
+   :widths: 5 9 27 25 22 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - U1
+     - serious
+     - Five bad link-control flits within five cycles: every restart took a new 2-bit number, also while its
+       request merged with one still queued or while the last request was unanswered. The numbers wrapped, p1's
+       answer to the first request ended the wait for the fifth and its flagged packet came in over the share.
+       With six bad flits, two requests to p2 left with the same number.
+     - A restart while a request to p is queued or unanswered sends none and takes no number. A request carries
+       the number after the last one sent, so a request that never left leaves no gap. A flag per partner, kept
+       through every reset but all six together, carries the unanswered request across a core reset. A queued
+       request is dropped when p's own request arrives. The link round trip is bounded below INIT_RETRY
+       (integration notes, Link layer).
+     - bench runs restart and links; model runs swap_double_restart and swap_outstanding
+     - closed
+   * - U2
+     - serious
+     - All six reset inputs of die 0 asserted together while its request to q was on the link: the restart
+       numbers were cleared, the new request took the old number, and q's answer to the old request let two of
+       q's packets in over the share.
+     - The restart numbers have no reset at all. All six resets together clear only the flag of U1, so the next
+       request takes the next number and the old answer is ignored.
+     - bench run links; model run swap_die_reset
+     - closed
+   * - U3
+     - serious
+     - A core reset cleared the frame counts, so the block could not tell a partner one frame ahead of the north
+       port from one a frame behind until the two showed the same frame bit. Both partners' tiles of frame 2 that
+       arrived after the reset, while the north port still brought frame 1, were released as orphans and their
+       local tiles of frame 2 merged with the transparent tile.
+     - The frame counts, each partner's placement against the north port and the north port's last tile ID are kept
+       through a core reset and cleared, with the restart numbers, only while every reset input is asserted, as at
+       power-up. A first north tile after the reset with the kept frame bit that is tile 0 or below the last ID
+       starts a later frame, and the partners are then placed again by frame bit, so a render target that leaves out
+       frames across the reset does not leave the north port's count behind. The north port counts as past a tile of
+       its own frame only for tiles taken since the last core reset, since the render target may send a cut tile once
+       more (specification, Status words and lost tiles).
+     - bench run frames: a core reset while both partners' first tiles of frame 2 wait and the north port still
+       brings frame 1
+     - closed
+   * - U4
+     - minor
+     - A partner packet that failed its CRC-32 while its local tile was stored and the merge idle: the operand was
+       marked lost a cycle after the slot release and failed two cycles later, so LOST_TILES and IRQ_STATUS bit 2
+       counted it as well as CRC_ERRORS.
+     - The local slot is marked failed straight from the packet's failure, in the cycle in which the lost rule
+       first sees the slot released, for every way a packet fails.
+     - bench run frames: two packets that fail their CRC-32 while the merge is idle
+     - closed

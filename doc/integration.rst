@@ -367,12 +367,11 @@ rst_fab_n     clk_fab     200 ns               the AHB slave and the fabric half
 
 The 200 ns are derived in the specification (section Minimum reset length). The longest need is 166 ns, a reset
 applied in test mode, where every crossing clears through synchronizers on the 40 ns test clocks. The resets may be
-asserted and released in any order. At power-up all of them stay asserted until every clock runs, and for 200 ns
-after. The block clears its restart numbers only while all six reset inputs are asserted together, which it takes for
-power-up: after power-up, keep at least one rst_rxK_n released whenever rst_core_n and rst_fab_n are asserted
-together, unless both partners are reset as well, because an init answer to a request from before the resets can
-still be on the link and would match a restart number that starts again at 0. Every reset is also held asserted across a change of test_mode and for 200 ns after it, because the clock
-muxes and the reset bypass switch then.
+asserted and released in any order and combination. At power-up all of them stay asserted until every clock runs,
+and for 200 ns after. The block takes all six asserted together for power-up and forgets an init request that it has
+left unanswered, so its next request takes a new restart number (see the specification, Link restart). Every reset is
+also held asserted across a change of test_mode and for 200 ns after it, because the clock muxes and the reset bypass
+switch then.
 
 A fabric reset returns CONFIG to its reset values (die 0, two slots for each partner), and the core takes them over.
 A fabric reset alone does not restart the link, because the core restarts only on the first configuration copy after
@@ -406,6 +405,12 @@ its receive side delivers the partners' traffic on this die's lanes. It must:
   and, in an init request or answer, tx_credit_restart in P[9:8]. A repeated init request carries the next
   number, not its first request's,
 * deliver the partners' link-control flits on the lanes, only between packets,
+* bring a partner's init answer back within the repeat time of the request: from an init request on the credit
+  port to the partner's answer on this die's lanes, both directions and the partner's own handling included, the
+  round trip must stay below INIT_RETRY = 4096 clk_core cycles (50.6 us), less the cycles that the request waited
+  in the credit queue (behind slot releases, or behind the first beat of a started tile while tx_ready is low). A
+  later answer finds the repeat gone out with the next restart number and never ends the wait. The bound also keeps
+  the restart numbers in flight few enough for 2 bits,
 * keep, for each receiving die, the ID and frame bit of the last tile sent to it and the number of packets sent to
   it since, and including, the last one with the restart flag, modulo 8,
 * send a status word (type 4) to a receiver within 1024 lane words after its last packet to it, and again every

@@ -316,6 +316,16 @@ may drop lt_valid between beats.
 A beat without lt_first that arrives outside a tile, and every beat after a core reset up to the next beat with
 lt_first, is dropped. lt_ready can be high while beats are dropped.
 
+After a core reset the render target may go on with the frame that it was in, sending the tile that the reset cut
+off once more or going on after it, or it may start a later frame with tile 0. The block keeps its frame count and the
+last tile ID through the reset and tells the two apart by the first tile that it takes afterwards (specification,
+section Status words and lost tiles). When the frame goes on or the next frame starts, the partners' tiles match
+their local tiles as without a reset. When the first tile shows a later frame with the kept frame bit, the partners
+are placed again by frame bit as after power-up, and a partner's stored tiles of the other frame bit are released and
+counted in LOST_TILES until the partner shows the north port's frame bit. A render target that starts its frame again
+from a lower tile is taken as starting a later frame. If it leaves out frames that the partners' render targets go
+through, its tiles can meet partner tiles of another frame and merge with them.
+
 
 East port
 =========
@@ -352,7 +362,9 @@ tx_credit}
 When several words are due, the port sends slot releases first (p1 before p2), then init answers, then init
 requests, then the credits that status words return. Each slot release is on the port within 4 clk_core cycles of
 the release. An init request leaves only while deskew is aligned, and is repeated every 4096 clk_core cycles until
-its answer arrives. A request or repeat that falls due while deskew is unaligned leaves once it has aligned.
+its answer arrives. A request or repeat that falls due while deskew is unaligned leaves once it has aligned. A link
+restart with a partner whose request is still queued or unanswered, also one sent before a core reset, sends no new
+request (see the specification, Link restart).
 
 A tile for a partner never starts on the east port while an init request or answer for that partner waits to go
 out, so every init word reaches the credit port before the first beat of the flagged packet that follows it. An init
@@ -521,8 +533,10 @@ Reset at the ports
      - tx_valid low, credit port 00 and tx_credit_restart 0 (rst_core_n)
      - init requests to p1 and p2 once the configuration copy has arrived and deskew has aligned, the request to p1
        two clk_core cycles after the later of the two (alignment is STATUS bit 4) and the request to p2 one cycle
-       later, each with the next restart number for its partner, then tiles once credit is restored. Every reset keeps
-       the restart numbers; only all six reset inputs asserted together, as at power-up, clear them
+       later, each with the next restart number for its partner, then tiles once credit is restored. No request
+       goes to a partner whose request from before the reset is still unanswered, unless all six reset inputs were
+       asserted together. The block then waits for that answer, or repeats the request 4096 cycles after the
+       restart. No reset clears the restart numbers
    * - AHB
      - hreadyout low, hresp low, no transfer taken (rst_fab_n)
      - hreadyout rises at the third rising edge of clk_fab after rst_fab_n rises, and transfers are taken from
@@ -573,7 +587,11 @@ Where requests meet
      - Ignored, since they refer to slots from before the restart.
    * - an init request from p while the block's own init request to p is unanswered
      - Handled as any request (p's slots released, an answer sent, the next packet to p flagged), and it also ends
-       the wait, whatever its restart number. p's answer that follows is ignored.
+       the wait, whatever its restart number. p's answer that follows is ignored. If our request is still in the
+       credit queue, it is dropped and only the answer goes out.
+   * - a link restart with p while the block's own init request to p is queued or unanswered
+     - No new request and no new restart number. p's slots are released and its packets dropped as for any
+       restart, and the request already out stands, with its repeat timer running on.
    * - an init answer from p that is not awaited, or that returns another restart number than the block's latest
        request to p
      - Ignored.

@@ -89,8 +89,9 @@ each new frame. The swap rules below rest on that order.
 The block counts frames modulo 8 for the north port and for each partner, one step at each change of that port's
 frame bit, and keeps the count with every local slot and every stored peer tile. A local tile therefore only matches
 a peer tile of its own frame, and a partner is known to be behind, in or ahead of an operand's frame while the two
-are less than four frames apart (four apart counts as ahead). Section Status words and lost tiles gives the rules
-that use the count and how it starts again after a core reset.
+are less than four frames apart (four apart counts as ahead). A frame of the full screen brings tiles on the north
+port and from both partners, so every port shows every change of frame. Section Status words and lost tiles gives
+the rules that use the count, and why it holds through a core reset.
 
 
 Units
@@ -373,10 +374,11 @@ packet after the restart was then lost. Starting a restart with p:
    the merge is still reading is freed when the merge has read it.
 2. The open packet from p is closed as failed.
 3. The transmit credit count for p is set to 0.
-4. The restart takes the next restart number for p. An init request with that number goes to p, and again every
-   INIT_RETRY = 4096 clk_core cycles from the restart until p answers, each repeat with the next number; the credit
-   queue can move a word on the port by a few cycles. A request goes out only while deskew is aligned. STATUS shows
-   the wait from the cycle in which the restart falls due, also while it waits for deskew to align.
+4. An init request with the next restart number goes to p, unless a request to p is still outstanding (below).
+   The request is repeated every INIT_RETRY = 4096 clk_core cycles from the restart until p answers, each repeat
+   with the next number, and the credit queue can move a word on the port by a few cycles. A request goes out only
+   while deskew is aligned. STATUS shows the wait from the cycle in which the restart falls due, also while it waits
+   for deskew to align.
 5. Packets from p are dropped until p's answer or init request has arrived, and after that until one with a good
    header carries the restart flag, whatever its outcome. A header error in that second phase starts a new restart
    with p, since the failed header may have been p's flagged packet, after which p can be left without credit to
@@ -387,22 +389,54 @@ p, closes p's open packet, drops p's packets until
 one carries the restart flag, sets its transmit credit for p to its share for p, flags its next packet to p and
 sends an init answer that returns the request's restart number. If the block was itself waiting for p's answer, the
 request ends that wait as an answer would, whatever its number, because p cleared our slots when it started its own
-restart. On an init answer that it awaits and that returns the number of its latest request to p, the block sets
-its transmit credit for p to its share for p and flags its next packet to p. Any other answer is ignored, so an
-answer to an earlier request neither ends the wait nor lets p's packets through. Credit flits from p are ignored
-while p's answer is awaited, since they refer to slots from before the restart.
+restart. A request of ours to p that is still in the credit queue then is dropped. Our answer would otherwise reach p
+first and end p's wait, p could start a flagged packet, and our request would then set p's count back to its full
+share while that packet holds one of our slots. On an init answer that it awaits and that returns the number of its
+latest request to p, the block sets its transmit credit for p to its share for p and flags its next packet to p. Any
+other answer is ignored, so an answer to an earlier request neither ends the wait nor lets p's packets through.
+Credit flits from p are ignored while p's answer is awaited, since they refer to slots from before the restart.
 
-Each partner has its own 2-bit restart number, which every request to p takes afresh: a restart's first request
-and each repeat. Two requests with p in quick succession (two core resets, a core reset and a bad link-control
-flit, or a repeat while p's answer to the first request is held on the link) would otherwise let p's answer to the
-first end the wait for the second, after p has handled the second as a new restart, and with it raise the transmit
-count above what p has free. A repeat takes its number one cycle before it falls due, and an answer to the
-earlier request is ignored from then on. A number comes round again after four requests, so four requests to p
-within one round trip would defeat it. The numbers are held in flops without reset and keep their values through
-every reset after power-up. They are cleared only while every reset input of the block is asserted (rst_core_n,
-rst_fab_n and the four rst_rxK_n, each seen through a synchronizer in clk_core), which is the power-up state: a
-core reset with a fabric reset, which the integration notes call for, must not clear them, since an answer to a
-request from before the resets can still be on the link. Packet headers do not carry the number.
+Each partner has its own 2-bit restart number. A request carries the next number after that of the last request that
+left for p, and p's answer returns it. A request that never left, because a reset or p's own request found it still in
+the credit queue, leaves no gap, so the numbers on the link follow each other by one. The numbers have no reset and
+keep their values through every reset, all six reset inputs together included. Their value after power-up does not
+matter, since p only echoes them. Packet headers do not carry the number. A repeat takes its number one cycle before
+it falls due, and an answer to the earlier request is ignored from then on.
+
+A request to p is outstanding from the restart that sends it until p's matching answer or p's own request arrives. A
+restart with p while a request is outstanding sends no request and takes no number. Steps 1 to 3 and 5 still apply
+(they change nothing then, since p's packets are already dropped), and the request already queued or sent stands,
+with its repeat timer. For example, five bad link-control flits from p2 in five cycles give one request to each
+partner, not five.
+
+The block also keeps, for each partner, a flag that is set when a request leaves on the credit port and cleared when
+p's matching answer or p's request arrives. The flag is kept through a core reset, a fabric reset and lane resets,
+alone or together, and is cleared only while all six reset inputs are asserted together (rst_core_n, rst_fab_n and
+the four rst_rxK_n, each seen through a synchronizer in clk_core), which the block takes for power-up. The restart
+after a core reset with the flag set sends no request. It waits for p's answer to the request from before the reset,
+which is the answer to our latest request, and the repeat follows INIT_RETRY cycles after the restart. A request that
+a reset caught in the credit queue never left, so the flag is clear and the restart sends a new request, with the
+number that the lost one would have carried.
+
+Waiting for that old answer is safe. p handled our request before it answered: it released every slot that our
+packets held, set its transmit count for us to its full share and flagged its next packet to us. We have dropped
+every packet from p since our restart, and we keep dropping them until the answer and then until the flagged packet,
+so none of our slots holds a packet that p sent before it handled the request. Our transmit count for p stays 0 from
+the reset until the answer, so no tile of ours reaches p in between, and our next tile to p carries the flag. If the
+answer was lost in the reset or came before the configuration copy, the repeat takes the next number and p handles
+it as a new restart.
+
+The repeat needs p's answer back within INIT_RETRY of the restart, because a later answer returns a number that the
+repeat has replaced and no wait would ever end. The integration notes therefore bound the round trip, from an init
+request on the credit port to p's answer on our lanes, below INIT_RETRY. With that bound, every answer arrives within
+one round trip of its request or never, and the requests of one wait are INIT_RETRY apart, so a wait that ends leaves
+at most one answer to it on the link, and only when p's request ended it. That answer has arrived before p's next
+request can, since p answers our request before it sends a new one of its own (its credit queue sends answers first,
+and its own wait ends no later than on our request). Between two power-ups, at most two numbers to p are therefore in
+flight: that of our latest request, and that of the request before it when p's request ended the wait before. An
+assertion of all six reset inputs on either die of the pair forgets an outstanding request, so each one within a round
+trip can add one number. 2 bits tell four numbers apart, which covers two such resets within one round trip. With a
+third, an answer from before the first could carry the number of the latest request.
 
 A core reset or an alignment loss leaves deskew unaligned, so the restart that it calls for waits until deskew has
 aligned again. Meanwhile both transmit counts are held at 0, so no tile for a partner starts, and steps 1 to 4 are
@@ -480,33 +514,90 @@ a credit.
 
 A packet that fails (section Lane packets) marks the local slot of its tile and frame as failed for that round,
 whether the slot holds the tile already or is filled later, and the operand merges with the transparent tile as soon
-as it waits for that round. CRC_ERRORS has counted the packet, so LOST_TILES does not count the operand. The block
+as it waits for that round. CRC_ERRORS has counted the packet, so LOST_TILES does not count the operand. The failed
+mark is set in the same cycle in which the release of the packet's slot first shows the operand without its peer
+tile, so a merge that starts then already takes the operand as failed. This holds for every way a packet fails: a
+CRC-32 mismatch, a wrong or missing trailer, flags out of place, and a framing error or an alignment loss inside the
+packet. The block
 keeps the latest failed packet of each partner until the north port has left that packet's frame, so that a local
 tile that comes later still finds it. If a second packet from p fails before the local tile of the first has
 arrived, that first operand is counted in LOST_TILES as well.
 
-A peer tile can also lose its local operand, when a core reset has cleared the local slots. A peer tile that is
-stored whole and not being merged is such an orphan when no local slot still wants it and the north port can no
-longer bring its operand. A round-1 tile is wanted by a local slot of the same tile ID and frame that is filling or
-waits for round 1, and a round-2 tile also by one that merges or waits in round 1 or waits for round 2. The north
-port can no longer bring the operand once it has taken a tile of the peer tile's frame with the same or a higher ID,
-or is in a later frame than the peer tile. An orphan is released with a credit and counted in LOST_TILES. Orphans go
-one at a time, in a cycle without another release and with the credit queue empty, so every release still reaches
-the credit port within 4 cycles.
+A peer tile can also lose its local operand, when a core reset has cleared the local slots. A peer tile that is stored
+whole and not being merged is such an orphan when no local slot still wants it and the north port can no longer bring
+its operand. A round-1 tile is wanted by a local slot of the same tile ID and frame that is filling or waits for round
+1, and a round-2 tile also by one that merges or waits in round 1 or waits for round 2. The north port can no longer
+bring the operand once it is in a later frame than the peer tile, or once it has taken a tile of the peer tile's frame
+with the same or a higher ID since the last core reset. The render target may send the tile that a core reset cut off
+once more, so a tile taken before the reset does not count. An orphan is released with a credit and counted in
+LOST_TILES. Orphans go one at a time, in a cycle without another release and with the credit queue empty, so every
+release still reaches the credit port within 4 cycles.
 
-A core reset clears the frame counts, and the block then does not know how each partner's frames stand against the
+A core reset keeps the frame counts of the north port and of both partners, how each partner's count stands against
+the north port's, and the ID of the last tile that the north port took. The north port takes no tile while the core
+is in reset. After it the render target either goes on with the frame that it was in, from the tile that the reset
+cut off or the one after it, or starts a later frame. Every frame brings all 5,120 tiles in ascending order, so a
+later frame starts with tile 0. The block tells the two apart by the first tile that the north port takes after the
+reset:
+
+* a tile with the other frame bit than the kept count is the next frame, and the count steps on by one;
+* a tile with the kept frame bit is a later frame, an even number of frames on, when it is tile 0 or its ID is
+  below the last one taken;
+* any other tile goes on with the kept frame (an equal ID is the cut tile sent again).
+
+For a later frame the block drops both partners' placements and places them again by frame bit, as after power-up
+(below). The counts themselves stay, since only their differences are used and the stored peer tiles carry counts of
+the same sequence.
+
+A partner may move on meanwhile, and its count steps on with the frame bit of its first packet header or status word
+after the reset. No change of frame passes unseen in that time. Each packet that p sends takes one of p's credits,
+and a credit goes back to p only for a packet whose header, or a later status word from p, the block has seen, so p
+sends at most its share of packets between the last one that the block saw before the reset and our init request.
+After the request p's packets are seen again, by their headers or by p's status words. Two changes of frame could
+hide among those packets only if a whole frame held fewer of p's tiles for this die than p's share, and a frame of the
+full screen holds 2,560 tiles from p1 and 1,280 from p2. When the render target goes on with its frame or starts the
+next one, the rules after a core reset are therefore those without a reset: a partner's tile of a later frame than
+the north port's is kept until its local tile comes, and one of an earlier frame is an orphan.
+
+For example, die 0 is reset while its north port still brings frame 1 and both partners have sent their first tiles of
+frame 2. The reset clears those tiles. The partners' next tiles of frame 2 are kept until the north port brings frame 2
+and merge with their local tiles, while the local tiles whose peer tiles the reset cleared merge with the transparent
+tile, since the partners have sent higher IDs of frame 2. Had the render target instead left out the rest of frame 1 and
+started frame 2, its tile 0 would show the other frame bit, the count would step on to frame 2 and the same tiles would
+match. In another case die 0 is reset after the last tile of frame 0, its render target leaves out frame 1 and starts
+frame 2 with tile 0, and p2 sends a tile of frame 1. Tile 0 has the kept frame bit, so p2 is placed again by frame bit:
+its tile of frame 1 is released as an orphan and counted in LOST_TILES, and its tiles of frame 2 match. Had p2 held back
+its last tile of frame 0 and sent it after the reset, with that tile's local operand cleared, it would be released as an
+orphan once the north port has taken a tile after the reset. And had die 0 been reset with tile T, the last of frame 0,
+still to come on the north port, while its partners lost T on the link and went on to frame 1, their first status words
+after the reset would show frame 1, and T would merge with the transparent tile as soon as it is stored.
+
+The first tile cannot tell every case apart, and we made the guesses that can go wrong cost tiles rather than merge
+across frames:
+
+* The cut tile 0 sent again is taken as a later frame. Nothing is lost, because at the first tile of a frame no
+  partner can be a frame ahead of the north port.
+* A render target that starts its frame again from a lower tile is taken as a later frame. The partners are then
+  placed in that frame by frame bit, and the tiles that they had already sent below the restart merge with the
+  transparent tile, flagged and counted in LOST_TILES.
+* A later frame that is an odd number of frames on, three or more, is taken as the next frame. The counts stay right
+  against the partners as long as the partners' render targets have moved on by the same number, because each
+  partner's count then steps once as well.
+
+A partner two or more frames away from the render target's new frame cannot be told from one in that frame or one
+frame off, since neither its frame bit nor its count shows a frame that it has not gone through. Its tiles then merge
+with local tiles of another frame whatever rule is used, because the power-up placement would match them by the same
+bit. This happens only when this die's render target leaves out frames that the partners' render targets go through.
+
+The counts are cleared only while every reset input of the block is asserted, as at power-up, and so are the
+restart numbers (section Link restart). The block then does not know how each partner's frames stand against the
 north port's. It places a partner's count against the north port's in the first cycle in which the two show the same
 frame bit, the partner by a packet header or a status word, and takes them to be in the same frame from then on.
 Until then the partner is one frame behind or one ahead, and the block cannot tell which. A peer tile matches a local
 slot of the same tile ID and frame bit. A stored tile of the partner with the other frame bit than the north port's
 is an orphan unless a local slot wants it, because holding it could keep the partner's slots for good. A local
 operand of the other frame bit than the partner's waits, since the partner may be behind, but it is lost once it
-holds up the north port, that is when a local tile to be kept finds no free slot. As an example, die 0 leaves a core
-reset with tile T, the last of frame 0, still to come on the north port, while its partners lost T on the link and
-have gone on to frame 1. When the north port moves on to frame 1, the partners are placed in frame 1, so T merges
-with the transparent tile and is counted in LOST_TILES. Had p2 instead held back its last tile of frame 0 and sent it
-after the reset, while the north port brings frame 1, that tile would be released as an orphan with a credit, and the
-operands of frame 1 wait for p2's tiles of frame 1.
+holds up the north port, that is when a local tile to be kept finds no free slot.
 
 The status word is what closes a gap at the end of a frame. If the header of the last tile before a static page
 fails, no later packet from p arrives to show the gap, but p's status word reports the last ID and count, so the
@@ -569,22 +660,22 @@ assertion as well as in release. No port takes a transfer while the logic behind
        other lanes, the core and the fabric keep running.
    * - rst_core_n
      - Clears everything on clk_core at once: every slot of both stores (the SRAM contents become meaningless), every
-       credit count, the frame counts, the merge, the counters and the core copy of the configuration, but not the
-       restart numbers (section Link restart). lt_ready, tx_valid and the credit port go low. The lane half of every
-       elastic buffer and the fabric half of every register handshake are cleared through their synchronizers. Core
-       registers answer ERROR and fabric registers keep working. After the release the core takes a fresh
-       configuration copy, starts a link restart with both partners once deskew has aligned and drops north beats
-       until one carries lt_first.
+       credit count, the merge, the counters and the core copy of the configuration, but not the frame counts and
+       the north port's last tile ID (section Status words and lost tiles), the restart numbers or the flag of an
+       unanswered init request (section Link restart). lt_ready, tx_valid and the credit port go low. The lane half
+       of every elastic buffer and the fabric half of every register handshake are cleared through their
+       synchronizers. Core registers answer ERROR and fabric registers keep working. After the release the core
+       takes a fresh configuration copy, starts a link restart with both partners once deskew has aligned and drops
+       north beats until one carries lt_first.
    * - rst_fab_n
      - Clears the AHB slave and the fabric half of the register file at once: CONFIG, IRQ_STATUS and IRQ_ENABLE
        return to their reset values and ahb_irq falls. ahb_hreadyout stays low until the slave is out of reset, so
        that a transfer offered meanwhile waits (see the interface). The core half of each handshake is cleared
        through its synchronizer. The core marks its configuration copy as stale and takes no new north tile until a
        fresh copy arrives after the release. Until then it keeps the old values whole, and the fresh copy holds the
-       reset values. The counters keep their values and the link is not restarted. The restart numbers are kept,
-       as through every reset but the assertion of all of them together (section Link restart). Because CONFIG
-       returns to die 0
-       and 2 and 2 slots, a fabric reset on a running die with another configuration must go with a core reset (see
+       reset values. The counters keep their values and the link is not restarted. The restart numbers and the flag
+       of an unanswered init request are kept (section Link restart). Because CONFIG returns to die 0 and 2 and 2
+       slots, a fabric reset on a running die with another configuration must go with a core reset (see
        the integration notes).
 
 Minimum reset length
@@ -1258,35 +1349,46 @@ ahb           Reset values, every register, every ERROR case, a core-register re
               each cycle of a CONFIG write, a share sum above 4, the interrupt.
 restart       Link restarts: a partner late at power-up, a lost answer and the repeated request, a restart from
               the partner's side, a core reset while a partner holds our credits, bad link-control flits, an
-              answer nobody waits for, orphan peer tiles after a core reset, and one case for each rule that
-              the protocol models produced: a status word while packets are dropped, a flagged packet ahead of
-              the init answer, the packet count from the restart flag, and an init request taken as the answer.
-              A partner's init request among slot releases for the other partner while a forwarded tile waits
-              for credit, swept over 0 to 10 idle words, and an answer that arrives as the repeated request
-              is queued: the init word leaves before the flagged tile's first beat. A partner's init request
-              decoded in the very cycle in which our repeated request to it is queued, with the other
-              partner's request in the next lane word, so that the repeat waits behind two answers and the
-              forwarded tile behind the repeat. A status word with the other frame bit while packets are
-              dropped loses the waiting local tile.
+              answer nobody waits for, orphan peer tiles after a core reset, and one case for each rule that the
+              protocol models produced: a status word while packets are dropped, a flagged packet ahead of the
+              init answer, the packet count from the restart flag, and an init request taken as the answer. A
+              partner's init request among slot releases for the other partner while a forwarded tile waits for
+              credit, swept over 0 to 10 idle words, and an answer that arrives as the repeated request is
+              queued: the init word leaves before the flagged tile's first beat. A partner's init request
+              decoded in the very cycle in which our repeated request to it falls due, with the other partner's
+              request in the next lane word: the queued repeat is dropped, no request follows our answer, the
+              partner's flagged packet is taken and our next request carries the following restart number. A
+              partner's second init request one idle word after its first while a forward for it waits for
+              credit. A status word with the other frame bit while packets are dropped loses the waiting local
+              tile.
 links         The link layer against restarts: an init request decoded as the merge of that partner's slot
               starts, a credit flit with different codes on its lanes, four lane resets and one lane reset
               across markers, core resets with markers every 8 to 80 words and skewed lanes, tiles that have
               started when an init word for their partner is due (forwards, a streaming and a stored result),
               a header error on a partner's flagged first packet, a core reset on a clean link with every
               packet after our requests counted, and two restarts of one partner in quick succession
-              (``restart_twice``).
+              (``restart_twice``). A second restart, or a core and fabric reset, while our request to a
+              partner is unanswered sends it no new request, and the answer to the request that stands ends
+              the wait. Bursts of bad link-control flits with 150 cycles of link each way (five in a row amid
+              traffic, and one, an idle word and four more, so that partner 2's requests wait behind partner
+              1's), and all six resets together while a partner's answer to our request from before them is
+              on its way: no answer to an earlier request may end the wait for a later one, and no partner
+              is sent or holds more than its share.
 capture       Test mode with the scan clocks at 40 ns and scan_en low, resets through the bypass, tiles in test
               mode, and the return to functional mode with the resets held across the change.
 frames        The frame bit, with frames that reuse tile IDs. Partner 2's frame-0 tiles fail (by its restart or
               their CRC-32) while their local tiles wait for round 1, or before the local tile comes in, and
               partner 2 moves on to frame 1. Partner 1 loses its last four kept tiles of a frame, or its last
               one, and moves on before their local tiles come in. A core reset clears the partners' tiles for
-              the last kept tile of a frame before its local tile comes in. A peer tile arrives after a core
-              reset cleared its local tile (shares 3 and 1, and 2 and 2). A tile is lost two frames after it
-              failed. After a core reset partner 2's first tile is an orphan of the frame before the north port's,
-              and partner 2 then crosses four frames. Each lost or failed operand merges with
-              the transparent tile, LOST_TILES counts the losses and orphans, and partner 2 gets every round-1
-              result of a frame before any of the next.
+              the last kept tile of a frame before its local tile comes in, and their tiles of the next frame
+              stored meanwhile wait for their local tiles. A peer tile arrives after a core reset cleared its
+              local tile (shares 3 and 1, and 2 and 2). A tile is lost two frames after it failed. After a core
+              reset partner 2's first tile is an orphan of the frame before the north port's, and partner 2 then
+              crosses four frames. After a core reset alone the partners' tiles of the next frame wait for their
+              local tiles while the north port finishes its frame. Each lost or failed operand merges with the
+              transparent tile, LOST_TILES counts the losses and orphans but not the operand of a packet that
+              failed its CRC-32 while the merge was idle, and partner 2 gets every round-1 result of a frame
+              before any of the next.
 ============  ==================================================================================================
 
 The tile_cycles figure is MERGE_BUSY / TILES_MERGED, rounded up. An idle merge starts in the very cycle in which
@@ -1304,7 +1406,8 @@ credit, and that no tile for a partner starts while an init word for that partne
 The bench holds the first beat of every flagged tile on tx_valid at least 3 cycles after the last init word for its
 partner on the credit port, because the tile may start only once the word is on the port and its first beat takes 3
 cycles or more from the start. On the RTL from before the interlock above, ``make init-order-fault`` shows the check
-failing in the restart case that meets our repeated request: the first beat comes 2 cycles after the repeat.
+failing in the restart case with the partner's second init request: the first beat comes 2 cycles after the second
+answer.
 
 The sign-off bench sees only the ports, so the SRAM port check (``make sram-ports``) runs every bench run again with a
 monitor on the pins of each SRAM macro. A read port may be enabled only while a kept local tile is stored whole and
@@ -1313,12 +1416,15 @@ its merge result has not left the east port in full, and a write port also withi
 enable held at 1, the survivor of the mutant runs below, the idle run fails in its first cycles
 (``make sram-ports-fault``).
 
-The mutant runs of ``signoff run`` catch 30 of 30 mutants over all modules and 19 of 20 in control logic. The one
-survivor holds the tile store's local read enable at 1. Its extra reads never write the array, both readers sample
-the read data only three cycles after a real read, and the stored flags that the extra reads clear feed only the
-pair clock-gate enable, which the stuck enable keeps on, so the mutant changes power and nothing at the ports. The
-sign-off bench therefore cannot catch it, and the SRAM port check above does. An earlier draw also left a lane
-receiver's load enable inverted, whose extra loads rewrite the value already held.
+The mutant runs of ``signoff run`` catch 28 of 30 mutants over all modules and 18 of 20 in control logic. Four
+survive. Mutant 97 holds the tile store's local read enable at 1. Its extra reads never write the array, both readers
+sample the read data only three cycles after a real read, and the stored flags that the extra reads clear feed only
+the pair clock-gate enable, which the stuck enable keeps on, so the mutant changes power and nothing at the ports.
+The sign-off bench therefore cannot catch it, and the SRAM port check above does. Mutant 95 puts the deskew trial's
+wait counter one step off, which needs a lane that stalls within a trial. Mutant 12 holds the deskew search's wait
+counter below 8; a hand-made copy of it fails the lane-reset cases of run links, and why the sign-off counts it a
+survivor is not known. Mutant 27 inverts whether partner 2 has been heard from since the last core reset in its
+frame-count update; no bench case has been found that shows it.
 
 Protocol models
 ---------------
@@ -1326,22 +1432,28 @@ Protocol models
 The swap and credit protocol was model-checked in Murphi before its RTL was written. ``model/swap_messages.m``
 models the messages between two pairs of dies, in which a message that a state does not expect is an error.
 ``model/reorder_pipeline.m`` models the reorder buffer, tile store and sequencer of one die cycle by cycle, with
-their tables. ``make model`` runs six configurations with rumur on 4 threads, outside CI:
+their tables. ``make model`` runs eight configurations with rumur on 4 threads, outside CI:
 
 ===================  ====================================================================  ==========  ======
 run                  size                                                                  states      time
 ===================  ====================================================================  ==========  ======
-swap_fault_free      messages, 4 tiles, shares 1 and 1, no faults                          535,702     57 s
-swap_core_reset      messages, 2 tiles, shares 1 and 1, one core reset of die 0 at any     5,122,460   106 s
+swap_fault_free      messages, 4 tiles, shares 1 and 1, no faults                          535,702     79 s
+swap_core_reset      messages, 2 tiles, shares 1 and 1, one core reset of die 0 at any     5,122,460   158 s
                      point
-swap_double_restart  messages, 1 tile, shares 1 and 1, two core resets and one bad         7,515,554   130 s
+swap_double_restart  messages, 1 tile, shares 1 and 1, two core resets and one bad         15,039,774  336 s
                      link-control flit or framing error on die 0, each at any point
-swap_packet_errors   messages, 2 tiles, shares 1 and 1, one header error and one CRC       3,998,964   85 s
+swap_packet_errors   messages, 2 tiles, shares 1 and 1, one header error and one CRC       3,998,964   128 s
                      error in packets to die 0
-swap_framing_error   messages, 2 tiles, shares 1 and 1, one bad link-control flit or       6,464,236   163 s
+swap_framing_error   messages, 2 tiles, shares 1 and 1, one bad link-control flit or       6,464,236   182 s
                      framing error between packets to die 0, on a packet as well
-reorder_pipeline     pipeline, 2 pairs a tile, 3 merges, 1 CRC failure                     443,820     201 s
+swap_die_reset       messages, 1 tile, shares 1 and 1, one core reset, one die reset and   21,070,252  482 s
+                     one bad link-control flit or framing error on die 0
+swap_outstanding     as swap_double_restart, with 1-bit restart numbers                    13,036,842  282 s
+reorder_pipeline     pipeline, 2 pairs a tile, 3 merges, 1 CRC failure                     443,820     248 s
 ===================  ====================================================================  ==========  ======
+
+The times are from one ``make model`` on the shared build machine while a layout run held 4 other threads. The
+outstanding rule doubled the states of swap_double_restart, which has a restart while a request is out.
 
 The message model checks ownership (no transmit credit above its share, no source holding more slots than its
 share, no tile started without credit, the local store within its slots), data (each final tile once, on its own
@@ -1358,28 +1470,31 @@ models leave out:
 
 * Message model: one frame, of 1, 2 or 4 tiles, with shares of 1 and 1. A tile to a partner leaves the east port at
   once. Faults hit die 0 alone in the fault runs, and there is at most one fault of each kind, apart from
-  swap_double_restart, which injects two core resets and one bad link-control flit on die 0. Status words are sent
-  only after a fault, when the link pauses for want of credit or the sender moves to the next frame, and once more
-  after an init request from the receiver. An init request is repeated only when neither it nor its answer is on the
-  link, which a channel that loses nothing never allows in these runs. The repeat and its number (REPEAT_TAKES_NUMBER
-  = 1) are therefore left to the bench, and so is the answer held behind a started tile past a repeat. Restart numbers
-  do not wrap in these runs, and they start at 0 in the initial state, as the power-up clear is not modelled. The
-  restart with p alone on a dropped unflagged packet is not modelled. An init word enters the channel when the block
-  sends it and a tile when it starts, so neither the wait of an init word behind slot releases in the credit queue,
-  during which a flagged tile could overtake it, nor a started tile whose first beat has not yet left when an init
-  word is queued is modelled. The RTL closes both gaps with the two holds described in section Link restart. The bad
-  link-control flit stands for a framing error between packets as well (FRAMING_RESTARTS = 1), so it may take the
-  place of a packet, which is then lost. The channel loses nothing, so the wait of a restart for deskew alignment
-  (section Link restart) is not modelled. That wait is what lets the lanes stand for such a channel after a core reset
-  or an alignment loss.
+  swap_double_restart and swap_outstanding, which inject two core resets and one bad link-control flit on die 0. A
+  die reset is a core reset that also forgets the unanswered request. Status words are sent only after a fault, when
+  the link pauses for want of credit or the sender moves to the next frame, and once more after an init request from
+  the receiver. An init request is repeated only when neither it nor its answer is on the link, which a channel that
+  loses nothing never allows in these runs. The repeat and its number (REPEAT_TAKES_NUMBER = 1) are therefore left to
+  the bench, and so is the answer held behind a started tile past a repeat. For the same reason the answer to a
+  request from before a core reset always arrives, and the repeat that replaces a lost one is not modelled. Restart
+  numbers start at 0, which stands for any start value, since they are only compared with their echoes. The restart
+  with p alone on a dropped unflagged packet is not modelled. An init word enters the channel when the block sends it
+  and a tile when it starts, so neither the wait of an init word behind slot releases in the credit queue, during
+  which a flagged tile could overtake it, nor a started tile whose first beat has not yet left when an init word is
+  queued is modelled. The RTL closes both gaps with the two holds described in section Link restart. Nor is a request
+  that p's own request finds still in the queue, which the RTL drops, so in the model a request never follows our
+  answer. The bad link-control flit stands for a framing error between packets as well (FRAMING_RESTARTS = 1), so it
+  may take the place of a packet, which is then lost. The channel loses nothing, so the wait of a restart for deskew
+  alignment (section Link restart) is not modelled. That wait is what lets the lanes stand for such a channel after a
+  core reset or an alignment loss.
 * Pipeline model: 2 pairs a tile instead of 128, a fixed workload of three merges (tile 0 kept in round 1, tile 2
   for p2, tile 0 final), and an east port of three beats (output register and a two-entry skid buffer). A streaming
   tile that east cannot take continues by write-back there, whereas the RTL stalls the merge (section Memories), so
   the stall is not covered.
 * Frames: the message model has one frame, so it has no frame counts. Its rules are those of section Status words
   and lost tiles within a frame, where a partner that has moved on to the next frame loses every operand that still
-  waits for it, and a failed peer tile is kept per tile. The counts, their wrap and their placement after a core
-  reset are not modelled.
+  waits for it, and a failed peer tile is kept per tile. The counts, their wrap, their placement after power-up
+  and their keeping through a core reset are not modelled.
 
 The counterexamples against the plan's first wording produced the rules below. Each rule has a constant in the
 message model that selects it.
@@ -1422,11 +1537,15 @@ message model that selects it.
    * - A header error while a partner's packets are dropped after its answer or request restarts the link with
        that partner (HEADER_ERROR_RESTART).
      - As specified, with every partner in that phase restarted, since the header does not name its source.
+   * - A restart while our request to p is unanswered sends no request and takes no number, also after a core
+       reset, and only a die reset forgets the request (OUTSTANDING_HOLDS).
+     - As specified (section Link restart). The flag of a sent request has no core reset. Bench runs links and
+       restart.
 
 The double restart was the last of these counterexamples. The other configurations have at most one restart per die, so
 they do not reach it. With CORE_RESETS set to 2 (2 tiles, shares 1 and 1) rumur found it after 52,165 states, in 15 rule
 firings. The message model now carries the restart number (NUMBERED_ANSWERS = 1), and run swap_double_restart checks it
-with two core resets and one bad link-control flit on die 0. The run has one tile, so that it stays under five minutes.
+with two core resets and one bad link-control flit on die 0. The run has one tile, so that it stays at a few minutes.
 With the first wording (NUMBERED_ANSWERS = 0) the same run fails with "credit above the share" after 40,599 states, on a
 trace of 12 rule firings like the one above. The 2-tile configuration that found the case passes with the number as
 well, but took 1,358 s and 19 GB for 57,915,516 states on the shared build machine, so it was run once and is not
@@ -1434,6 +1553,16 @@ part of ``make model``. That run first ended in a stuck state. Two core resets h
 status word that told it a partner tile was sent, and its local tile waited for that tile for good. The link layer
 repeats status words while the link pauses, so the model now lets the partner send them again after an init request.
 That closes a gap in the model and adds no rule.
+
+A burst of restarts within one round trip defeated the number in the RTL frozen at 26b4045, which took a new number
+on every restart. The message model now holds the request that is out (OUTSTANDING_HOLDS = 1), and run
+swap_outstanding checks the double restart with 1-bit numbers. It passes, since with the rule die 0 never has two
+unanswered numbers at once in these runs, in which the partners do not restart on their own. With OUTSTANDING_HOLDS
+= 0 the same run fails with "credit above the share" after 322,841 states, on a trace of 16 rule firings: the answer
+to the request of the first core reset ends the wait after the second one, two requests later. The double restart with
+a die reset in place of one core reset (swap_die_reset) passes with 2-bit numbers. The wrap after three die resets
+within one round trip (section Link restart) needs more faults than a run of a few minutes can hold, and is not
+modelled.
 
 The bench case ``restart_twice`` drives that trace through the ports, with this block as die 1, the die that is
 never reset. Die 0 sends two init requests on the lanes with two restart numbers. Our first answer returns the first

@@ -7,7 +7,7 @@ MODEL_CC := cc -O2 -mcx16
 
 # run name, source model, constant overrides
 MODEL_RUNS := swap_fault_free swap_core_reset swap_double_restart swap_packet_errors swap_framing_error \
-    reorder_pipeline
+    swap_die_reset swap_outstanding reorder_pipeline
 
 swap_fault_free_SOURCE := swap_messages
 swap_fault_free_CONSTANTS := TILES=4 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=0 HEADER_ERRORS=0 CRC_ERRORS=0 \
@@ -31,6 +31,18 @@ swap_packet_errors_CONSTANTS := TILES=2 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=0 HEAD
 swap_framing_error_SOURCE := swap_messages
 swap_framing_error_CONSTANTS := TILES=2 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=0 CONTROL_ERRORS=1 HEADER_ERRORS=0 \
     CRC_ERRORS=0 FAULT_DIE=0 CHECK_LIVENESS=0 PEER_TILES_HOLD_EAST=0
+
+# A die reset forgets the unanswered request, so the next request takes a new number while the old answer may still
+# be on the link
+swap_die_reset_SOURCE := swap_messages
+swap_die_reset_CONSTANTS := TILES=1 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=1 DIE_RESETS=1 CONTROL_ERRORS=1 \
+    HEADER_ERRORS=0 CRC_ERRORS=0 FAULT_DIE=0 CHECK_LIVENESS=0 PEER_TILES_HOLD_EAST=0
+
+# The double restart with 1-bit numbers. The partners never restart here, so with the outstanding rule die 0 has one
+# number in flight at a time; with OUTSTANDING_HOLDS=0 this run fails
+swap_outstanding_SOURCE := swap_messages
+swap_outstanding_CONSTANTS := TILES=1 SHARE_R1=1 SHARE_R2=1 CORE_RESETS=2 CONTROL_ERRORS=1 HEADER_ERRORS=0 \
+    CRC_ERRORS=0 FAULT_DIE=0 CHECK_LIVENESS=0 PEER_TILES_HOLD_EAST=0 RESTART_NUMBERS=2
 
 reorder_pipeline_SOURCE := reorder_pipeline
 reorder_pipeline_CONSTANTS :=

@@ -10,6 +10,7 @@ const
 
   -- fault budget over the whole run
   CORE_RESETS: 1;
+  DIE_RESETS: 0;                -- all six reset inputs together: a core reset that also forgets the request out
   HEADER_ERRORS: 1;
   CRC_ERRORS: 1;
   CONTROL_ERRORS: 0;
@@ -30,6 +31,8 @@ const
                               -- restarts the link with that peer
   REPEAT_TAKES_NUMBER: 1;     -- a repeated init request takes the next number, so an answer to the request before
                               -- it no longer ends the wait
+  OUTSTANDING_HOLDS: 1;       -- a restart while our request to p is unanswered sends no request and takes no
+                              -- number, also across a core reset
   FRAMING_RESTARTS: 1;        -- a flit between packets whose lanes disagree restarts both links, and may have been
                               -- a header, whose packet is then lost
 
@@ -103,7 +106,8 @@ type
     count: count_t;
     status_due: boolean;
     next_frame_sent: boolean;
-    number: number_t;           -- number of our latest restart with the peer; a core reset keeps it
+    number: number_t;           -- number of our latest request to the peer; no reset clears it
+    outstanding: boolean;       -- that request is unanswered; only a die reset clears it
   end;
 
   east_port: record
@@ -131,8 +135,9 @@ var
   dies: array [die_t] of die_state;
   links: array [die_t] of array [link_t] of channel;   -- from die d to its partner on link k
   finals: array [tile_t] of final_state;
-  resets_seen: array [die_t] of 0..CORE_RESETS;
+  resets_seen: array [die_t] of 0..CORE_RESETS+DIE_RESETS;
   resets_left: 0..CORE_RESETS;
+  die_resets_left: 0..DIE_RESETS;
   header_errors_left: 0..HEADER_ERRORS;
   crc_errors_left: 0..CRC_ERRORS;
   control_errors_left: 0..CONTROL_ERRORS;
@@ -246,13 +251,22 @@ begin
   push(links[d][k], m);
 end;
 
--- a new restart with the peer takes the next number, and its request carries it
+-- a new request to the peer takes the next number and carries it
 procedure send_request(d: die_t; k: link_t);
 begin
   alias x: dies[d].transmit[k] do
     x.number := (x.number + 1) % RESTART_NUMBERS;
+    x.outstanding := true;
     send_init(d, k, InitRequest, x.number);
   endalias;
+end;
+
+-- the request of a restart, unless one is still unanswered, whose answer then ends the wait
+procedure restart_request(d: die_t; k: link_t);
+begin
+  if OUTSTANDING_HOLDS = 0 | !dies[d].transmit[k].outstanding then
+    send_request(d, k);
+  endif;
 end;
 
 function has_room(d: die_t; k: link_t): boolean;
@@ -376,7 +390,7 @@ begin
       s.transmit[k].count := 0;
     endif;
     s.transmit[k].status_due := false;
-    send_request(d, k);
+    restart_request(d, k);
   endalias;
 end;
 
@@ -581,7 +595,7 @@ begin
   endalias;
 end;
 
-procedure reset_die(d: die_t);
+procedure reset_die(d: die_t; forget: boolean);
 begin
   alias s: dies[d] do
     for t: tile_t do
@@ -611,7 +625,10 @@ begin
     for k: link_t do
       clear_receive(s.receive[k]);
       clear_transmit(s.transmit[k]);
-      send_request(d, k);
+      if forget then
+        s.transmit[k].outstanding := false;
+      endif;
+      restart_request(d, k);
     endfor;
     s.east.busy := false;
     undefine s.east.destination;
@@ -660,7 +677,9 @@ begin
       clear_transmit(dies[d].transmit[k]);
       dies[d].transmit[k].credit := share(k);
       dies[d].transmit[k].waiting := false;
+      -- any start value serves, since numbers are only compared with their echoes
       dies[d].transmit[k].number := 0;
+      dies[d].transmit[k].outstanding := false;
       links[d][k].length := 0;
       undefine links[d][k].entry;
     endfor;
@@ -676,6 +695,7 @@ begin
     finals[t] := NoFinal;
   endfor;
   resets_left := CORE_RESETS;
+  die_resets_left := DIE_RESETS;
   header_errors_left := HEADER_ERRORS;
   crc_errors_left := CRC_ERRORS;
   control_errors_left := CONTROL_ERRORS;
@@ -856,6 +876,7 @@ ruleset d: die_t do
           r.count := 0;
           if x.waiting & REQUEST_ENDS_WAIT = 1 then
             x.waiting := false;
+            x.outstanding := false;
           endif;
           x.credit := share(k);
           x.flag_next := true;
@@ -875,6 +896,7 @@ ruleset d: die_t do
             endif;
             if x.waiting then
               x.waiting := false;
+              x.outstanding := false;
               x.credit := share(k);
               x.flag_next := true;
               if COUNT_FROM_FLAG = 0 then
@@ -968,14 +990,24 @@ ruleset d: die_t do
     resets_left := resets_left - 1;
     fault_seen := true;
     resets_seen[d] := resets_seen[d] + 1;
-    reset_die(d);
+    reset_die(d, false);
+  end;
+
+  rule "die reset"
+    (FAULT_DIE = 4 | FAULT_DIE = d) & faults_enabled & die_resets_left > 0
+  ==>
+  begin
+    die_resets_left := die_resets_left - 1;
+    fault_seen := true;
+    resets_seen[d] := resets_seen[d] + 1;
+    reset_die(d, true);
   end;
 endruleset;
 
 -- from any state the faults may stop, and the frame must then complete on its own
 rule "no more faults"
   faults_enabled
-  & resets_left + header_errors_left + crc_errors_left + control_errors_left > 0
+  & resets_left + die_resets_left + header_errors_left + crc_errors_left + control_errors_left > 0
 ==>
 begin
   faults_enabled := false;
@@ -1007,7 +1039,7 @@ invariant "every final tile leaves unless its die was reset"
     forall t: tile_t do finals[t] != NoFinal | resets_seen[owner(t)] > 0 endforall;
 
 invariant "a fault-free run gives only whole finals"
-  (all_done() & resets_left = CORE_RESETS & header_errors_left = HEADER_ERRORS
+  (all_done() & resets_left = CORE_RESETS & die_resets_left = DIE_RESETS & header_errors_left = HEADER_ERRORS
    & crc_errors_left = CRC_ERRORS & control_errors_left = CONTROL_ERRORS) ->
     forall t: tile_t do finals[t] = GoodFinal endforall;
 
@@ -1018,5 +1050,5 @@ cover "stored result for p2" PEER_TILES_HOLD_EAST = 0 & TILES <= 2 | exists d: d
 cover "stored final" PEER_TILES_HOLD_EAST = 0 | exists d: die_t do exists t: tile_t do dies[d].local[t].state = ToDisplay endexists endexists;
 cover "credit exhausted" exists d: die_t do exists k: link_t do dies[d].transmit[k].credit = 0 & !dies[d].transmit[k].waiting endexists endexists;
 cover "flagged final"
-  CORE_RESETS + HEADER_ERRORS + CRC_ERRORS + CONTROL_ERRORS = 0
+  CORE_RESETS + DIE_RESETS + HEADER_ERRORS + CRC_ERRORS + CONTROL_ERRORS = 0
   | exists t: tile_t do finals[t] = FlaggedFinal endexists;

@@ -329,6 +329,7 @@ module coltsfoot_cmp #(
     logic [1:0]   send_init_request;
     logic [1:0]   send_init_answer;
     logic [3:0]   restart_number;
+    logic [1:0]   request_taken;
     logic [1:0]   tile_pending;
     logic         peer_merge_start;
     logic [1:0]   peer_merge_slot;
@@ -380,6 +381,7 @@ module coltsfoot_cmp #(
         .send_init_request (send_init_request),
         .send_init_answer  (send_init_answer),
         .restart_number    (restart_number),
+        .request_taken     (request_taken),
         .tile_pending      (tile_pending),
         .merge_start       (peer_merge_start),
         .merge_start_slot  (peer_merge_slot),
@@ -570,6 +572,7 @@ module coltsfoot_cmp #(
         .send_init_request        (send_init_request),
         .send_init_answer         (send_init_answer),
         .restart_number           (restart_number),
+        .request_taken            (request_taken),
         .peer_merge_start         (peer_merge_start),
         .peer_merge_slot          (peer_merge_slot),
         .peer_release             (peer_release),

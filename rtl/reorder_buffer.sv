@@ -30,6 +30,7 @@ module reorder_buffer (
     input  logic [1:0]   send_init_request,
     input  logic [1:0]   send_init_answer,
     input  logic [3:0]   restart_number,
+    output logic [1:0]   request_taken,
     input  logic [1:0]   tile_pending,
     input  logic         merge_start,
     input  logic [1:0]   merge_start_slot,
@@ -415,9 +416,12 @@ module reorder_buffer (
     logic [1:0] request_ready;
 
     // An init word for p waits behind a tile to p that has started and not yet sent its first beat, so that the
-    // tile reaches p ahead of the word
+    // tile reaches p ahead of the word. A request still queued when p's request ends the wait is dropped: p has
+    // restarted the link itself, and our answer would otherwise go ahead of the request and let p flag a packet
+    // that the request then counts against p's fresh share.
     assign answer_ready  = answer_pending & ~tile_pending;
-    assign request_ready = request_pending & ~tile_pending;
+    assign request_ready = request_pending & ~tile_pending & init_wait;
+    assign request_taken = take_request;
 
     always_comb begin
         take_release = 2'b0;
@@ -491,7 +495,7 @@ module reorder_buffer (
                 end
                 release_pending[s] <= release_pending[s] + release_add[s] - {2'd0, take_release[s]};
                 answer_pending[s]  <= send_init_answer[s] || (answer_pending[s] && !take_answer[s]);
-                request_pending[s] <= send_init_request[s] || (request_pending[s] && !take_request[s]);
+                request_pending[s] <= send_init_request[s] || (request_pending[s] && !take_request[s] && init_wait[s]);
                 if (peer_reset[s]) begin
                     status_pending[s] <= 4'd0;
                 end else if (status_pending[s] + status_add[s] < status_pending[s]) begin

@@ -46,6 +46,7 @@ module swap_sequencer (
     output logic [1:0]   send_init_request,
     output logic [1:0]   send_init_answer,
     output logic [3:0]   restart_number,
+    input  logic [1:0]   request_taken,
     output logic         peer_merge_start,
     output logic [1:0]   peer_merge_slot,
     output logic         peer_release,
@@ -176,14 +177,26 @@ module swap_sequencer (
 
     // Frame numbers. Each port's frames are counted modulo 8, one step at each change of its frame bit, so that
     // a partner is known to be behind, in or ahead of an operand's frame. Every comparison uses the north port's
-    // count. After a core reset a partner's count is placed against it in the first cycle in which both show the
+    // count. After power-up a partner's count is placed against it in the first cycle in which both show the
     // same frame bit. Until then the partner is one frame behind or ahead, which the block cannot tell, so its
     // tiles match by frame bit alone, its stored tiles of the other frame bit than the north port's are orphans,
     // and an operand of the other frame bit than the partner's waits only while the north port is not held up.
+    // The counts and placements are kept through a core reset, because the north port takes nothing in reset and
+    // a partner can change its frame at most once unseen, and clear with the restart numbers. The reorder buffer
+    // forgets each partner in the reset, so a placement holds again once the partner has been heard from.
+    // A first north tile after the reset with the kept frame bit that is tile 0 or below the last one taken starts
+    // a later frame, so both placements are dropped and the partners are placed again by frame bit. An equal ID is
+    // the cut tile sent again.
+    logic        frame_clear;
     logic        north_seen;
+    logic        north_taken;
+    logic [12:0] north_last;
+    logic        north_moved;
     logic [2:0]  north_number;
     logic [2:0]  north_number_next;
     logic [1:0]  source_known;
+    logic [1:0]  source_current;
+    logic [1:0]  source_settled;
     logic [1:0]  source_placed;
     logic [1:0]  source_unsure;
     logic [2:0]  source_count [2];
@@ -203,6 +216,9 @@ module swap_sequencer (
         later    = distance != 3'd0 && distance <= 3'd4;
     endfunction
 
+    assign north_moved = north_grant && north_seen && !north_taken && north_pending_tile[13] == north_number[0]
+                         && (north_pending_tile[12:0] < north_last || north_pending_tile[12:0] == 13'd0);
+
     always_comb begin
         north_number_next = north_number;
         if (north_grant && !north_seen) begin
@@ -219,7 +235,8 @@ module swap_sequencer (
                 source_count_now[s] = source_count[s];
             end
             source_number[s] = source_count_now[s] + source_offset[s];
-            source_unsure[s] = north_seen && source_known[s] && !source_placed[s];
+            source_placed[s] = source_settled[s] && source_current[s];
+            source_unsure[s] = north_seen && source_current[s] && !source_settled[s];
         end
         // A peer tile takes its source's count in the cycle after its header
         for (int i = 0; i < 4; i++) begin
@@ -229,36 +246,49 @@ module swap_sequencer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            north_seen    <= 1'b0;
-            north_number  <= 3'd0;
-            source_known  <= 2'b00;
-            source_placed <= 2'b00;
-            peer_known    <= 4'b0;
+    // Counts and placements, without the core reset
+    always_ff @(posedge clk) begin
+        if (frame_clear) begin
+            north_seen     <= 1'b0;
+            north_number   <= 3'd0;
+            north_last     <= 13'd0;
+            source_known   <= 2'b00;
+            source_settled <= 2'b00;
             for (int s = 0; s < 2; s++) begin
                 source_count[s]  <= 3'd0;
                 source_offset[s] <= 3'd0;
-            end
-            for (int i = 0; i < 4; i++) begin
-                peer_count[i] <= 3'd0;
             end
         end else begin
             if (north_grant) begin
                 north_seen   <= 1'b1;
                 north_number <= north_number_next;
+                north_last   <= north_pending_tile[12:0];
             end
             for (int s = 0; s < 2; s++) begin
                 if (source_seen[s]) begin
                     source_known[s] <= 1'b1;
                     source_count[s] <= source_count_now[s];
                 end
-                if (source_unsure[s] && north_number[0] == source_count[s][0]) begin
-                    source_placed[s] <= 1'b1;
-                    source_offset[s] <= north_number - source_count[s];
+                if (north_moved) begin
+                    source_settled[s] <= 1'b0;
+                end else if (source_unsure[s] && north_number[0] == source_count[s][0]) begin
+                    source_settled[s] <= 1'b1;
+                    source_offset[s]  <= north_number - source_count[s];
                 end
             end
-            peer_known <= slot_valid;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            source_current <= 2'b00;
+            peer_known     <= 4'b0;
+            for (int i = 0; i < 4; i++) begin
+                peer_count[i] <= 3'd0;
+            end
+        end else begin
+            source_current <= source_seen;
+            peer_known     <= slot_valid;
             for (int i = 0; i < 4; i++) begin
                 if (slot_valid[i] && !peer_known[i]) begin
                     peer_count[i] <= source_count_now[slot_source[i]];
@@ -337,6 +367,21 @@ module swap_sequencer (
         end
     end
 
+    // A failed packet's slot is released a cycle before source_failed, and the lost rule sees that release at once,
+    // so the local slot is marked failed from source_failed directly. Through the record alone an idle merge would
+    // take the operand as lost first.
+    logic [1:0] failed_now [4];
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            for (int s = 0; s < 2; s++) begin
+                failed_now[j][s] = source_failed[s] && failed_record_tile[s] == slot_id[j]
+                                   && (source_placed[s] ? failed_count[s] + source_offset[s] == slot_number[j]
+                                                        : source_failed_tile[14*s+13] == slot_number[j][0]);
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             failed_record <= 2'b00;
@@ -383,7 +428,7 @@ module swap_sequencer (
             end
             lost_next[j]   = is_waiting[j] && !any_match && (source_placed[source] || source_unsure[source])
                              && ((same_frame && highest[source] >= slot_id[j]) || source_ahead);
-            failed_next[j] = is_waiting[j] && slot_failed[j][source];
+            failed_next[j] = is_waiting[j] && (slot_failed[j][source] || failed_now[j][source]);
         end
     end
 
@@ -825,9 +870,10 @@ module swap_sequencer (
         end else begin
             for (int j = 0; j < 4; j++) begin
                 for (int s = 0; s < 2; s++) begin
-                    if (failed_record[s] && !source_failed[s] && failed_record_tile[s] == slot_id[j]
-                        && (source_placed[s] ? failed_record_number[s] == slot_number[j]
-                                             : failed_record_count[s][0] == slot_number[j][0])) begin
+                    if (failed_now[j][s]
+                        || (failed_record[s] && !source_failed[s] && failed_record_tile[s] == slot_id[j]
+                            && (source_placed[s] ? failed_record_number[s] == slot_number[j]
+                                                 : failed_record_count[s][0] == slot_number[j][0]))) begin
                         slot_failed[j][s] <= 1'b1;
                     end
                 end
@@ -867,8 +913,8 @@ module swap_sequencer (
 
     // Peer tiles whose local operand can no longer come. The north port takes tiles in ascending order within a
     // frame, so once it has passed a peer tile's ID in that frame, or is in a later frame, only a local slot that
-    // already holds the ID can still take the peer tile.
-    logic [12:0] north_last;
+    // already holds the ID can still take the peer tile. The render target may send a tile that a core reset cut off
+    // once more, so within the north port's frame this holds only once it has taken a tile since the reset.
     logic [3:0]  wanted;
     logic [3:0]  north_same;
     logic [3:0]  north_ahead;
@@ -888,17 +934,17 @@ module swap_sequencer (
                 north_ahead[i] = !north_same[i];
             end
             orphan_next[i] = slot_complete[i] && !slot_merging[i] && !wanted[i] && north_seen
-                             && (north_same[i] ? north_last >= peer_tile[i] : north_ahead[i]);
+                             && (north_same[i] ? north_taken && north_last >= peer_tile[i] : north_ahead[i]);
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            north_last  <= 13'd0;
+            north_taken <= 1'b0;
             peer_orphan <= 4'b0;
         end else begin
             if (north_grant) begin
-                north_last <= north_pending_tile[12:0];
+                north_taken <= 1'b1;
             end
             peer_orphan <= orphan_next;
         end
@@ -917,7 +963,11 @@ module swap_sequencer (
     logic [1:0]  got_credit;
     logic [1:0]  repeat_due;
     logic [1:0]  tile_to;
+    logic [1:0]  request_out;
+    logic [1:0]  restart_fresh;
+    logic [1:0]  restart_resume;
     logic [1:0]  number [2];
+    logic [1:0]  sent_number [2];
 
     assign control_from[0] = control_sender == partner[0];
     assign control_from[1] = control_sender == partner[1];
@@ -944,8 +994,11 @@ module swap_sequencer (
                              && init_wait[s] && control_number == number[s];
             got_credit[s]  = configured && control_valid && control_from[s] && control_type == 4'd1 && !restart[s]
                              && !init_wait[s];
-            repeat_due[s]  = init_wait[s] && !restart[s] && !got_request[s] && !got_answer[s]
-                             && retry_timer[s] == 12'hFFE;
+            repeat_due[s]  = init_wait[s] && !got_request[s] && !got_answer[s] && retry_timer[s] == 12'hFFE;
+            // A restart while a request to p is queued or unanswered sends none and takes no number. After a core
+            // reset a request sent before it is still awaited, with no new request.
+            restart_fresh[s]  = restart[s] && !init_wait[s] && !request_out[s];
+            restart_resume[s] = restart[s] && !init_wait[s] && request_out[s];
         end
         tile_to[0] = north_forward_start;
         tile_to[1] = credit_take[1];
@@ -963,7 +1016,7 @@ module swap_sequencer (
     // leaves in the first aligned cycle.
     always_comb begin
         for (int s = 0; s < 2; s++) begin
-            send_init_request[s] = deskew_aligned && (restart[s] || (init_wait[s] && retry_timer[s] == 12'hFFF));
+            send_init_request[s] = deskew_aligned && (restart_fresh[s] || (init_wait[s] && retry_timer[s] == 12'hFFF));
             send_init_answer[s]  = got_request[s];
         end
     end
@@ -977,10 +1030,10 @@ module swap_sequencer (
             end
         end else begin
             for (int s = 0; s < 2; s++) begin
-                if (restart[s]) begin
+                if (restart[s] && !init_wait[s]) begin
                     init_wait[s]   <= 1'b1;
                     flag_next[s]   <= 1'b0;
-                    retry_timer[s] <= deskew_aligned ? 12'd0 : 12'hFFF;
+                    retry_timer[s] <= deskew_aligned || restart_resume[s] ? 12'd0 : 12'hFFF;
                 end else begin
                     if (got_request[s] || got_answer[s]) begin
                         init_wait[s] <= 1'b0;
@@ -998,12 +1051,10 @@ module swap_sequencer (
         end
     end
 
-    // Restart numbers. Each restart with p and each repeat of its request take the next number, which the request
-    // carries and p's answer must return, so that an answer to an earlier request, whether from before a reset or
-    // still on the link when the repeat leaves, cannot end the wait. A repeat takes its number in the cycle before it
-    // falls due. The flops have no reset and keep their values through every reset after power-up: they are
-    // cleared only while every reset input of the block is asserted, which is the power-up state, each seen through
-    // a synchronizer in clk_core.
+    // Restart numbers. A request carries the number after the last one that left for p, and p's answer must return
+    // it, so a request that a reset or p's own request took out of the queue leaves no gap on the link. The numbers
+    // have no reset. The flag of a sent and unanswered request is kept through every reset but power-up, taken as
+    // all six reset inputs asserted together, each seen through a synchronizer in clk_core.
     logic       fab_up;
     logic [4:0] others_up;
     logic       power_up;
@@ -1030,10 +1081,18 @@ module swap_sequencer (
 
     always_ff @(posedge clk) begin
         for (int s = 0; s < 2; s++) begin
-            if (power_up) begin
-                number[s] <= 2'd0;
-            end else if (restart[s] || repeat_due[s]) begin
-                number[s] <= number[s] + 2'd1;
+            if (restart_fresh[s] || repeat_due[s]) begin
+                number[s] <= sent_number[s] + 2'd1;
+            end else if (restart_resume[s]) begin
+                number[s] <= sent_number[s];
+            end
+            if (request_taken[s]) begin
+                sent_number[s] <= number[s];
+            end
+            if (power_up || got_request[s] || got_answer[s]) begin
+                request_out[s] <= 1'b0;
+            end else if (request_taken[s]) begin
+                request_out[s] <= 1'b1;
             end
         end
     end
@@ -1075,5 +1134,8 @@ module swap_sequencer (
             events[8] <= |restart;
         end
     end
+
+    // Frame counts clear with the restart numbers
+    assign frame_clear = power_up;
 
 endmodule

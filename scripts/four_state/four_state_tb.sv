@@ -40,6 +40,14 @@ module four_state_tb;
     logic       rst_fab_n;
     logic [3:0] rst_rx_n;
 
+    // The restart numbers are flops without reset, which power up to 0 or 1
+    initial begin
+        for (int partner = 0; partner < 2; partner++) begin
+            dut.u_swap_sequencer.number[partner] = 2'($urandom);
+            dut.u_swap_sequencer.sent_number[partner] = 2'($urandom);
+        end
+    end
+
     initial begin
         #1;
         rst_core_n = 1'b0;
