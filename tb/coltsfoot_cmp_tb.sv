@@ -56,13 +56,21 @@ module coltsfoot_cmp_tb;
         fault_t      fault;
     } queued_tile_t;
 
+    // An init answer carries the serial of the request it answers (the count of our requests to that partner),
+    // every other word 0
     typedef struct {
         logic [31:0] word;
         longint      not_before;
         bit          bad_check;
         bit          lost;
         int          damage;
+        int          answers;
     } control_item_t;
+
+    typedef struct {
+        logic [1:0] number;
+        int         serial;
+    } held_request_t;
 
     typedef struct {
         longint cycle;
@@ -392,6 +400,11 @@ module coltsfoot_cmp_tb;
     int     peer_dropped_since_status[4];
     logic [1:0] peer_restart_number[4];
     int     peer_answers_sent[4];
+    // Link delay: a partner's answers come back this many cycles after our request, and a partner may take its
+    // next few requests at once and hold the later ones (-1: takes every request at once)
+    int     peer_round_trip[4];
+    int     peer_take_next[4];
+    held_request_t peer_held_requests[4][$];
     // A partner whose link layer holds its next tile with tx_ready low. The tile has started on the partner's side,
     // so its link-control words wait behind it until the hold ends.
     bit           peer_stalled[4];
@@ -410,12 +423,13 @@ module coltsfoot_cmp_tb;
     int     dut_requests[4];
     longint dut_request_cycle[4];
     longint dut_request_gap[4];
-    bit     answer_due[4];
+    int     answer_due[4];
     longint answer_deadline[4];
     int     dut_answers[4];
     longint dut_answer_cycle[4];
     bit         dut_request_seen[4];
     logic [1:0] dut_request_number[4];
+    string      dut_request_numbers[4];
     logic [1:0] dut_answer_number[4];
 
     // Init words on the credit port against the first beats of flagged tiles
@@ -558,6 +572,7 @@ module coltsfoot_cmp_tb;
         item.not_before = not_before;
         item.bad_check = 0;
         item.lost = 0;
+        item.answers = 0;
         control_queue.push_back(item);
         if (kind == LINK_INIT_REQUEST || kind == LINK_INIT_ANSWER) peer_init_queued[sender]++;
     endfunction
@@ -796,7 +811,7 @@ module coltsfoot_cmp_tb;
                     3:       slot_word[slot][2][7:0] = CODE_TRAILER;
                     default: ;
                 endcase
-                note_control_sent(item.word);
+                note_control_sent(item.word, item.answers);
             end
             return;
         end
@@ -822,13 +837,14 @@ module coltsfoot_cmp_tb;
         end
     endfunction
 
-    // A control word leaves on the lanes
-    function automatic void note_control_sent(input logic [31:0] word);
+    // A control word leaves on the lanes. Only the answer to our latest request ends our wait: restart numbers
+    // repeat, so the bench goes by the request that the partner answers.
+    function automatic void note_control_sent(input logic [31:0] word, input int answers);
         int sender;
         sender = word[5:4];
         if (verbose) $display("bench: link-control %h from die %0d at cycle %0d", word, sender, core_cycle);
         if (word[3:0] == LINK_INIT_ANSWER) peer_answers_sent[sender]++;
-        if (word[3:0] == LINK_INIT_ANSWER && dut_waiting[sender] && word[9:8] == dut_request_number[sender]) begin
+        if (word[3:0] == LINK_INIT_ANSWER && dut_waiting[sender] && answers == dut_requests[sender]) begin
             dut_waiting[sender] = 0;
             flag_required[sender] = flag_allowed[sender];
         end
@@ -836,7 +852,7 @@ module coltsfoot_cmp_tb;
             request_produced = core_cycle;
             request_produced_time[sender] = $realtime;
             dut_waiting[sender] = 0;
-            answer_due[sender] = 1;
+            answer_due[sender]++;
             answer_deadline[sender] = core_cycle + ANSWER_CYCLES;
         end
         if (word[3:0] == LINK_STATUS && peer_dropped_since_status[sender] > 0) begin
@@ -957,8 +973,13 @@ module coltsfoot_cmp_tb;
         peer_dropped_since_status[peer] = 0;
     endfunction
 
-    // The peer takes an init request from the DUT
+    // The peer takes our latest init request
     function automatic void peer_take_request(input int peer);
+        peer_take_numbered(peer, dut_request_number[peer], dut_requests[peer]);
+    endfunction
+
+    // The peer takes one of our init requests, given by its number and serial
+    function automatic void peer_take_numbered(input int peer, input logic [1:0] number, input int serial);
         // a request ends the peer's own wait for an answer, as the answer would
         peer_wait_answer[peer] = 0;
         order_valid_to[peer] = 0;
@@ -974,7 +995,19 @@ module coltsfoot_cmp_tb;
         dut_waiting[peer] = 1;
         flag_allowed[peer] = 1;
         flag_required[peer] = 0;
-        queue_control(peer, LINK_INIT_ANSWER, {22'd0, dut_request_number[peer]}, core_cycle + random_range(4, 40));
+        queue_control(peer, LINK_INIT_ANSWER, {22'd0, number},
+                      core_cycle + random_range(4, 40) + peer_round_trip[peer]);
+        control_queue[control_queue.size() - 1].answers = serial;
+    endfunction
+
+    // The peer takes the requests that it held, in order
+    function automatic void peer_take_held(input int peer);
+        peer_take_next[peer] = -1;
+        while (peer_held_requests[peer].size() > 0) begin
+            held_request_t request;
+            request = peer_held_requests[peer].pop_front();
+            peer_take_numbered(peer, request.number, request.serial);
+        end
     endfunction
 
     // The peer starts its own restart
@@ -1049,6 +1082,7 @@ module coltsfoot_cmp_tb;
             end
             dut_request_seen[peer] = 1;
             dut_request_number[peer] = number;
+            dut_request_numbers[peer] = $sformatf("%s %0d", dut_request_numbers[peer], number);
             if (dut_request_cycle[peer] > 0) begin
                 dut_request_gap[peer] = core_cycle - dut_request_cycle[peer];
             end
@@ -1058,16 +1092,25 @@ module coltsfoot_cmp_tb;
                 peer_ignore_requests[peer]--;
                 return;
             end
+            if (peer_take_next[peer] == 0) begin
+                held_request_t request;
+                request.number = number;
+                request.serial = dut_requests[peer];
+                peer_held_requests[peer].push_back(request);
+                dut_waiting[peer] = 1;
+                return;
+            end
+            if (peer_take_next[peer] > 0) peer_take_next[peer]--;
             peer_take_request(peer);
         end else begin
             dut_answers[peer]++;
             dut_answer_cycle[peer] = core_cycle;
             dut_answer_number[peer] = number;
-            if (!answer_due[peer]) begin
+            if (answer_due[peer] == 0) begin
                 fail($sformatf("init answer to die %0d, which sent no request", peer));
                 return;
             end
-            answer_due[peer] = 0;
+            answer_due[peer]--;
             peer_take_answer(peer, number);
             flag_required[peer] = flag_allowed[peer];
         end
@@ -1561,7 +1604,7 @@ module coltsfoot_cmp_tb;
 
         // answers to the peers' own init requests
         for (int q = 0; q < 4; q++) begin
-            if (answer_due[q] && core_cycle > answer_deadline[q] && !core_in_reset && rst_core_n) begin
+            if (answer_due[q] != 0 && core_cycle > answer_deadline[q] && !core_in_reset && rst_core_n) begin
                 fail($sformatf("no init answer to die %0d", q));
                 answer_due[q] = 0;
             end
@@ -1748,6 +1791,9 @@ module coltsfoot_cmp_tb;
             peer_dropped_since_status[q] = 0;
             peer_stalled[q] = 0;
             peer_stall_pending[q] = 0;
+            peer_round_trip[q] = 0;
+            peer_take_next[q] = -1;
+            peer_held_requests[q].delete();
             dut_waiting[q] = 0;
             flag_allowed[q] = 0;
             flag_required[q] = 0;
@@ -1758,6 +1804,7 @@ module coltsfoot_cmp_tb;
             dut_answers[q] = 0;
             dut_answer_cycle[q] = 0;
             dut_request_seen[q] = 0;
+            dut_request_numbers[q] = "";
             init_word_seen[q] = 0;
             flagged_beat_seen[q] = 0;
             credits_received[q] = 0;
@@ -1881,7 +1928,7 @@ module coltsfoot_cmp_tb;
         limit = core_cycle + timeout_cycles;
         while (core_cycle < limit) begin
             if (link_ready && !dut_waiting[p1()] && !dut_waiting[p2()] && !peer_wait_answer[p1()]
-                    && !peer_wait_answer[p2()] && !answer_due[p1()] && !answer_due[p2()]) return;
+                    && !peer_wait_answer[p2()] && answer_due[p1()] == 0 && answer_due[p2()] == 0) return;
             wait_cycles(16);
         end
         fail($sformatf("link does not come up: credits %0d/%0d, DUT waiting %0d/%0d", peer_credit[p1()],
@@ -3506,21 +3553,28 @@ module coltsfoot_cmp_tb;
     endfunction
 
     // Partner 1 missed our request and sends its own just as our repeat is due, and partner 2's request follows in
-    // the next lane word. When partner 1's request is decoded in the cycle in which the repeat is queued, and
-    // partner 2's in the next one, our answer to partner 1 and the answer to partner 2 go ahead of the repeat, and
-    // the forwarded tile for partner 1, which waits for credit, may start only once the repeat is on the credit port.
-    // Each word is decoded at the first core edge after its lane slot plus a lag, which every decoded word narrows
-    // down. The bad word that starts the restart goes in the slot that leaves both requests the widest margin. The try
-    // has landed when the repeat left two or more cycles after our answer.
+    // the next lane word. A request of ours that is still in the credit queue when partner 1's request ends the wait
+    // must be dropped. Had it left after our answer, partner 1 would take it as a new restart and set its count for
+    // us back to the full share while its flagged packet holds one of our slots. So no request to partner 1 may
+    // follow our answer, partner 1's held tile goes with the restart flag right after the answer and must be taken,
+    // the next request to partner 1 carries the number after the last one that left, and PROTOCOL_ERRORS counts
+    // only the bad word. Each word is decoded at the first core edge after its lane slot plus a lag, which every
+    // decoded word narrows down. The bad word that starts the restart goes in the slot that leaves both requests the
+    // widest margin. The try has landed when partner 1's request was decoded no earlier than the cycle in which the
+    // repeat falls due and no repeat left.
     task automatic request_meets_repeat(input int row, output bit landed);
         logic [12:0] failed;
         logic [12:0] forwarded;
         control_item_t item;
         longint      request_cycle;
         longint      target;
+        longint      answer_cycle;
         int          requests;
         int          answers;
         int          flagged;
+        int          counts[4];
+        bit          number_known;
+        logic [1:0]  last_number;
         int          bad_slot;
         int          aim_slot;
         int          idle_words;
@@ -3536,6 +3590,7 @@ module coltsfoot_cmp_tb;
         queue_tiles(row, 4, 1, 0, 1);
         wait_north_done(failed, 2000);
         set_fault(p2(), failed, FAULT_CRC);
+        error_counts(counts);
         limit = core_cycle + 2000;
         while ((control_queue.size() > 0 || packet_active) && core_cycle < limit) wait_cycles(1);
 
@@ -3568,6 +3623,8 @@ module coltsfoot_cmp_tb;
             item.lost = 1;
             control_queue.push_back(item);
         end
+        number_known = dut_request_seen[p1()];
+        last_number = dut_request_number[p1()];
         requests = dut_requests[p1()];
         peer_ignore_requests[p1()] = 1;
         item.word = control_word(LINK_CREDIT, p1(), die[1:0], 24'd0);
@@ -3577,6 +3634,10 @@ module coltsfoot_cmp_tb;
         control_queue.push_back(item);
         wait_request(p1(), requests, 1000);
         request_cycle = dut_request_cycle[p1()];
+        if (number_known && dut_request_number[p1()] != last_number + 2'd1) begin
+            fail($sformatf("init request to die %0d carries restart number %0d after %0d, the last that left: a dropped request must leave no gap",
+                           p1(), dut_request_number[p1()], last_number));
+        end
         dut_waiting[p1()] = 1;
         narrow_lag(request_cycle - 2, control_produced_time, restart_lag_low, restart_lag_high);
         peer_ignore_requests[p1()] = 1;
@@ -3612,37 +3673,52 @@ module coltsfoot_cmp_tb;
         peer_send_request(p2());
         control_queue[control_queue.size() - 2].not_before = core_cycle;
         control_queue[control_queue.size() - 1].not_before = core_cycle;
+        peer_hold_traffic[p1()] = 0;
 
-        // With an empty queue the answer is on the port 2 cycles after the request is decoded, and so is the repeat
-        // after it is queued
+        // With an empty queue the answer is on the port 2 cycles after the request is decoded. From the answer on,
+        // partner 1 takes every request of ours, as a partner that has left its own wait does.
         limit = core_cycle + 1000;
+        while (dut_answers[p1()] == answers && core_cycle < limit) wait_cycles(1);
+        peer_ignore_requests[p1()] = 0;
         while (east_restart_flags[p1()] == flagged && core_cycle < limit) wait_cycles(1);
         landed = 0;
+        answer_cycle = dut_answer_cycle[p1()];
         if (east_restart_flags[p1()] == flagged || dut_answers[p1()] == answers) begin
             fail($sformatf("no init answer or no flagged tile to partner 1 after its request"));
         end else begin
-            decoded = dut_answer_cycle[p1()] - 2;
+            decoded = answer_cycle - 2;
             narrow_lag(decoded, request_produced_time[p1()], decode_lag_low, decode_lag_high);
             if (dut_requests[p1()] == requests) begin
-                $display("bench: partner 1's request %0d cycles early ended the wait without a repeat, answer at cycle %0d, first beat of flagged tile %s at cycle %0d",
-                         target - decoded, dut_answer_cycle[p1()], tile_name(forwarded), flagged_beat_cycle[p1()]);
-            end else begin
-                landed = dut_request_cycle[p1()] >= dut_answer_cycle[p1()] + 2;
-                $display("bench: partner 1's request %0d cycles late, answer at cycle %0d, repeated request at cycle %0d, first beat of flagged tile %s at cycle %0d",
-                         decoded - target, dut_answer_cycle[p1()], dut_request_cycle[p1()], tile_name(forwarded),
+                landed = decoded >= target;
+                if (landed) begin
+                    $display("bench: partner 1's request %0d cycles after the repeat fell due, answer at cycle %0d, repeat dropped, first beat of flagged tile %s at cycle %0d",
+                             decoded - target, answer_cycle, tile_name(forwarded), flagged_beat_cycle[p1()]);
+                end else begin
+                    $display("bench: partner 1's request %0d cycles before the repeat fell due, answer at cycle %0d, no repeat, first beat of flagged tile %s at cycle %0d",
+                             target - decoded, answer_cycle, tile_name(forwarded), flagged_beat_cycle[p1()]);
+                end
+            end else if (dut_request_cycle[p1()] < answer_cycle) begin
+                $display("bench: partner 1's request %0d cycles late, repeated request at cycle %0d, answer at cycle %0d, first beat of flagged tile %s at cycle %0d",
+                         decoded - target, dut_request_cycle[p1()], answer_cycle, tile_name(forwarded),
                          flagged_beat_cycle[p1()]);
             end
         end
-        peer_ignore_requests[p1()] = 0;
-        peer_hold_traffic[p1()] = 0;
         peer_hold_traffic[p2()] = 0;
         drain(6000, 1);
+        if (dut_requests[p1()] != requests && dut_request_cycle[p1()] > answer_cycle) begin
+            fail($sformatf("init request to die %0d at cycle %0d, after our answer to its request at cycle %0d (decoded about cycle %0d, the repeat due at %0d): a request still queued when the partner's request ends the wait must be dropped",
+                           p1(), dut_request_cycle[p1()], answer_cycle, answer_cycle - 2, target));
+        end
+        error_counts_expect(counts, 1, 0, 0, 1);
         north_gate_on_peers = 1;
     endtask
 
     task automatic request_before_flagged_tile();
-        bit landed;
-        start_case("restart: partner 1's init request arrives as our repeated request to it is queued, with partner 2's request right behind; the flagged tile waits for the repeat");
+        bit          landed;
+        int          requests;
+        logic [1:0]  last_number;
+        control_item_t item;
+        start_case("restart: partner 1's init request arrives as our repeated request to it is queued, with partner 2's request right behind; the queued request is dropped and partner 1's flagged packet is taken");
         reference_cycle = core_cycle;
         reference_time = core_cycle_time;
         wait_cycles(200);
@@ -3654,7 +3730,63 @@ module coltsfoot_cmp_tb;
         for (int attempt = 0; attempt < 8 && !landed; attempt++) begin
             request_meets_repeat(31 + attempt, landed);
         end
-        if (!landed) fail("in 8 tries our repeated request to partner 1 never waited behind two other words");
+        if (!landed) fail("in 8 tries partner 1's request never arrived while our repeated request to it was queued");
+
+        // the next restart's request follows the last one that left
+        requests = dut_requests[p1()];
+        last_number = dut_request_number[p1()];
+        item.word = control_word(LINK_CREDIT, p1(), die[1:0], 24'd0);
+        item.not_before = core_cycle;
+        item.bad_check = 1;
+        item.lost = 0;
+        control_queue.push_back(item);
+        wait_request(p1(), requests, 1000);
+        if (dut_request_number[p1()] != last_number + 2'd1) begin
+            fail($sformatf("init request to die %0d carries restart number %0d after %0d, the last that left: the dropped repeat must leave no gap",
+                           p1(), dut_request_number[p1()], last_number));
+        end
+        wait_link_up(3000);
+    endtask
+
+    // Partner 1 sends a second init request one idle word after its first, as it does when our request crossed its
+    // first and it restarted again, while a forward for it waits for credit. The first request frees the forward,
+    // and the answer to the second must wait behind that tile's first beat. On the RTL from before the init-word
+    // interlock the tile starts with the first request and its first beat lands within 3 cycles of the second answer.
+    task automatic second_request_before_flagged_tile();
+        logic [12:0]   waiting;
+        control_item_t item;
+        int            forwards;
+        int            flagged;
+        longint        limit;
+        start_case("restart: partner 1's second init request follows its first after one idle word while a forward for it waits for credit; the flagged tile's first beat and the second answer keep their order");
+        forwards = effective_share(p1()) + 1;
+        waiting = make_tile_id(42, 2 * forwards - 1);
+        north_gate_on_peers = 0;
+        peer_starved[p1()] = 1;
+        for (int i = 0; i < forwards; i++) queue_tiles(42, 2 * i + 1, 1, 0, 1);
+        limit = core_cycle + 4000;
+        while (peer_held[p1()] < effective_share(p1()) && core_cycle < limit) wait_cycles(1);
+        wait_cycles(300);
+        if (tiles[tile_key(0, waiting)].output_done) begin
+            fail($sformatf("bench: forward %s left although partner 1 holds all its credits", tile_name(waiting)));
+        end
+        flagged = east_restart_flags[p1()];
+        peer_send_request(p1());
+        item.word = control_word(LINK_STATUS, p1(), die[1:0], 24'd0);
+        item.not_before = core_cycle;
+        item.bad_check = 0;
+        item.lost = 1;
+        item.damage = 0;
+        item.answers = 0;
+        control_queue.push_back(item);
+        peer_send_request(p1());
+        limit = core_cycle + 2000;
+        while (east_restart_flags[p1()] == flagged && core_cycle < limit) wait_cycles(1);
+        if (east_restart_flags[p1()] == flagged) fail("no flagged tile to partner 1 after its two requests");
+        unstarve(p1(), 50);
+        wait_link_up(3000);
+        drain(6000, 1);
+        north_gate_on_peers = 1;
     endtask
 
     // As in the case above, but the status word carries the other frame bit and a last ID below the waiting tile,
@@ -3704,6 +3836,7 @@ module coltsfoot_cmp_tb;
         // triage aid: only the cases of the init word order and the frame bit
         if ($test$plusargs("init_order_only")) begin
             bring_up(0, 2, 2, 1);
+            second_request_before_flagged_tile();
             init_word_before_flagged_tile();
             repeated_request_before_flagged_tile();
             request_before_flagged_tile();
@@ -3847,6 +3980,7 @@ module coltsfoot_cmp_tb;
         init_word_before_flagged_tile();
         repeated_request_before_flagged_tile();
         request_before_flagged_tile();
+        second_request_before_flagged_tile();
         status_frame_while_dropping();
     endtask
 
@@ -4539,22 +4673,35 @@ module coltsfoot_cmp_tb;
         marker_interval = 256;
     endtask
 
-    // Two bad link-control flits a few words apart restart the link twice. Partner 1 answers both requests, and its
-    // answer to the second is held back, so the answer to the first reaches the block while it waits for the
-    // second. The block must go on waiting, and the forward on the north port must not leave.
-    task automatic stale_answer_ignored();
+    // Bad link-control flits from partner 2 in consecutive lane words
+    function automatic void queue_bad_flits(input int count);
+        for (int i = 0; i < count; i++) begin
+            control_item_t item;
+            item.word = control_word(LINK_CREDIT, p2(), die[1:0], 24'd0);
+            item.not_before = core_cycle;
+            item.bad_check = 1;
+            item.lost = 0;
+            item.damage = 0;
+            item.answers = 0;
+            control_queue.push_back(item);
+        end
+    endfunction
+
+    // Two bad link-control flits a few words apart restart the link twice. The second comes once our init request
+    // to partner 1 has left and before its answer, which partner 1 holds back, so it sends no new request, and the
+    // answer to the request that stands ends the wait. Until then the forward on the north port must not leave.
+    task automatic second_restart_keeps_request();
         logic [12:0]   forwarded;
         control_item_t item;
         int            requests;
-        longint        limit;
         logic [31:0]   status;
-        bit            held;
-        start_case("links: partner 1's answer to our earlier init request, arriving after our next request, neither ends our wait nor lets a tile to partner 1 start");
+        start_case("links: a second bad link-control flit while our init request to partner 1 is unanswered sends partner 1 no new request, and its answer to the request that stands ends the wait");
         links_bring_up(0, 2, 2);
         north_gate_on_peers = 0;
         forwarded = make_tile_id(31, 1);
         requests = dut_requests[p1()];
-        // the second flit comes once the first request has left, and before its answer can be back
+        dut_request_numbers[p1()] = "";
+        peer_round_trip[p1()] = 400;
         for (int i = 0; i < 2; i++) begin
             if (i == 1) queue_idle_words(4);
             item.word = control_word(LINK_CREDIT, p1(), die[1:0], 24'd0);
@@ -4562,34 +4709,231 @@ module coltsfoot_cmp_tb;
             item.bad_check = 1;
             item.lost = 0;
             item.damage = 0;
+            item.answers = 0;
             control_queue.push_back(item);
         end
-        limit = core_cycle + 400;
-        while (dut_requests[p1()] - requests < 2 && core_cycle < limit) wait_cycles(1);
-        if (dut_requests[p1()] - requests < 2) begin
-            fail($sformatf("%0d init requests to partner 1 after two bad link-control flits, expected 2", dut_requests[p1()] - requests));
-            return;
-        end
-
-        // hold back the answer that carries the number of the second request
-        held = 0;
-        foreach (control_queue[i]) begin
-            if (control_queue[i].word[3:0] == LINK_INIT_ANSWER && control_queue[i].word[5:4] == p1()
-                    && control_queue[i].word[9:8] == dut_request_number[p1()]) begin
-                control_queue[i].not_before = core_cycle + 400;
-                held = 1;
-            end
-        end
-        if (!held) fail("bench: partner 1's answer to our second request is not queued");
+        wait_request(p1(), requests, 400);
         queue_tiles(31, 1, 1, 0, 1);
         wait_cycles(250);
+        if (dut_requests[p1()] - requests != 1) begin
+            fail($sformatf("%0d init requests to partner 1 (numbers%s) for two bad link-control flits, the second while our first request was unanswered: expected 1, since the request that stands is still answered",
+                           dut_requests[p1()] - requests, dut_request_numbers[p1()]));
+        end
         reg_read(REG_STATUS, status);
-        if (!status[5]) fail($sformatf("STATUS %h: partner 1's answer to our first request ended the wait for the answer to the second", status));
+        if (!status[5]) fail($sformatf("STATUS %h: the wait for partner 1's answer ended before partner 1 answered", status));
         if (tiles[tile_key(0, forwarded)].output_done) begin
-            fail($sformatf("forward %s to partner 1 left on the answer to our earlier request", tile_name(forwarded)));
+            fail($sformatf("forward %s to partner 1 left before partner 1 answered our init request", tile_name(forwarded)));
         end
         wait_link_up(1000);
         drain(2000, 0);
+    endtask
+
+    // A noisy stretch of link: bad link-control flits from partner 2 in consecutive lane words, each of which starts
+    // a link restart with both partners, and a round trip of 300 cycles, 150 each way. Each partner takes our first
+    // request of the burst and holds any later one. Only the answer to our latest request to a partner may end the
+    // wait for it, so STATUS must show the wait for each partner that still holds a request once both have answered
+    // the first.
+    localparam int BURST_ROUND_TRIP = 300;
+
+    task automatic restart_burst_status(input int flits, input bit gap_after_first, output bit answered);
+        int          requests[4];
+        int          answers[4];
+        longint      limit;
+        logic [31:0] status;
+        for (int q = 0; q < 4; q++) begin
+            requests[q] = dut_requests[q];
+            answers[q] = peer_answers_sent[q];
+            dut_request_numbers[q] = "";
+            peer_round_trip[q] = BURST_ROUND_TRIP;
+            peer_take_next[q] = 1;
+        end
+        if (gap_after_first) begin
+            queue_bad_flits(1);
+            queue_idle_words(1);
+            queue_bad_flits(flits - 1);
+        end else begin
+            queue_bad_flits(flits);
+        end
+        limit = core_cycle + BURST_ROUND_TRIP + 600;
+        while ((peer_answers_sent[p1()] == answers[p1()] || peer_answers_sent[p2()] == answers[p2()])
+               && core_cycle < limit) begin
+            wait_cycles(1);
+        end
+        $display("bench: %0d bad link-control flits: init requests to die %0d numbered%s, to die %0d numbered%s", flits,
+                 p1(), dut_request_numbers[p1()], p2(), dut_request_numbers[p2()]);
+        answered = core_cycle < limit;
+        if (!answered) begin
+            fail("bench: no init answer from both partners after the burst of restarts");
+            return;
+        end
+        wait_cycles(40);
+        reg_read(REG_STATUS, status);
+        if (dut_waiting[p1()] != status[5] || dut_waiting[p2()] != status[6]) begin
+            fail($sformatf("STATUS %h after each partner answered the first of our init requests (%0d to partner 1, numbered%s, %0d to partner 2, numbered%s): bits 5 and 6 must show the wait for the answer to the latest request to each, %0d and %0d",
+                           status, dut_requests[p1()] - requests[p1()], dut_request_numbers[p1()],
+                           dut_requests[p2()] - requests[p2()], dut_request_numbers[p2()], dut_waiting[p1()],
+                           dut_waiting[p2()]));
+        end
+    endtask
+
+    // The partners take the requests that they held and answer them
+    task automatic restart_burst_end();
+        for (int q = 0; q < 4; q++) peer_round_trip[q] = 0;
+        peer_take_held(p1());
+        peer_take_held(p2());
+        wait_link_up(2000);
+    endtask
+
+    // Five flits amid traffic from both partners. Each partner's flagged packet after its first answer, sent alone,
+    // must be dropped while we still wait for that partner, and no count may go over its share.
+    task automatic restart_burst_traffic();
+        int     taken;
+        int     later;
+        int     expected;
+        longint limit;
+        string  wait_text;
+        bit     answered;
+        int     failures_before;
+        start_case("links: five bad link-control flits from partner 2 in a row with 150 cycles of link each way; no answer to an earlier init request ends the wait for a later one, and no partner is sent or holds more than its share");
+        links_bring_up(0, 2, 2);
+        north_gate_on_peers = 0;
+        failures_before = failures;
+        queue_tiles(32, 0, 16, 0, 1);
+        wait_tiles_out(4, 4000);
+        queue_tiles(32, 16, 8, 0, 1);
+        peer_hold_traffic[p1()] = 1;
+        peer_hold_traffic[p2()] = 1;
+        restart_burst_status(5, 0, answered);
+        if (!answered) return;
+
+        foreach (peer_hold_traffic[q]) begin
+            if (q != p1() && q != p2()) continue;
+            read_counter(REG_TILES_IN, taken);
+            peer_hold_traffic[q] = 0;
+            limit = core_cycle + 600;
+            while (!(packet_active && packet_peer == q) && core_cycle < limit) wait_cycles(1);
+            peer_hold_traffic[q] = 1;
+            if (!(packet_active && packet_peer == q)) begin
+                fail($sformatf("bench: partner %0d sent no packet after its answer", q));
+                continue;
+            end
+            while (packet_active) wait_cycles(1);
+            wait_cycles(60);
+            read_counter(REG_TILES_IN, later);
+            expected = dut_waiting[q] ? 0 : 1;
+            if (dut_waiting[q]) wait_text = "still wait";
+            else wait_text = "no longer wait";
+            if (later - taken != expected) begin
+                fail($sformatf("flagged packet from die %0d after its answer to our first init request of the burst: TILES_IN grew by %0d, expected %0d, as we %s for the answer to our latest request to it",
+                               q, later - taken, expected, wait_text));
+            end
+        end
+
+        restart_burst_end();
+        peer_hold_traffic[p1()] = 0;
+        peer_hold_traffic[p2()] = 0;
+        if (failures != failures_before) return;
+        drain(6000, 1);
+    endtask
+
+    // On an idle link, one bad flit, an idle word and four more in a row. The idle word lets partner 2's request of
+    // the first restart reach the port, and its next one waits behind partner 1's requests while the next four
+    // restarts take numbers, so the last that reaches the port comes four restarts after the first.
+    task automatic restart_burst_queued();
+        bit answered;
+        start_case("links: bad link-control flits from partner 2, one, an idle word and four more; partner 2's init requests wait behind partner 1's while the restarts go on, and no answer to an earlier request ends the wait for a later one");
+        links_bring_up(0, 2, 2);
+        restart_burst_status(5, 1, answered);
+        if (!answered) return;
+        restart_burst_end();
+    endtask
+
+    // Restarts bring our last request to partner 1 to number 0, so the next one carries 1, and one more restart
+    // sends it. Partner 1 takes it and holds its answer behind a tile of its own, 20 to 200 cycles later all six
+    // resets are asserted together for 250 ns, lanes and fabric released first and rst_core_n 150 ns later, and
+    // partner 1 holds our first request after the resets while its tile and the old answer go. The CONFIG reset
+    // values are die 0 and shares 2 and 2, as programmed here. The old answer must neither end the wait nor let
+    // partner 1's flagged packet through.
+    task automatic restart_after_die_reset();
+        logic [12:0]   flagged;
+        int            requests;
+        int            answers;
+        int            taken;
+        int            later;
+        int            protocol;
+        logic [1:0]    before_number;
+        logic [31:0]   status;
+        longint        limit;
+        start_case("links: all six resets together while partner 1's answer to our init request is on its way; that answer must not end the wait for our first request after the resets, and nothing arrives over a share");
+        links_bring_up(0, 2, 2);
+        north_gate_on_peers = 0;
+        for (int i = 0; i < 8 && dut_request_number[p1()] != 2'd0; i++) begin
+            requests = dut_requests[p1()];
+            queue_bad_flits(1);
+            wait_request(p1(), requests, 1000);
+            wait_link_up(2000);
+        end
+
+        flagged = make_tile_id(33, 6);
+        queue_tiles(33, 2, 1, 0, 0);
+        peer_stall_next(p1());
+        peer_take_next[p1()] = 1;
+        requests = dut_requests[p1()];
+        queue_bad_flits(1);
+        wait_request(p1(), requests, 1000);
+        before_number = dut_request_number[p1()];
+        wait_cycles(random_range(20, 200));
+
+        link_ready = 0;
+        requests = dut_requests[p1()];
+        rst_rx_n = 4'b0000;
+        rst_fab_n = 0;
+        rst_core_n = 0;
+        #(250.0);
+        rst_rx_n = 4'b1111;
+        rst_fab_n = 1;
+        #(150.0);
+        rst_core_n = 1;
+        relink_lanes();
+        wait_request(p1(), requests, 3000);
+        $display("bench: init request to die %0d numbered %0d before all six resets and %0d after them", p1(),
+                 before_number, dut_request_number[p1()]);
+
+        // partner 1's held tile and its old answer go, then its flagged packet
+        peer_hold_traffic[p2()] = 1;
+        wait_cycles(100);
+        read_counter(REG_TILES_IN, taken);
+        answers = peer_answers_sent[p1()];
+        queue_tiles(33, 6, 1, 0, 1);
+        peer_stalled[p1()] = 0;
+        limit = core_cycle + 1000;
+        while (peer_answers_sent[p1()] == answers && core_cycle < limit) wait_cycles(1);
+        wait_cycles(40);
+        reg_read(REG_STATUS, status);
+        if (!status[5]) begin
+            fail($sformatf("STATUS %h: partner 1's answer to our init request from before all six resets (number %0d) ended the wait for our request after them (number %0d)",
+                           status, before_number, dut_request_number[p1()]));
+        end
+        wait_sent(p1(), flagged, 1000);
+        wait_trailer(flagged, 1000);
+        wait_cycles(40);
+        read_counter(REG_TILES_IN, later);
+        if (later != taken) begin
+            fail($sformatf("flagged packet %s from partner 1 after its answer to our request from before the resets was taken (TILES_IN grew by %0d, expected 0) while we wait for the answer to our request after them",
+                           tile_name(flagged), later - taken));
+        end
+
+        // partner 1 takes our request after the resets
+        peer_take_held(p1());
+        peer_hold_traffic[p2()] = 0;
+        wait_link_up(2000);
+        queue_tiles(33, 10, 1, 0, 1);
+        drain(6000, 1);
+        read_counter(REG_PROTOCOL_ERRORS, protocol);
+        if (protocol != 0) begin
+            fail($sformatf("PROTOCOL_ERRORS %0d after the reset of all six inputs: partner 1's packets over its share",
+                           protocol));
+        end
     endtask
 
     // The merge-start case goes last, because the RTL's assertion on the reorder buffer's read port ends the run
@@ -4616,12 +4960,15 @@ module coltsfoot_cmp_tb;
         if (only == 0 || only == 8) flagged_packet_header_error();
         if (only == 0 || only == 9) core_reset_clean_link();
         if (only == 0 || only == 10) test_restart_twice();
-        if (only == 0 || only == 11) stale_answer_ignored();
+        if (only == 0 || only == 11) second_restart_keeps_request();
         if (only == 0 || only == 12) restart_at_merge_start();
         if (only == 0 || only == 13) restart_after_both_resets();
         if (only == 0 || only == 14) restart_repeat_number();
         if (only == 0 || only == 15) status_wait_bits();
         if (only == 0 || only == 16) core_reset_marker_pairs();
+        if (only == 0 || only == 17) restart_burst_traffic();
+        if (only == 0 || only == 18) restart_burst_queued();
+        if (only == 0 || only == 19) restart_after_die_reset();
     endtask
 
     // Capture mode: the bench clocks reach every root through the scan clock pins at 40 ns, in phase, with scan_en
@@ -4953,9 +5300,10 @@ module coltsfoot_cmp_tb;
 
     // The partners send tile 30/6, the last that this die keeps in frame 0, before a core reset clears it, and its
     // local tile comes in after the reset, followed by frame 1 and frame 2 with the IDs of frame 0. Die 0 sends
-    // the round-1 result of 30/6 to partner 2, and die 2 keeps it as a final tile.
-    localparam int ORPHAN_EARLY_CYCLES = 100;
-    localparam int ORPHAN_LATE_CYCLES = 8;
+    // the round-1 result of 30/6 to partner 2, and die 2 keeps it as a final tile. The frame counts survive the
+    // reset, so the partners' frame-1 tiles that are stored while the north port still brings frame 0 are a frame
+    // ahead and wait for their local tiles, and only 30/6 of frame 0 merges with the transparent tile.
+    localparam int AHEAD_CYCLES = 100;
 
     task automatic frames_core_reset_before_last(input int die_id);
         logic [12:0] last;
@@ -4963,16 +5311,14 @@ module coltsfoot_cmp_tb;
         logic [12:0] id;
         int          earlier_failures;
         int          lost;
-        int          orphans;
-        int          orphans_min;
-        int          orphans_max;
+        int          ahead;
         longint      change;
         longint      limit;
         string       missing;
         if (die_id == 0) begin
-            start_case("frames: a core reset clears partner 1's tile for 30/6, the last kept tile of frame 0, before its local tile comes in, and its round-1 result goes to partner 2");
+            start_case("frames: a core reset clears partner 1's tile for 30/6, the last kept tile of frame 0, before its local tile comes in, and its round-1 result goes to partner 2; the partners' frame-1 tiles wait for their local tiles");
         end else begin
-            start_case("frames: a core reset clears both partners' tiles for 30/6, the last kept tile of frame 0, before its local tile comes in, and it is a final tile");
+            start_case("frames: a core reset clears both partners' tiles for 30/6, the last kept tile of frame 0, before its local tile comes in, and it is a final tile; the partners' frame-1 tiles wait for their local tiles");
         end
         frames_bring_up(die_id, 2, 2);
         earlier_failures = failures;
@@ -5001,59 +5347,44 @@ module coltsfoot_cmp_tb;
         end
         frames_queue(30, 4, 4, 1, 1);
 
-        // A partner's frame-1 tile stored whole while the north port is still in frame 0 is an orphan, since no
-        // local slot wants it, and its local operand of frame 1 then merges with the transparent tile: two counts.
-        // A tile stored once the north port has moved on is placed in frame 1 and merges. The trailer on the pins
-        // comes a few cycles before the tile is stored, and an orphan waits for a cycle without other releases.
+        // partner tiles of frame 1 stored well before the north port's first beat of frame 1
         limit = core_cycle + 3000;
         while (!tiles[tile_key(1, first)].north_started && core_cycle < limit) wait_cycles(1);
         change = tiles[tile_key(1, first)].north_first_cycle;
-        wait_cycles(ORPHAN_LATE_CYCLES + 1);
-        orphans_min = 0;
-        orphans_max = 0;
+        ahead = 0;
         id = first;
         for (int i = 0; i < 4; i++) begin
             int key;
             key = tile_key(1, id);
-            for (int round = 1; round <= 2; round++) begin
-                longint trailer;
-                if (round == 1 && !kept_round1(id, die[1:0])) continue;
-                if (round == 2 && !kept_round2(id, die[1:0])) continue;
-                trailer = (round == 1) ? tiles[key].trailer1_cycle : tiles[key].trailer2_cycle;
-                if (trailer == 0 || trailer > change + ORPHAN_LATE_CYCLES) continue;
-                orphans_max++;
-                if (trailer < change - ORPHAN_EARLY_CYCLES) begin
-                    orphans_min++;
-                    if (round == 1) tiles[key].fate1 = FATE_LOST;
-                    else tiles[key].fate2 = FATE_LOST;
-                end else begin
-                    if (round == 1) tiles[key].fate1 = FATE_UNSURE;
-                    else tiles[key].fate2 = FATE_UNSURE;
-                end
-            end
+            if (kept_round1(id, die[1:0]) && tiles[key].trailer1_cycle != 0
+                    && tiles[key].trailer1_cycle < change - AHEAD_CYCLES) ahead++;
+            if (kept_round2(id, die[1:0]) && tiles[key].trailer2_cycle != 0
+                    && tiles[key].trailer2_cycle < change - AHEAD_CYCLES) ahead++;
             id = next_tile_id(id);
+        end
+        // only the die-0 variant stores one of them ahead of the north port with this bench's timing
+        if (die_id == 0 && ahead == 0) begin
+            fail("bench: no partner tile of frame 1 was stored while the north port still brought frame 0");
         end
         frames_wait_out(30, 4, 4, 1, 3000, missing);
         if (missing != "") begin
             fail($sformatf("tiles%s of frame 1 still wait 3000 cycles after they came in", missing));
             return;
         end
-        orphans = 0;
         id = first;
         for (int i = 0; i < 4; i++) begin
             int key;
             key = tile_key(1, id);
             if (east_lost_operands.exists(key)) begin
-                if (east_lost_operands[key] < 0) fail($sformatf("bench: result %s of frame 1 fits more than one outcome", tile_name(id)));
-                else orphans += east_lost_operands[key];
+                if (east_lost_operands[key] < 0) begin
+                    fail($sformatf("bench: result %s of frame 1 fits more than one outcome", tile_name(id)));
+                end else if (east_lost_operands[key] > 0) begin
+                    fail($sformatf("tile %s of frame 1 merged with the transparent tile (%0d operands): the frame counts survive the core reset, so the %0d partner tiles of frame 1 stored while the north port still brought frame 0 wait for their local tiles",
+                                   tile_name(id), east_lost_operands[key], ahead));
+                end
             end
             id = next_tile_id(id);
         end
-        if (orphans < orphans_min || orphans > orphans_max) begin
-            fail($sformatf("%0d operands of frame 1 merged with the transparent tile, expected %0d to %0d: one for each partner tile of frame 1 stored while the north port was still in frame 0",
-                           orphans, orphans_min, orphans_max));
-        end
-        lost += 2 * orphans;
 
         // frame 2 up to 30/6, whose tile of frame 0 must have left before the one of frame 2 comes
         frames_queue(30, 4, 2, 2, 1);
@@ -5066,8 +5397,8 @@ module coltsfoot_cmp_tb;
         end
         frames_queue(30, 6, 2, 2, 1);
         drain(2000, 0);
-        frames_expect_lost(lost, $sformatf("tile %s merged with the transparent tile in each of its kept rounds after the core reset, and %0d orphans of frame 1 with their operands",
-                                           tile_name(last), orphans));
+        frames_expect_lost(lost, $sformatf("tile %s merged with the transparent tile in each of its kept rounds after the core reset, and no partner tile of frame 1 was an orphan",
+                                           tile_name(last)));
     endtask
 
     // Die 1 keeps 30/5 in both rounds. Its local tile has had its round-1 merge and waits for partner 2's tile, the
@@ -5203,6 +5534,138 @@ module coltsfoot_cmp_tb;
         error_counts_expect(counts, 0, 0, 1, 0);
     endtask
 
+    // Die 0, row 45 in frames 0, 1 and 2, frame 1 ending with 24 tiles that die 0 only forwards, and the north port
+    // slow. The partners run ahead into frame 2, and each stops after its first tile of it (45/0). rst_core_n alone
+    // clears those two, and after the restart the partners send their next frame-2 tiles while the north port,
+    // held meanwhile, is still in frame 1. Like any tile of the next frame they wait for their local tiles, so only
+    // the local tile 45/0 of frame 2, whose partner tiles the reset cleared, merges with the transparent tile.
+    task automatic frames_ahead_after_core_reset();
+        logic [12:0] first;
+        int          first_key;
+        int          remaining;
+        int          lost;
+        longint      limit;
+        string       missing;
+        start_case("frames: after rst_core_n alone, the partners' frame-2 tiles that arrive while the north port still brings frame 1 wait for their local tiles and are not released as orphans");
+        frames_bring_up(0, 2, 2);
+        first = make_tile_id(45, 0);
+        first_key = tile_key(0, first);
+        frames_queue(45, 0, 8, 0, 1);
+        frames_wait_out(45, 0, 8, 0, 3000, missing);
+        if (missing != "") begin
+            fail($sformatf("bench: tiles%s of frame 0 not out", missing));
+            return;
+        end
+
+        north_bubble_percent = 50;
+        frames_queue(45, 0, 8, 1, 1);
+        for (int column = 9; column < 57; column += 2) frames_queue(45, column, 1, 1, 1);
+        for (int column = 0; column < 8; column++) east_lost_operands.delete(tile_key(0, make_tile_id(45, column)));
+        frames_queue(45, 0, 8, 2, 1);
+        limit = core_cycle + 8000;
+        while ((tiles[first_key].trailer1_cycle == 0 || tiles[first_key].trailer2_cycle == 0) && core_cycle < limit) begin
+            if (tiles[first_key].fate1 != FATE_UNSENT) peer_hold_traffic[p1()] = 1;
+            if (tiles[first_key].fate2 != FATE_UNSENT) peer_hold_traffic[p2()] = 1;
+            wait_cycles(1);
+        end
+        frames_wait_out(45, 0, 8, 1, 4000, missing);
+        remaining = (north_active && north_frame) ? 1 : 0;
+        foreach (north_queue[i]) begin
+            if (north_queue[i].frame) remaining++;
+        end
+        if (core_cycle >= limit || missing != "" || remaining < 3) begin
+            fail($sformatf("bench: no core reset with both partners' tile 45/0 of frame 2 stored, tiles%s of frame 1 out and %0d of its tiles still to come on north",
+                           missing, remaining));
+            return;
+        end
+
+        north_paused = 1;
+        link_ready = 0;
+        pulse_resets(1, 0, 4'b0000, 250.0);
+        relink_lanes();
+        wait_link_up(6000);
+        tiles[first_key].fate1 = FATE_LOST;
+        tiles[first_key].fate2 = FATE_LOST;
+        peer_hold_traffic[p1()] = 0;
+        peer_hold_traffic[p2()] = 0;
+        frames_wait_trailer(p1(), 0, make_tile_id(45, 4), 3000);
+        frames_wait_trailer(p2(), 0, make_tile_id(45, 4), 3000);
+        wait_cycles(60);
+        read_counter(REG_LOST_TILES, lost);
+        if (lost != 0) begin
+            fail($sformatf("LOST_TILES %0d with the north port still in frame 1 after the core reset: the partners' frame-2 tiles stored since were released as orphans, although their local tiles are still to come",
+                           lost));
+        end
+
+        north_paused = 0;
+        north_bubble_percent = 0;
+        frames_wait_out(45, 0, 8, 0, 6000, missing);
+        if (missing != "") begin
+            fail($sformatf("tiles%s of frame 2 still wait 6000 cycles after the north port resumed", missing));
+            return;
+        end
+        drain(2000, 0);
+        for (int column = 2; column < 8; column += 2) begin
+            int key;
+            key = tile_key(0, make_tile_id(45, column));
+            if (!east_lost_operands.exists(key)) continue;
+            if (east_lost_operands[key] < 0) begin
+                fail($sformatf("result of tile %s of frame 2 fits no single outcome of its operands",
+                               tile_name(make_tile_id(45, column))));
+            end else if (east_lost_operands[key] > 0) begin
+                fail($sformatf("tile %s of frame 2 merged with the transparent tile (%0d operands), although the partners' tiles for it came whole after the core reset",
+                               tile_name(make_tile_id(45, column)), east_lost_operands[key]));
+            end
+        end
+        frames_expect_lost(2, "only the local tile 45/0 of frame 2 is lost, in both rounds, since the core reset cleared its partner tiles");
+    endtask
+
+    // Die 0, a frame of 24 tiles in row 46, each partner sending a tile only once its local tile is stored whole, so
+    // that the merge is idle when a packet ends. Partner 1's fifth packet and partner 2's fifth fail their CRC-32.
+    bit frames_gate_on_north;
+
+    task automatic frames_gate_peers_on_north();
+        while (frames_gate_on_north) begin
+            foreach (peer_hold_traffic[q]) begin
+                if (q != p1() && q != p2()) continue;
+                peer_hold_traffic[q] = peer_queue[q].size() > 0
+                    && !tiles[tile_key(peer_queue[q][0].frame, peer_queue[q][0].id)].north_done;
+            end
+            wait_cycles(1);
+        end
+        peer_hold_traffic[p1()] = 0;
+        peer_hold_traffic[p2()] = 0;
+    endtask
+
+    task automatic frames_failed_packet_not_lost();
+        int          counts[4];
+        int          later[4];
+        logic [31:0] status;
+        start_case("frames: partner 1's and partner 2's fifth packets fail their CRC-32 while their local tiles are stored and the merge is idle; CRC_ERRORS counts both, LOST_TILES and IRQ_STATUS bit 2 neither");
+        frames_bring_up(0, 2, 2);
+        reg_write(REG_IRQ_STATUS, 32'h3F);
+        error_counts(counts);
+        frames_queue(46, 0, 24, 0, 1);
+        set_fault(p1(), make_tile_id(46, 8), FAULT_CRC);
+        set_fault(p2(), make_tile_id(46, 16), FAULT_CRC);
+        frames_gate_on_north = 1;
+        fork
+            frames_gate_peers_on_north();
+        join_none
+        drain(12000, 0);
+        frames_gate_on_north = 0;
+        wait_cycles(2);
+        error_counts(later);
+        reg_read(REG_IRQ_STATUS, status);
+        if (later[0] - counts[0] != 2) fail($sformatf("CRC_ERRORS grew by %0d, expected 2", later[0] - counts[0]));
+        if (later[2] != counts[2]) begin
+            fail($sformatf("LOST_TILES grew by %0d for two packets that failed their CRC-32: CRC_ERRORS counts them, so LOST_TILES must not count their operands",
+                           later[2] - counts[2]));
+        end
+        if (status[IRQ_LOST]) fail($sformatf("IRQ_STATUS %h has the lost-tile bit set, although only packets failed their CRC-32", status));
+        if (!status[IRQ_CRC]) fail($sformatf("IRQ_STATUS %h lacks the CRC-error bit after two packets failed their CRC-32", status));
+    endtask
+
     task automatic test_frames();
         // partners free our tiles sooner than in the other runs, to keep this one short
         release_min_cycles = 20;
@@ -5221,12 +5684,13 @@ module coltsfoot_cmp_tb;
         frames_orphan_after_core_reset(2, 2);
         frames_failure_comes_round();
         frames_partner2_after_core_reset();
+        frames_ahead_after_core_reset();
+        frames_failed_packet_not_lost();
     endtask
 
 
     // ------------------------------------------------------------------
-    // Restart numbers and wait bits against a partner whose answer is held behind its own tile. These cases are
-    // not in the regular runs, since the block fails them.
+    // Restart numbers and wait bits against a partner whose answer is held behind its own tile (run links)
 
     // Both resets and the configuration, as software changes the die or the shares. The bench drops what it knows
     // of our earlier requests' numbers, because the partner judges the next one by what it then receives.
@@ -5263,26 +5727,40 @@ module coltsfoot_cmp_tb;
         north_gate_on_peers = 1;
     endtask
 
+    // Partner 1 takes our request after the first core and fabric reset, and its answer waits behind its held tile.
+    // A second such reset with that request unanswered sends partner 1 no new request, so the held answer, which
+    // follows the tile, ends the wait, and partner 1's flagged tile after it is taken.
     task automatic restart_after_both_resets();
         int requests;
-        start_case("links: rst_core_n and rst_fab_n together while partner 1's answer to our init request waits behind its held tile; the old answer must not end the wait for the next request");
+        int failures_before;
+        start_case("links: rst_core_n and rst_fab_n together, twice, while partner 1's answer to our init request waits behind its held tile; the second reset sends partner 1 no new request, and the held answer ends the wait");
         links_bring_up(0, 2, 2);
         north_gate_on_peers = 0;
+        failures_before = failures;
         queue_tiles(34, 2, 1, 0, 0);
         peer_stall_next(p1());
 
-        // partner 1 takes the first request after the resets, and its answer queues behind the held tile
         requests = dut_requests[p1()];
         core_and_fabric_reset();
         wait_request(p1(), requests, 3000);
         wait_cycles(100);
 
-        // the next request meets that answer on its way
         requests = dut_requests[p1()];
-        peer_ignore_requests[p1()] = 1;
         core_and_fabric_reset();
-        wait_request(p1(), requests, 3000);
-        release_held_answer(34, 6);
+        wait_cycles(2000);
+        if (dut_requests[p1()] != requests) begin
+            fail($sformatf("%0d init requests to partner 1 within 2000 cycles of a core and fabric reset while our request to it was unanswered, expected none: the request that stands is still answered",
+                           dut_requests[p1()] - requests));
+        end
+
+        // the held tile, the answer and then partner 1's flagged tile, which merges with its local tile
+        queue_tiles(34, 6, 1, 0, 1);
+        peer_stalled[p1()] = 0;
+        wait_link_up(2000);
+        if (failures != failures_before) return;
+        queue_tiles(34, 10, 1, 0, 1);
+        drain(6000, 1);
+        north_gate_on_peers = 1;
     endtask
 
     task automatic restart_repeat_number();
