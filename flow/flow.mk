@@ -203,10 +203,11 @@ $(FLOW_DIR)/eco_shift/$(FLOW_TOP).odb: $(FLOW_DIR)/eco_shift/stamp | $(FLOW_DIR)
 # Last electrical repair: each signal net still over the slew target on its own extraction gets a buffer half way
 # between its driver and its loads, in up to ELECTRICAL_ROUNDS rounds (flow/scripts/eco_electrical.tcl). The target
 # lies under the 0.75 ns limit, so that the diodes of the antenna repair after each round keep the nets within it.
-# ELECTRICAL=no leaves the stage out.
+# ELECTRICAL=no leaves the stage out. In run 26 three rounds (80, 18 and 9 buffers) left a scan-enable net with three
+# new diodes at 0.91 ns, which the sign-off failed, so the stage takes up to five.
 ELECTRICAL ?= yes
 ELECTRICAL_SLEW_TARGET ?= 0.65
-ELECTRICAL_ROUNDS ?= 3
+ELECTRICAL_ROUNDS ?= 5
 ECO_FINAL := $(if $(filter yes,$(ELECTRICAL)),eco_electrical,$(ECO_LAST))
 
 .PHONY: eco_electrical

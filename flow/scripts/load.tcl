@@ -1,6 +1,6 @@
 # Views, constraints and checks shared by the OpenROAD stages
 
-set_thread_count 4
+set_thread_count 8
 set stage_dir $::env(STAGE_DIR)
 set top coltsfoot_cmp
 
