@@ -82,20 +82,84 @@ diode; 2 nets and 3 diodes after its electrical pass), none left and no router m
 0.10 ns view limit (0.79 ns) and a write-data register's scan input at 1.24 ns, for the last electrical repair
 stage. The trunks below met3 are the same four nets as after the func round.
 
-The last electrical repair stage was in its second round when the session's time ran out (eco_electrical.log): round
-1 found 201 pins over the slew limit (92 nets with a pin over 0.65 ns) and added 80 buffers, and round 2 found 25
-pins over the slew limit and none over capacitance, with 30 nets with a pin over 0.65 ns, and added 18 buffers.
+The last electrical repair stage ran again from its start in the next session, on commit acc07c0, which writes each
+round's database under a working name: the stopped stage had left its first round's database under the stage's own
+name, which make would have taken as the stage's result. It took 5,851 s in three rounds of buffers and a fourth
+look (eco_electrical/summary.txt):
+
+::
+
+    round 1: 201 pins over the slew limit, 0 over capacitance; 92 nets with a pin over 0.65 ns
+    round 1: 80 buffers
+    round 2: 25 pins over the slew limit, 0 over capacitance; 30 nets with a pin over 0.65 ns
+    round 2: 18 buffers
+    round 3: 14 pins over the slew limit, 0 over capacitance; 21 nets with a pin over 0.65 ns
+    round 3: 9 buffers
+    round 4: 18 pins over the slew limit, 0 over capacitance; 20 nets with a pin over 0.65 ns
+
+The fourth look found a scan-enable net that round 3's antenna repair had given three more diodes, at 0.91 ns on
+the SCE pins of u_reorder_buffer.bank[1].ram.write_data_q[29] to [31]; with ELECTRICAL_ROUNDS at 3 the stage stopped
+there. Setup and hold on its last extraction: clk_core +0.468 ns, hold +0.091 ns. The final stage (143 s) gave
+105,068 cells (taps included, fill left out) at 49.5% utilization. The picture is 26-routed.png.
+
+``make views-compared`` wrote the nine compared views from the final database; they are committed in views/
+(commit 2e2dc91). ``make signoff SIGNOFF_FLAGS=--record`` on that commit:
+
+::
+
+    SIGNOFF FAIL coltsfoot_cmp (not signed off): 30 passed; failed: electrical; not applicable: frozen, levels, record
+    fail slew/func/ss_100C_1v60: 7 pins over; worst u_reorder_buffer.bank[1].ram.write_data_q[31]$_DFF_P_/SCE
+         0.9094 ns (at most 0.75), u_reorder_buffer.bank[1].ram.write_data_q[30]$_DFF_P_/SCE 0.9094 ns (at most 0.75)
+    fail slew/shift/ss_100C_1v60: the same 7 pins
+    figures: synth_cells=39505 setup_slack_ns=0.44333 hold_slack_ns=0.097944 power_mw=135.36
+             wire_length_um=3.3017e+06 timed_endpoints=42109
+
+Every other check passed, rebuilt (the nine views), equiv, rtl, gatesim, bench, coverage, mutants (survivors 12,
+22, 95 and 97), lvs, drc, antenna and ir among them. The one failure is the net above, so the flow now gives the
+stage up to five rounds (flow/flow.mk). Since the sign-off failed, runs/signoff.csv was not renewed and stays run
+23's.
+
+The own checks on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 26
+     - run 23
+   * - clk_core insertion, skew at ss (cap 3.5, 0.6 ns)
+     - 3.649, 0.516 ns, FAIL on insertion
+     - 3.680, 0.689 ns
+   * - lane clocks at ss (cap 3.0, 0.5 ns)
+     - worst 2.435 ns, skew 0.316 ns, pass
+     - pass
+   * - clock-path slew at ss (limit 0.30 ns)
+     - 383 pins over, worst 0.611 ns at clock_core_east_3_1_feed4_eco_split0/A; 49 at tt, 5 at ff
+     - 374 pins, worst 0.607 ns
+   * - SRAM pins at ss (0.10 ns)
+     - 12 of 400 over, worst 0.767 ns at u_tile_store.bank[3].ram.macro/din0[9]; 9 at ff
+     - 20, worst 0.595 ns
+   * - channel cells
+     - 1 (place16656, above tile-store bank 3)
+     - 11
+   * - Gray buses
+     - pass, worst 0.986 ns launch to synchronizer, 0.235 ns spread
+     - pass
+   * - four-state, scan flush
+     - pass (11 outputs known; 16 chains, 817 shifts)
+     - pass
+   * - idle power
+     - 41.3% (24.09 mW against 58.38 mW), FAIL
+     - 40.5%
 
 What it decided
 ---------------
 
-- The RTL frozen at 26b4045 places, builds its tree and routes at the fixed outline with no router marker, and
-  both ECO rounds close setup and hold on their extracted parasitics (clk_core +0.429 / +0.053 ns in func,
-  scan_clk_core +1.914 / +0.099 ns in shift).
+- The RTL frozen at 26b4045 places, builds its tree and routes at the fixed outline with no router marker, both ECO
+  rounds close setup and hold on their extracted parasitics, and the whole sign-off passes but for one scan-enable
+  net that the last electrical round left at 0.91 ns against 0.75 ns. It is therefore not signed off.
 - Antenna buffers close what diodes could not: one net in the func round; the shift round needed none.
-- The tree meets clk_core's 3.5 ns insertion cap after the tree stage (3.419 ns at ss) but not its 0.6 ns skew cap
-  (0.627 ns); the ECO round's view of the routed tree is 3.735 ns latest and 3.107 ns earliest.
-- Not finished in the session: the last electrical repair stage (in its second round when the session's time ran
-  out), the final stage, the views, ``signoff run`` and the own checks on the final layout. The build folder holds every
-  stage up to eco_shift, so ``make signoff`` on the same folder goes on from eco_electrical. The RTL frozen at
-  26b4045 is therefore not signed off, and views/ and runs/signoff.csv remain run 23's.
+- On the routed layout clk_core's skew meets its cap for the first time (0.516 ns), and its insertion is still over
+  (3.649 ns against 3.5 ns).
+- The RTL has since changed again for four defects found at its ports (design review, table Defects at the ports of
+  the RTL frozen at 26b4045), so this layout will not be signed off; the next run lays out the new RTL.

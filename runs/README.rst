@@ -250,20 +250,30 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - `The mended RTL through routing <24-mended-rtl.rst>`_
 
    * - 26
-     - layout of the RTL frozen at 26b4045 through the shift-mode ECO round (a4558e9 from the func ECO round); no
-       sign-off
-     - +0.429 (extracted, after the func ECO round)
+     - GDS and sign-off of the RTL frozen at 26b4045 (stages up to the shift-mode ECO round on a4558e9, the rest
+       on acc07c0, sign-off on 2e2dc91): SIGNOFF FAIL, electrical only (7 pins of one scan-enable net)
+     - +0.443 (sign-off)
      - 0.000
-     - +0.053 (ss, after the func ECO round)
+     - +0.098 (sign-off)
      - 12 gcells
-     - 0 router markers
+     - 0
      - 5,985,800
      - `The RTL frozen at 26b4045, laid out with antenna buffers in the ECO rounds <26-second-freeze.rst>`_
+
+   * - 27
+     - layout of the RTL frozen at 1d7422a, eight threads (1f4c44c); in the shift-mode ECO round at this commit; no sign-off
+     - +0.263 (extracted, after the func ECO round)
+     - 0.000
+     - +0.073 (ss, after the func ECO round)
+     - 7 gcells
+     - 0 router markers
+     - 5,985,800
+     - `The RTL frozen at 1d7422a <27-third-freeze.rst>`_
 
 runs/signoff.csv holds the main figures of run 19's sign-off runs, which later sign-off runs are compared with;
 run 20's equal them, and run 23's lie within the record check's bounds (hold 0.054 ns lower, within 2% of the
 period).
 
-The layout picture of run 7 is placed.png, that of run 23 23-routed.png, and that of runs 19 and 20 routed.png (drawn by flow/scripts/stream.py
+The layout picture of run 7 is placed.png, that of run 23 23-routed.png, that of run 26 26-routed.png, and that of runs 19 and 20 routed.png (drawn by flow/scripts/stream.py
 and reduced to 800 x 400 pixels in 128 colours; run 20's full-size picture equals run 19's pixel for pixel). placed.png (standard-cell density in grey, SRAMs in blue), drawn by
 scripts/placement_picture.py from the placed DEF.

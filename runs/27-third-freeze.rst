@@ -1,0 +1,70 @@
+Run 27: the RTL frozen at 1d7422a, at eight threads
+====================================================
+
+Run 27 lays out the RTL frozen at 1d7422a, with the mends of U1 to U4 (design review, table Defects at the ports of
+the RTL frozen at 26b4045). It is ``make finish`` in a fresh clone with an empty build folder and an empty HOME, on
+the flow of commit 1f4c44c: OpenROAD at eight threads instead of four, and up to five rounds in the last electrical
+stage. It was started on an integration branch whose RTL, constraints and flow scripts equal those of 1f4c44c
+(stamps hash content, so the run belongs to that commit), and stopped once, early in its route stage, to take the
+change of the electrical rounds; the route stage then started again and the stages before it were kept. The machine
+ran run 26's sign-off, the testbench and CI beside it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - run 26 (s), four threads
+   * - synth, scan, floorplan, pdn
+     - 64, 10, 3, 14
+     - 111, 20, 4, 29
+   * - place, stitch
+     - 1,006, 33
+     - 1,942, 38
+   * - cts
+     - 926
+     - 1,090
+   * - route
+     - 3,955
+     - 5,594
+   * - eco (func)
+     - 2,766
+     - 3,510
+   * - eco_shift and later
+     - running at this commit
+     - 4,179, 5,851, 143
+
+
+Synthesis gave 39,749 cells (28,830 logic, 8,896 flops, 1,906 buffers, 117 ties, gates and macros), 236 more than
+the RTL frozen at 26b4045. The tree (build/flow/cts/insertion.txt):
+
+::
+
+    clock         mode  corner   max_ns   min_ns  skew_ns   cap_ns skew_cap  sinks
+    clk_core      func  slow      3.438    2.806    0.632     3.50     0.60   5847
+    clk_core      func  fast      1.339    1.078    0.262     3.50     0.60   5847
+    rxclk1        func  slow      2.163    1.707    0.456     3.00     0.50    732
+
+Routing (build/flow/route/summary.txt, slack_global.txt):
+
+::
+
+    congested gcells    7 after global route
+    router markers      0
+    antenna nets        0 (after 3 rounds of repair on the routed wires)
+    trunks below met3   0 after detailed routing, 0 at the end
+    clk_core setup on global-route parasitics -0.024 ns (TNS -0.025 ns); worst hold -2.164 ns
+
+Run 26 had clk_core at +0.102 ns and hold at +0.021 ns at the same point. The hold figure is taken with scan_en and
+test_mode free, so shift paths count in it; the ECO rounds repair hold in both modes on extracted parasitics.
+
+The func ECO round (build/flow/eco) found clk_core at -0.118 ns (TNS -0.227 ns) and hold at -0.094 ns on its first
+extraction. repair_timing resized 2 cells on 16 endpoints, the worst u_output_stream.tx_data[107], and 253 hold
+buffers mended 268 hold endpoints; after the round clk_core is at +0.263 ns and hold at +0.073 ns (eco/slack.txt).
+
+Not done at this commit: the shift-mode ECO round (running), the last electrical stage, the final stage, the views,
+the sign-off run and the own layout checks. The RTL frozen at 1d7422a is therefore not signed off.
+

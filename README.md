@@ -6,39 +6,47 @@ render die, on sky130hd. It takes this die's local tiles on the north port and t
 tiles, round-1 results and final tiles on the east port. Eight 512x32 SRAMs hold four peer slots and four local
 slots. An AHB-Lite slave on the fabric clock carries configuration, status and counters.
 
-![Routed layout of release 1.0 (run 20): the eight SRAMs in green, metal over the core](runs/routed.png)
+![Routed layout of run 26 (RTL frozen at 26b4045): the eight SRAMs in green, metal over the core](runs/26-routed.png)
 
-The picture is the final layout of run 20, the release run of release 1.0 (runs/20-release.rst), streamed to GDS by
-the flow; run 23's layout, which adds 108 buffers, a trunk driver and their diodes, is runs/23-routed.png. The specification is
-doc/specification.rst, the ports and registers doc/interface.rst, the chip-level duties doc/integration.rst and the
-design review doc/design_review.rst. The hand-off views in views/ (abstract, timing models, plain SDCs) are run
-23's, of the RTL frozen at 69ab6fd; release 1.0 keeps its own in its commit.
+The picture is the final layout of run 26 (runs/26-second-freeze.rst), streamed to GDS by the flow; release 1.0's
+layout (run 20) is runs/routed.png and run 23's runs/23-routed.png. The specification is doc/specification.rst, the
+ports and registers doc/interface.rst, the chip-level duties doc/integration.rst and the design review
+doc/design_review.rst. The hand-off views in views/ (abstract, timing models, plain SDCs) are run 26's, of the RTL
+frozen at 26b4045; release 1.0 keeps its own in its commit.
 
-## Current state: RTL frozen at 26b4045, laid out through the ECO rounds, not signed off
+## Current state: RTL frozen at 1d7422a, its layout (run 27) under way; run 26 fails sign-off on one net
 
-The RTL was mended for eleven defects found at the ports of the RTL frozen at 69ab6fd (restarts, credits, deskew
-and the frame bit; design review, table Defects at the ports of the first frozen RTL) and frozen again at commit
-4203f69. Each defect has a bench case in the runs links and frames that fails on the RTL frozen before and passes
-now. The credit port has a new output, tx_credit_restart[1:0], the restart number. A review of the mended rules
-found eight more cases (design review, table Review of the mended rules). Four are closed in the documents, and
-T1 (a marker that ends a deskew trial), T2 (restart numbers cleared by a core and a fabric reset together), T3 (a
-repeat with its first request's number) and T5 (STATUS wait bits) are mended in one more RTL step, frozen at
-26b4045, each with a case in run links that fails on the RTL frozen at 4203f69.
+The RTL was mended for eleven defects found at the ports of the RTL frozen at 69ab6fd (design review, table Defects
+at the ports of the first frozen RTL; frozen at 4203f69), then for T1, T2, T3 and T5 of the review of the mended
+rules (frozen at 26b4045). Cases driven through the ports of the RTL frozen at 26b4045 found four more defects
+(design review, table Defects at the ports of the RTL frozen at 26b4045): a burst of restarts wrapped the restart
+number (U1), a reset of all six inputs cleared it (U2), the partners' next-frame tiles after a core reset were lost
+as orphans (U3), and LOST_TILES counted the operand of a packet that failed its CRC-32 (U4). They are mended in one
+RTL step, frozen at commit 1d7422a: a restart while a request is out sends none, the restart numbers have no reset,
+the frame counts and placements are kept through a core reset, and a failed packet marks its operand failed in the
+cycle it is released. Each has a bench case (runs links and frames) that fails on the RTL frozen at 26b4045, and the
+message model has two more runs (swap_outstanding, swap_die_reset). The bench commit 8e4059f also brings four
+existing cases to the new rules. From commit 1f4c44c the flow runs OpenROAD at eight threads and the last electrical
+stage in up to five rounds.
 
-On the RTL frozen at 26b4045 the sign-off's design, bench (twelve runs), coverage (97.6% of lines, 97.0% of
-branches) and mutant checks (28 of 30, 18 of 20) pass (sign-off function checks on commit fbb5550), and so do the
-init-order, four-state, SRAM port, early sign-off, floorplan and scan flush checks with their faults, on run 26's
-placed and stitched databases. A full CI run (.ci/run on a clean clone of 1b0f664, empty HOME) passed in 54 min.
+Checks on the RTL frozen at 1d7422a: a full .ci/run on a clean clone of 1f4c44c with an empty HOME passed in 68 min on
+a loaded machine (sign-off bench 20 of 20, coverage 97.6% of lines and 97.1% of branches, mutants 28 of 30 and 18 of
+20, no bench misses listed, and the init-order, SRAM port, early sign-off, floorplan, four-state and scan flush checks
+with their faults). The message model's eight runs passed on the same model files before their merge.
 
-Run 24 (runs/24-mended-rtl.rst) laid out the RTL frozen at 4203f69 through routing; its func ECO round then ended
-in an error, with two antenna nets left after four rounds of diodes, and the ECO rounds now add antenna buffers
-where diodes fail (flow/scripts/eco_route.tcl). Run 26 (runs/26-second-freeze.rst) lays out the RTL frozen at
-26b4045 with that flow: 39,513 cells at synthesis, clk_core 3.419 / 0.627 ns at ss after the tree (insertion cap
-met, skew cap missed), 0 router markers, and both ECO rounds closed on their extracted parasitics (func clk_core
-+0.429 ns setup and +0.053 ns hold at ss, shift +1.914 / +0.099 ns), with one net given antenna buffers. Its last
-electrical repair stage, final stage, sign-off run, own layout checks and views did not finish in the session, so
-the RTL frozen at 26b4045 is not signed off: every layout figure below is run 23's, on the RTL frozen at 69ab6fd,
-and so are the hand-off views in views/ and runs/signoff.csv.
+Run 26 (runs/26-second-freeze.rst) laid out the RTL frozen at 26b4045 to GDS: 39,513 cells at synthesis, 0 router
+markers, clk_core +0.443 ns setup and +0.098 ns hold at sign-off. Its whole `signoff run` on commit 2e2dc91 gave
+SIGNOFF FAIL with 30 checks passed and one failed, electrical: 7 pins of one scan-enable net at 0.909 ns against
+0.75 ns at ss in both modes, left by the last electrical stage's third round. Every other check passed, the rebuilt
+views, DRC, LVS, antennas, equivalence and gate-level simulation among them. Its own layout checks gave clk_core
+3.649 ns insertion (over 3.5) and 0.516 ns skew (within 0.6, for the first time), 383 clock-path pins over 0.30 ns,
+12 SRAM pins over 0.10 ns and one cell in the SRAM channels (the layout rows of signoff/pending). The views in
+views/ are run 26's; runs/signoff.csv is still run 23's, since a failed run does not renew it.
+
+Run 27 lays out the RTL frozen at 1d7422a with the flow of 1f4c44c, in a fresh clone with an empty build folder;
+At this commit it had passed synthesis (39,749 cells), the tree (clk_core
+3.438 / 0.632 ns at ss), routing (0 router markers) and its func ECO round (clk_core +0.263 ns setup, +0.073 ns hold
+on extracted parasitics), and was in its shift-mode ECO round (runs/27-third-freeze.rst). It is not signed off, so the RTL frozen at 1d7422a is not signed off, and neither is any RTL after 69ab6fd.
 
 ## Run 23, SIGNOFF PASS on the RTL frozen at 69ab6fd
 
@@ -69,41 +77,43 @@ they equal those copies. The views now in views/ are run 23's (see above).
 
 ## Targets and results
 
-The layout figures come from run 23: `make signoff` from an empty build folder in a fresh clone of commit 2c791ca,
-RTL frozen at commit 69ab6fd. They do not describe the RTL frozen at 26b4045, whose layout (run 26) is not finished. Every stage report before the electrical stage equals run 20's (release 1.0). Slow
+Layout figures come from run 26 (RTL frozen at 26b4045, final layout on commit acc07c0, sign-off on 2e2dc91) where
+it measured them, and otherwise from run 23 (`make signoff` from an empty build folder on commit 2c791ca, RTL frozen
+at 69ab6fd), the last signed-off layout; each row names its run. Neither describes the RTL frozen at 1d7422a, whose
+layout (run 27) is not finished. Slow
 corner is ss 1.60 V 100 C with 5% OCV, fast corner ff 1.95 V -40 C. Figures on the SRAM paths rest on the SRAM's
 typical-only model and are estimates: the SRAM read and write timing inside the slack figures, the SRAMs' 79.3 mW
 of the workload power and the IR drop, which assumes 6 mW for each SRAM.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| merge throughput (bench_tile_cycles) | at most 128 | 128 | sign-off function checks on fbb5550 (RTL 26b4045); run 23 (2c791ca) |
-| cells | about 35,000 (ceiling 70,000) | 38,302 at EB_DEPTH 16 (sign-off count); 39,513 at synthesis for the RTL frozen at 26b4045 | run 23 (RTL 69ab6fd); run 26's synthesis (26b4045) |
-| die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 45.3% at the floorplan, 49.3% final | run 23 (2c791ca) |
+| merge throughput (bench_tile_cycles) | at most 128 | 128 | sign-off function checks of .ci/run on a clean clone of 1f4c44c (RTL 1d7422a); run 26 (2e2dc91) |
+| cells | about 35,000 (ceiling 70,000) | 39,505 at EB_DEPTH 16 (sign-off count); 39,749 at synthesis for the RTL frozen at 1d7422a | run 26 (RTL 26b4045); run 27's synthesis (1d7422a) |
+| die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 49.5% final | run 26 (acc07c0) |
 | setup, func, ss / tt / ff | met | +0.407 / +3.012 / +4.053 ns (estimate on SRAM paths) | run 23 (2c791ca) |
 | hold, func, ss / tt / ff | met | +0.308 / +0.098 / +0.034 ns | run 23 (2c791ca) |
 | setup, shift, ss / tt / ff | met | +1.805 / +3.916 / +4.804 ns | run 23 (2c791ca) |
 | hold, shift, ss / tt / ff | met | +0.308 / +0.098 / +0.034 ns | run 23 (2c791ca) |
-| clk_core insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.680 / 0.689 ns routed (both missed; 3.669 / 0.524 ns in run 20); 1.329 / 0.259 ns at ff | run 23 (2c791ca) |
-| scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.683 / 0.689 ns routed (both missed); 1.330 / 0.259 ns at ff | run 23 (2c791ca) |
-| rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.306 / 0.371 ns, 2.715 / 0.371 ns worst | run 23 (2c791ca) |
-| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.607 / 0.388 / 0.280 ns worst, 374 / 55 / 0 pins over (missed) | run 23, `make check-clock-slew` (2c791ca) |
-| SRAM address, data and mask pins, ss / ff | 0.10 ns | 20 / 10 of 400 pins over, worst 0.595 ns (missed; 236 at ss in run 17) | run 23, `make check-sram-pins` (2c791ca) |
-| slew and capacitance | 0.75 ns, Liberty | none over at any corner in either mode (186 pins at ss in run 20) | run 23 (2c791ca) |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | 1.272 ns, 0.512 ns worst at ss (0.386 ns, 0.162 ns at ff) | run 23 (2c791ca) |
-| idle standard-cell power | at most 15% of full load | 40.5% (23.16 mW against 57.21 mW; missed; 40.4% in run 20) | run 23 (2c791ca) |
-| power on the workload, ss | recorded | 134.2 mW (79.3 mW SRAMs, estimate; 22.4 mW clock) | run 23 (2c791ca) |
+| clk_core insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.649 / 0.516 ns routed (insertion missed; 3.680 / 0.689 ns in run 23); 1.320 / 0.194 ns at ff | run 26, `make check-clocks` (2e2dc91) |
+| scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.652 / 0.516 ns routed (insertion missed); 1.321 / 0.194 ns at ff | run 26 (2e2dc91) |
+| rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.435 / 0.316 ns, 2.836 / 0.316 ns worst | run 26 (2e2dc91) |
+| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.611 / 0.436 / 0.323 ns worst, 383 / 49 / 5 pins over (missed) | run 26, `make check-clock-slew` (2e2dc91) |
+| SRAM address, data and mask pins, ss / ff | 0.10 ns | 12 / 9 of 400 pins over, worst 0.767 ns (missed; 20 in run 23) | run 26, `make check-sram-pins` (2e2dc91) |
+| slew and capacitance | 0.75 ns, Liberty | 7 pins of one scan-enable net at 0.909 ns at ss in both modes (missed); none over in run 23 | run 26 (2e2dc91) |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | 0.986 ns, 0.235 ns worst at ss | run 26, `make check-gray` (2e2dc91) |
+| idle standard-cell power | at most 15% of full load | 41.3% (24.09 mW against 58.38 mW; missed; 40.5% in run 23) | run 26, `make check-idle-power` (2e2dc91) |
+| power on the workload, ss | recorded | 135.4 mW (sign-off figure, SRAMs an estimate) | run 26 (2e2dc91) |
 | static IR drop | 3% | 0.22% (3.54 mV on VGND, estimate) | run 23 (2c791ca) |
 | global route overflow | 0 before detailed routing | 30 edges (8 gcells) one or two tracks over, resolved by the detailed router (0 markers) | run 23 (2c791ca) |
-| DRC | clean | 0 | run 23 (2c791ca) |
-| LVS | clean | clean | run 23 (2c791ca) |
-| antennas | clean | clean | run 23 (2c791ca) |
-| floorplan and scan checker on the final database | pass | wrapper registers within 17.7 um of their SRAM; 11 cells in the channels above tile-store banks 2 and 3 (missed) | run 23 (2c791ca) |
+| DRC | clean | 0 | run 26 (2e2dc91); run 23 |
+| LVS | clean | clean | run 26 (2e2dc91); run 23 |
+| antennas | clean | clean | run 26 (2e2dc91); run 23 |
+| floorplan and scan checker on the final database | pass | 1 cell in the channel above tile-store bank 3 (missed; 11 in run 23); scan chains pass | run 26 (2e2dc91) |
 | `make signoff` from an empty build folder | recorded | 4 h 18 min (3 h 1 min to GDS, on a shared machine; 77 min for the sign-off run, own checks and views) | run 23 (2c791ca) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 32 passed (SIGNOFF OPEN with electrical open in run 20) | run 23 (2c791ca) |
-| coverage | 90% lines and branches | 97.6% / 97.0% | sign-off function checks on fbb5550 (RTL 26b4045) |
-| mutants | 85% and 70% | 28 of 30, 18 of 20 (survivors 12, 22, 95 and 97; see Status) | sign-off function checks on fbb5550 (RTL 26b4045) |
-| protocol models | no violation | six configurations pass, the double restart with the restart number and the framing error among them | make model on 9661b03 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, electrical failed (run 26); SIGNOFF PASS, 32 passed (run 23, RTL 69ab6fd) | run 26 (2e2dc91); run 23 (2c791ca) |
+| coverage | 90% lines and branches | 97.6% / 97.1% (1,492 of 1,528 lines, 560 of 577 branches) | sign-off function checks of .ci/run on a clean clone of 1f4c44c (RTL 1d7422a) |
+| mutants | 85% and 70% | 28 of 30, 18 of 20 (survivors 12, 27, 95 and 97; see Status) | sign-off function checks of .ci/run on a clean clone of 1f4c44c (RTL 1d7422a) |
+| protocol models | no violation | eight configurations pass, swap_outstanding and swap_die_reset among them (state counts in the specification, Protocol models) | make model on the model files of 1d7422a, before their merge |
 
 ## Status
 
@@ -120,63 +130,70 @@ idle-power scripts, each shown failing on a planted fault, the project's faults 
 hand-off views (`make views`) with their checks and their committed copies, release 1.0, the last electrical
 repair stage, the mends of the eleven defects found at the ports with a bench case each (runs links and frames),
 the restart number on tx_credit_restart, the review of the mended rules (design review) with the mends of T1, T2,
-T3 and T5 (RTL frozen at 26b4045), and antenna buffers in the ECO rounds where diodes fail. Run 23, on the RTL
+T3 and T5 (RTL frozen at 26b4045), antenna buffers in the ECO rounds where diodes fail, and the mends of U1 to U4
+(RTL frozen at 1d7422a) with a bench case each and two more model runs. Run 23, on the RTL
 frozen at 69ab6fd, ran `make signoff` from an empty build folder and reproduced run 20's layout up to that stage.
-Its whole `signoff run` passes every check: lock, the rebuilt views (9 of 9 equal to views/), routing, antennas,
+Its whole `signoff run` passes every check: lock, the rebuilt views (9 of 9 equal to the views then committed), routing, antennas,
 DRC, LVS, parasitics, electrical and slack in both modes at every corner, clocks (clock-pin slew, port skew),
 equivalence, gate-level simulation, crossings, power, IR drop, goals (the outline), the record of figures and the
 eight project faults: SIGNOFF PASS (runs/23-closing-run.rst).
 The outline is fixed at 3,460 x 1,730 um. No ECO script or metal patch of an earlier layout stands outside the
 flow: every ECO is a stage of it (eco, eco_shift, eco_electrical) and runs on each new layout.
 
-Open, each listed in signoff/pending with its best figure and cause:
-- The RTL frozen at 26b4045 has no signed-off layout yet: run 26 reached the end of the shift-mode ECO round
-  (runs/26-second-freeze.rst); the last electrical repair stage, the final stage, `make signoff` with its views
-  and the record are next. Every layout miss below is run 23's, on the RTL frozen at 69ab6fd; run 26's tree meets
-  clk_core's insertion cap (3.419 ns at ss) and misses its skew cap (0.627 ns), and after its ECO rounds a clk_core
-  trunk net has 153.0 um below met3.
-- clk_core's routed insertion is 3.680 ns against 3.5 and its skew 0.689 ns against 0.6 in run 23: the trunk has
-  two clkbuf_16 levels more than its budget and repeater stages that reach their feeds at up to 0.85 ns, and the
-  electrical stage's second driver for the far feed of clock_core_east_1_0 made that feed's subtree 0.22 ns early
-  (in release 1.0 the skew met 0.6 at 0.524 ns). Three attempts at insertion (runs 15, 17 and 19) are listed; a
-  repeater in place of the second driver (trial d in runs/22-electrical-stage.rst) made the subtree 0.14 ns late.
-- Clock-path slew: 374 pins of the clk_core trunks are over the 0.30 ns limit at ss (worst 0.607 ns, 0.845 ns
-  before the electrical stage split the worst trunk), 55 at tt and none at ff. No register, gate or macro clock
-  pin is over.
-- SRAM pins: 20 of 400 over 0.10 ns at ss in run 23 (worst 0.595 ns), where repairs after placement put a small
-  buffer between a pin driver and its pin; the same buffers leave 11 cells in the channels above tile-store banks 2 and 3 on the final database
-  (floorplan checker). Every wrapper register stays within 20 um of its SRAM. Keeping the buffers out (run 21, a
-  trial) left 19 pins over: the router reaches some met4 SRAM pins by long detours (215.6 fF on a 40 um net), so
-  the pin nets need a short route as well as a driver. Three attempts are listed.
-- Idle standard-cell power is 40.5% of the workload's against 15% in run 23 (23.2 mW against 57.2 mW; 40.4% in
-  runs 19 and 20). In run 19 the smaller
-  pads took 3 mW off idle and 7 mW off the workload, so the share barely moved: most of the idle figure is the
-  always-on trunk drivers, repeaters and feeds above the gates and the gates' own clock pins (specification, Idle
-  power budget). Gating above the feeds is not built.
-- Trunks on met3 and met4: every clk_core trunk stays on them after detailed routing in runs 19 to 23 (eleven did
-  not in run 17), but the ECO rounds reroute four lane branch nets and scan_clk_fab partly onto met1 and met2, and
-  the electrical stage's new trunk net has 47.6 um there. The route stage reports trunks below met3 and does not
-  stop on them.
-- After a core reset, a partner's tiles of the next frame that are stored before the north port reaches that frame
-  are released as orphans, flagged and counted in LOST_TILES with their operands, since the block cannot yet tell
-  whether the partner is ahead or behind (specification, Status words and lost tiles). No tile is merged across
-  frames, but good tiles are lost.
-- Gaps in the bench cases of the mended defects: the restart in the cycle of a merge start is driven only from
-  partner 1's request (not from partner 2 or a restart the block starts itself) and hits that cycle by trying eight
-  lane timings, not by construction; a header error is driven only on a share of 1 (not on two failed headers with a
-  share of 2); the first half of the started-tile case (4a) does not fail on the RTL frozen before; the frame-bit
-  deadlock is driven with frames of 10 and 4 tiles instead of 24, 16, 16 and 8, and a tile lost two frames after a
-  failure only by a header error, not by a tile that is not sent.
-- Four mutants survive the sign-off's mutant run on the RTL frozen at 26b4045, within its bars. Mutant 97 (a tile-store read
-  enable stuck at 1) changes only reads that nothing uses, which the project's SRAM port check (`make sram-ports`,
-  a monitor on every SRAM port in all bench runs) catches: the idle run then enables a read port. Mutant 22
-  (north_number without reset) cannot show at the ports, since the first north tile after a reset sets it before
-  any use. Mutant 95 (the trial's wait counter one step off) needs a lane that stalls within a deskew trial, which
-  no legal input gives. Mutant 12 (the search's wait counter held below 8) fails the links run's lane-reset cases
-  in a hand-made copy of the mutant, but the sign-off still counts it a survivor; the difference is not found.
+Open, each layout item listed in signoff/pending with its best figure and cause:
+- The RTL frozen at 1d7422a has no signed-off layout: run 27 is under way. Nor has the RTL frozen at 26b4045: run
+  26's sign-off failed on 7 pins of one scan-enable net (0.909 ns against 0.75 ns at ss), which the last electrical
+  stage's third round left after its antenna diodes; the stage now takes up to five rounds. Until a layout of
+  1d7422a is signed off, the mends of the defects at the ports are not signed off either.
+- clk_core's routed insertion is 3.649 ns against 3.5 in run 26 (skew 0.516 ns, within 0.6; run 23 missed both at
+  3.680 and 0.689 ns): the trunk has two clkbuf_16 levels more than its budget and repeater stages that reach their
+  feeds at up to 0.85 ns. Three attempts at insertion (runs 15, 17 and 19) are listed; a repeater in place of run
+  23's second trunk driver (trial d in runs/22-electrical-stage.rst) made its subtree 0.14 ns late.
+- Clock-path slew: 383 pins of the clk_core trunks are over the 0.30 ns limit at ss in run 26 (worst 0.611 ns), 49
+  at tt and 5 at ff. No register, gate or macro clock pin is over.
+- SRAM pins: 12 of 400 over 0.10 ns at ss in run 26 (worst 0.767 ns; 20 in run 23), where repairs after placement
+  put a small buffer between a pin driver and its pin; such a buffer leaves one cell in the channel above tile-store
+  bank 3 on run 26's final database (floorplan checker; 11 in run 23). Keeping the buffers out (run 21, a trial)
+  left 19 pins over: the router reaches some met4 SRAM pins by long detours (215.6 fF on a 40 um net), so the pin
+  nets need a short route as well as a driver. Three attempts are listed.
+- Idle standard-cell power is 41.3% of the workload's against 15% in run 26 (24.09 mW against 58.38 mW; 40.5% in
+  run 23). Most of the idle
+  figure is the always-on trunk drivers, repeaters and feeds above the gates and the gates' own clock pins
+  (specification, Idle power budget). Gating above the feeds is not built.
+- Trunks on met3 and met4: after run 26's ECO rounds one clk_core trunk (clock_core_east_3_1_1_net, 153.0 um), a
+  gate branch (71.5 um) and two lane branch nets (196.1 and 204.4 um) run partly on met1 and met2. The route stage
+  reports trunks below met3 and does not stop on them.
+- Restart numbers: a restart number comes round after four requests, and with the rules of 1d7422a at most two are
+  in flight between power-ups (specification, Link restart); each reset of a die with all six inputs within one link
+  round trip can add one, so three or more such resets of one die within a round trip (under 50.6 us) could still
+  let an old answer end a new wait. The message model checks the rule with 1-bit numbers (swap_outstanding) and one
+  die reset (swap_die_reset), not the credit queue or an answer lost in a reset.
+- Frame counts after a core reset (U3): the block takes a render target that starts a later frame by an odd number
+  of frames as moving on by one, and a partner two or more frames from the render target's new frame (only this die
+  leaving out frames that its partners go through) can merge tiles across frames unseen; the specification states
+  both. After a reset of all six inputs the counts clear, and next-frame tiles stored before the north port reaches
+  their frame are released as orphans, flagged and counted, as before the mend.
+- Gaps in the bench cases of the mended defects. Earlier mends: the restart in the cycle of a merge start is driven
+  only from partner 1's request and hits that cycle by trying eight lane timings; a header error only on a share of
+  1; the first half of the started-tile case (4a) does not fail on the RTL frozen before; the frame-bit deadlock with
+  frames of 10 and 4 tiles instead of 24, 16, 16 and 8; a tile lost two frames after a failure only by a header
+  error. U1: only bad link-control flits make the bursts (not alignment loss, header errors or repeats), partners
+  take the first request and hold the rest (one interleaving of many), and the six-flit input is replaced by one flit,
+  an idle word and four more, since six in a row collide only at some lane phases. U2: one release order, only
+  partner 1's answer held. U3: one die, shares 2 and 2, one reset timing, the north port held rather than slow, and
+  no case for the tile-0 rule, an odd jump or a frame restarted from a lower tile. U4: only a flipped data bit (not a
+  wrong trailer CRC or a missing trailer). The dropped queued request (U1) is told from one never queued only by its
+  timing at the port and the restart number.
+- The bench runs take about 45 to 54 s together against the sign-off's 40 s guide (more on a loaded machine).
+- Four mutants survive the sign-off's mutant run, within its bars (specification, Verification). Mutant 97 (a
+  tile-store read enable stuck at 1) changes only reads that nothing uses, which the project's SRAM port check
+  catches. Mutant 95 (the trial's wait counter one step off) needs a lane that stalls within a deskew trial. Mutant
+  12 (the search's wait counter held below 8) fails the links run's lane-reset cases in a hand-made copy, but the
+  sign-off still counts it a survivor; the difference is not found. Mutant 27 (whether partner 2 has been heard from
+  since a core reset, inverted in its frame-count update) is new with 1d7422a; no case that shows it has been found.
 
 Run 23, on the RTL frozen at 69ab6fd, is signed off by the sign-off command (SIGNOFF PASS); the own checks above still
-fail on it. The RTL frozen at 26b4045 is not signed off. Release 1.0
+fail on it. The RTLs frozen at 26b4045 and 1d7422a are not signed off. Release 1.0
 went out unsigned with the misses listed at its time (electrical among them); no release has been made from run 23.
 
 ## Building and testing
