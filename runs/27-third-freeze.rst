@@ -33,8 +33,8 @@ Stages
    * - eco (func)
      - 2,766
      - 3,510
-   * - eco_shift and later
-     - running at this commit
+   * - eco_shift, eco_electrical, final
+     - 2,581, 3,167, 109
      - 4,179, 5,851, 143
 
 
@@ -65,6 +65,10 @@ The func ECO round (build/flow/eco) found clk_core at -0.118 ns (TNS -0.227 ns) 
 extraction. repair_timing resized 2 cells on 16 endpoints, the worst u_output_stream.tx_data[107], and 253 hold
 buffers mended 268 hold endpoints; after the round clk_core is at +0.263 ns and hold at +0.073 ns (eco/slack.txt).
 
-Not done at this commit: the shift-mode ECO round (running), the last electrical stage, the final stage, the views,
-the sign-off run and the own layout checks. The RTL frozen at 1d7422a is therefore not signed off.
+The shift-mode round left scan_clk_core at +1.972 ns. The last electrical stage ran its five rounds (86, 16, 4, 2
+and 1 buffers; 173, 22, 12, 12 and 11 pins over the 0.65 ns target before each) and a sixth look found 11 pins over
+the target, clk_core +0.234 ns and hold +0.079 ns on its last extraction. Whether any of the 11 is over the sign-off's
+0.75 ns is not yet read. The final stage gave 105,107 cells.
+
+Not done: the views, the sign-off run and the own layout checks on this final layout. The RTL frozen at 1d7422a is therefore not signed off.
 

@@ -261,7 +261,7 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - `The RTL frozen at 26b4045, laid out with antenna buffers in the ECO rounds <26-second-freeze.rst>`_
 
    * - 27
-     - layout of the RTL frozen at 1d7422a, eight threads (1f4c44c); in the shift-mode ECO round at this commit; no sign-off
+     - layout of the RTL frozen at 1d7422a, eight threads (1f4c44c); to GDS; no sign-off run yet
      - +0.263 (extracted, after the func ECO round)
      - 0.000
      - +0.073 (ss, after the func ECO round)

@@ -45,8 +45,10 @@ views/ are run 26's; runs/signoff.csv is still run 23's, since a failed run does
 
 Run 27 lays out the RTL frozen at 1d7422a with the flow of 1f4c44c, in a fresh clone with an empty build folder;
 At this commit it had passed synthesis (39,749 cells), the tree (clk_core
-3.438 / 0.632 ns at ss), routing (0 router markers) and its func ECO round (clk_core +0.263 ns setup, +0.073 ns hold
-on extracted parasitics), and was in its shift-mode ECO round (runs/27-third-freeze.rst). It is not signed off, so the RTL frozen at 1d7422a is not signed off, and neither is any RTL after 69ab6fd.
+3.438 / 0.632 ns at ss), routing (0 router markers) and both ECO rounds (func clk_core +0.263 ns setup, +0.073 ns hold;
+shift +1.972 ns) on extracted parasitics, and its last electrical stage (five rounds, 11 pins left over the 0.65 ns
+target on the flow's extraction) and final stage have since reached GDS (runs/27-third-freeze.rst); the sign-off
+run, own checks and views on it have not run. It is not signed off, so the RTL frozen at 1d7422a is not signed off, and neither is any RTL after 69ab6fd.
 
 ## Run 23, SIGNOFF PASS on the RTL frozen at 69ab6fd
 
