@@ -462,3 +462,32 @@ bench case.
        first sees the slot released, for every way a packet fails.
      - bench run frames: two packets that fail their CRC-32 while the merge is idle
      - closed
+
+Cases driven through the ports of the RTL frozen at 1d7422a, with inputs that the requirements and the documents
+allow, found three more defects at resets of the whole die. Each is mended in the RTL with the rule that the
+specification now states.
+
+.. list-table:: Defects at the ports of the RTL frozen at 1d7422a
+   :header-rows: 1
+   :widths: 5 9 27 25 22 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - V3
+     - serious
+     - All six reset inputs of die 0 asserted together while both partners' first tiles of frame 2 waited and the
+       north port still brought frame 1. The reset cleared the frame counts, the partners' next tiles of frame 2
+       showed the other frame bit than the north port's and were released as orphans, and their local tiles of
+       frame 2 merged with the transparent tile (final tile 0x1884 flagged).
+     - An unplaced partner's tile of the other frame bit is kept for the next frame while its ID is below the north
+       port's last ID, and is an orphan otherwise. A first north tile after any reset that is tile 0 or below the
+       last ID marks both partners as trailing until they show the north port's frame bit, and their tiles of the
+       other bit are orphans meanwhile, so a render target that leaves out frames cannot make a partner a frame
+       behind look ahead. The last ID and the marks have no reset. The cases where the ID guesses wrong are listed,
+       and none merges across frames (specification, Status words and lost tiles).
+     - bench run frames: the case above with all six resets
+     - RTL mended; bench case to come

@@ -326,6 +326,13 @@ counted in LOST_TILES until the partner shows the north port's frame bit. A rend
 from a lower tile is taken as starting a later frame. If it leaves out frames that the partners' render targets go
 through, its tiles can meet partner tiles of another frame and merge with them.
 
+After all six reset inputs together the block no longer knows the partners' frames, and it places each partner again
+when the partner and the north port first show the same frame bit. Until then a partner's tile of the other frame bit
+is kept for the next frame while its ID is below the last tile ID that the north port took, and is otherwise released
+and counted in LOST_TILES. It is also released while the partner is marked as trailing, from a first north tile
+after a reset that is tile 0 or below the last ID taken, until the partner shows the north port's frame bit. The last
+ID and the mark are kept through all six resets (specification, section Status words and lost tiles).
+
 
 East port
 =========

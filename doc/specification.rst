@@ -578,8 +578,9 @@ across frames:
 * The cut tile 0 sent again is taken as a later frame. Nothing is lost, because at the first tile of a frame no
   partner can be a frame ahead of the north port.
 * A render target that starts its frame again from a lower tile is taken as a later frame. The partners are then
-  placed in that frame by frame bit, and the tiles that they had already sent below the restart merge with the
-  transparent tile, flagged and counted in LOST_TILES.
+  placed in that frame by frame bit, the tiles that they had already sent below the restart merge with the
+  transparent tile, flagged and counted in LOST_TILES, and their stored tiles of the next frame are released as
+  orphans.
 * A later frame that is an odd number of frames on, three or more, is taken as the next frame. The counts stay right
   against the partners as long as the partners' render targets have moved on by the same number, because each
   partner's count then steps once as well.
@@ -589,15 +590,55 @@ frame off, since neither its frame bit nor its count shows a frame that it has n
 with local tiles of another frame whatever rule is used, because the power-up placement would match them by the same
 bit. This happens only when this die's render target leaves out frames that the partners' render targets go through.
 
-The counts are cleared only while every reset input of the block is asserted, as at power-up, and so are the
-restart numbers (section Link restart). The block then does not know how each partner's frames stand against the
-north port's. It places a partner's count against the north port's in the first cycle in which the two show the same
-frame bit, the partner by a packet header or a status word, and takes them to be in the same frame from then on.
-Until then the partner is one frame behind or one ahead, and the block cannot tell which. A peer tile matches a local
-slot of the same tile ID and frame bit. A stored tile of the partner with the other frame bit than the north port's
-is an orphan unless a local slot wants it, because holding it could keep the partner's slots for good. A local
-operand of the other frame bit than the partner's waits, since the partner may be behind, but it is lost once it
-holds up the north port, that is when a local tile to be kept finds no free slot.
+The counts are cleared only while every reset input of the block is asserted, which the block takes for power-up
+(section Link restart). The block then does not know how each partner's frames stand against the north port's. It
+places a partner's count against the north port's in the first cycle in which the two show the same frame bit, the
+partner by a packet header or a status word, and takes them to be in the same frame from then on. Until then the
+partner is one frame behind or one ahead, and its frame bit does not tell which. A peer tile matches a local slot of
+the same tile ID and frame bit. A local operand of the other frame bit than the partner's waits, since the partner
+may be behind, but it is lost once it holds up the north port, that is when a local tile to be kept finds no free
+slot.
+
+A stored tile of the partner with the other frame bit than the north port's is told apart by its tile ID. The north
+port and the partners stay within a few tiles of each other, because a partner holds at most its share of our slots
+while its tiles wait for their local tiles, and our tiles wait in its slots in the same way. A frame has 5,120 tiles,
+so a partner one frame ahead sends the first tiles of its frame while the north port still brings the last of its
+own, and a partner one frame behind sends the last tiles of its frame while the north port brings the first. The
+block therefore keeps the tile as one of the next frame while its ID is below the last ID that the north port has
+taken, and the tile matches its local tile once the north port reaches that frame and the partner is placed. A tile
+with the same or a higher ID is taken as one of the frame before, and it is an orphan unless a local slot wants it.
+
+The ports stay close only while the render target goes on with its frames. One that leaves out the rest of a frame,
+or whole frames, after a reset leaves the partners behind it, and a partner one frame behind could then send tiles
+below the north port's last ID. Holding them would fill the partner's share, its tiles of the north port's frame
+could not follow, and once the north port reached the next frame, which has the held tiles' frame bit, they would
+merge with its local tiles. So when the first tile that the north port takes after any reset, power-up included, is
+tile 0 or below the last ID taken, both partners are marked as trailing, and a partner's mark is cleared when it
+shows the north port's frame bit. A trailing partner's stored tiles of the other frame bit are orphans unless a local
+slot wants them. The north port's last ID and the marks have no reset, since the render target and the partners keep
+their places through a power-up of this die. After the chip's own power-up their values do not matter, because the
+ports start close together and a mark set in error only loses tiles.
+
+For example, die 0 is reset with all six inputs while its north port brings the last row of frame 1 (tile 0x1FC6)
+and p1 has already sent 0x0000 and 0x0002 of frame 2. The reset clears both. After it the render target goes on with
+0x1FC6, which is not below the last ID taken, so no partner is marked. p1 answers the restart and sends 0x0004 and
+0x0006 of frame 2, which show the other frame bit than the north port's and IDs below 0x1FC6, so they are kept, and
+p1 then waits for credit. When the north port takes 0x0000 of frame 2, p1 is placed, local 0x0000 and 0x0002 merge
+with the transparent tile and LOST_TILES counts them, since p1 has sent higher IDs, and 0x0004 and 0x0006 merge with
+their local tiles. Had the reset come while the north port brought 0x0004 of frame 1 and p2 was still in frame 0,
+p2's next tile 0x1FC4 of frame 0 would have shown an ID above the north port's, and it would have been released as
+an orphan.
+
+The tile ID guesses wrong only when the ports have drifted most of a frame apart without a trailing mark. That takes
+some hundreds of core resets of this die after a power-up and before the partner is placed, since each one frees a
+share of slots on both sides of a link:
+
+* A partner one frame ahead whose tile IDs have reached the north port's last ID, while the north port stands still,
+  is taken as one frame behind. Its tiles are released as orphans and counted in LOST_TILES.
+* A partner one frame behind whose tile IDs have fallen below the north port's last ID, while the partner's render
+  target stands still, is taken as one frame ahead. Its held tiles fill its share and stop that link until the next
+  reset of this die. They cannot merge across frames, because the north port cannot finish its frame while its own
+  tiles for that partner wait in the partner's slots.
 
 The status word is what closes a gap at the end of a frame. If the header of the last tile before a static page
 fails, no later packet from p arrives to show the gap, but p's status word reports the last ID and count, so the
@@ -1494,7 +1535,11 @@ models leave out:
 * Frames: the message model has one frame, so it has no frame counts. Its rules are those of section Status words
   and lost tiles within a frame, where a partner that has moved on to the next frame loses every operand that still
   waits for it, and a failed peer tile is kept per tile. The counts, their wrap, their placement after power-up
-  and their keeping through a core reset are not modelled.
+  and their keeping through a core reset are not modelled, and nor is the choice by tile ID and trailing mark
+  between keeping and releasing an unplaced partner's tile of the other frame bit. Its orphans are released within
+  one frame, after a core reset has cleared their local operands. The tile-ID rule rests on a frame being far longer
+  than the distance that the ports can drift apart, so a model with frames of a few tiles would only show that it
+  fails there. The argument in section Status words and lost tiles and the bench stand in for it.
 
 The counterexamples against the plan's first wording produced the rules below. Each rule has a constant in the
 message model that selects it.

@@ -173,8 +173,10 @@ Open, each layout item listed in signoff/pending with its best figure and cause:
 - Frame counts after a core reset (U3): the block takes a render target that starts a later frame by an odd number
   of frames as moving on by one, and a partner two or more frames from the render target's new frame (only this die
   leaving out frames that its partners go through) can merge tiles across frames unseen; the specification states
-  both. After a reset of all six inputs the counts clear, and next-frame tiles stored before the north port reaches
-  their frame are released as orphans, flagged and counted, as before the mend.
+  both. After a reset of all six inputs a partner's tiles of the other frame bit are told apart by tile ID, which
+  guesses wrong only after some hundreds of core resets before the partner is placed while a render target stands
+  still, and then loses that partner's tiles or stops its link until the next reset (specification, Status words
+  and lost tiles).
 - Gaps in the bench cases of the mended defects. Earlier mends: the restart in the cycle of a merge start is driven
   only from partner 1's request and hits that cycle by trying eight lane timings; a header error only on a share of
   1; the first half of the started-tile case (4a) does not fail on the RTL frozen before; the frame-bit deadlock with
