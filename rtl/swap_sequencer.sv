@@ -178,8 +178,7 @@ module swap_sequencer (
     // Frame numbers. Each port's frames are counted modulo 8, one step at each change of its frame bit, so that
     // a partner is known to be behind, in or ahead of an operand's frame. Every comparison uses the north port's
     // count. After power-up a partner's count is placed against it in the first cycle in which both show the
-    // same frame bit. Until then the partner is one frame behind or ahead, which the block cannot tell, so its
-    // tiles match by frame bit alone, its stored tiles of the other frame bit than the north port's are orphans,
+    // same frame bit. Until then the partner is one frame behind or ahead, so its tiles match by frame bit alone
     // and an operand of the other frame bit than the partner's waits only while the north port is not held up.
     // The counts and placements are kept through a core reset, because the north port takes nothing in reset and
     // a partner can change its frame at most once unseen, and clear with the restart numbers. The reorder buffer
@@ -187,6 +186,12 @@ module swap_sequencer (
     // A first north tile after the reset with the kept frame bit that is tile 0 or below the last one taken starts
     // a later frame, so both placements are dropped and the partners are placed again by frame bit. An equal ID is
     // the cut tile sent again.
+    // An unplaced partner's stored tile of the other frame bit is kept as a frame ahead while its ID is below the
+    // north port's last one, because the ports stay within a few tiles of each other, and is an orphan otherwise.
+    // A first north tile after any reset that is tile 0 or below the last one taken may leave out frames that the
+    // partners still go through, so until a partner shows the north port's frame bit its tiles of the other bit are
+    // orphans. That mark and the last ID have no reset, since the render target and the partners keep their place
+    // through power-up.
     logic        frame_clear;
     logic        north_seen;
     logic        north_taken;
@@ -208,6 +213,8 @@ module swap_sequencer (
     logic [2:0]  peer_number [4];
     logic [3:0]  peer_placed;
     logic        north_blocked;
+    logic        north_restart;
+    logic [1:0]  source_trailing;
 
     // Frame a comes after frame b; a distance of four counts as after, so that nothing waits on it
     function automatic logic later(input logic [2:0] a, input logic [2:0] b);
@@ -216,8 +223,9 @@ module swap_sequencer (
         later    = distance != 3'd0 && distance <= 3'd4;
     endfunction
 
-    assign north_moved = north_grant && north_seen && !north_taken && north_pending_tile[13] == north_number[0]
-                         && (north_pending_tile[12:0] < north_last || north_pending_tile[12:0] == 13'd0);
+    assign north_restart = north_grant && !north_taken
+                           && (north_pending_tile[12:0] < north_last || north_pending_tile[12:0] == 13'd0);
+    assign north_moved   = north_restart && north_seen && north_pending_tile[13] == north_number[0];
 
     always_comb begin
         north_number_next = north_number;
@@ -251,7 +259,6 @@ module swap_sequencer (
         if (frame_clear) begin
             north_seen     <= 1'b0;
             north_number   <= 3'd0;
-            north_last     <= 13'd0;
             source_known   <= 2'b00;
             source_settled <= 2'b00;
             for (int s = 0; s < 2; s++) begin
@@ -262,7 +269,6 @@ module swap_sequencer (
             if (north_grant) begin
                 north_seen   <= 1'b1;
                 north_number <= north_number_next;
-                north_last   <= north_pending_tile[12:0];
             end
             for (int s = 0; s < 2; s++) begin
                 if (source_seen[s]) begin
@@ -275,6 +281,20 @@ module swap_sequencer (
                     source_settled[s] <= 1'b1;
                     source_offset[s]  <= north_number - source_count[s];
                 end
+            end
+        end
+    end
+
+    // Last north ID and trailing partners, without any reset
+    always_ff @(posedge clk) begin
+        if (north_grant) begin
+            north_last <= north_pending_tile[12:0];
+        end
+        for (int s = 0; s < 2; s++) begin
+            if (north_restart) begin
+                source_trailing[s] <= 1'b1;
+            end else if (north_seen && source_current[s] && source_frame[s] == north_number[0]) begin
+                source_trailing[s] <= 1'b0;
             end
         end
     end
@@ -931,7 +951,7 @@ module swap_sequencer (
                 north_ahead[i] = later(north_number, peer_number[i]);
             end else begin
                 north_same[i]  = north_number[0] == slot_frame[i];
-                north_ahead[i] = !north_same[i];
+                north_ahead[i] = !north_same[i] && (source_trailing[slot_source[i]] || north_last <= peer_tile[i]);
             end
             orphan_next[i] = slot_complete[i] && !slot_merging[i] && !wanted[i] && north_seen
                              && (north_same[i] ? north_taken && north_last >= peer_tile[i] : north_ahead[i]);
