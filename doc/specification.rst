@@ -1373,7 +1373,12 @@ links         The link layer against restarts: an init request decoded as the me
               traffic, and one, an idle word and four more, so that partner 2's requests wait behind partner
               1's), and all six resets together while a partner's answer to our request from before them is
               on its way: no answer to an earlier request may end the wait for a later one, and no partner
-              is sent or holds more than its share.
+              is sent or holds more than its share. With every slot lent (shares 1 and 3), partner 1
+              restarts 0 to 60 cycles after its tile whose merge reads its only slot, or its flagged tile
+              after our answer fails its header check while that merge is stalled on the east port, so that
+              we restart with partner 1 alone, and with shares 3 and 1 partner 2 restarts during the round-2
+              merge of its only slot. The flagged tile after each init word is stored and merges without the
+              error flag, and PROTOCOL_ERRORS stays 0.
 capture       Test mode with the scan clocks at 40 ns and scan_en low, resets through the bypass, tiles in test
               mode, and the return to functional mode with the resets held across the change.
 frames        The frame bit, with frames that reuse tile IDs. Partner 2's frame-0 tiles fail (by its restart or

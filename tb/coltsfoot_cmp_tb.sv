@@ -4936,6 +4936,170 @@ module coltsfoot_cmp_tb;
         end
     endtask
 
+    // Die 3 with shares 1 and 3 (or 3 and 1) lends every slot. One partner's only slot holds a tile whose merge has
+    // started, and the other partner's slots hold tiles that wait for later operands. A restart with the first
+    // partner releases its slot while the merge still reads it, and the tile that the partner sends on the share
+    // of the init word that follows must still find a slot, so PROTOCOL_ERRORS stays 0 and the tile merges without
+    // the error flag.
+    task automatic wait_trailer_of(input int peer, input logic [12:0] id, input int timeout_cycles);
+        longint limit;
+        int     key;
+        key = tile_key(0, id);
+        limit = core_cycle + timeout_cycles;
+        while ((peer == p2() ? tiles[key].trailer2_cycle : tiles[key].trailer1_cycle) == 0 && core_cycle < limit) begin
+            wait_cycles(1);
+        end
+        if ((peer == p2() ? tiles[key].trailer2_cycle : tiles[key].trailer1_cycle) == 0) begin
+            fail($sformatf("bench: no trailer of die %0d's tile %s", peer, tile_name(id)));
+        end
+    endtask
+
+    task automatic read_slot_protocol(input int peer, input logic [12:0] flagged, input string restart);
+        int protocol;
+        east_lost_operands.delete(tile_key(0, flagged));
+        wait_trailer_of(peer, flagged, 400);
+        wait_cycles(40);
+        read_counter(REG_PROTOCOL_ERRORS, protocol);
+        if (protocol != 0) begin
+            fail($sformatf("PROTOCOL_ERRORS %0d after %s: die %0d's flagged tile %s, sent on the share that our init word gave it, found no free slot while the merge still read the slot that the restart released",
+                           protocol, restart, peer, tile_name(flagged)));
+        end
+    endtask
+
+    task automatic read_slot_merged(input int peer, input logic [12:0] flagged, input string restart);
+        int key;
+        key = tile_key(0, flagged);
+        wait_output_done(flagged, 3000);
+        while (east_active) wait_cycles(1);
+        if (east_lost_operands.exists(key) && east_lost_operands[key] != 0) begin
+            fail($sformatf("final tile %s merged with the transparent tile after %s, although die %0d's flagged tile for it came whole",
+                           tile_name(flagged), restart, peer));
+        end
+    endtask
+
+    // Partner 2 holds its three slots with its tiles for the finals 48/3, 48/7 and 48/11, and partner 1 its one
+    // slot with T (48/1, whose result goes to partner 2). Partner 1 restarts 0, 30 and 60 cycles after T's trailer,
+    // and its flagged tile for the next final follows our answer. Each try moves four columns on, with partner 2
+    // topping up its slots.
+    task automatic restart_on_read_slot();
+        int          delays[3] = '{0, 30, 60};
+        int          columns[8] = '{1, 3, 5, 7, 9, 11, 15, 19};
+        logic [12:0] merged;
+        logic [12:0] flagged;
+        string       restart;
+        int          failures_before;
+        start_case("links: shares 1 and 3 with every slot lent, partner 1 restarts 0 to 60 cycles after its tile T, whose merge reads its only slot; partner 1's flagged tile after our answer is stored and merges without the error flag");
+        links_bring_up(3, 1, 3);
+        north_gate_on_peers = 0;
+        peer_hold_traffic[p1()] = 1;
+        failures_before = failures;
+        foreach (columns[i]) queue_tiles(48, columns[i], 1, 0, 1);
+        foreach (delays[attempt]) begin
+            merged = make_tile_id(48, 4 * attempt + 1);
+            flagged = make_tile_id(48, 4 * attempt + 3);
+            wait_trailer_of(p2(), make_tile_id(48, 4 * attempt + 11), 3000);
+            peer_hold_traffic[p1()] = 0;
+            wait_sent(p1(), merged, 2000);
+            peer_hold_traffic[p1()] = 1;
+            wait_trailer_of(p1(), merged, 400);
+            wait_cycles(delays[attempt]);
+            peer_send_request(p1());
+            peer_hold_traffic[p1()] = 0;
+            wait_sent(p1(), flagged, 1000);
+            peer_hold_traffic[p1()] = 1;
+            restart = $sformatf("partner 1's restart %0d cycles after its tile %s", delays[attempt], tile_name(merged));
+            read_slot_protocol(p1(), flagged, restart);
+            if (failures != failures_before) return;
+            read_slot_merged(p1(), flagged, restart);
+        end
+        peer_hold_traffic[p1()] = 0;
+        drain(4000, 1);
+    endtask
+
+    // As above with 49/1 as T, but partner 1's flagged tile after our answer (49/3) fails its header check, so the
+    // block restarts with partner 1 alone. The link layer holds tx_ready low from T's header to 400 cycles after its
+    // trailer, so that the merge of T, streaming to partner 2, stalls and still reads T's slot when that restart
+    // comes.
+    localparam int READ_SLOT_STALL_CYCLES = 400;
+
+    task automatic restart_alone_on_read_slot();
+        int          columns[4] = '{1, 3, 7, 11};
+        logic [12:0] merged;
+        logic [12:0] damaged;
+        logic [12:0] flagged;
+        int          requests;
+        int          counts[4];
+        longint      stall_end;
+        int          failures_before;
+        start_case("links: shares 1 and 3 with every slot lent, partner 1's flagged tile after its restart fails its header check, and the block restarts with partner 1 alone while the stalled merge of T still reads its only slot; partner 1's flagged tile after that is stored and merges without the error flag");
+        links_bring_up(3, 1, 3);
+        north_gate_on_peers = 0;
+        peer_hold_traffic[p1()] = 1;
+        failures_before = failures;
+        error_counts(counts);
+        merged = make_tile_id(49, 1);
+        damaged = make_tile_id(49, 3);
+        flagged = make_tile_id(49, 7);
+        foreach (columns[i]) queue_tiles(49, columns[i], 1, 0, 1);
+        set_fault(p1(), damaged, FAULT_HEADER);
+        wait_trailer_of(p2(), make_tile_id(49, 11), 3000);
+        peer_hold_traffic[p1()] = 0;
+        wait_sent(p1(), merged, 2000);
+        peer_hold_traffic[p1()] = 1;
+        tx_ready_hold = 1;
+        wait_trailer_of(p1(), merged, 400);
+        stall_end = core_cycle + READ_SLOT_STALL_CYCLES;
+        requests = dut_requests[p1()];
+        peer_send_request(p1());
+        peer_hold_traffic[p1()] = 0;
+        while (core_cycle < stall_end) wait_cycles(1);
+        tx_ready_hold = 0;
+        wait_sent(p1(), flagged, 2000);
+        peer_hold_traffic[p1()] = 1;
+        if (dut_requests[p1()] == requests) begin
+            fail($sformatf("no init request to partner 1 after its flagged tile %s failed its header check",
+                           tile_name(damaged)));
+        end
+        read_slot_protocol(p1(), flagged, "the block's restart with partner 1 alone");
+        if (failures != failures_before) return;
+        read_slot_merged(p1(), flagged, "the block's restart with partner 1 alone");
+        peer_hold_traffic[p1()] = 0;
+        drain(4000, 1);
+        error_counts_expect(counts, 0, 1, 1, 0);
+    endtask
+
+    // Shares 3 and 1. Partner 1 holds its three slots with 50/5, 50/7 and 50/9, whose local tiles come later, and
+    // partner 2 its one slot with its tile for the final 50/3, whose round-2 merge starts at once. Partner 2 restarts
+    // 20 cycles after that tile's trailer, and its flagged tile for the final 50/7 follows our answer.
+    task automatic restart_on_read_slot_partner2();
+        logic [12:0] merged;
+        logic [12:0] flagged;
+        int          failures_before;
+        start_case("links: shares 3 and 1 with every slot lent, partner 2 restarts just after its tile for a final tile, whose round-2 merge reads its only slot; partner 2's flagged tile after our answer is stored and merges without the error flag");
+        links_bring_up(3, 3, 1);
+        north_gate_on_peers = 0;
+        peer_hold_traffic[p2()] = 1;
+        failures_before = failures;
+        merged = make_tile_id(50, 3);
+        flagged = make_tile_id(50, 7);
+        queue_tiles(50, 3, 1, 0, 1);
+        for (int column = 5; column <= 9; column += 2) queue_tiles(50, column, 1, 0, 0);
+        wait_trailer_of(p1(), make_tile_id(50, 9), 3000);
+        peer_hold_traffic[p2()] = 0;
+        wait_sent(p2(), merged, 2000);
+        peer_hold_traffic[p2()] = 1;
+        wait_trailer_of(p2(), merged, 400);
+        wait_cycles(20);
+        peer_send_request(p2());
+        peer_hold_traffic[p2()] = 0;
+        wait_sent(p2(), flagged, 1000);
+        read_slot_protocol(p2(), flagged, "partner 2's restart 20 cycles after its tile for 50/3");
+        if (failures != failures_before) return;
+        for (int column = 5; column <= 9; column += 2) frames_north(50, column, 1, 0);
+        read_slot_merged(p2(), flagged, "partner 2's restart 20 cycles after its tile for 50/3");
+        drain(4000, 1);
+    endtask
+
     // The merge-start case goes last, because the RTL's assertion on the reorder buffer's read port ends the run
     // where that case fails
     task automatic test_links();
@@ -4969,6 +5133,11 @@ module coltsfoot_cmp_tb;
         if (only == 0 || only == 17) restart_burst_traffic();
         if (only == 0 || only == 18) restart_burst_queued();
         if (only == 0 || only == 19) restart_after_die_reset();
+        if (only == 0 || only == 20) begin
+            restart_on_read_slot();
+            restart_alone_on_read_slot();
+            restart_on_read_slot_partner2();
+        end
     endtask
 
     // Capture mode: the bench clocks reach every root through the scan clock pins at 40 ns, in phase, with scan_en
