@@ -1379,6 +1379,9 @@ links         The link layer against restarts: an init request decoded as the me
               we restart with partner 1 alone, and with shares 3 and 1 partner 2 restarts during the round-2
               merge of its only slot. The flagged tile after each init word is stored and merges without the
               error flag, and PROTOCOL_ERRORS stays 0.
+              Four assertions of all six resets within one round trip to partner 2 (3,400 cycles out), each
+              as soon as the request after the one before has left: STATUS shows the wait for partner 2, and
+              none of its packets is taken, until it has answered our latest request.
 capture       Test mode with the scan clocks at 40 ns and scan_en low, resets through the bypass, tiles in test
               mode, and the return to functional mode with the resets held across the change.
 frames        The frame bit, with frames that reuse tile IDs. Partner 2's frame-0 tiles fail (by its restart or

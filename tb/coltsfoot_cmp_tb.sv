@@ -78,6 +78,16 @@ module coltsfoot_cmp_tb;
         int     epoch;
     } timed_event_t;
 
+    // A credit port word on its way to a partner far away on the link
+    typedef struct {
+        longint     due;
+        int         peer;
+        bit         init;
+        bit         credit;
+        logic [1:0] number;
+        int         serial;
+    } link_word_t;
+
     localparam int    SLOTS              = 1024;
     localparam real   DRIVE_DELAY_NS     = 1.0;
     localparam real   RESET_MIN_NS       = 200.0;
@@ -405,6 +415,10 @@ module coltsfoot_cmp_tb;
     int     peer_round_trip[4];
     int     peer_take_next[4];
     held_request_t peer_held_requests[4][$];
+    // A partner far away on the link gets our credit port words this many cycles after they leave, in order, and
+    // its own words come back at once (0: it gets them at once)
+    int     peer_link_delay[4];
+    link_word_t link_words[$];
     // A partner whose link layer holds its next tile with tx_ready low. The tile has started on the partner's side,
     // so its link-control words wait behind it until the hold ends.
     bit           peer_stalled[4];
@@ -431,6 +445,11 @@ module coltsfoot_cmp_tb;
     logic [1:0] dut_request_number[4];
     string      dut_request_numbers[4];
     logic [1:0] dut_answer_number[4];
+    // Our requests up to this count were forgotten by an assertion of all six resets, so no answer to one of them
+    // ends a later wait. Each partner's last answer returned the request of this count and number.
+    int     answer_floor[4];
+    int     peer_answer_serial[4];
+    logic [1:0] peer_answer_number[4];
 
     // Init words on the credit port against the first beats of flagged tiles
     bit     init_word_seen[4];
@@ -843,8 +862,13 @@ module coltsfoot_cmp_tb;
         int sender;
         sender = word[5:4];
         if (verbose) $display("bench: link-control %h from die %0d at cycle %0d", word, sender, core_cycle);
-        if (word[3:0] == LINK_INIT_ANSWER) peer_answers_sent[sender]++;
-        if (word[3:0] == LINK_INIT_ANSWER && dut_waiting[sender] && answers == dut_requests[sender]) begin
+        if (word[3:0] == LINK_INIT_ANSWER) begin
+            peer_answers_sent[sender]++;
+            peer_answer_serial[sender] = answers;
+            peer_answer_number[sender] = word[9:8];
+        end
+        if (word[3:0] == LINK_INIT_ANSWER && dut_waiting[sender] && answers == dut_requests[sender]
+                && answers > answer_floor[sender]) begin
             dut_waiting[sender] = 0;
             flag_required[sender] = flag_allowed[sender];
         end
@@ -1063,12 +1087,12 @@ module coltsfoot_cmp_tb;
             if (number != 0) fail($sformatf("credit word to die %0d with restart number %0d", peer, number));
             credit_words_to[peer]++;
             if (peer_wait_answer[peer] || !peer_alive[peer]) return;
-            peer_credit[peer]++;
             credits_received[peer]++;
-            if (peer_credit[peer] > effective_share(peer)) begin
-                fail($sformatf("credit to die %0d takes its pool to %0d, above its share %0d", peer, peer_credit[peer],
-                               effective_share(peer)));
+            if (peer_link_delay[peer] > 0) begin
+                link_send(peer, init, credit, number, 0);
+                return;
             end
+            peer_take_credit(peer);
         end else if (init && !credit) begin
             // packets on the lanes until the deskew can have locked again may be lost
             if (last_marker_slot + marker_interval + 64 > unsure_until_slot) begin
@@ -1088,20 +1112,14 @@ module coltsfoot_cmp_tb;
             end
             dut_request_cycle[peer] = core_cycle;
             if (!peer_alive[peer]) return;
-            if (peer_ignore_requests[peer] > 0) begin
-                peer_ignore_requests[peer]--;
-                return;
-            end
-            if (peer_take_next[peer] == 0) begin
-                held_request_t request;
-                request.number = number;
-                request.serial = dut_requests[peer];
-                peer_held_requests[peer].push_back(request);
+            if (peer_link_delay[peer] > 0) begin
+                // the block has released the partner's slots and waits, while the request is still on its way
+                mark_unsure(peer);
                 dut_waiting[peer] = 1;
+                link_send(peer, init, credit, number, dut_requests[peer]);
                 return;
             end
-            if (peer_take_next[peer] > 0) peer_take_next[peer]--;
-            peer_take_request(peer);
+            peer_gets_request(peer, number, dut_requests[peer]);
         end else begin
             dut_answers[peer]++;
             dut_answer_cycle[peer] = core_cycle;
@@ -1111,9 +1129,82 @@ module coltsfoot_cmp_tb;
                 return;
             end
             answer_due[peer]--;
-            peer_take_answer(peer, number);
             flag_required[peer] = flag_allowed[peer];
+            if (peer_link_delay[peer] > 0) begin
+                link_send(peer, init, credit, number, 0);
+                return;
+            end
+            peer_take_answer(peer, number);
         end
+    endfunction
+
+    function automatic void peer_take_credit(input int peer);
+        if (peer_wait_answer[peer] || !peer_alive[peer]) return;
+        peer_credit[peer]++;
+        if (peer_credit[peer] > effective_share(peer)) begin
+            fail($sformatf("credit to die %0d takes its pool to %0d, above its share %0d", peer, peer_credit[peer],
+                           effective_share(peer)));
+        end
+    endfunction
+
+    // The partner gets one of our init requests, given by its number and serial
+    function automatic void peer_gets_request(input int peer, input logic [1:0] number, input int serial);
+        if (peer_ignore_requests[peer] > 0) begin
+            peer_ignore_requests[peer]--;
+            return;
+        end
+        if (peer_take_next[peer] == 0) begin
+            held_request_t request;
+            request.number = number;
+            request.serial = serial;
+            peer_held_requests[peer].push_back(request);
+            dut_waiting[peer] = 1;
+            return;
+        end
+        if (peer_take_next[peer] > 0) peer_take_next[peer]--;
+        peer_take_numbered(peer, number, serial);
+    endfunction
+
+    // Words to a partner far away keep their order on the link
+    function automatic void link_send(input int peer, input bit init, input bit credit, input logic [1:0] number,
+                                      input int serial);
+        link_word_t item;
+        item.due = core_cycle + peer_link_delay[peer];
+        item.peer = peer;
+        item.init = init;
+        item.credit = credit;
+        item.number = number;
+        item.serial = serial;
+        link_words.push_back(item);
+    endfunction
+
+    function automatic void link_deliver();
+        link_word_t pending[$];
+        foreach (link_words[i]) begin
+            link_word_t item;
+            item = link_words[i];
+            if (item.due > core_cycle) begin
+                pending.push_back(item);
+            end else if (!item.init) begin
+                peer_take_credit(item.peer);
+            end else if (!item.credit) begin
+                if (peer_alive[item.peer]) peer_gets_request(item.peer, item.number, item.serial);
+            end else begin
+                peer_take_answer(item.peer, item.number);
+            end
+        end
+        link_words = pending;
+    endfunction
+
+    // A new delay for the link to a partner. Words already on their way arrive no later than the new delay, so
+    // their order stays.
+    function automatic void link_set_delay(input int peer, input int cycles);
+        foreach (link_words[i]) begin
+            if (link_words[i].peer == peer && link_words[i].due > core_cycle + cycles) begin
+                link_words[i].due = core_cycle + cycles;
+            end
+        end
+        peer_link_delay[peer] = cycles;
     endfunction
 
     // ------------------------------------------------------------------
@@ -1568,6 +1659,8 @@ module coltsfoot_cmp_tb;
     function automatic void core_housekeeping();
         timed_event_t pending[$];
 
+        link_deliver();
+
         // peers free the DUT's tiles they hold
         foreach (peer_releases[i]) begin
             timed_event_t freed;
@@ -1794,6 +1887,9 @@ module coltsfoot_cmp_tb;
             peer_round_trip[q] = 0;
             peer_take_next[q] = -1;
             peer_held_requests[q].delete();
+            peer_link_delay[q] = 0;
+            answer_floor[q] = 0;
+            peer_answer_serial[q] = 0;
             dut_waiting[q] = 0;
             flag_allowed[q] = 0;
             flag_required[q] = 0;
@@ -1814,6 +1910,7 @@ module coltsfoot_cmp_tb;
         peer_releases.delete();
         credit_deadlines.delete();
         control_queue.delete();
+        link_words.delete();
     endfunction
 
     function automatic void queue_tiles(input int row, input int column, input int count, input bit frame,
@@ -4119,6 +4216,7 @@ module coltsfoot_cmp_tb;
         tx_ready_hold = 0;
         links_check_results = 0;
         marker_interval = 256;
+        marker_spacing_high = 0;
         bring_up(die_id, share1, share2, 1);
     endtask
 
@@ -5100,6 +5198,145 @@ module coltsfoot_cmp_tb;
         drain(4000, 1);
     endtask
 
+    // Die 0 at the CONFIG reset values, partner 2 far away on the link: our credit port words reach it 3,400 cycles
+    // after they leave, and its words come back at once, a round trip below INIT_RETRY. After traffic from both
+    // partners, a bad link-control flit from partner 1 restarts the link. As soon as our request to partner 2 has
+    // left, all six resets are asserted together for 250 ns, the lanes and the fabric released first and rst_core_n
+    // 150 ns later. Three more follow, each as soon as the request of the restart after the one before has left, or
+    // 150 cycles after the lanes are back when none leaves. Partner 2's answers to the requests from before the last
+    // reset then come back one by one. None of them may end the wait: STATUS bit 6 stays set, and none of partner 2's
+    // packets is taken, until partner 2 has answered our latest request. Partner 1 holds its traffic meanwhile, so
+    // TILES_IN counts partner 2's packets alone.
+    localparam int FAR_LINK_CYCLES = 3400;
+    localparam int DIE_RESETS      = 4;
+
+    task automatic die_reset();
+        link_ready = 0;
+        rst_rx_n = 4'b0000;
+        rst_fab_n = 0;
+        rst_core_n = 0;
+        #(250.0);
+        rst_rx_n = 4'b1111;
+        rst_fab_n = 1;
+        #(150.0);
+        rst_core_n = 1;
+        for (int q = 0; q < 4; q++) answer_floor[q] = dut_requests[q];
+        relink_lanes();
+    endtask
+
+    // The wait for the far partner may end only once it has answered our latest request after the last reset
+    function automatic bit far_answered(input int far, input int requests);
+        return requests > answer_floor[far] && peer_answer_serial[far] >= requests;
+    endfunction
+
+    task automatic far_partner_poll(input int far, output bit ended);
+        int          requests;
+        logic [31:0] status;
+        int          taken;
+        requests = dut_requests[far];
+        ended = 0;
+        ahb_access(0, REG_STATUS, 0, 3'd2);
+        if (ahb_error || ahb_aborted) return;
+        status = ahb_data;
+        ahb_access(0, REG_TILES_IN, 0, 3'd2);
+        if (ahb_error || ahb_aborted) return;
+        taken = ahb_data;
+        if (far_answered(far, requests)) begin
+            ended = 1;
+            return;
+        end
+        if (status[4:0] == 5'h1F && !status[6]) begin
+            fail($sformatf("STATUS %h: the wait for partner 2 has ended %0d cycles after our latest init request to it (number %0d) left, which takes %0d cycles to reach it; partner 2's last answer returns number %0d, that of an earlier request (requests numbered%s)",
+                           status, core_cycle - dut_request_cycle[far], dut_request_number[far], FAR_LINK_CYCLES,
+                           peer_answer_number[far], dut_request_numbers[far]));
+        end else if (taken != 0) begin
+            fail($sformatf("TILES_IN %0d after the last of %0d resets of all six inputs: partner 2's packets were taken %0d cycles after our latest init request to it (number %0d) left, which takes %0d cycles to reach it",
+                           taken, DIE_RESETS, core_cycle - dut_request_cycle[far], dut_request_number[far],
+                           FAR_LINK_CYCLES));
+        end
+    endtask
+
+    task automatic die_resets_within_round_trip();
+        int     far;
+        int     near;
+        int     requests;
+        int     far_epoch;
+        int     protocol;
+        bit     ended;
+        longint limit;
+        control_item_t item;
+        int     failures_before;
+        start_case("links: four resets of all six inputs within one round trip to partner 2, 3,400 cycles out; no answer to an earlier init request ends the wait for our latest, no packet of partner 2 is taken before that answer, and no share is exceeded");
+        links_bring_up(0, 2, 2);
+        far = p2();
+        near = p1();
+        marker_spacing_low = 40;
+        marker_spacing_high = 60;
+        failures_before = failures;
+        queue_tiles(36, 0, 8, 0, 1);
+        drain(4000, 0);
+        if (failures != failures_before) return;
+
+        // final tiles whose local tiles come once the link is up again
+        peer_hold_traffic[near] = 1;
+        peer_hold_traffic[far] = 1;
+        limit = core_cycle + 400;
+        while (packet_active && core_cycle < limit) wait_cycles(1);
+        for (int column = 0; column < 24; column += 4) queue_tiles(37, column, 1, 0, 0);
+        far_epoch = peer_epoch[far];
+        link_set_delay(far, FAR_LINK_CYCLES);
+
+        // restart, then the resets
+        requests = dut_requests[far];
+        dut_request_numbers[far] = "";
+        item.word = control_word(LINK_CREDIT, near[1:0], die[1:0], 24'd0);
+        item.not_before = core_cycle;
+        item.bad_check = 1;
+        item.lost = 0;
+        item.damage = 0;
+        item.answers = 0;
+        control_queue.push_back(item);
+        wait_request(far, requests, 400);
+        for (int reset = 0; reset < DIE_RESETS; reset++) begin
+            requests = dut_requests[far];
+            die_reset();
+            if (reset == DIE_RESETS - 1) break;
+            limit = core_cycle + 150;
+            while (dut_requests[far] == requests && core_cycle < limit) wait_cycles(1);
+        end
+        $display("bench: init requests to die %0d numbered%s, the last at cycle %0d", far, dut_request_numbers[far],
+                 dut_request_cycle[far]);
+
+        // Partner 2 sends once it has taken our first request, and the block must drop what comes before the answer
+        // to our latest. Once partner 2 has answered every request from before the last reset, no old answer is left
+        // on the link, and it gets our words at once from then on.
+        limit = core_cycle + FAR_LINK_CYCLES + 2 * INIT_RETRY;
+        ended = 0;
+        while (!ended && core_cycle < limit && failures == failures_before) begin
+            if (peer_epoch[far] != far_epoch) peer_hold_traffic[far] = 0;
+            if (peer_link_delay[far] > 0 && peer_answer_serial[far] >= answer_floor[far]) link_set_delay(far, 0);
+            far_partner_poll(far, ended);
+        end
+        if (failures != failures_before) return;
+        if (!ended) begin
+            fail($sformatf("partner 2 has not answered our latest init request %0d cycles after the last reset of all six inputs",
+                           FAR_LINK_CYCLES + 2 * INIT_RETRY));
+            return;
+        end
+        link_set_delay(far, 0);
+
+        wait_link_up(2000);
+        peer_hold_traffic[near] = 0;
+        peer_hold_traffic[far] = 0;
+        for (int column = 0; column < 24; column += 4) frames_north(37, column, 1, 0);
+        drain(6000, 1);
+        read_counter(REG_PROTOCOL_ERRORS, protocol);
+        if (protocol != 0) begin
+            fail($sformatf("PROTOCOL_ERRORS %0d after four resets of all six inputs within one round trip: packets over a partner's share",
+                           protocol));
+        end
+    endtask
+
     // The merge-start case goes last, because the RTL's assertion on the reorder buffer's read port ends the run
     // where that case fails
     task automatic test_links();
@@ -5138,6 +5375,7 @@ module coltsfoot_cmp_tb;
             restart_alone_on_read_slot();
             restart_on_read_slot_partner2();
         end
+        if (only == 0 || only == 21) die_resets_within_round_trip();
     endtask
 
     // Capture mode: the bench clocks reach every root through the scan clock pins at 40 ns, in phase, with scan_en
