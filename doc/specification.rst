@@ -1392,11 +1392,12 @@ frames        The frame bit, with frames that reuse tile IDs. Partner 2's frame-
               stored meanwhile wait for their local tiles. A peer tile arrives after a core reset cleared its
               local tile (shares 3 and 1, and 2 and 2). A tile is lost two frames after it failed. After a core
               reset partner 2's first tile is an orphan of the frame before the north port's, and partner 2 then
-              crosses four frames. After a core reset alone the partners' tiles of the next frame wait for their
-              local tiles while the north port finishes its frame. Each lost or failed operand merges with the
-              transparent tile, LOST_TILES counts the losses and orphans but not the operand of a packet that
-              failed its CRC-32 while the merge was idle, and partner 2 gets every round-1 result of a frame
-              before any of the next.
+              crosses four frames. After a core reset alone, and after all six resets together, the partners'
+              tiles of the next frame wait for their local tiles while the north port finishes its frame, and
+              LOST_TILES counts only the operands that the reset cleared. Each lost or failed operand merges
+              with the transparent tile, LOST_TILES counts the losses and orphans but not the operand of a
+              packet that failed its CRC-32 while the merge was idle, and partner 2 gets every round-1 result
+              of a frame before any of the next.
 ============  ==================================================================================================
 
 The tile_cycles figure is MERGE_BUSY / TILES_MERGED, rounded up. An idle merge starts in the very cycle in which

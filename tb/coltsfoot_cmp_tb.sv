@@ -5946,67 +5946,85 @@ module coltsfoot_cmp_tb;
     // clears those two, and after the restart the partners send their next frame-2 tiles while the north port,
     // held meanwhile, is still in frame 1. Like any tile of the next frame they wait for their local tiles, so only
     // the local tile 45/0 of frame 2, whose partner tiles the reset cleared, merges with the transparent tile.
-    task automatic frames_ahead_after_core_reset();
+    // The same in row 49 with all six resets asserted together for 250 ns, which also clear the frame counts. Die 0
+    // and shares of 2 are the CONFIG reset values.
+    task automatic frames_ahead_after_reset(input bit whole_die);
+        int          row;
+        string       reset;
+        int          requests[4];
         logic [12:0] first;
         int          first_key;
         int          remaining;
         int          lost;
         longint      limit;
         string       missing;
-        start_case("frames: after rst_core_n alone, the partners' frame-2 tiles that arrive while the north port still brings frame 1 wait for their local tiles and are not released as orphans");
+        row = whole_die ? 49 : 45;
+        reset = whole_die ? "all six resets together" : "rst_core_n alone";
+        if (whole_die) begin
+            start_case("frames: after all six resets together, the partners' frame-2 tiles that arrive while the north port still brings frame 1 wait for their local tiles and merge with them, and LOST_TILES counts only the operands that the reset cleared");
+        end else begin
+            start_case("frames: after rst_core_n alone, the partners' frame-2 tiles that arrive while the north port still brings frame 1 wait for their local tiles and are not released as orphans");
+        end
         frames_bring_up(0, 2, 2);
-        first = make_tile_id(45, 0);
+        first = make_tile_id(row, 0);
         first_key = tile_key(0, first);
-        frames_queue(45, 0, 8, 0, 1);
-        frames_wait_out(45, 0, 8, 0, 3000, missing);
+        frames_queue(row, 0, 8, 0, 1);
+        frames_wait_out(row, 0, 8, 0, 3000, missing);
         if (missing != "") begin
             fail($sformatf("bench: tiles%s of frame 0 not out", missing));
             return;
         end
 
         north_bubble_percent = 50;
-        frames_queue(45, 0, 8, 1, 1);
-        for (int column = 9; column < 57; column += 2) frames_queue(45, column, 1, 1, 1);
-        for (int column = 0; column < 8; column++) east_lost_operands.delete(tile_key(0, make_tile_id(45, column)));
-        frames_queue(45, 0, 8, 2, 1);
+        frames_queue(row, 0, 8, 1, 1);
+        for (int column = 9; column < 57; column += 2) frames_queue(row, column, 1, 1, 1);
+        for (int column = 0; column < 8; column++) east_lost_operands.delete(tile_key(0, make_tile_id(row, column)));
+        frames_queue(row, 0, 8, 2, 1);
         limit = core_cycle + 8000;
         while ((tiles[first_key].trailer1_cycle == 0 || tiles[first_key].trailer2_cycle == 0) && core_cycle < limit) begin
             if (tiles[first_key].fate1 != FATE_UNSENT) peer_hold_traffic[p1()] = 1;
             if (tiles[first_key].fate2 != FATE_UNSENT) peer_hold_traffic[p2()] = 1;
             wait_cycles(1);
         end
-        frames_wait_out(45, 0, 8, 1, 4000, missing);
+        frames_wait_out(row, 0, 8, 1, 4000, missing);
         remaining = (north_active && north_frame) ? 1 : 0;
         foreach (north_queue[i]) begin
             if (north_queue[i].frame) remaining++;
         end
         if (core_cycle >= limit || missing != "" || remaining < 3) begin
-            fail($sformatf("bench: no core reset with both partners' tile 45/0 of frame 2 stored, tiles%s of frame 1 out and %0d of its tiles still to come on north",
-                           missing, remaining));
+            fail($sformatf("bench: no reset with both partners' tile %0d/0 of frame 2 stored, tiles%s of frame 1 out and %0d of its tiles still to come on north",
+                           row, missing, remaining));
             return;
         end
 
+        // After all six resets the block may hold its requests for up to INIT_RETRY cycles
         north_paused = 1;
         link_ready = 0;
-        pulse_resets(1, 0, 4'b0000, 250.0);
+        requests[p1()] = dut_requests[p1()];
+        requests[p2()] = dut_requests[p2()];
+        pulse_resets(1, whole_die, whole_die ? 4'b1111 : 4'b0000, 250.0);
         relink_lanes();
+        if (whole_die) begin
+            wait_request(p1(), requests[p1()], INIT_RETRY + 1500);
+            wait_request(p2(), requests[p2()], INIT_RETRY + 1500);
+        end
         wait_link_up(6000);
         tiles[first_key].fate1 = FATE_LOST;
         tiles[first_key].fate2 = FATE_LOST;
         peer_hold_traffic[p1()] = 0;
         peer_hold_traffic[p2()] = 0;
-        frames_wait_trailer(p1(), 0, make_tile_id(45, 4), 3000);
-        frames_wait_trailer(p2(), 0, make_tile_id(45, 4), 3000);
+        frames_wait_trailer(p1(), 0, make_tile_id(row, 4), 3000);
+        frames_wait_trailer(p2(), 0, make_tile_id(row, 4), 3000);
         wait_cycles(60);
         read_counter(REG_LOST_TILES, lost);
         if (lost != 0) begin
-            fail($sformatf("LOST_TILES %0d with the north port still in frame 1 after the core reset: the partners' frame-2 tiles stored since were released as orphans, although their local tiles are still to come",
-                           lost));
+            fail($sformatf("LOST_TILES %0d with the north port still in frame 1 after %s: the partners' frame-2 tiles stored since were released as orphans, although their local tiles are still to come",
+                           lost, reset));
         end
 
         north_paused = 0;
         north_bubble_percent = 0;
-        frames_wait_out(45, 0, 8, 0, 6000, missing);
+        frames_wait_out(row, 0, 8, 0, 6000, missing);
         if (missing != "") begin
             fail($sformatf("tiles%s of frame 2 still wait 6000 cycles after the north port resumed", missing));
             return;
@@ -6014,17 +6032,18 @@ module coltsfoot_cmp_tb;
         drain(2000, 0);
         for (int column = 2; column < 8; column += 2) begin
             int key;
-            key = tile_key(0, make_tile_id(45, column));
+            key = tile_key(0, make_tile_id(row, column));
             if (!east_lost_operands.exists(key)) continue;
             if (east_lost_operands[key] < 0) begin
                 fail($sformatf("result of tile %s of frame 2 fits no single outcome of its operands",
-                               tile_name(make_tile_id(45, column))));
+                               tile_name(make_tile_id(row, column))));
             end else if (east_lost_operands[key] > 0) begin
-                fail($sformatf("tile %s of frame 2 merged with the transparent tile (%0d operands), although the partners' tiles for it came whole after the core reset",
-                               tile_name(make_tile_id(45, column)), east_lost_operands[key]));
+                fail($sformatf("tile %s of frame 2 merged with the transparent tile (%0d operands), although the partners' tiles for it came whole after %s",
+                               tile_name(make_tile_id(row, column)), east_lost_operands[key], reset));
             end
         end
-        frames_expect_lost(2, "only the local tile 45/0 of frame 2 is lost, in both rounds, since the core reset cleared its partner tiles");
+        frames_expect_lost(2, $sformatf("only the local tile %0d/0 of frame 2 is lost, in both rounds, since %s cleared its partner tiles",
+                                        row, reset));
     endtask
 
     // Die 0, a frame of 24 tiles in row 46, each partner sending a tile only once its local tile is stored whole, so
@@ -6091,7 +6110,8 @@ module coltsfoot_cmp_tb;
         frames_orphan_after_core_reset(2, 2);
         frames_failure_comes_round();
         frames_partner2_after_core_reset();
-        frames_ahead_after_core_reset();
+        frames_ahead_after_reset(0);
+        frames_ahead_after_reset(1);
         frames_failed_packet_not_lost();
     endtask
 
@@ -6403,7 +6423,7 @@ module coltsfoot_cmp_tb;
             "workload": watchdog_ns = 3.0e6;
             "restart":  watchdog_ns = 2.0e6;
             "links":    watchdog_ns = 1.5e6;
-            "frames":   watchdog_ns = 8.0e5;
+            "frames":   watchdog_ns = 1.0e6;
             default:    watchdog_ns = 1.5e6;
         endcase
 
