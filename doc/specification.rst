@@ -1414,7 +1414,15 @@ links         The link layer against restarts: an init request decoded as the me
               traffic, and one, an idle word and four more, so that partner 2's requests wait behind partner
               1's), and all six resets together while a partner's answer to our request from before them is
               on its way: no answer to an earlier request may end the wait for a later one, and no partner
-              is sent or holds more than its share.
+              is sent or holds more than its share. With every slot lent (shares 1 and 3), partner 1
+              restarts 0 to 60 cycles after its tile whose merge reads its only slot, or its flagged tile
+              after our answer fails its header check while that merge is stalled on the east port, so that
+              we restart with partner 1 alone, and with shares 3 and 1 partner 2 restarts during the round-2
+              merge of its only slot. The flagged tile after each init word is stored and merges without the
+              error flag, and PROTOCOL_ERRORS stays 0.
+              Four assertions of all six resets within one round trip to partner 2 (3,400 cycles out), each
+              as soon as the request after the one before has left: STATUS shows the wait for partner 2, and
+              none of its packets is taken, until it has answered our latest request.
 capture       Test mode with the scan clocks at 40 ns and scan_en low, resets through the bypass, tiles in test
               mode, and the return to functional mode with the resets held across the change.
 frames        The frame bit, with frames that reuse tile IDs. Partner 2's frame-0 tiles fail (by its restart or
@@ -1425,11 +1433,12 @@ frames        The frame bit, with frames that reuse tile IDs. Partner 2's frame-
               stored meanwhile wait for their local tiles. A peer tile arrives after a core reset cleared its
               local tile (shares 3 and 1, and 2 and 2). A tile is lost two frames after it failed. After a core
               reset partner 2's first tile is an orphan of the frame before the north port's, and partner 2 then
-              crosses four frames. After a core reset alone the partners' tiles of the next frame wait for their
-              local tiles while the north port finishes its frame. Each lost or failed operand merges with the
-              transparent tile, LOST_TILES counts the losses and orphans but not the operand of a packet that
-              failed its CRC-32 while the merge was idle, and partner 2 gets every round-1 result of a frame
-              before any of the next.
+              crosses four frames. After a core reset alone, and after all six resets together, the partners'
+              tiles of the next frame wait for their local tiles while the north port finishes its frame, and
+              LOST_TILES counts only the operands that the reset cleared. Each lost or failed operand merges
+              with the transparent tile, LOST_TILES counts the losses and orphans but not the operand of a
+              packet that failed its CRC-32 while the merge was idle, and partner 2 gets every round-1 result
+              of a frame before any of the next.
 ============  ==================================================================================================
 
 The tile_cycles figure is MERGE_BUSY / TILES_MERGED, rounded up. An idle merge starts in the very cycle in which
