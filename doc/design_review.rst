@@ -462,3 +462,43 @@ bench case.
        first sees the slot released, for every way a packet fails.
      - bench run frames: two packets that fail their CRC-32 while the merge is idle
      - closed
+
+Cases driven through the ports of the RTL frozen at 1d7422a found three more defects, in the init words of a restart
+while the merge reads the partner's slot and after resets of the whole die. Each is mended in the RTL with the rule
+that the specification now states.
+
+.. list-table:: Defects at the ports of the RTL frozen at 1d7422a
+   :header-rows: 1
+   :widths: 5 9 27 25 22 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - V1
+     - serious
+     - Shares 1 and 3, all four slots lent. p1 restarts the link while the merge reads p1's one slot, and p2 holds
+       the other three. Our answer went out at once and gave p1 its full share, p1's flagged packet arrived while
+       the slot was still read, found no free slot and was dropped as a protocol error, and its final tile merged
+       with the transparent tile.
+     - An init word to p, answer or request, first or repeated, waits in the credit queue while the merge reads a
+       slot that a restart with p released, and leaves in the cycle after the slot is free. The wait is at most 128
+       cycles plus any stall of a streaming merge on tx_ready, and cannot deadlock, since the merge never waits for
+       p's init word (specification, Link restart). The round trip bound of the integration notes counts it.
+     - model run swap_merge_read (and its failing variant without the wait); bench run links, a restart while the
+       merge reads the partner's only slot
+     - mended, bench case open
+   * - V2
+     - serious
+     - Four resets of the whole die within one round trip: each reset forgot the request that was out, so each
+       restart sent a new request with the next 2-bit number. The fifth request took the first one's number again,
+       and the answer to the first request ended the wait for the fifth.
+     - After power-up no init request leaves and every init answer is ignored for INIT_RETRY cycles, counted on the
+       repeat timer, and a power-up or core reset in that time starts the count again. Every answer to a request
+       from before the power-up has arrived by then, so at most two numbers are in flight however many resets fall
+       within a round trip.
+     - model run swap_power_up (1-bit numbers, two die resets, and its failing variant without the hold); bench run
+       links, four resets of the whole die within one round trip
+     - mended, bench case open

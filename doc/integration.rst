@@ -368,10 +368,13 @@ rst_fab_n     clk_fab     200 ns               the AHB slave and the fabric half
 The 200 ns are derived in the specification (section Minimum reset length). The longest need is 166 ns, a reset
 applied in test mode, where every crossing clears through synchronizers on the 40 ns test clocks. The resets may be
 asserted and released in any order and combination. At power-up all of them stay asserted until every clock runs,
-and for 200 ns after. The block takes all six asserted together for power-up and forgets an init request that it has
-left unanswered, so its next request takes a new restart number (see the specification, Link restart). Every reset is
-also held asserted across a change of test_mode and for 200 ns after it, because the clock muxes and the reset bypass
-switch then.
+and for 200 ns after. The block takes all six asserted together for power-up. It then forgets an init request that
+it has left unanswered, and for 4096 clk_core cycles (50.6 us) after the power-up it sends no init request and ignores
+every init answer, so that no answer to a request from before the power-up can end a later wait (see the
+specification, Link restart). A partner's own init request still brings the link up in that time. A link whose
+partner does not restart its side comes up 50.6 us later than after a core reset, and a core reset within the
+50.6 us starts them again. Every reset is also held asserted across a change of test_mode and for 200 ns after it,
+because the clock muxes and the reset bypass switch then.
 
 A fabric reset returns CONFIG to its reset values (die 0, two slots for each partner), and the core takes them over.
 A fabric reset alone does not restart the link, because the core restarts only on the first configuration copy after
@@ -410,7 +413,11 @@ its receive side delivers the partners' traffic on this die's lanes. It must:
   round trip must stay below INIT_RETRY = 4096 clk_core cycles (50.6 us), less the cycles that the request waited
   in the credit queue (behind slot releases, or behind the first beat of a started tile while tx_ready is low). A
   later answer finds the repeat gone out with the next restart number and never ends the wait. The bound also keeps
-  the restart numbers in flight few enough for 2 bits,
+  the restart numbers in flight few enough for 2 bits, and the power-up hold rests on it. The partner's handling
+  includes the wait of its answer behind its merge's read of a slot that our restart released, so the partner's
+  answer can take up to 128 clk_core cycles (1.6 us) longer, and one cycle more for each cycle in which the partner's
+  link layer holds up that merge with tx_ready. That leaves 3,968 cycles (49.0 us) for both directions of the link and
+  the rest of the partner's handling,
 * keep, for each receiving die, the ID and frame bit of the last tile sent to it and the number of packets sent to
   it since, and including, the last one with the restart flag, modulo 8,
 * send a status word (type 4) to a receiver within 1024 lane words after its last packet to it, and again every

@@ -364,7 +364,12 @@ requests, then the credits that status words return. Each slot release is on the
 the release. An init request leaves only while deskew is aligned, and is repeated every 4096 clk_core cycles until
 its answer arrives. A request or repeat that falls due while deskew is unaligned leaves once it has aligned. A link
 restart with a partner whose request is still queued or unanswered, also one sent before a core reset, sends no new
-request (see the specification, Link restart).
+request (see the specification, Link restart). After power-up no init request leaves for 4096 clk_core cycles.
+
+An init request or answer for a partner also waits while the merge still reads a slot that a restart with that
+partner released, and leaves the queue in the cycle after the merge has read the slot's last pair. This delays the
+word by at most 128 clk_core cycles, plus one for each cycle in which tx_ready holds up that merge while its result
+streams to the east port.
 
 A tile for a partner never starts on the east port while an init request or answer for that partner waits to go
 out, so every init word reaches the credit port before the first beat of the flagged packet that follows it. An init
@@ -536,7 +541,8 @@ Reset at the ports
        later, each with the next restart number for its partner, then tiles once credit is restored. No request
        goes to a partner whose request from before the reset is still unanswered, unless all six reset inputs were
        asserted together. The block then waits for that answer, or repeats the request 4096 cycles after the
-       restart. No reset clears the restart numbers
+       restart. After all six reset inputs asserted together, no request leaves and no init answer is taken for
+       4096 cycles, while a partner's init request still ends the wait. No reset clears the restart numbers
    * - AHB
      - hreadyout low, hresp low, no transfer taken (rst_fab_n)
      - hreadyout rises at the third rising edge of clk_fab after rst_fab_n rises, and transfers are taken from
@@ -583,6 +589,9 @@ Where requests meet
    * - an init word for p due while a tile for p has started and not yet sent its first beat
      - The word waits until that beat has been taken, and other words may use the credit port meanwhile. The tile
        thus always comes before the word.
+   * - an init word for p due while the merge reads a slot of p that a restart released
+     - The word waits until the merge has read the slot's last pair and leaves the queue in the next cycle. Other
+       words may use the credit port meanwhile, and tiles for p wait as for any queued init word.
    * - credit flits from p while the block awaits p's init answer
      - Ignored, since they refer to slots from before the restart.
    * - an init request from p while the block's own init request to p is unanswered
@@ -592,8 +601,8 @@ Where requests meet
    * - a link restart with p while the block's own init request to p is queued or unanswered
      - No new request and no new restart number. p's slots are released and its packets dropped as for any
        restart, and the request already out stands, with its repeat timer running on.
-   * - an init answer from p that is not awaited, or that returns another restart number than the block's latest
-       request to p
+   * - an init answer from p that is not awaited, that returns another restart number than the block's latest
+       request to p, or that arrives in the 4096 cycles after power-up
      - Ignored.
    * - a header error while p's packets are dropped after p's answer or request has arrived
      - A link restart with p (with each partner in that state), since the lost packet may have been p's flagged

@@ -371,7 +371,7 @@ packet after the restart was then lost. Starting a restart with p:
 
 1. Every slot that p holds is released as failed, without credit words, since the init replaces them, and the
    credits that status words queued for p are dropped. A slot that
-   the merge is still reading is freed when the merge has read it.
+   the merge is still reading is freed when the merge has read it, and p's init words wait for that (below).
 2. The open packet from p is closed as failed.
 3. The transmit credit count for p is set to 0.
 4. An init request with the next restart number goes to p, unless a request to p is still outstanding (below).
@@ -426,17 +426,29 @@ the reset until the answer, so no tile of ours reaches p in between, and our nex
 answer was lost in the reset or came before the configuration copy, the repeat takes the next number and p handles
 it as a new restart.
 
+Power-up forgets the flag while a request from before it may still be on its way to p or back, so the block holds
+its requests after power-up. For INIT_RETRY = 4096 clk_core cycles, counted from the first cycle in which the core is
+out of reset and the six reset inputs are no longer all seen asserted, no init request leaves for either partner and
+every init answer is ignored, whatever its number. The restart that the configuration copy starts, and any other
+restart in that time, takes steps 1 to 3 and 5 and the next restart number, and waits for p's answer as after any
+restart, with STATUS showing the wait. p's own init request still ends the wait, because p cleared our slots when it
+started its restart, and the block answers it at once. When the hold ends, the request of a restart that still waits
+leaves with the number that the restart took, and its repeat follows INIT_RETRY cycles later. A restart after the
+hold sends its request at once. The count runs on each partner's repeat timer, which a core reset clears, so a
+power-up or a core reset in the hold starts it again. The hold adds 4096 cycles (50.6 us) to the bring-up of a link
+whose partner does not restart its side, and nothing when it does.
+
 The repeat needs p's answer back within INIT_RETRY of the restart, because a later answer returns a number that the
 repeat has replaced and no wait would ever end. The integration notes therefore bound the round trip, from an init
 request on the credit port to p's answer on our lanes, below INIT_RETRY. With that bound, every answer arrives within
 one round trip of its request or never, and the requests of one wait are INIT_RETRY apart, so a wait that ends leaves
 at most one answer to it on the link, and only when p's request ended it. That answer has arrived before p's next
 request can, since p answers our request before it sends a new one of its own (its credit queue sends answers first,
-and its own wait ends no later than on our request). Between two power-ups, at most two numbers to p are therefore in
-flight: that of our latest request, and that of the request before it when p's request ended the wait before. An
-assertion of all six reset inputs on either die of the pair forgets an outstanding request, so each one within a round
-trip can add one number. 2 bits tell four numbers apart, which covers two such resets within one round trip. With a
-third, an answer from before the first could carry the number of the latest request.
+and its own wait ends no later than on our request). At most two numbers to p are therefore in flight: that of our
+latest request, and that of the request before it when p's request ended the wait before. No reset adds to them. A
+core reset keeps the flag of the request that is out, and every request from before a power-up left before the
+power-up began, so by the bound every answer to it has arrived before the hold ends. This holds however many resets
+of either die fall within one round trip, and 2 bits, which tell four numbers apart, leave two to spare.
 
 A core reset or an alignment loss leaves deskew unaligned, so the restart that it calls for waits until deskew has
 aligned again. Meanwhile both transmit counts are held at 0, so no tile for a partner starts, and steps 1 to 4 are
@@ -444,8 +456,9 @@ taken in the first aligned cycle, which LINK_RESTARTS counts once. p answers our
 packets, so every flit that p sends after our request finds the lanes aligned and none is lost without a trace.
 Packets that p sent before our request reached it are dropped by step 5, as after any restart. With no slot release
 queued, the request to p1 is on the credit port two clk_core cycles after the later of the configuration copy and
-the alignment (STATUS bit 4), and the request to p2 one cycle later. A repeat that falls due while deskew is unaligned, and the request of a restart on a
-link-control flit that was still in the framer when the alignment dropped, wait for the alignment in the same way.
+the alignment (STATUS bit 4), and the request to p2 one cycle later, except in the power-up hold (above). A repeat
+that falls due while deskew is unaligned, and the request of a restart on a link-control flit that was still in the
+framer when the alignment dropped, wait for the alignment in the same way.
 
 Init words share the credit queue with slot releases, which go first, so an init answer can wait there for a few
 cycles while the flagged packet that follows it is ready to start. The link layer keeps words and packets in the
@@ -462,8 +475,34 @@ the beat, and the tile reaches p under the rules from before the word. Ahead of 
 as p's state before the request decides, and a tile that p takes is released as failed by the request. Ahead of our
 answer it is dropped, because p still awaits that answer. Either way it holds no slot of p's new share, so the
 transmit count that p's request or answer sets to the full share is exact, and the restart flag goes on the next
-tile that starts. With no release queued and no tile to p waiting for its first beat, the answer is on the credit
-port 2 cycles after p's request arrives.
+tile that starts.
+
+An init word to p also waits while the merge still reads a slot that a restart with p released (step 1). This holds
+for our answer to p's request and for our own request to p, first or repeated, after a restart with p alone or with
+both partners. The word leaves the queue in the cycle after the merge has read the slot's last pair, or later if
+releases or a started tile hold it as above. p sets its transmit count for us to its full share on our word, so
+without the wait p's next packet could arrive while that slot is still read, find every other slot held, and be
+dropped as a protocol error although p sent it within its share. For example, with shares 1 and 3 p1's one slot is
+read by the merge when p1 restarts, and p2 holds the other three. With the wait every slot that the restart released
+is free before p can send on its fresh share, whatever the shares, a share of 0 and all four slots lent included. A
+restart in the very cycle in which a merge of p's slot starts keeps that slot for the merge, and the word waits for
+it in the same way.
+
+The merge reads one pair a cycle and frees the slot in the cycle after it has read pair 127, so the wait is at most
+128 cycles, plus one for each cycle in which the merge stalls because its result streams to the east port and the
+skid buffer is full (section Memories). If p's request arrives in the cycle in which a busy merge engine takes p's
+slot, pair 0 is read in the next cycle and pair 127 in cycle 128, and our answer is on the credit port in cycle 130
+rather than cycle 2. With no release queued, no tile to p waiting for its first beat and no slot of p being read,
+the answer is on the credit port 2 cycles after p's request arrives.
+
+The wait cannot deadlock, because the merge needs nothing that waits for p's init word. It reads the reorder buffer,
+which only the merge reads, and the tile store's read port, where the merge goes first. Its result streams to the
+east port only if the merge took the port when it started, and is written back over its local operand otherwise, so
+a merge never waits for the port to start a tile. A merge of p's slot never gives a tile for p either. The merge of
+p1's slot gives a result kept for round 2 or a result for p2, which streams only if it started with p2's credit and
+no init word for p2 queued, and the merge of p2's slot gives a final tile, which needs no credit. A streaming merge
+is held only by tx_ready, which the link layer holds low only for its own flow control (integration notes, Link
+layer).
 
 A die sets its transmit credit for p to its own share for p, which equals the share that p grants it only because
 CONFIG is programmed alike on every die. A restart example, after die 0 leaves a core reset with dies 1 and 2

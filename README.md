@@ -165,11 +165,6 @@ Open, each layout item listed in signoff/pending with its best figure and cause:
 - Trunks on met3 and met4: after run 26's ECO rounds one clk_core trunk (clock_core_east_3_1_1_net, 153.0 um), a
   gate branch (71.5 um) and two lane branch nets (196.1 and 204.4 um) run partly on met1 and met2. The route stage
   reports trunks below met3 and does not stop on them.
-- Restart numbers: a restart number comes round after four requests, and with the rules of 1d7422a at most two are
-  in flight between power-ups (specification, Link restart); each reset of a die with all six inputs within one link
-  round trip can add one, so three or more such resets of one die within a round trip (under 50.6 us) could still
-  let an old answer end a new wait. The message model checks the rule with 1-bit numbers (swap_outstanding) and one
-  die reset (swap_die_reset), not the credit queue or an answer lost in a reset.
 - Frame counts after a core reset (U3): the block takes a render target that starts a later frame by an odd number
   of frames as moving on by one, and a partner two or more frames from the render target's new frame (only this die
   leaving out frames that its partners go through) can merge tiles across frames unseen; the specification states
