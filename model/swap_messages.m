@@ -10,7 +10,8 @@ const
 
   -- fault budget over the whole run
   CORE_RESETS: 1;
-  DIE_RESETS: 0;                -- all six reset inputs together: a core reset that also forgets the request out
+  DIE_RESETS: 0;                -- all six reset inputs together: a core reset that also forgets the request out and
+                                -- starts the power-up hold
   HEADER_ERRORS: 1;
   CRC_ERRORS: 1;
   CONTROL_ERRORS: 0;
@@ -35,6 +36,12 @@ const
                               -- number, also across a core reset
   FRAMING_RESTARTS: 1;        -- a flit between packets whose lanes disagree restarts both links, and may have been
                               -- a header, whose packet is then lost
+  MERGE_READS: 0;             -- 1: a merge reads its peer slot in a step of its own, so a restart can release the
+                              -- slot while it is read; 0: a merge is one step (smaller model)
+  MERGE_READ_DIE: 4;          -- with MERGE_READS = 1, only this die's merges take two steps; 4 = every die
+  INIT_AFTER_READ: 1;         -- an init word to p waits while the merge reads a slot of p that a restart released
+  POWER_UP_HOLD: 1;           -- after a die reset no request leaves and every answer is ignored until every answer
+                              -- to a request from before the reset has arrived
 
 type
   die_t: 0..3;
@@ -78,8 +85,10 @@ type
     flagged: boolean;
   end;
 
-  -- Failed: the packet failed or its slot was taken by a restart, so its local operand merges transparent
-  peer_state: enum { PeerEmpty, PeerHeld, PeerFailed };
+  -- Failed: the packet failed or its slot was taken by a restart, so its local operand merges transparent;
+  -- Reading: the merge reads the slot; Draining: a restart released the slot while the merge reads it, so it still
+  -- holds one of the buffer's slots but none of the source's share
+  peer_state: enum { PeerEmpty, PeerHeld, PeerFailed, PeerReading, PeerDraining };
 
   peer_slot: record
     state: peer_state;
@@ -108,6 +117,10 @@ type
     next_frame_sent: boolean;
     number: number_t;           -- number of our latest request to the peer; no reset clears it
     outstanding: boolean;       -- that request is unanswered; only a die reset clears it
+    answer_held: boolean;       -- our answer waits for a draining slot of the peer
+    answer_number: number_t;
+    request_held: boolean;      -- our request waits for a draining slot of the peer
+    power_hold: boolean;        -- set by a die reset until every answer from before it has arrived
   end;
 
   east_port: record
@@ -251,20 +264,36 @@ begin
   push(links[d][k], m);
 end;
 
--- a new request to the peer takes the next number and carries it
+function draining(d: die_t; k: link_t): boolean;
+begin
+  return INIT_AFTER_READ = 1
+    & exists t: tile_t do dies[d].peer[k][t].state = PeerDraining endexists;
+end;
+
+function init_held(d: die_t; k: link_t): boolean;
+begin
+  return dies[d].transmit[k].answer_held | dies[d].transmit[k].request_held;
+end;
+
+-- a new request to the peer takes the next number and carries it, after any slot of the peer has drained
 procedure send_request(d: die_t; k: link_t);
 begin
   alias x: dies[d].transmit[k] do
     x.number := (x.number + 1) % RESTART_NUMBERS;
     x.outstanding := true;
-    send_init(d, k, InitRequest, x.number);
+    if draining(d, k) then
+      x.request_held := true;
+    else
+      send_init(d, k, InitRequest, x.number);
+    endif;
   endalias;
 end;
 
--- the request of a restart, unless one is still unanswered, whose answer then ends the wait
+-- the request of a restart, unless one is still unanswered, whose answer then ends the wait, or the die is in its
+-- power-up hold
 procedure restart_request(d: die_t; k: link_t);
 begin
-  if OUTSTANDING_HOLDS = 0 | !dies[d].transmit[k].outstanding then
+  if (OUTSTANDING_HOLDS = 0 | !dies[d].transmit[k].outstanding) & !dies[d].transmit[k].power_hold then
     send_request(d, k);
   endif;
 end;
@@ -305,11 +334,34 @@ var n: 0..TILES;
 begin
   n := 0;
   for t: tile_t do
-    if dies[d].peer[k][t].state = PeerHeld then
+    if dies[d].peer[k][t].state = PeerHeld | dies[d].peer[k][t].state = PeerReading then
       n := n + 1;
     endif;
   endfor;
   return n;
+end;
+
+-- slots of the reorder buffer in use; it has as many as the two shares lend
+function slots_used(d: die_t): 0..2*TILES;
+var n: 0..2*TILES;
+begin
+  n := 0;
+  for k: link_t do
+    for t: tile_t do
+      if dies[d].peer[k][t].state = PeerHeld | dies[d].peer[k][t].state = PeerReading
+         | dies[d].peer[k][t].state = PeerDraining then
+        n := n + 1;
+      endif;
+    endfor;
+  endfor;
+  return n;
+end;
+
+function merge_reading(d: die_t): boolean;
+begin
+  return exists k: link_t do exists t: tile_t do
+    dies[d].peer[k][t].state = PeerReading | dies[d].peer[k][t].state = PeerDraining
+  endexists endexists;
 end;
 
 function result_waiting(d: die_t): boolean;
@@ -370,7 +422,7 @@ begin
 end;
 
 -- link restart towards peer k, started by this die
-procedure start_restart(d: die_t; k: link_t);
+procedure release_for_restart(d: die_t; k: link_t);
 begin
   alias s: dies[d] do
     for t: tile_t do
@@ -378,8 +430,17 @@ begin
         s.peer[k][t].state := PeerFailed;
         undefine s.peer[k][t].mask;
         undefine s.peer[k][t].flagged;
+      elsif s.peer[k][t].state = PeerReading then
+        s.peer[k][t].state := PeerDraining;
       endif;
     endfor;
+  endalias;
+end;
+
+procedure start_restart(d: die_t; k: link_t);
+begin
+  alias s: dies[d] do
+    release_for_restart(d, k);
     s.receive[k].dropping := true;
     s.receive[k].answered := false;
     s.receive[k].count := 0;
@@ -407,6 +468,9 @@ end;
 
 procedure clear_transmit(var x: transmit_side);
 begin
+  x.answer_held := false;
+  undefine x.answer_number;
+  x.request_held := false;
   x.credit := 0;
   x.waiting := true;
   x.flag_next := false;
@@ -432,6 +496,9 @@ begin
     else
       if dies[d].transmit[destination].credit = 0 then
         error "tile started without credit";
+      endif;
+      if init_held(d, destination) then
+        error "tile started ahead of a held init word";
       endif;
       dies[d].transmit[destination].credit := dies[d].transmit[destination].credit - 1;
       e.restart := dies[d].transmit[destination].flag_next;
@@ -494,13 +561,20 @@ begin
       expected := bit(partner(d, 2)) + bit(partner(partner(d, 2), 1));
     endif;
 
-    if s.peer[k][t].state = PeerHeld then
+    if s.peer[k][t].state = PeerHeld | s.peer[k][t].state = PeerReading | s.peer[k][t].state = PeerDraining then
       if !within(s.peer[k][t].mask, expected) | !disjoint(s.peer[k][t].mask, s.local[t].mask) then
         error "wrong peer operand";
       endif;
       mask := s.local[t].mask + s.peer[k][t].mask;
       err := s.local[t].flagged | s.peer[k][t].flagged;
-      release(d, k, t);
+      if s.peer[k][t].state = PeerDraining then
+        -- the restart replaced the credit with its init word
+        s.peer[k][t].state := PeerEmpty;
+        undefine s.peer[k][t].mask;
+        undefine s.peer[k][t].flagged;
+      else
+        release(d, k, t);
+      endif;
     else
       mask := s.local[t].mask;
       err := true;
@@ -527,7 +601,8 @@ begin
       s.local[t].state := ResultWait;
       s.local[t].mask := mask;
       s.local[t].flagged := err;
-    elsif !s.east.busy & !stored_ready(d) & s.transmit[2].credit > 0 & !result_waiting(d) & has_room(d, 2) then
+    elsif !s.east.busy & !stored_ready(d) & s.transmit[2].credit > 0 & !result_waiting(d) & has_room(d, 2)
+          & !init_held(d, 2) then
       s.local[t].state := LocalEmpty;
       undefine s.local[t].mask;
       undefine s.local[t].flagged;
@@ -568,6 +643,9 @@ begin
     endif;
     if peers_held(d, k) >= share(k) then
       error "source holds more than its share";
+    endif;
+    if slots_used(d) >= SHARE_R1 + SHARE_R2 then
+      error "packet within its share finds no free slot";
     endif;
 
     if crc_failed then
@@ -627,6 +705,7 @@ begin
       clear_transmit(s.transmit[k]);
       if forget then
         s.transmit[k].outstanding := false;
+        s.transmit[k].power_hold := POWER_UP_HOLD = 1;
       endif;
       restart_request(d, k);
     endfor;
@@ -645,7 +724,8 @@ begin
     return s.north = TILES & !s.east.busy
       & (forall t: tile_t do s.local[t].state = LocalEmpty
            & s.peer[1][t].state != PeerHeld & s.peer[2][t].state != PeerHeld endforall)
-      & (forall k: link_t do !s.transmit[k].waiting & links[d][k].length = 0 endforall);
+      & (forall k: link_t do !s.transmit[k].waiting & links[d][k].length = 0 & !init_held(d, k)
+           & !s.transmit[k].power_hold endforall);
   endalias;
 end;
 
@@ -680,6 +760,7 @@ begin
       -- any start value serves, since numbers are only compared with their echoes
       dies[d].transmit[k].number := 0;
       dies[d].transmit[k].outstanding := false;
+      dies[d].transmit[k].power_hold := false;
       links[d][k].length := 0;
       undefine links[d][k].entry;
     endfor;
@@ -710,7 +791,8 @@ ruleset d: die_t do
     dies[d].north < TILES
     & (keeps_round1(d, dies[d].north)
        ? local_used(d) < LOCAL_SLOTS
-       : !dies[d].east.busy & !stored_ready(d) & dies[d].transmit[1].credit > 0 & has_room(d, 1))
+       : !dies[d].east.busy & !stored_ready(d) & dies[d].transmit[1].credit > 0 & has_room(d, 1)
+         & !init_held(d, 1))
   ==>
   var t: tile_t;
   begin
@@ -728,24 +810,42 @@ ruleset d: die_t do
 
   ruleset t: tile_t do
     rule "merge round 1"
-      dies[d].local[t].state = LocalWait & peer_ready(d, 1, t) & lowest_mergeable(d, t)
+      dies[d].local[t].state = LocalWait & peer_ready(d, 1, t) & lowest_mergeable(d, t) & !merge_reading(d)
     ==>
     begin
-      merge(d, t, 1);
+      if MERGE_READS = 1 & (MERGE_READ_DIE = 4 | MERGE_READ_DIE = d) & dies[d].peer[1][t].state = PeerHeld then
+        dies[d].peer[1][t].state := PeerReading;
+      else
+        merge(d, t, 1);
+      endif;
     end;
 
     rule "merge round 2"
-      dies[d].local[t].state = ResultWait & peer_ready(d, 2, t) & lowest_mergeable(d, t)
+      dies[d].local[t].state = ResultWait & peer_ready(d, 2, t) & lowest_mergeable(d, t) & !merge_reading(d)
     ==>
     begin
-      merge(d, t, 2);
+      if MERGE_READS = 1 & (MERGE_READ_DIE = 4 | MERGE_READ_DIE = d) & dies[d].peer[2][t].state = PeerHeld then
+        dies[d].peer[2][t].state := PeerReading;
+      else
+        merge(d, t, 2);
+      endif;
     end;
+
+    -- the merge has read the last pair of the peer slot
+    ruleset k: link_t do
+      rule "merge read ends"
+        dies[d].peer[k][t].state = PeerReading | dies[d].peer[k][t].state = PeerDraining
+      ==>
+      begin
+        merge(d, t, k);
+      end;
+    endruleset;
 
     -- stored tiles: finals first, then results for p2 in ascending order
     rule "east from store"
       !dies[d].east.busy
       & (dies[d].local[t].state = ToDisplay
-         | (dies[d].local[t].state = ToPartner & dies[d].transmit[2].credit > 0 & has_room(d, 2)
+         | (dies[d].local[t].state = ToPartner & dies[d].transmit[2].credit > 0 & has_room(d, 2) & !init_held(d, 2)
             & !exists u: tile_t do dies[d].local[u].state = ToDisplay endexists
             & !exists u: tile_t do u < t & dies[d].local[u].state = ToPartner endexists))
     ==>
@@ -825,10 +925,11 @@ ruleset d: die_t do
     -- init request repeated after INIT_RETRY cycles; we assume that exceeds any round trip,
     -- so a retry goes out only when neither our request nor its answer is on the link
     rule "init request retry"
-      dies[d].transmit[k].waiting
+      dies[d].transmit[k].waiting & !dies[d].transmit[k].power_hold & !init_held(d, k)
       & !in_flight(d, k, InitRequest)
       & !in_flight(partner(d, k), k, InitAnswer)
       & !in_flight(partner(d, k), k, InitRequest)
+      & !dies[partner(d, k)].transmit[k].answer_held
       & has_room(d, k)
     ==>
     begin
@@ -836,6 +937,40 @@ ruleset d: die_t do
         send_request(d, k);
       else
         send_init(d, k, InitRequest, dies[d].transmit[k].number);
+      endif;
+    end;
+
+    -- init words held while a slot of the peer drained leave once it is free, the answer first
+    rule "held init words leave"
+      init_held(d, k) & !draining(d, k) & links[d][k].length + 2 <= CHANNEL_DEPTH
+    ==>
+    begin
+      alias x: dies[d].transmit[k] do
+        if x.answer_held then
+          send_init(d, k, InitAnswer, x.answer_number);
+          x.answer_held := false;
+          undefine x.answer_number;
+        endif;
+        if x.request_held then
+          send_init(d, k, InitRequest, x.number);
+          x.request_held := false;
+        endif;
+      endalias;
+    end;
+
+    -- INIT_RETRY after a die reset every answer to a request from before it has arrived, since the round trip is
+    -- shorter; the request of the restart leaves then
+    rule "power-up hold ends"
+      dies[d].transmit[k].power_hold
+      & !in_flight(d, k, InitRequest)
+      & !in_flight(partner(d, k), k, InitAnswer)
+      & !dies[partner(d, k)].transmit[k].answer_held
+      & has_room(d, k)
+    ==>
+    begin
+      dies[d].transmit[k].power_hold := false;
+      if dies[d].transmit[k].waiting then
+        send_request(d, k);
       endif;
     end;
 
@@ -864,19 +999,15 @@ ruleset d: die_t do
           endif;
 
         case InitRequest:
-          for t: tile_t do
-            if s.peer[k][t].state = PeerHeld then
-              s.peer[k][t].state := PeerFailed;
-              undefine s.peer[k][t].mask;
-              undefine s.peer[k][t].flagged;
-            endif;
-          endfor;
+          release_for_restart(d, k);
           r.dropping := DROP_RULE != 2;
           r.answered := true;
           r.count := 0;
           if x.waiting & REQUEST_ENDS_WAIT = 1 then
             x.waiting := false;
             x.outstanding := false;
+            -- a request of ours still queued is dropped
+            x.request_held := false;
           endif;
           x.credit := share(k);
           x.flag_next := true;
@@ -885,11 +1016,16 @@ ruleset d: die_t do
           endif;
           -- the link layer repeats status words while the link pauses, and p has lost the ones it had
           x.next_frame_sent := false;
-          send_init(d, k, InitAnswer, m.number);
+          if draining(d, k) then
+            x.answer_held := true;
+            x.answer_number := m.number;
+          else
+            send_init(d, k, InitAnswer, m.number);
+          endif;
 
         case InitAnswer:
           -- an answer to an earlier request of ours says nothing about the latest one
-          if NUMBERED_ANSWERS = 0 | m.number = x.number then
+          if (NUMBERED_ANSWERS = 0 | m.number = x.number) & !x.power_hold then
             r.answered := true;
             if DROP_RULE = 2 then
               r.dropping := false;
@@ -1030,6 +1166,9 @@ invariant "source never holds more than its share"
   forall d: die_t do forall k: link_t do
     peers_held(d, k) <= share(k)
   endforall endforall;
+
+invariant "slots in use within the buffer"
+  forall d: die_t do slots_used(d) <= SHARE_R1 + SHARE_R2 endforall;
 
 invariant "local store within its slots"
   forall d: die_t do local_used(d) <= LOCAL_SLOTS endforall;
