@@ -5,7 +5,9 @@
 // tx_credit through a small queue that serves releases before init words and status-word credits. While an init
 // word for a partner waits in that queue the output stream holds back tiles for that partner, whose next packet
 // carries the restart flag and must follow the word on the link. The word in turn waits behind a tile to that
-// partner that has already started, so that the tile reaches the partner under the rules from before the word.
+// partner that has already started, so that the tile reaches the partner under the rules from before the word, and
+// behind the merge's read of a slot that a restart with the partner released, so that the partner's fresh share
+// finds its slots free.
 module reorder_buffer (
     input  logic         clk,
     input  logic         rst_n,
@@ -414,13 +416,18 @@ module reorder_buffer (
     logic [1:0] answer_number [2];
     logic [1:0] answer_ready;
     logic [1:0] request_ready;
+    logic [1:0] slot_draining;
 
     // An init word for p waits behind a tile to p that has started and not yet sent its first beat, so that the
     // tile reaches p ahead of the word. A request still queued when p's request ends the wait is dropped: p has
     // restarted the link itself, and our answer would otherwise go ahead of the request and let p flag a packet
     // that the request then counts against p's fresh share.
-    assign answer_ready  = answer_pending & ~tile_pending;
-    assign request_ready = request_pending & ~tile_pending & init_wait;
+    // A slot that a restart with p released while the merge reads it stays in use until the merge has read it.
+    // p sets its count to the full share on our init word, so the word waits until that slot is free.
+    assign slot_draining[0] = |(no_credit & slot_valid & ~slot_source);
+    assign slot_draining[1] = |(no_credit & slot_valid & slot_source);
+    assign answer_ready     = answer_pending & ~tile_pending & ~slot_draining;
+    assign request_ready    = request_pending & ~tile_pending & ~slot_draining & init_wait;
     assign request_taken = take_request;
 
     always_comb begin

@@ -966,6 +966,9 @@ module swap_sequencer (
     logic [1:0]  request_out;
     logic [1:0]  restart_fresh;
     logic [1:0]  restart_resume;
+    logic [1:0]  power_hold;
+    logic [1:0]  holding;
+    logic        power_up;
     logic [1:0]  number [2];
     logic [1:0]  sent_number [2];
 
@@ -991,7 +994,7 @@ module swap_sequencer (
             restart[s]     = restart_all || (configured && unflagged_drop[s]);
             got_request[s] = configured && control_valid && control_from[s] && control_type == 4'd2 && !restart[s];
             got_answer[s]  = configured && control_valid && control_from[s] && control_type == 4'd3 && !restart[s]
-                             && init_wait[s] && control_number == number[s];
+                             && init_wait[s] && control_number == number[s] && !holding[s];
             got_credit[s]  = configured && control_valid && control_from[s] && control_type == 4'd1 && !restart[s]
                              && !init_wait[s];
             repeat_due[s]  = init_wait[s] && !got_request[s] && !got_answer[s] && retry_timer[s] == 12'hFFE;
@@ -999,6 +1002,9 @@ module swap_sequencer (
             // reset a request sent before it is still awaited, with no new request.
             restart_fresh[s]  = restart[s] && !init_wait[s] && !request_out[s];
             restart_resume[s] = restart[s] && !init_wait[s] && request_out[s];
+            // After power-up no request goes out and no answer counts until the repeat timer has run once, so
+            // that every answer to a request from before the power-up has arrived
+            holding[s] = power_hold[s] && retry_timer[s] != 12'hFFF;
         end
         tile_to[0] = north_forward_start;
         tile_to[1] = credit_take[1];
@@ -1016,7 +1022,8 @@ module swap_sequencer (
     // leaves in the first aligned cycle.
     always_comb begin
         for (int s = 0; s < 2; s++) begin
-            send_init_request[s] = deskew_aligned && (restart_fresh[s] || (init_wait[s] && retry_timer[s] == 12'hFFF));
+            send_init_request[s] = deskew_aligned && ((restart_fresh[s] && !holding[s])
+                                                      || (init_wait[s] && retry_timer[s] == 12'hFFF));
             send_init_answer[s]  = got_request[s];
         end
     end
@@ -1031,21 +1038,25 @@ module swap_sequencer (
         end else begin
             for (int s = 0; s < 2; s++) begin
                 if (restart[s] && !init_wait[s]) begin
-                    init_wait[s]   <= 1'b1;
-                    flag_next[s]   <= 1'b0;
+                    init_wait[s] <= 1'b1;
+                    flag_next[s] <= 1'b0;
+                end else if (got_request[s] || got_answer[s]) begin
+                    init_wait[s] <= 1'b0;
+                    flag_next[s] <= 1'b1;
+                end else if (tile_to[s]) begin
+                    flag_next[s] <= 1'b0;
+                end
+
+                // The timer counts the power-up hold from the first cycle after power-up, through restarts and
+                // waits, and is the repeat timer after it
+                if (power_up) begin
+                    retry_timer[s] <= 12'd0;
+                end else if (restart[s] && !init_wait[s] && !holding[s]) begin
                     retry_timer[s] <= deskew_aligned || restart_resume[s] ? 12'd0 : 12'hFFF;
-                end else begin
-                    if (got_request[s] || got_answer[s]) begin
-                        init_wait[s] <= 1'b0;
-                        flag_next[s] <= 1'b1;
-                    end else if (tile_to[s]) begin
-                        flag_next[s] <= 1'b0;
-                    end
-                    if (!init_wait[s]) begin
-                        retry_timer[s] <= 12'd0;
-                    end else if (deskew_aligned || retry_timer[s] != 12'hFFF) begin
-                        retry_timer[s] <= retry_timer[s] + 12'd1;
-                    end
+                end else if (!init_wait[s] && !power_hold[s]) begin
+                    retry_timer[s] <= 12'd0;
+                end else if (deskew_aligned || retry_timer[s] != 12'hFFF) begin
+                    retry_timer[s] <= retry_timer[s] + 12'd1;
                 end
             end
         end
@@ -1054,10 +1065,10 @@ module swap_sequencer (
     // Restart numbers. A request carries the number after the last one that left for p, and p's answer must return
     // it, so a request that a reset or p's own request took out of the queue leaves no gap on the link. The numbers
     // have no reset. The flag of a sent and unanswered request is kept through every reset but power-up, taken as
-    // all six reset inputs asserted together, each seen through a synchronizer in clk_core.
+    // all six reset inputs asserted together, each seen through a synchronizer in clk_core. Power-up forgets that
+    // flag and starts the hold, which no reset clears, since a core reset in the hold must not end it.
     logic       fab_up;
     logic [4:0] others_up;
-    logic       power_up;
 
     sync_2ff #(
         .WIDTH(1)
@@ -1093,6 +1104,11 @@ module swap_sequencer (
                 request_out[s] <= 1'b0;
             end else if (request_taken[s]) begin
                 request_out[s] <= 1'b1;
+            end
+            if (power_up) begin
+                power_hold[s] <= 1'b1;
+            end else if (retry_timer[s] == 12'hFFF) begin
+                power_hold[s] <= 1'b0;
             end
         end
     end
