@@ -994,7 +994,7 @@ module swap_sequencer (
             restart[s]     = restart_all || (configured && unflagged_drop[s]);
             got_request[s] = configured && control_valid && control_from[s] && control_type == 4'd2 && !restart[s];
             got_answer[s]  = configured && control_valid && control_from[s] && control_type == 4'd3 && !restart[s]
-                             && init_wait[s] && control_number == number[s] && !holding[s];
+                             && init_wait[s] && control_number == number[s] && !power_hold[s];
             got_credit[s]  = configured && control_valid && control_from[s] && control_type == 4'd1 && !restart[s]
                              && !init_wait[s];
             repeat_due[s]  = init_wait[s] && !got_request[s] && !got_answer[s] && retry_timer[s] == 12'hFFE;
@@ -1003,7 +1003,8 @@ module swap_sequencer (
             restart_fresh[s]  = restart[s] && !init_wait[s] && !request_out[s];
             restart_resume[s] = restart[s] && !init_wait[s] && request_out[s];
             // After power-up no request goes out and no answer counts until the repeat timer has run once, so
-            // that every answer to a request from before the power-up has arrived
+            // that every answer to a request from before the power-up has arrived. The request of a waiting restart
+            // is queued in the hold's last cycle, as a repeat would be.
             holding[s] = power_hold[s] && retry_timer[s] != 12'hFFF;
         end
         tile_to[0] = north_forward_start;
