@@ -181,7 +181,7 @@ module swap_sequencer (
     // same frame bit. Until then the partner is one frame behind or ahead, so its tiles match by frame bit alone
     // and an operand of the other frame bit than the partner's waits only while the north port is not held up.
     // The counts and placements are kept through a core reset, because the north port takes nothing in reset and
-    // a partner can change its frame at most once unseen, and clear with the restart numbers. The reorder buffer
+    // a partner can change its frame at most once unseen, and clear at power-up. The reorder buffer
     // forgets each partner in the reset, so a placement holds again once the partner has been heard from.
     // A first north tile after the reset with the kept frame bit that is tile 0 or below the last one taken starts
     // a later frame, so both placements are dropped and the partners are placed again by frame bit. An equal ID is
@@ -1172,7 +1172,7 @@ module swap_sequencer (
         end
     end
 
-    // Frame counts clear with the restart numbers
+    // Frame counts clear at power-up
     assign frame_clear = power_up;
 
 endmodule
