@@ -487,8 +487,8 @@ that the specification now states.
        slot that a restart with p released, and leaves in the cycle after the slot is free. The wait is at most 128
        cycles plus any stall of a streaming merge on tx_ready, and cannot deadlock, since the merge never waits for
        p's init word (specification, Link restart). The round trip bound of the integration notes counts it.
-     - model run swap_merge_read (and its failing variant without the wait); bench run links, a restart while the
-       merge reads the partner's only slot
+     - model run swap_merge_read, which finds the case without the wait (with it the run is long and has not
+       finished); bench run links, a restart while the merge reads the partner's only slot
      - mended, bench case open
    * - V2
      - serious

@@ -1471,7 +1471,7 @@ Protocol models
 The swap and credit protocol was model-checked in Murphi before its RTL was written. ``model/swap_messages.m``
 models the messages between two pairs of dies, in which a message that a state does not expect is an error.
 ``model/reorder_pipeline.m`` models the reorder buffer, tile store and sequencer of one die cycle by cycle, with
-their tables. ``make model`` runs eight configurations with rumur on 4 threads, outside CI:
+their tables. ``make model`` runs nine configurations with rumur on 4 threads, outside CI:
 
 ===================  ====================================================================  ==========  ======
 run                  size                                                                  states      time
@@ -1485,14 +1485,20 @@ swap_packet_errors   messages, 2 tiles, shares 1 and 1, one header error and one
                      error in packets to die 0
 swap_framing_error   messages, 2 tiles, shares 1 and 1, one bad link-control flit or       6,464,236   182 s
                      framing error between packets to die 0, on a packet as well
-swap_die_reset       messages, 1 tile, shares 1 and 1, one core reset, one die reset and   21,070,252  482 s
+swap_die_reset       messages, 1 tile, shares 1 and 1, one core reset, one die reset and   > 30.7 M    stopped
                      one bad link-control flit or framing error on die 0
 swap_outstanding     as swap_double_restart, with 1-bit restart numbers                    13,036,842  282 s
+swap_power_up        messages, 1 tile, shares 1 and 1, 1-bit restart numbers, two die      30,862,774  3,140 s
+                     resets and one bad link-control flit or framing error on die 0
 reorder_pipeline     pipeline, 2 pairs a tile, 3 merges, 1 CRC failure                     443,820     248 s
 ===================  ====================================================================  ==========  ======
 
-The times are from one ``make model`` on the shared build machine while a layout run held 4 other threads. The
-outstanding rule doubled the states of swap_double_restart, which has a restart while a request is out.
+The times are from one ``make model`` on the shared build machine while a layout run held 4 other threads. The rows
+swap_die_reset and swap_power_up come from single runs on 2 threads outside ``make model`` after the power-up hold
+went in: swap_power_up passed, with about 12 minutes of its time spent paused, and swap_die_reset, which had
+21,070,252 states before the hold, was stopped unfinished after 35 minutes. The other runs are from before the hold
+and the merge reads, whose new state is constant in them, and were not run again. The outstanding rule doubled the
+states of swap_double_restart, which has a restart while a request is out.
 
 The message model checks ownership (no transmit credit above its share, no source holding more slots than its
 share, no tile started without credit, the local store within its slots), data (each final tile once, on its own
@@ -1507,10 +1513,16 @@ Both models assume one ordered channel per die pair, which carries packets, cred
 order, a tile taking its place at its first beat. The integration notes require this of the link layer. What the
 models leave out:
 
-* Message model: one frame, of 1, 2 or 4 tiles, with shares of 1 and 1. A tile to a partner leaves the east port at
-  once. Faults hit die 0 alone in the fault runs, and there is at most one fault of each kind, apart from
-  swap_double_restart and swap_outstanding, which inject two core resets and one bad link-control flit on die 0. A
-  die reset is a core reset that also forgets the unanswered request. Status words are sent only after a fault, when
+* Message model: one frame, of 1 to 4 tiles, with shares of 1 and 1. A tile to a partner leaves the east port at
+  once. Faults hit one die alone in the fault runs (die 1 in swap_merge_read, die 0 in the others), and there is at
+  most one fault of each kind, apart from swap_double_restart and swap_outstanding, which inject two core resets and
+  one bad link-control flit on die 0, and swap_power_up, which injects two die resets. A die reset is a core reset
+  that also forgets the unanswered request and starts the power-up hold. The hold ends once neither a request of
+  ours from before the reset nor an answer to one is on the link or waits in the partner, which stands for
+  INIT_RETRY cycles under the round trip bound, and a core reset in it does not start it again. A merge is one
+  step, apart from die 0's merges in swap_merge_read, which read their peer slot in a step of their own. The reorder
+  buffer has exactly the slots that the two shares lend, so a packet that finds no free slot is an error. The read
+  is one step however long the merge stalls on tx_ready. Status words are sent only after a fault, when
   the link pauses for want of credit or the sender moves to the next frame, and once more after an init request from
   the receiver. An init request is repeated only when neither it nor its answer is on the link, which a channel that
   loses nothing never allows in these runs. The repeat and its number (REPEAT_TAKES_NUMBER = 1) are therefore left to
@@ -1520,7 +1532,9 @@ models leave out:
   with p alone on a dropped unflagged packet is not modelled. An init word enters the channel when the block sends it
   and a tile when it starts, so neither the wait of an init word behind slot releases in the credit queue, during
   which a flagged tile could overtake it, nor a started tile whose first beat has not yet left when an init word is
-  queued is modelled. The RTL closes both gaps with the two holds described in section Link restart. Nor is a request
+  queued is modelled. The RTL closes both gaps with the two holds described in section Link restart. The wait of an
+  init word while the merge reads a slot that a restart released is modelled (INIT_AFTER_READ), and no tile for
+  that partner starts while the word waits. Nor is a request
   that p's own request finds still in the queue, which the RTL drops, so in the model a request never follows our
   answer. The bad link-control flit stands for a framing error between packets as well (FRAMING_RESTARTS = 1), so it
   may take the place of a packet, which is then lost. The channel loses nothing, so the wait of a restart for deskew
@@ -1580,6 +1594,12 @@ message model that selects it.
        reset, and only a die reset forgets the request (OUTSTANDING_HOLDS).
      - As specified (section Link restart). The flag of a sent request has no core reset. Bench runs links and
        restart.
+   * - An init word to p waits while the merge reads a slot of p that a restart released (INIT_AFTER_READ).
+     - As specified (section Link restart). The reorder buffer holds p's answer and request in the credit queue
+       while such a slot is still in use.
+   * - After a die reset no request leaves and every answer is ignored until every answer to a request from
+       before the reset has arrived (POWER_UP_HOLD).
+     - As specified, as INIT_RETRY cycles on the repeat timers after power-up (section Link restart).
 
 The double restart was the last of these counterexamples. The other configurations have at most one restart per die, so
 they do not reach it. With CORE_RESETS set to 2 (2 tiles, shares 1 and 1) rumur found it after 52,165 states, in 15 rule
@@ -1599,9 +1619,23 @@ swap_outstanding checks the double restart with 1-bit numbers. It passes, since 
 unanswered numbers at once in these runs, in which the partners do not restart on their own. With OUTSTANDING_HOLDS
 = 0 the same run fails with "credit above the share" after 322,841 states, on a trace of 16 rule firings: the answer
 to the request of the first core reset ends the wait after the second one, two requests later. The double restart with
-a die reset in place of one core reset (swap_die_reset) passes with 2-bit numbers. The wrap after three die resets
-within one round trip (section Link restart) needs more faults than a run of a few minutes can hold, and is not
-modelled.
+a die reset in place of one core reset (swap_die_reset) passes with 2-bit numbers.
+
+Resets of the whole die within one round trip defeated the number in the RTL frozen at 1d7422a, since each forgot the
+request that was out and the next restart sent a new one. The message model now holds requests after a die reset
+(POWER_UP_HOLD = 1). With 1-bit numbers a second die reset within a round trip brings the number round, as a fourth
+does with 2 bits, so run swap_power_up checks the hold with two die resets and 1-bit numbers. With POWER_UP_HOLD = 0
+the same run fails with "credit above the share" after 928,655 states, on a trace of 16 rule firings: die 0 restarts
+on a bad link-control flit and is reset twice, and die 2's answer to the first request ends the wait for the third,
+which carries the same number.
+
+The packet that found no free slot after a restart in the RTL frozen at 1d7422a needs a merge that takes more than
+one step, and a second tile from the partner that restarts, so at least 3 tiles. Run swap_merge_read has both, and
+with INIT_AFTER_READ = 0 it fails with "packet within its share finds no free slot" after 86,641 states, on a trace
+of 16 rule firings: die 0's merge reads die 1's tile 0 while die 2's round-1 result for tile 0 holds die 0's other
+slot, die 1 restarts on a bad link-control flit, die 0 answers at once, and die 1's flagged tile 2 finds no free
+slot. With the wait the run had explored 6.4 million states after 12 minutes on 2 threads with its queue still growing, and was stopped, so it is not part of ``make model`` and runs alone as
+``make build/model/swap_merge_read.pass``.
 
 The bench case ``restart_twice`` drives that trace through the ports, with this block as die 1, the die that is
 never reset. Die 0 sends two init requests on the lanes with two restart numbers. Our first answer returns the first
