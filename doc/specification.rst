@@ -1118,8 +1118,10 @@ between the two halves of each store. Results leave at the east.
    * - south channel and bottom centre gap
      - reorder write registers, the AHB slave, the register file and their synchronizers
 
-Macros sit on a grid that the router accepts, with their top edges about 0.8 um above a multiple of 6.9 um, so the
-coordinates above are snapped by the floorplan script.
+Macros sit on a grid that the router accepts, with their band edges 0.6 um (tile store) and 0.5 um (reorder buffer)
+above a multiple of 6.9 um, the global router's cell. The macro's obstruction reaches 0.62 um inside its edge, so it
+then ends below the cell edge and leaves the next row of cells, where the pins are reached, all its vertical tracks.
+The coordinates above are snapped by the floorplan script.
 
 Pins follow the data. The lane pins are grouped by lane on the west edge of the band, lane 0 at the top, with
 scan_clk_rx among them. The lt_data bits of bank k sit above local bank k, and lt_header, lt_first, lt_valid and

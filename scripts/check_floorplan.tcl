@@ -89,13 +89,13 @@ if {[llength $wrong]} {
 }
 
 # Orientation, row grid and placement status of each SRAM
-# A top edge at 0.8 um above a multiple of 6.9 um puts the macro's pins on tracks that the router reaches. The
-# reorder row's band edge sits 0.5 um above the line, so that its obstruction ends below the global router's cell edge.
+# Band edges sit just above a multiple of 6.9 um (0.6 um for the tile-store row, 0.5 um for the reorder row), so that
+# each macro's obstruction ends below the global router's cell edge.
 set boxes {}
 foreach key $expected {
     set inst [dict get $macros $key]
     set orient [expr {[string index $key 0] eq "L" ? "MX" : "R0"}]
-    set grid_offset [expr {[string index $key 0] eq "L" ? 0.8 : 0.5}]
+    set grid_offset [expr {[string index $key 0] eq "L" ? 0.6 : 0.5}]
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     dict set boxes $key [list $x0 $y0 $x1 $y1]
     set offset [expr {fmod($y1 - $die_bottom - $grid_offset, 6.9)}]

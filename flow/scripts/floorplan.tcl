@@ -81,11 +81,14 @@ foreach bank {0 1 2 3} {
     set left($bank) [snap $left($bank) $site_width $core_left]
 }
 
-# Top edges 0.8 um above a multiple of 6.9 um, which the router reaches; 60 um or more from the die edge
+# Band edges just above a multiple of 6.9 um (the GCell grid), 60 um or more from the die edge
+# The macro's obstruction reaches 0.62 um inside each edge, so an edge more than 0.62 um above a grid line puts
+# obstruction into the GCell row beyond it and closes that row's vertical exits. At 0.8 um the reorder row shut its
+# read-port strips, and the tile-store row left its pin row 1 or 2 vertical tracks a GCell, with 7 GCells over
+# capacity and 13 SRAM input nets detoured by up to 1.2 mm (run 27). The pins of the tile-store row reach 0.46 um
+# below its edge at 0.6 um, so they stay in the free row.
 set grid 6.9
-set top_edge(local) [expr {floor(($die_height - $channel - 0.8) / $grid) * $grid + 0.8}]
-# The reorder row's band edge sits 0.5 um above the grid line instead: its obstruction reaches 0.62 um inside the
-# edge, and at 0.8 it ended just inside the next GCell row, which closed every vertical exit from the read-port strips
+set top_edge(local) [expr {floor(($die_height - $channel - 0.6) / $grid) * $grid + 0.6}]
 set top_edge(peer) [expr {ceil(($channel + $sram_height - 0.5) / $grid) * $grid + 0.5}]
 
 # A macro within 14 um of the core edge goes flush with it, since a shorter row gets no tap
