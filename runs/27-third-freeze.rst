@@ -67,8 +67,38 @@ buffers mended 268 hold endpoints; after the round clk_core is at +0.263 ns and 
 
 The shift-mode round left scan_clk_core at +1.972 ns. The last electrical stage ran its five rounds (86, 16, 4, 2
 and 1 buffers; 173, 22, 12, 12 and 11 pins over the 0.65 ns target before each) and a sixth look found 11 pins over
-the target, clk_core +0.234 ns and hold +0.079 ns on its last extraction. Whether any of the 11 is over the sign-off's
-0.75 ns is not yet read. The final stage gave 105,107 cells.
+the target, clk_core +0.234 ns and hold +0.079 ns on its last extraction. The final stage gave 105,107 cells.
 
-Not done: the views, the sign-off run and the own layout checks on this final layout. The RTL frozen at 1d7422a is therefore not signed off.
+Sign-off
+--------
+
+The sign-off command ran on the final database of run 27, from a clone of commit a4b93c1 (``make signoff-run``,
+without the views and without ``--record``). SIGNOFF FAIL, 29 passed:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 504 s
+            fail slew/func/ss_100C_1v60: 1 pins over; worst u_tile_store.bank[3].ram.macro/din0[1] 0.9673 ns (at most 0.75)
+            fail slew/shift/ss_100C_1v60: 1 pins over; worst u_tile_store.bank[3].ram.macro/din0[1] 0.9673 ns (at most 0.75)
+    ERROR rebuilt      0 of 1 items passed, 0 s
+            error run: rebuilt.built: there is no file build/views/coltsfoot_cmp.lef
+    FAIL  record       13 of 16 items passed, 0 s
+    PASS  slack        48 of 48 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    figures: ... setup_slack_ns=0.26728 hold_slack_ns=0.079156 ...
+
+The rebuilt and record items failed because this run left out the views and the record, which a sign-off of the
+frozen RTL writes. The electrical failure is the layout's. The pin's net runs 54 um from its pin driver
+(place16335, buf_8) but was routed 1,254 um, east on met1 to x = 3,409 um and back along the row of GCells from
+1,662.9 to 1,669.8 um, and carries 217 fF of wire. Global routing had put all 7 of its congested GCells in that row,
+with a vertical capacity of 0 to 2 where the macro's obstruction reached 0.18 um into it (the tile-store row's edge
+stood 0.8 um above the 6.9 um grid line, and the obstruction begins 0.62 um inside the edge). 13 SRAM input nets came
+out of the route more than three times their driver-to-pin distance. Two trials on this database did not help: a
+buf_16 in place of the driver leaves the pin at 0.765 ns, and the net rerouted alone took the same path. The
+floorplan now puts the tile-store row's edge 0.6 um above the grid line (commit e26aaf9), and a trial from floorplan
+to global route on this RTL then left no GCell over capacity.
+
+The own layout checks and the views were not run on this layout. The RTL frozen at 1d7422a is not signed off; its
+successor, with the mends of the defects at its ports, is laid out in the next run.
 

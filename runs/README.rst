@@ -261,10 +261,11 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - `The RTL frozen at 26b4045, laid out with antenna buffers in the ECO rounds <26-second-freeze.rst>`_
 
    * - 27
-     - layout of the RTL frozen at 1d7422a, eight threads (1f4c44c); to GDS; no sign-off run yet
-     - +0.263 (extracted, after the func ECO round)
+     - layout of the RTL frozen at 1d7422a, eight threads (1f4c44c), to GDS; sign-off run on a4b93c1 without the
+       views and the record: SIGNOFF FAIL, electrical on one SRAM pin net that the router detoured
+     - +0.267 (sign-off)
      - 0.000
-     - +0.073 (ss, after the func ECO round)
+     - +0.079 (sign-off)
      - 7 gcells
      - 0 router markers
      - 5,985,800
