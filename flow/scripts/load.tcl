@@ -57,7 +57,9 @@ proc hold_strip_cells {} {
 
 # A strip cell that a repair resized keeps its new size only where it fits in place: one that now overlaps another
 # cell or the end of its row goes back to its size, since legalization may not move it, and so does one taken down
-# in drive (a repair took SRAM pin drivers from buf_8 to buf_2)
+# in drive (a repair took SRAM pin drivers from buf_8 to buf_2). A tie cell counts with its one-site padding: in
+# run 28 a write register grown to sdfxtp_4 abutted a tie cell that feeds an SRAM pin, both held, and legalization
+# stopped on the padding (DPL-0011).
 proc settle_strip_cells {} {
     set block [ord::get_db_block]
     set resized {}
@@ -76,6 +78,7 @@ proc settle_strip_cells {} {
         if {[[$inst getMaster] isBlock]} continue
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
     set row_spans {}
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -95,6 +98,10 @@ proc settle_strip_cells {} {
         if {!$overlap && [dict exists $rows [$box yMin]]} {
             foreach entry [dict get $rows [$box yMin]] {
                 lassign $entry x0 x1 other
+                if {[[$other getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+                    set x0 [expr {$x0 - $site}]
+                    set x1 [expr {$x1 + $site}]
+                }
                 if {$other ne $inst && $x0 < [$box xMax] && $x1 > [$box xMin]} {
                     set overlap 1
                     break
