@@ -1537,7 +1537,7 @@ swap_packet_errors   messages, 2 tiles, shares 1 and 1, one header error and one
                      error in packets to die 0
 swap_framing_error   messages, 2 tiles, shares 1 and 1, one bad link-control flit or       6,464,236   182 s
                      framing error between packets to die 0, on a packet as well
-swap_die_reset       messages, 1 tile, shares 1 and 1, one core reset, one die reset and   > 30.7 M    stopped
+swap_die_reset       messages, 1 tile, shares 1 and 1, one core reset, one die reset and   33,185,264  1,842 s
                      one bad link-control flit or framing error on die 0
 swap_outstanding     as swap_double_restart, with 1-bit restart numbers                    13,036,842  282 s
 swap_power_up        messages, 1 tile, shares 1 and 1, 1-bit restart numbers, two die      30,862,774  3,140 s
@@ -1548,7 +1548,7 @@ reorder_pipeline     pipeline, 2 pairs a tile, 3 merges, 1 CRC failure          
 The times are from one ``make model`` on the shared build machine while a layout run held 4 other threads. The rows
 swap_die_reset and swap_power_up come from single runs on 2 threads outside ``make model`` after the power-up hold
 went in: swap_power_up passed, with about 12 minutes of its time spent paused, and swap_die_reset, which had
-21,070,252 states before the hold, was stopped unfinished after 35 minutes. The other runs are from before the hold
+21,070,252 states before the hold, passed in a run of its own beside a layout run. The other runs are from before the hold
 and the merge reads, whose new state is constant in them, and were not run again. The outstanding rule doubled the
 states of swap_double_restart, which has a restart while a request is out.
 
