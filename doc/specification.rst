@@ -1413,7 +1413,10 @@ idle          Lanes carrying idles and markers, no tiles. No east tile and no cr
               Gives the idle activity.
 resets        Each reset alone in mid-traffic at 200 ns, all together from a random point, a lane reset and a
               core reset in each quarter-cycle of a pointer transfer, a core reset at beats 1, 60 and 127 of a
-              north and of an east tile, and an access in the first cycle after a fabric reset.
+              north and of an east tile, and an access in the first cycle after a fabric reset. The power-up
+              from a running link checks the hold: partner 1's stale init answers, one with each restart
+              number, leave STATUS waiting for partner 1, partner 2's own request is answered at once and ends
+              its wait, and our one request, to partner 1, leaves when the hold ends.
 skew          8 words of skew at both ends of the lane tolerance (no error, no loss), 9 words (either outcome,
               each handled), and 10 words (alignment error, interrupt, link restart).
 errors        CRC and header errors, a dropped packet, a wrong kind, a header error on the last tile before a
@@ -1479,6 +1482,10 @@ frames        The frame bit, with frames that reuse tile IDs. Partner 2's frame-
               packet that failed its CRC-32 while the merge was idle, and partner 2 gets every round-1 result
               of a frame before any of the next.
 ============  ==================================================================================================
+
+Every run checks the power-up hold at the credit port: no init request leaves within INIT_RETRY cycles of a
+power-up, or of a core reset asserted in the hold, allowing 8 cycles for the reset synchronizer. A case that
+restarts the link after its bring-up and expects our request at once first waits out the hold.
 
 The tile_cycles figure is MERGE_BUSY / TILES_MERGED, rounded up. An idle merge starts in the very cycle in which
 both operands of a tile are first shown stored, and MERGE_BUSY counts every cycle in which a merge issues a pair or

@@ -1098,6 +1098,10 @@ module coltsfoot_cmp_tb;
             if (last_marker_slot + marker_interval + 64 > unsure_until_slot) begin
                 unsure_until_slot = last_marker_slot + marker_interval + 64;
             end
+            if (hold_judged && core_cycle < hold_end - HOLD_SLACK) begin
+                fail($sformatf("init request to die %0d %0d cycles after power-up or a core reset in the hold, which holds requests for %0d cycles",
+                               peer, core_cycle - (hold_end - INIT_RETRY), INIT_RETRY));
+            end
             dut_requests[peer]++;
             // every request, a repeat included, takes the next number after the request before it
             if (dut_request_seen[peer] && number == dut_request_number[peer]) begin
@@ -1861,6 +1865,52 @@ module coltsfoot_cmp_tb;
         repeat (cycles) @(posedge clk_core);
     endtask
 
+    // Power-up hold at the reset pins. All six resets asserted together are a power-up, and a core reset asserted
+    // in the hold starts it again. The count starts a few cycles after rst_core_n rises, behind its synchronizer, so
+    // a request is judged early only HOLD_SLACK cycles short of the end. A core reset asserted within HOLD_SLACK of
+    // the end may fall either side, so the next hold is waited for but not judged.
+    localparam int HOLD_SLACK = 8;
+
+    longint hold_end;
+    bit     hold_judged;
+    bit     power_up_seen;
+    bit     core_reset_in_hold;
+    bit     core_reset_near_end;
+
+    always @(rst_core_n or rst_fab_n or rst_rx_n) begin
+        if (!rst_core_n && !rst_fab_n && rst_rx_n == 4'b0000) power_up_seen = 1;
+    end
+
+    always @(negedge rst_core_n) begin
+        core_reset_in_hold = core_cycle < hold_end - HOLD_SLACK;
+        core_reset_near_end = !core_reset_in_hold && core_cycle < hold_end + HOLD_SLACK;
+    end
+
+    always @(posedge rst_core_n) begin
+        if (power_up_seen || core_reset_in_hold || core_reset_near_end) begin
+            hold_end = core_cycle + INIT_RETRY;
+            hold_judged = power_up_seen || core_reset_in_hold;
+        end
+        power_up_seen = 0;
+        core_reset_in_hold = 0;
+        core_reset_near_end = 0;
+    end
+
+    task automatic wait_hold_over();
+        while (core_cycle < hold_end + HOLD_SLACK) wait_cycles(16);
+    endtask
+
+    // The request of a restart that waits through the hold leaves when the hold ends
+    task automatic expect_request_at_hold_end(input int peer, input int earlier);
+        longint end_cycle;
+        end_cycle = hold_end;
+        wait_request(peer, earlier, int'(end_cycle + 400 - core_cycle));
+        if (dut_requests[peer] != earlier && hold_judged && dut_request_cycle[peer] > end_cycle + 64) begin
+            fail($sformatf("init request to die %0d %0d cycles after the power-up hold ended, expected when it ends",
+                           peer, dut_request_cycle[peer] - end_cycle));
+        end
+    endtask
+
     // ------------------------------------------------------------------
     // Segments of traffic
     function automatic void reset_peers();
@@ -2263,6 +2313,11 @@ module coltsfoot_cmp_tb;
         #(offset_ns);
         if (lanes != 0 || core) link_ready = 0;
         pulse_resets(core, fab, lanes, RESET_MIN_NS);
+        if (core && fab && lanes == 4'b1111) begin
+            power_up_hold(requests1, requests2);
+            wait_tiles_out(3, 4000);
+            return;
+        end
         if (fab) begin
             // an access in the first fabric cycle after the reset
             logic [31:0] value;
@@ -2280,6 +2335,43 @@ module coltsfoot_cmp_tb;
             fail("a fabric reset alone restarts the link");
         end
         wait_tiles_out(3, 4000);
+    endtask
+
+    // Power-up from a running link. In the hold partner 1 sends stale init answers, one with each restart number,
+    // and partner 2 restarts its side. Partner 2's request ends the wait for it at once, the answers end nothing,
+    // and our one request, to partner 1, leaves when the hold ends. The partners send no packet until they have
+    // our word, so the bench need not guess which of them the block drops.
+    task automatic power_up_hold(input int requests1, input int requests2);
+        int          answers;
+        longint      limit;
+        logic [31:0] status;
+        peer_hold_traffic[p1()] = 1;
+        peer_hold_traffic[p2()] = 1;
+        relink_lanes();
+        wait_cycles(300);
+        for (int number = 0; number < 4; number++) begin
+            queue_control(p1(), LINK_INIT_ANSWER, {22'd0, 2'(number)}, core_cycle);
+        end
+        answers = dut_answers[p2()];
+        peer_send_request(p2());
+        limit = core_cycle + ANSWER_CYCLES;
+        while (dut_answers[p2()] == answers && core_cycle < limit) wait_cycles(4);
+        if (dut_answers[p2()] == answers) fail("no init answer to partner 2's init request in the power-up hold");
+        wait_cycles(100);
+        reg_read(REG_STATUS, status);
+        if (status[6:4] != 3'b011) begin
+            fail($sformatf("STATUS %h in the power-up hold after partner 1's stale init answers and partner 2's init request: expected aligned, waiting for partner 1 alone",
+                           status));
+        end
+        peer_hold_traffic[p2()] = 0;
+
+        expect_request_at_hold_end(p1(), requests1);
+        if (dut_requests[p2()] != requests2) begin
+            fail($sformatf("%0d init requests to partner 2 after the power-up, whose own request in the hold ended the wait",
+                           dut_requests[p2()] - requests2));
+        end
+        peer_hold_traffic[p1()] = 0;
+        wait_link_up(2000);
     endtask
 
     int beat_positions[3] = '{1, 60, 127};
@@ -2317,6 +2409,7 @@ module coltsfoot_cmp_tb;
         next_reset_tile = make_tile_id(0, 0);
         refill_traffic(24);
         wait_tiles_out(4, 4000);
+        wait_hold_over();
         for (int k = 0; k < 4; k++) begin
             reset_event($sformatf("resets: rst_rx%0d_n alone, 200 ns, mid-packet", k), 0, 0, 4'(1 << k), 0.0, k);
         end
@@ -2578,6 +2671,7 @@ module coltsfoot_cmp_tb;
         north_gate_on_peers = 1;
         queue_tiles(20, 0, 400, 1, 1);
         wait_tiles_out(4, 4000);
+        wait_hold_over();
         start_case("skew: realign with phases only at 15.995 ns (baseline)");
         realign(0, LANE_FAST_NS, baseline);
         if (baseline != 1) fail($sformatf("a lane reset gives %0d alignment losses, expected 1", baseline));
