@@ -1430,20 +1430,21 @@ dies          Each die ID: every final tile leaves on the east port marked for t
 ahb           Reset values, every register, every ERROR case, a core-register read during a core reset with
               the core clock stopped (ERROR, no stall), a core reset during a crossing read, a fabric reset in
               each cycle of a CONFIG write, a share sum above 4, the interrupt.
-restart       Link restarts: a partner late at power-up, a lost answer and the repeated request, a restart from
-              the partner's side, a core reset while a partner holds our credits, bad link-control flits, an
-              answer nobody waits for, orphan peer tiles after a core reset, and one case for each rule that the
-              protocol models produced: a status word while packets are dropped, a flagged packet ahead of the
-              init answer, the packet count from the restart flag, and an init request taken as the answer. A
-              partner's init request among slot releases for the other partner while a forwarded tile waits for
-              credit, swept over 0 to 10 idle words, and an answer that arrives as the repeated request is
-              queued: the init word leaves before the flagged tile's first beat. A partner's init request
-              decoded in the very cycle in which our repeated request to it falls due, with the other partner's
-              request in the next lane word: the queued repeat is dropped, no request follows our answer, the
-              partner's flagged packet is taken and our next request carries the following restart number. A
-              partner's second init request one idle word after its first while a forward for it waits for
-              credit. A status word with the other frame bit while packets are dropped loses the waiting local
-              tile.
+restart       Link restarts: a partner late at power-up (our first request to it when the hold ends, the repeat
+              INIT_RETRY later, and none to the partner whose own request ended the wait), a lost answer and the
+              repeated request, a restart from the partner's side, a core reset while a partner holds our
+              credits, bad link-control flits, an answer nobody waits for, orphan peer tiles after a core reset,
+              and one case for each rule that the protocol models produced: a status word while packets are
+              dropped, a flagged packet ahead of the init answer, the packet count from the restart flag, and an
+              init request taken as the answer. A partner's init request among slot releases for the other
+              partner while a forwarded tile waits for credit, swept over 0 to 10 idle words, and an answer that
+              arrives as the repeated request is queued: the init word leaves before the flagged tile's first
+              beat. A partner's init request decoded in the very cycle in which our repeated request to it falls
+              due, with the other partner's request in the next lane word: the queued repeat is dropped, no
+              request follows our answer, the partner's flagged packet is taken and our next request carries the
+              following restart number. A partner's second init request one idle word after its first while a
+              forward for it waits for credit. A status word with the other frame bit while packets are dropped
+              loses the waiting local tile.
 links         The link layer against restarts: an init request decoded as the merge of that partner's slot
               starts, a credit flit with different codes on its lanes, four lane resets and one lane reset
               across markers, core resets with markers every 8 to 80 words and skewed lanes, tiles that have

@@ -4056,7 +4056,18 @@ module coltsfoot_cmp_tb;
         north_gate_on_peers = 0;
         queue_tiles(50, 0, 32, 0, 1);
         wait_cycles(9000);
-        if (dut_requests[p2()] < 3) fail($sformatf("%0d init requests to the late partner in 9000 cycles", dut_requests[p2()]));
+        if (dut_requests[p1()] != 0) begin
+            fail($sformatf("%0d init requests to partner 1, whose own request ended the wait in the power-up hold",
+                           dut_requests[p1()]));
+        end
+        // the first request when the hold ends, the repeat INIT_RETRY cycles later
+        if (dut_requests[p2()] != 2) begin
+            fail($sformatf("%0d init requests to the late partner in 9000 cycles after power-up, expected 2",
+                           dut_requests[p2()]));
+        end else if (dut_request_cycle[p2()] - dut_request_gap[p2()] > hold_end + 64) begin
+            fail($sformatf("first init request to the late partner %0d cycles after the power-up hold ended",
+                           dut_request_cycle[p2()] - dut_request_gap[p2()] - hold_end));
+        end
         if (dut_request_gap[p2()] < INIT_RETRY - 8 || dut_request_gap[p2()] > INIT_RETRY + 64) begin
             fail($sformatf("init requests repeat after %0d cycles, expected %0d", dut_request_gap[p2()], INIT_RETRY));
         end
