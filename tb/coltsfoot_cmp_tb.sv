@@ -5673,6 +5673,7 @@ module coltsfoot_cmp_tb;
     endtask
 
     task automatic frames_core_reset();
+        wait_hold_over();
         link_ready = 0;
         pulse_resets(1, 0, 4'b0000, RESET_MIN_NS + 30.0);
         relink_lanes();
@@ -6104,6 +6105,7 @@ module coltsfoot_cmp_tb;
 
         // After all six resets the block may hold its requests for up to INIT_RETRY cycles
         north_paused = 1;
+        if (!whole_die) wait_hold_over();
         link_ready = 0;
         requests[p1()] = dut_requests[p1()];
         requests[p2()] = dut_requests[p2()];
