@@ -1699,8 +1699,11 @@ module coltsfoot_cmp_tb;
         end
         credit_deadlines = pending;
 
-        // answers to the peers' own init requests
+        // answers to the peers' own init requests. An answer may wait for the merge's read of a slot that the
+        // restart released, and that read stalls while tx_ready holds its streaming result, so each cycle of
+        // tx_ready low moves the deadline on by one.
         for (int q = 0; q < 4; q++) begin
+            if (answer_due[q] != 0 && !tx_ready_sample) answer_deadline[q]++;
             if (answer_due[q] != 0 && core_cycle > answer_deadline[q] && !core_in_reset && rst_core_n) begin
                 fail($sformatf("no init answer to die %0d", q));
                 answer_due[q] = 0;
