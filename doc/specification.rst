@@ -1456,8 +1456,9 @@ links         The link layer against restarts: an init request decoded as the me
               the wait. Bursts of bad link-control flits with 150 cycles of link each way (five in a row amid
               traffic, and one, an idle word and four more, so that partner 2's requests wait behind partner
               1's), and all six resets together while a partner's answer to our request from before them is
-              on its way: no answer to an earlier request may end the wait for a later one, and no partner
-              is sent or holds more than its share. With every slot lent (shares 1 and 3), partner 1
+              on its way, with our request after them when the hold ends: no answer to an earlier request may
+              end the wait for a later one, and no partner is sent or holds more than its share. With every
+              slot lent (shares 1 and 3), partner 1
               restarts 0 to 60 cycles after its tile whose merge reads its only slot, or its flagged tile
               after our answer fails its header check while that merge is stalled on the east port, so that
               we restart with partner 1 alone, and with shares 3 and 1 partner 2 restarts during the round-2

@@ -4427,6 +4427,7 @@ module coltsfoot_cmp_tb;
         string         damage_name[4] = '{"", "its flag bit 0 lost", "0xFB in place of 0x7C", "0xFD in place of 0x7C"};
         start_case("links: a credit flit from partner 1 with different codes on its lanes restarts the link, so its credit is not lost");
         links_bring_up(0, 1, 3);
+        wait_hold_over();
         north_gate_on_peers = 0;
         peer_starved[p1()] = 1;
         for (int damage = 1; damage <= 3; damage++) begin
@@ -4473,6 +4474,7 @@ module coltsfoot_cmp_tb;
         logic [31:0] status;
         start_case(name);
         links_bring_up(1, 2, 2);
+        wait_hold_over();
         marker_interval = 150;
         wait_cycles(100);
         read_counter(REG_ALIGN_LOSSES, losses_before);
@@ -4646,6 +4648,7 @@ module coltsfoot_cmp_tb;
         longint        limit;
         start_case("links: forwards to partner 1 start while tx_ready is low and restarts follow; none reaches partner 1 unflagged after an init word, none over its share");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         north_gate_on_peers = 0;
         peer_starved[p1()] = 1;
         failures_before = failures;
@@ -4790,7 +4793,8 @@ module coltsfoot_cmp_tb;
         wait_sent(p1(), failed, 2000);
         peer_dropped_since_status[p1()] = 0;
         status_cycle = core_cycle + 200;
-        limit = core_cycle + 3000;
+        // the restart on the header error sends its request only when the power-up hold ends
+        limit = ((hold_end > core_cycle) ? hold_end : core_cycle) + 3000;
         while (!tiles[tile_key(0, next)].output_done && core_cycle < limit) begin
             wait_cycles(4);
             if (core_cycle >= status_cycle && !packet_active) begin
@@ -4799,7 +4803,7 @@ module coltsfoot_cmp_tb;
             end
         end
         if (!tiles[tile_key(0, next)].output_done) begin
-            fail($sformatf("partner 1 spent its one credit on its flagged first packet, which failed its header check, and its link does not recover: tile %s still waits after 3000 cycles",
+            fail($sformatf("partner 1 spent its one credit on its flagged first packet, which failed its header check, and its link does not recover: tile %s still waits 3000 cycles after the power-up hold",
                            tile_name(next)));
             return;
         end
@@ -4825,6 +4829,7 @@ module coltsfoot_cmp_tb;
         int           failures_before;
         start_case("links: rst_core_n alone on a clean link with markers 600 words apart; every answer and packet that the partners send after our init requests reaches the block");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         north_gate_on_peers = 0;
         id = make_tile_id(30, 0);
         key = tile_key(0, id);
@@ -4903,6 +4908,7 @@ module coltsfoot_cmp_tb;
         logic [31:0]   status;
         start_case("links: a second bad link-control flit while our init request to partner 1 is unanswered sends partner 1 no new request, and its answer to the request that stands ends the wait");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         north_gate_on_peers = 0;
         forwarded = make_tile_id(31, 1);
         requests = dut_requests[p1()];
@@ -5006,6 +5012,7 @@ module coltsfoot_cmp_tb;
         failures_before = failures;
         queue_tiles(32, 0, 16, 0, 1);
         wait_tiles_out(4, 4000);
+        wait_hold_over();
         queue_tiles(32, 16, 8, 0, 1);
         peer_hold_traffic[p1()] = 1;
         peer_hold_traffic[p2()] = 1;
@@ -5049,6 +5056,7 @@ module coltsfoot_cmp_tb;
         bit answered;
         start_case("links: bad link-control flits from partner 2, one, an idle word and four more; partner 2's init requests wait behind partner 1's while the restarts go on, and no answer to an earlier request ends the wait for a later one");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         restart_burst_status(5, 1, answered);
         if (!answered) return;
         restart_burst_end();
@@ -5072,6 +5080,7 @@ module coltsfoot_cmp_tb;
         longint        limit;
         start_case("links: all six resets together while partner 1's answer to our init request is on its way; that answer must not end the wait for our first request after the resets, and nothing arrives over a share");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         north_gate_on_peers = 0;
         for (int i = 0; i < 8 && dut_request_number[p1()] != 2'd0; i++) begin
             requests = dut_requests[p1()];
@@ -5101,7 +5110,7 @@ module coltsfoot_cmp_tb;
         #(150.0);
         rst_core_n = 1;
         relink_lanes();
-        wait_request(p1(), requests, 3000);
+        expect_request_at_hold_end(p1(), requests);
         $display("bench: init request to die %0d numbered %0d before all six resets and %0d after them", p1(),
                  before_number, dut_request_number[p1()]);
 
@@ -5239,6 +5248,7 @@ module coltsfoot_cmp_tb;
         int          failures_before;
         start_case("links: shares 1 and 3 with every slot lent, partner 1's flagged tile after its restart fails its header check, and the block restarts with partner 1 alone while the stalled merge of T still reads its only slot; partner 1's flagged tile after that is stored and merges without the error flag");
         links_bring_up(3, 1, 3);
+        wait_hold_over();
         north_gate_on_peers = 0;
         peer_hold_traffic[p1()] = 1;
         failures_before = failures;
@@ -5384,6 +5394,7 @@ module coltsfoot_cmp_tb;
         queue_tiles(36, 0, 8, 0, 1);
         drain(4000, 0);
         if (failures != failures_before) return;
+        wait_hold_over();
 
         // final tiles whose local tiles come once the link is up again
         peer_hold_traffic[near] = 1;
@@ -6272,6 +6283,7 @@ module coltsfoot_cmp_tb;
         int failures_before;
         start_case("links: rst_core_n and rst_fab_n together, twice, while partner 1's answer to our init request waits behind its held tile; the second reset sends partner 1 no new request, and the held answer ends the wait");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         north_gate_on_peers = 0;
         failures_before = failures;
         queue_tiles(34, 2, 1, 0, 0);
@@ -6306,6 +6318,7 @@ module coltsfoot_cmp_tb;
         longint        first_cycle;
         start_case("links: partner 1's answer is held behind its tile until our repeated init request; the answer to the first request must not end the wait for the repeat");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         north_gate_on_peers = 0;
         queue_tiles(35, 2, 1, 0, 0);
         peer_stall_next(p1());
@@ -6365,6 +6378,7 @@ module coltsfoot_cmp_tb;
         int requests[2];
         start_case("links: STATUS read back to back across the alignment after 40 core resets; no read shows 0x1F before the init exchange has ended");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         status_running = 1;
         status_watch = 0;
         status_aligned_reads = 0;
@@ -6532,7 +6546,7 @@ module coltsfoot_cmp_tb;
         case (test_name)
             "workload": watchdog_ns = 3.0e6;
             "restart":  watchdog_ns = 2.0e6;
-            "links":    watchdog_ns = 1.5e6;
+            "links":    watchdog_ns = 2.5e6;
             "frames":   watchdog_ns = 1.0e6;
             default:    watchdog_ns = 1.5e6;
         endcase
