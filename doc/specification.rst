@@ -1415,7 +1415,10 @@ idle          Lanes carrying idles and markers, no tiles. No east tile and no cr
               Gives the idle activity.
 resets        Each reset alone in mid-traffic at 200 ns, all together from a random point, a lane reset and a
               core reset in each quarter-cycle of a pointer transfer, a core reset at beats 1, 60 and 127 of a
-              north and of an east tile, and an access in the first cycle after a fabric reset.
+              north and of an east tile, and an access in the first cycle after a fabric reset. The power-up
+              from a running link checks the hold: partner 1's stale init answers, one with each restart
+              number, leave STATUS waiting for partner 1, partner 2's own request is answered at once and ends
+              its wait, and our one request, to partner 1, leaves when the hold ends.
 skew          8 words of skew at both ends of the lane tolerance (no error, no loss), 9 words (either outcome,
               each handled), and 10 words (alignment error, interrupt, link restart).
 errors        CRC and header errors, a dropped packet, a wrong kind, a header error on the last tile before a
@@ -1429,20 +1432,21 @@ dies          Each die ID: every final tile leaves on the east port marked for t
 ahb           Reset values, every register, every ERROR case, a core-register read during a core reset with
               the core clock stopped (ERROR, no stall), a core reset during a crossing read, a fabric reset in
               each cycle of a CONFIG write, a share sum above 4, the interrupt.
-restart       Link restarts: a partner late at power-up, a lost answer and the repeated request, a restart from
-              the partner's side, a core reset while a partner holds our credits, bad link-control flits, an
-              answer nobody waits for, orphan peer tiles after a core reset, and one case for each rule that the
-              protocol models produced: a status word while packets are dropped, a flagged packet ahead of the
-              init answer, the packet count from the restart flag, and an init request taken as the answer. A
-              partner's init request among slot releases for the other partner while a forwarded tile waits for
-              credit, swept over 0 to 10 idle words, and an answer that arrives as the repeated request is
-              queued: the init word leaves before the flagged tile's first beat. A partner's init request
-              decoded in the very cycle in which our repeated request to it falls due, with the other partner's
-              request in the next lane word: the queued repeat is dropped, no request follows our answer, the
-              partner's flagged packet is taken and our next request carries the following restart number. A
-              partner's second init request one idle word after its first while a forward for it waits for
-              credit. A status word with the other frame bit while packets are dropped loses the waiting local
-              tile.
+restart       Link restarts: a partner late at power-up (our first request to it when the hold ends, the repeat
+              INIT_RETRY later, and none to the partner whose own request ended the wait), a lost answer and the
+              repeated request, a restart from the partner's side, a core reset while a partner holds our
+              credits, bad link-control flits, an answer nobody waits for, orphan peer tiles after a core reset,
+              and one case for each rule that the protocol models produced: a status word while packets are
+              dropped, a flagged packet ahead of the init answer, the packet count from the restart flag, and an
+              init request taken as the answer. A partner's init request among slot releases for the other
+              partner while a forwarded tile waits for credit, swept over 0 to 10 idle words, and an answer that
+              arrives as the repeated request is queued: the init word leaves before the flagged tile's first
+              beat. A partner's init request decoded in the very cycle in which our repeated request to it falls
+              due, with the other partner's request in the next lane word: the queued repeat is dropped, no
+              request follows our answer, the partner's flagged packet is taken and our next request carries the
+              following restart number. A partner's second init request one idle word after its first while a
+              forward for it waits for credit. A status word with the other frame bit while packets are dropped
+              loses the waiting local tile.
 links         The link layer against restarts: an init request decoded as the merge of that partner's slot
               starts, a credit flit with different codes on its lanes, four lane resets and one lane reset
               across markers, core resets with markers every 8 to 80 words and skewed lanes, tiles that have
@@ -1454,8 +1458,9 @@ links         The link layer against restarts: an init request decoded as the me
               the wait. Bursts of bad link-control flits with 150 cycles of link each way (five in a row amid
               traffic, and one, an idle word and four more, so that partner 2's requests wait behind partner
               1's), and all six resets together while a partner's answer to our request from before them is
-              on its way: no answer to an earlier request may end the wait for a later one, and no partner
-              is sent or holds more than its share. With every slot lent (shares 1 and 3), partner 1
+              on its way, with our request after them when the hold ends: no answer to an earlier request may
+              end the wait for a later one, and no partner is sent or holds more than its share. With every
+              slot lent (shares 1 and 3), partner 1
               restarts 0 to 60 cycles after its tile whose merge reads its only slot, or its flagged tile
               after our answer fails its header check while that merge is stalled on the east port, so that
               we restart with partner 1 alone, and with shares 3 and 1 partner 2 restarts during the round-2
@@ -1481,6 +1486,10 @@ frames        The frame bit, with frames that reuse tile IDs. Partner 2's frame-
               packet that failed its CRC-32 while the merge was idle, and partner 2 gets every round-1 result
               of a frame before any of the next.
 ============  ==================================================================================================
+
+Every run checks the power-up hold at the credit port: no init request leaves within INIT_RETRY cycles of a
+power-up, or of a core reset asserted in the hold, allowing 8 cycles for the reset synchronizer. A case that
+restarts the link after its bring-up and expects our request at once first waits out the hold.
 
 The tile_cycles figure is MERGE_BUSY / TILES_MERGED, rounded up. An idle merge starts in the very cycle in which
 both operands of a tile are first shown stored, and MERGE_BUSY counts every cycle in which a merge issues a pair or

@@ -1098,6 +1098,10 @@ module coltsfoot_cmp_tb;
             if (last_marker_slot + marker_interval + 64 > unsure_until_slot) begin
                 unsure_until_slot = last_marker_slot + marker_interval + 64;
             end
+            if (hold_judged && core_cycle < hold_end - HOLD_SLACK) begin
+                fail($sformatf("init request to die %0d %0d cycles after power-up or a core reset in the hold, which holds requests for %0d cycles",
+                               peer, core_cycle - (hold_end - INIT_RETRY), INIT_RETRY));
+            end
             dut_requests[peer]++;
             // every request, a repeat included, takes the next number after the request before it
             if (dut_request_seen[peer] && number == dut_request_number[peer]) begin
@@ -1695,8 +1699,11 @@ module coltsfoot_cmp_tb;
         end
         credit_deadlines = pending;
 
-        // answers to the peers' own init requests
+        // answers to the peers' own init requests. An answer may wait for the merge's read of a slot that the
+        // restart released, and that read stalls while tx_ready holds its streaming result, so each cycle of
+        // tx_ready low moves the deadline on by one.
         for (int q = 0; q < 4; q++) begin
+            if (answer_due[q] != 0 && !tx_ready_sample) answer_deadline[q]++;
             if (answer_due[q] != 0 && core_cycle > answer_deadline[q] && !core_in_reset && rst_core_n) begin
                 fail($sformatf("no init answer to die %0d", q));
                 answer_due[q] = 0;
@@ -1859,6 +1866,52 @@ module coltsfoot_cmp_tb;
 
     task automatic wait_cycles(input int cycles);
         repeat (cycles) @(posedge clk_core);
+    endtask
+
+    // Power-up hold at the reset pins. All six resets asserted together are a power-up, and a core reset asserted
+    // in the hold starts it again. The count starts a few cycles after rst_core_n rises, behind its synchronizer, so
+    // a request is judged early only HOLD_SLACK cycles short of the end. A core reset asserted within HOLD_SLACK of
+    // the end may fall either side, so the next hold is waited for but not judged.
+    localparam int HOLD_SLACK = 8;
+
+    longint hold_end;
+    bit     hold_judged;
+    bit     power_up_seen;
+    bit     core_reset_in_hold;
+    bit     core_reset_near_end;
+
+    always @(rst_core_n or rst_fab_n or rst_rx_n) begin
+        if (!rst_core_n && !rst_fab_n && rst_rx_n == 4'b0000) power_up_seen = 1;
+    end
+
+    always @(negedge rst_core_n) begin
+        core_reset_in_hold = core_cycle < hold_end - HOLD_SLACK;
+        core_reset_near_end = !core_reset_in_hold && core_cycle < hold_end + HOLD_SLACK;
+    end
+
+    always @(posedge rst_core_n) begin
+        if (power_up_seen || core_reset_in_hold || core_reset_near_end) begin
+            hold_end = core_cycle + INIT_RETRY;
+            hold_judged = power_up_seen || core_reset_in_hold;
+        end
+        power_up_seen = 0;
+        core_reset_in_hold = 0;
+        core_reset_near_end = 0;
+    end
+
+    task automatic wait_hold_over();
+        while (core_cycle < hold_end + HOLD_SLACK) wait_cycles(16);
+    endtask
+
+    // The request of a restart that waits through the hold leaves when the hold ends
+    task automatic expect_request_at_hold_end(input int peer, input int earlier);
+        longint end_cycle;
+        end_cycle = hold_end;
+        wait_request(peer, earlier, int'(end_cycle + 400 - core_cycle));
+        if (dut_requests[peer] != earlier && hold_judged && dut_request_cycle[peer] > end_cycle + 64) begin
+            fail($sformatf("init request to die %0d %0d cycles after the power-up hold ended, expected when it ends",
+                           peer, dut_request_cycle[peer] - end_cycle));
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -2263,6 +2316,11 @@ module coltsfoot_cmp_tb;
         #(offset_ns);
         if (lanes != 0 || core) link_ready = 0;
         pulse_resets(core, fab, lanes, RESET_MIN_NS);
+        if (core && fab && lanes == 4'b1111) begin
+            power_up_hold(requests1, requests2);
+            wait_tiles_out(3, 4000);
+            return;
+        end
         if (fab) begin
             // an access in the first fabric cycle after the reset
             logic [31:0] value;
@@ -2280,6 +2338,43 @@ module coltsfoot_cmp_tb;
             fail("a fabric reset alone restarts the link");
         end
         wait_tiles_out(3, 4000);
+    endtask
+
+    // Power-up from a running link. In the hold partner 1 sends stale init answers, one with each restart number,
+    // and partner 2 restarts its side. Partner 2's request ends the wait for it at once, the answers end nothing,
+    // and our one request, to partner 1, leaves when the hold ends. The partners send no packet until they have
+    // our word, so the bench need not guess which of them the block drops.
+    task automatic power_up_hold(input int requests1, input int requests2);
+        int          answers;
+        longint      limit;
+        logic [31:0] status;
+        peer_hold_traffic[p1()] = 1;
+        peer_hold_traffic[p2()] = 1;
+        relink_lanes();
+        wait_cycles(300);
+        for (int number = 0; number < 4; number++) begin
+            queue_control(p1(), LINK_INIT_ANSWER, {22'd0, 2'(number)}, core_cycle);
+        end
+        answers = dut_answers[p2()];
+        peer_send_request(p2());
+        limit = core_cycle + ANSWER_CYCLES;
+        while (dut_answers[p2()] == answers && core_cycle < limit) wait_cycles(4);
+        if (dut_answers[p2()] == answers) fail("no init answer to partner 2's init request in the power-up hold");
+        wait_cycles(100);
+        reg_read(REG_STATUS, status);
+        if (status[6:4] != 3'b011) begin
+            fail($sformatf("STATUS %h in the power-up hold after partner 1's stale init answers and partner 2's init request: expected aligned, waiting for partner 1 alone",
+                           status));
+        end
+        peer_hold_traffic[p2()] = 0;
+
+        expect_request_at_hold_end(p1(), requests1);
+        if (dut_requests[p2()] != requests2) begin
+            fail($sformatf("%0d init requests to partner 2 after the power-up, whose own request in the hold ended the wait",
+                           dut_requests[p2()] - requests2));
+        end
+        peer_hold_traffic[p1()] = 0;
+        wait_link_up(2000);
     endtask
 
     int beat_positions[3] = '{1, 60, 127};
@@ -2317,6 +2412,7 @@ module coltsfoot_cmp_tb;
         next_reset_tile = make_tile_id(0, 0);
         refill_traffic(24);
         wait_tiles_out(4, 4000);
+        wait_hold_over();
         for (int k = 0; k < 4; k++) begin
             reset_event($sformatf("resets: rst_rx%0d_n alone, 200 ns, mid-packet", k), 0, 0, 4'(1 << k), 0.0, k);
         end
@@ -2578,6 +2674,7 @@ module coltsfoot_cmp_tb;
         north_gate_on_peers = 1;
         queue_tiles(20, 0, 400, 1, 1);
         wait_tiles_out(4, 4000);
+        wait_hold_over();
         start_case("skew: realign with phases only at 15.995 ns (baseline)");
         realign(0, LANE_FAST_NS, baseline);
         if (baseline != 1) fail($sformatf("a lane reset gives %0d alignment losses, expected 1", baseline));
@@ -3962,7 +4059,18 @@ module coltsfoot_cmp_tb;
         north_gate_on_peers = 0;
         queue_tiles(50, 0, 32, 0, 1);
         wait_cycles(9000);
-        if (dut_requests[p2()] < 3) fail($sformatf("%0d init requests to the late partner in 9000 cycles", dut_requests[p2()]));
+        if (dut_requests[p1()] != 0) begin
+            fail($sformatf("%0d init requests to partner 1, whose own request ended the wait in the power-up hold",
+                           dut_requests[p1()]));
+        end
+        // the first request when the hold ends, the repeat INIT_RETRY cycles later
+        if (dut_requests[p2()] != 2) begin
+            fail($sformatf("%0d init requests to the late partner in 9000 cycles after power-up, expected 2",
+                           dut_requests[p2()]));
+        end else if (dut_request_cycle[p2()] - dut_request_gap[p2()] > hold_end + 64) begin
+            fail($sformatf("first init request to the late partner %0d cycles after the power-up hold ended",
+                           dut_request_cycle[p2()] - dut_request_gap[p2()] - hold_end));
+        end
         if (dut_request_gap[p2()] < INIT_RETRY - 8 || dut_request_gap[p2()] > INIT_RETRY + 64) begin
             fail($sformatf("init requests repeat after %0d cycles, expected %0d", dut_request_gap[p2()], INIT_RETRY));
         end
@@ -4319,6 +4427,7 @@ module coltsfoot_cmp_tb;
         string         damage_name[4] = '{"", "its flag bit 0 lost", "0xFB in place of 0x7C", "0xFD in place of 0x7C"};
         start_case("links: a credit flit from partner 1 with different codes on its lanes restarts the link, so its credit is not lost");
         links_bring_up(0, 1, 3);
+        wait_hold_over();
         north_gate_on_peers = 0;
         peer_starved[p1()] = 1;
         for (int damage = 1; damage <= 3; damage++) begin
@@ -4365,6 +4474,7 @@ module coltsfoot_cmp_tb;
         logic [31:0] status;
         start_case(name);
         links_bring_up(1, 2, 2);
+        wait_hold_over();
         marker_interval = 150;
         wait_cycles(100);
         read_counter(REG_ALIGN_LOSSES, losses_before);
@@ -4538,6 +4648,7 @@ module coltsfoot_cmp_tb;
         longint        limit;
         start_case("links: forwards to partner 1 start while tx_ready is low and restarts follow; none reaches partner 1 unflagged after an init word, none over its share");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         north_gate_on_peers = 0;
         peer_starved[p1()] = 1;
         failures_before = failures;
@@ -4682,7 +4793,8 @@ module coltsfoot_cmp_tb;
         wait_sent(p1(), failed, 2000);
         peer_dropped_since_status[p1()] = 0;
         status_cycle = core_cycle + 200;
-        limit = core_cycle + 3000;
+        // the restart on the header error sends its request only when the power-up hold ends
+        limit = ((hold_end > core_cycle) ? hold_end : core_cycle) + 3000;
         while (!tiles[tile_key(0, next)].output_done && core_cycle < limit) begin
             wait_cycles(4);
             if (core_cycle >= status_cycle && !packet_active) begin
@@ -4691,7 +4803,7 @@ module coltsfoot_cmp_tb;
             end
         end
         if (!tiles[tile_key(0, next)].output_done) begin
-            fail($sformatf("partner 1 spent its one credit on its flagged first packet, which failed its header check, and its link does not recover: tile %s still waits after 3000 cycles",
+            fail($sformatf("partner 1 spent its one credit on its flagged first packet, which failed its header check, and its link does not recover: tile %s still waits 3000 cycles after the power-up hold",
                            tile_name(next)));
             return;
         end
@@ -4717,6 +4829,7 @@ module coltsfoot_cmp_tb;
         int           failures_before;
         start_case("links: rst_core_n alone on a clean link with markers 600 words apart; every answer and packet that the partners send after our init requests reaches the block");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         north_gate_on_peers = 0;
         id = make_tile_id(30, 0);
         key = tile_key(0, id);
@@ -4795,6 +4908,7 @@ module coltsfoot_cmp_tb;
         logic [31:0]   status;
         start_case("links: a second bad link-control flit while our init request to partner 1 is unanswered sends partner 1 no new request, and its answer to the request that stands ends the wait");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         north_gate_on_peers = 0;
         forwarded = make_tile_id(31, 1);
         requests = dut_requests[p1()];
@@ -4898,6 +5012,7 @@ module coltsfoot_cmp_tb;
         failures_before = failures;
         queue_tiles(32, 0, 16, 0, 1);
         wait_tiles_out(4, 4000);
+        wait_hold_over();
         queue_tiles(32, 16, 8, 0, 1);
         peer_hold_traffic[p1()] = 1;
         peer_hold_traffic[p2()] = 1;
@@ -4941,6 +5056,7 @@ module coltsfoot_cmp_tb;
         bit answered;
         start_case("links: bad link-control flits from partner 2, one, an idle word and four more; partner 2's init requests wait behind partner 1's while the restarts go on, and no answer to an earlier request ends the wait for a later one");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         restart_burst_status(5, 1, answered);
         if (!answered) return;
         restart_burst_end();
@@ -4964,6 +5080,7 @@ module coltsfoot_cmp_tb;
         longint        limit;
         start_case("links: all six resets together while partner 1's answer to our init request is on its way; that answer must not end the wait for our first request after the resets, and nothing arrives over a share");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         north_gate_on_peers = 0;
         for (int i = 0; i < 8 && dut_request_number[p1()] != 2'd0; i++) begin
             requests = dut_requests[p1()];
@@ -4993,7 +5110,7 @@ module coltsfoot_cmp_tb;
         #(150.0);
         rst_core_n = 1;
         relink_lanes();
-        wait_request(p1(), requests, 3000);
+        expect_request_at_hold_end(p1(), requests);
         $display("bench: init request to die %0d numbered %0d before all six resets and %0d after them", p1(),
                  before_number, dut_request_number[p1()]);
 
@@ -5131,6 +5248,7 @@ module coltsfoot_cmp_tb;
         int          failures_before;
         start_case("links: shares 1 and 3 with every slot lent, partner 1's flagged tile after its restart fails its header check, and the block restarts with partner 1 alone while the stalled merge of T still reads its only slot; partner 1's flagged tile after that is stored and merges without the error flag");
         links_bring_up(3, 1, 3);
+        wait_hold_over();
         north_gate_on_peers = 0;
         peer_hold_traffic[p1()] = 1;
         failures_before = failures;
@@ -5276,6 +5394,7 @@ module coltsfoot_cmp_tb;
         queue_tiles(36, 0, 8, 0, 1);
         drain(4000, 0);
         if (failures != failures_before) return;
+        wait_hold_over();
 
         // final tiles whose local tiles come once the link is up again
         peer_hold_traffic[near] = 1;
@@ -5568,6 +5687,7 @@ module coltsfoot_cmp_tb;
     endtask
 
     task automatic frames_core_reset();
+        wait_hold_over();
         link_ready = 0;
         pulse_resets(1, 0, 4'b0000, RESET_MIN_NS + 30.0);
         relink_lanes();
@@ -5999,6 +6119,7 @@ module coltsfoot_cmp_tb;
 
         // After all six resets the block may hold its requests for up to INIT_RETRY cycles
         north_paused = 1;
+        if (!whole_die) wait_hold_over();
         link_ready = 0;
         requests[p1()] = dut_requests[p1()];
         requests[p2()] = dut_requests[p2()];
@@ -6162,6 +6283,7 @@ module coltsfoot_cmp_tb;
         int failures_before;
         start_case("links: rst_core_n and rst_fab_n together, twice, while partner 1's answer to our init request waits behind its held tile; the second reset sends partner 1 no new request, and the held answer ends the wait");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         north_gate_on_peers = 0;
         failures_before = failures;
         queue_tiles(34, 2, 1, 0, 0);
@@ -6196,6 +6318,7 @@ module coltsfoot_cmp_tb;
         longint        first_cycle;
         start_case("links: partner 1's answer is held behind its tile until our repeated init request; the answer to the first request must not end the wait for the repeat");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         north_gate_on_peers = 0;
         queue_tiles(35, 2, 1, 0, 0);
         peer_stall_next(p1());
@@ -6255,6 +6378,7 @@ module coltsfoot_cmp_tb;
         int requests[2];
         start_case("links: STATUS read back to back across the alignment after 40 core resets; no read shows 0x1F before the init exchange has ended");
         links_bring_up(0, 2, 2);
+        wait_hold_over();
         status_running = 1;
         status_watch = 0;
         status_aligned_reads = 0;
@@ -6422,7 +6546,7 @@ module coltsfoot_cmp_tb;
         case (test_name)
             "workload": watchdog_ns = 3.0e6;
             "restart":  watchdog_ns = 2.0e6;
-            "links":    watchdog_ns = 1.5e6;
+            "links":    watchdog_ns = 2.5e6;
             "frames":   watchdog_ns = 1.0e6;
             default:    watchdog_ns = 1.5e6;
         endcase
