@@ -56,7 +56,9 @@ scan-flush-fault-%: $(abspath $(SCAN_FLUSH_DB))
 # Bench cases that fail on the current RTL for a known cause. The bench is built with the sign-off bench's Verilator
 # options, the kit's cell models and no sign-off probes. Each case must still fail first with its expected line, or
 # it leaves this list.
-BENCH_MISSES :=
+BENCH_MISSES := skew_ten_words
+# Deskew aligns at 10 words of skew on a quiet link, where the specification's table gives an alignment error
+miss_skew_ten_words := 10 words of skew: init request sent while deskew is not aligned
 
 BENCH_MISSES_DIR := $(SIM_DIR)/bench_misses
 BENCH_SOURCES = $(shell python3 -c 'import json; design = json.load(open("design.json")); \
@@ -80,8 +82,10 @@ else
 bench-misses:
 	@rm -rf $(BENCH_MISSES_DIR)
 	@mkdir -p $(BENCH_MISSES_DIR)
+	@sed -E 's/(parameter VERBOSE = )1/\10/' $(filter %32x512_8.v,$(BENCH_KIT_MODELS)) > $(BENCH_MISSES_DIR)/sram.v
 	@verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_MISSES_DIR)/obj --top-module $(BENCH_TOP) \
-	    $(BENCH_KIT_MODELS) $(BENCH_SOURCES) > $(BENCH_MISSES_DIR)/build.log 2>&1 \
+	    $(filter-out %32x512_8.v,$(BENCH_KIT_MODELS)) $(BENCH_MISSES_DIR)/sram.v $(BENCH_SOURCES) \
+	    > $(BENCH_MISSES_DIR)/build.log 2>&1 \
 	    || { tail -n 20 $(BENCH_MISSES_DIR)/build.log; echo "FAIL bench misses: Verilator could not build the bench"; exit 1; }
 	@$(MAKE) -s -C $(BENCH_MISSES_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O1 \
 	    > $(BENCH_MISSES_DIR)/compile.log 2>&1 \
