@@ -462,3 +462,57 @@ bench case.
        first sees the slot released, for every way a packet fails.
      - bench run frames: two packets that fail their CRC-32 while the merge is idle
      - closed
+
+Cases driven through the ports of the RTL frozen at 1d7422a found three more defects, in the init words of a restart
+while the merge reads the partner's slot and after resets of the whole die. Each is mended in the RTL with the rule
+that the specification now states.
+
+.. list-table:: Defects at the ports of the RTL frozen at 1d7422a
+   :header-rows: 1
+   :widths: 5 9 27 25 22 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - V1
+     - serious
+     - Shares 1 and 3, all four slots lent. p1 restarts the link while the merge reads p1's one slot, and p2 holds
+       the other three. Our answer went out at once and gave p1 its full share, p1's flagged packet arrived while
+       the slot was still read, found no free slot and was dropped as a protocol error, and its final tile merged
+       with the transparent tile.
+     - An init word to p, answer or request, first or repeated, waits in the credit queue while the merge reads a
+       slot that a restart with p released, and leaves in the cycle after the slot is free. The wait is at most 128
+       cycles plus any stall of a streaming merge on tx_ready, and cannot deadlock, since the merge never waits for
+       p's init word (specification, Link restart). The round trip bound of the integration notes counts it.
+     - model run swap_merge_read, which finds the case without the wait (with it the run is long and has not
+       finished); bench run links, a restart while the merge reads the partner's only slot
+     - mended, bench case open
+   * - V2
+     - serious
+     - Four resets of the whole die within one round trip: each reset forgot the request that was out, so each
+       restart sent a new request with the next 2-bit number. The fifth request took the first one's number again,
+       and the answer to the first request ended the wait for the fifth.
+     - After power-up no init request leaves and every init answer is ignored for INIT_RETRY cycles, counted on the
+       repeat timer, and a power-up or core reset in that time starts the count again. Every answer to a request
+       from before the power-up has arrived by then, so at most two numbers are in flight however many resets fall
+       within a round trip.
+     - model run swap_power_up (1-bit numbers, two die resets, and its failing variant without the hold); bench run
+       links, four resets of the whole die within one round trip
+     - mended, bench case open
+   * - V3
+     - serious
+     - All six reset inputs of die 0 asserted together while both partners' first tiles of frame 2 waited and the
+       north port still brought frame 1. The reset cleared the frame counts, the partners' next tiles of frame 2
+       showed the other frame bit than the north port's and were released as orphans, and their local tiles of
+       frame 2 merged with the transparent tile (final tile 0x1884 flagged).
+     - An unplaced partner's tile of the other frame bit is kept for the next frame while its ID is below the north
+       port's last ID, and is an orphan otherwise. A first north tile after any reset that is tile 0 or below the
+       last ID marks both partners as trailing until they show the north port's frame bit, and their tiles of the
+       other bit are orphans meanwhile, so a render target that leaves out frames cannot make a partner a frame
+       behind look ahead. The last ID and the marks have no reset. The cases where the ID guesses wrong are listed,
+       and none merges across frames (specification, Status words and lost tiles).
+     - bench run frames: the case above with all six resets
+     - RTL mended; bench case to come

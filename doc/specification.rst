@@ -371,7 +371,7 @@ packet after the restart was then lost. Starting a restart with p:
 
 1. Every slot that p holds is released as failed, without credit words, since the init replaces them, and the
    credits that status words queued for p are dropped. A slot that
-   the merge is still reading is freed when the merge has read it.
+   the merge is still reading is freed when the merge has read it, and p's init words wait for that (below).
 2. The open packet from p is closed as failed.
 3. The transmit credit count for p is set to 0.
 4. An init request with the next restart number goes to p, unless a request to p is still outstanding (below).
@@ -426,17 +426,29 @@ the reset until the answer, so no tile of ours reaches p in between, and our nex
 answer was lost in the reset or came before the configuration copy, the repeat takes the next number and p handles
 it as a new restart.
 
+Power-up forgets the flag while a request from before it may still be on its way to p or back, so the block holds
+its requests after power-up. For INIT_RETRY = 4096 clk_core cycles, counted from the first cycle in which the core is
+out of reset and the six reset inputs are no longer all seen asserted, no init request leaves for either partner and
+every init answer is ignored, whatever its number. The restart that the configuration copy starts, and any other
+restart in that time, takes steps 1 to 3 and 5 and the next restart number, and waits for p's answer as after any
+restart, with STATUS showing the wait. p's own init request still ends the wait, because p cleared our slots when it
+started its restart, and the block answers it at once. When the hold ends, the request of a restart that still waits
+leaves with the number that the restart took, and its repeat follows INIT_RETRY cycles later. A restart after the
+hold sends its request at once. The count runs on each partner's repeat timer, which a core reset clears, so a
+power-up or a core reset in the hold starts it again. The hold adds 4096 cycles (50.6 us) to the bring-up of a link
+whose partner does not restart its side, and nothing when it does.
+
 The repeat needs p's answer back within INIT_RETRY of the restart, because a later answer returns a number that the
 repeat has replaced and no wait would ever end. The integration notes therefore bound the round trip, from an init
 request on the credit port to p's answer on our lanes, below INIT_RETRY. With that bound, every answer arrives within
 one round trip of its request or never, and the requests of one wait are INIT_RETRY apart, so a wait that ends leaves
 at most one answer to it on the link, and only when p's request ended it. That answer has arrived before p's next
 request can, since p answers our request before it sends a new one of its own (its credit queue sends answers first,
-and its own wait ends no later than on our request). Between two power-ups, at most two numbers to p are therefore in
-flight: that of our latest request, and that of the request before it when p's request ended the wait before. An
-assertion of all six reset inputs on either die of the pair forgets an outstanding request, so each one within a round
-trip can add one number. 2 bits tell four numbers apart, which covers two such resets within one round trip. With a
-third, an answer from before the first could carry the number of the latest request.
+and its own wait ends no later than on our request). At most two numbers to p are therefore in flight: that of our
+latest request, and that of the request before it when p's request ended the wait before. No reset adds to them. A
+core reset keeps the flag of the request that is out, and every request from before a power-up left before the
+power-up began, so by the bound every answer to it has arrived before the hold ends. This holds however many resets
+of either die fall within one round trip, and 2 bits, which tell four numbers apart, leave two to spare.
 
 A core reset or an alignment loss leaves deskew unaligned, so the restart that it calls for waits until deskew has
 aligned again. Meanwhile both transmit counts are held at 0, so no tile for a partner starts, and steps 1 to 4 are
@@ -444,8 +456,9 @@ taken in the first aligned cycle, which LINK_RESTARTS counts once. p answers our
 packets, so every flit that p sends after our request finds the lanes aligned and none is lost without a trace.
 Packets that p sent before our request reached it are dropped by step 5, as after any restart. With no slot release
 queued, the request to p1 is on the credit port two clk_core cycles after the later of the configuration copy and
-the alignment (STATUS bit 4), and the request to p2 one cycle later. A repeat that falls due while deskew is unaligned, and the request of a restart on a
-link-control flit that was still in the framer when the alignment dropped, wait for the alignment in the same way.
+the alignment (STATUS bit 4), and the request to p2 one cycle later, except in the power-up hold (above). A repeat
+that falls due while deskew is unaligned, and the request of a restart on a link-control flit that was still in the
+framer when the alignment dropped, wait for the alignment in the same way.
 
 Init words share the credit queue with slot releases, which go first, so an init answer can wait there for a few
 cycles while the flagged packet that follows it is ready to start. The link layer keeps words and packets in the
@@ -462,8 +475,34 @@ the beat, and the tile reaches p under the rules from before the word. Ahead of 
 as p's state before the request decides, and a tile that p takes is released as failed by the request. Ahead of our
 answer it is dropped, because p still awaits that answer. Either way it holds no slot of p's new share, so the
 transmit count that p's request or answer sets to the full share is exact, and the restart flag goes on the next
-tile that starts. With no release queued and no tile to p waiting for its first beat, the answer is on the credit
-port 2 cycles after p's request arrives.
+tile that starts.
+
+An init word to p also waits while the merge still reads a slot that a restart with p released (step 1). This holds
+for our answer to p's request and for our own request to p, first or repeated, after a restart with p alone or with
+both partners. The word leaves the queue in the cycle after the merge has read the slot's last pair, or later if
+releases or a started tile hold it as above. p sets its transmit count for us to its full share on our word, so
+without the wait p's next packet could arrive while that slot is still read, find every other slot held, and be
+dropped as a protocol error although p sent it within its share. For example, with shares 1 and 3 p1's one slot is
+read by the merge when p1 restarts, and p2 holds the other three. With the wait every slot that the restart released
+is free before p can send on its fresh share, whatever the shares, a share of 0 and all four slots lent included. A
+restart in the very cycle in which a merge of p's slot starts keeps that slot for the merge, and the word waits for
+it in the same way.
+
+The merge reads one pair a cycle and frees the slot in the cycle after it has read pair 127, so the wait is at most
+128 cycles, plus one for each cycle in which the merge stalls because its result streams to the east port and the
+skid buffer is full (section Memories). If p's request arrives in the cycle in which a busy merge engine takes p's
+slot, pair 0 is read in the next cycle and pair 127 in cycle 128, and our answer is on the credit port in cycle 130
+rather than cycle 2. With no release queued, no tile to p waiting for its first beat and no slot of p being read,
+the answer is on the credit port 2 cycles after p's request arrives.
+
+The wait cannot deadlock, because the merge needs nothing that waits for p's init word. It reads the reorder buffer,
+which only the merge reads, and the tile store's read port, where the merge goes first. Its result streams to the
+east port only if the merge took the port when it started, and is written back over its local operand otherwise, so
+a merge never waits for the port to start a tile. A merge of p's slot never gives a tile for p either. The merge of
+p1's slot gives a result kept for round 2 or a result for p2, which streams only if it started with p2's credit and
+no init word for p2 queued, and the merge of p2's slot gives a final tile, which needs no credit. A streaming merge
+is held only by tx_ready, which the link layer holds low only for its own flow control (integration notes, Link
+layer).
 
 A die sets its transmit credit for p to its own share for p, which equals the share that p grants it only because
 CONFIG is programmed alike on every die. A restart example, after die 0 leaves a core reset with dies 1 and 2
@@ -578,8 +617,9 @@ across frames:
 * The cut tile 0 sent again is taken as a later frame. Nothing is lost, because at the first tile of a frame no
   partner can be a frame ahead of the north port.
 * A render target that starts its frame again from a lower tile is taken as a later frame. The partners are then
-  placed in that frame by frame bit, and the tiles that they had already sent below the restart merge with the
-  transparent tile, flagged and counted in LOST_TILES.
+  placed in that frame by frame bit, the tiles that they had already sent below the restart merge with the
+  transparent tile, flagged and counted in LOST_TILES, and their stored tiles of the next frame are released as
+  orphans.
 * A later frame that is an odd number of frames on, three or more, is taken as the next frame. The counts stay right
   against the partners as long as the partners' render targets have moved on by the same number, because each
   partner's count then steps once as well.
@@ -589,15 +629,55 @@ frame off, since neither its frame bit nor its count shows a frame that it has n
 with local tiles of another frame whatever rule is used, because the power-up placement would match them by the same
 bit. This happens only when this die's render target leaves out frames that the partners' render targets go through.
 
-The counts are cleared only while every reset input of the block is asserted, as at power-up, and so are the
-restart numbers (section Link restart). The block then does not know how each partner's frames stand against the
-north port's. It places a partner's count against the north port's in the first cycle in which the two show the same
-frame bit, the partner by a packet header or a status word, and takes them to be in the same frame from then on.
-Until then the partner is one frame behind or one ahead, and the block cannot tell which. A peer tile matches a local
-slot of the same tile ID and frame bit. A stored tile of the partner with the other frame bit than the north port's
-is an orphan unless a local slot wants it, because holding it could keep the partner's slots for good. A local
-operand of the other frame bit than the partner's waits, since the partner may be behind, but it is lost once it
-holds up the north port, that is when a local tile to be kept finds no free slot.
+The counts are cleared only while every reset input of the block is asserted, which the block takes for power-up
+(section Link restart). The block then does not know how each partner's frames stand against the north port's. It
+places a partner's count against the north port's in the first cycle in which the two show the same frame bit, the
+partner by a packet header or a status word, and takes them to be in the same frame from then on. Until then the
+partner is one frame behind or one ahead, and its frame bit does not tell which. A peer tile matches a local slot of
+the same tile ID and frame bit. A local operand of the other frame bit than the partner's waits, since the partner
+may be behind, but it is lost once it holds up the north port, that is when a local tile to be kept finds no free
+slot.
+
+A stored tile of the partner with the other frame bit than the north port's is told apart by its tile ID. The north
+port and the partners stay within a few tiles of each other, because a partner holds at most its share of our slots
+while its tiles wait for their local tiles, and our tiles wait in its slots in the same way. A frame has 5,120 tiles,
+so a partner one frame ahead sends the first tiles of its frame while the north port still brings the last of its
+own, and a partner one frame behind sends the last tiles of its frame while the north port brings the first. The
+block therefore keeps the tile as one of the next frame while its ID is below the last ID that the north port has
+taken, and the tile matches its local tile once the north port reaches that frame and the partner is placed. A tile
+with the same or a higher ID is taken as one of the frame before, and it is an orphan unless a local slot wants it.
+
+The ports stay close only while the render target goes on with its frames. One that leaves out the rest of a frame,
+or whole frames, after a reset leaves the partners behind it, and a partner one frame behind could then send tiles
+below the north port's last ID. Holding them would fill the partner's share, its tiles of the north port's frame
+could not follow, and once the north port reached the next frame, which has the held tiles' frame bit, they would
+merge with its local tiles. So when the first tile that the north port takes after any reset, power-up included, is
+tile 0 or below the last ID taken, both partners are marked as trailing, and a partner's mark is cleared when it
+shows the north port's frame bit. A trailing partner's stored tiles of the other frame bit are orphans unless a local
+slot wants them. The north port's last ID and the marks have no reset, since the render target and the partners keep
+their places through a power-up of this die. After the chip's own power-up their values do not matter, because the
+ports start close together and a mark set in error only loses tiles.
+
+For example, die 0 is reset with all six inputs while its north port brings the last row of frame 1 (tile 0x1FC6)
+and p1 has already sent 0x0000 and 0x0002 of frame 2. The reset clears both. After it the render target goes on with
+0x1FC6, which is not below the last ID taken, so no partner is marked. p1 answers the restart and sends 0x0004 and
+0x0006 of frame 2, which show the other frame bit than the north port's and IDs below 0x1FC6, so they are kept, and
+p1 then waits for credit. When the north port takes 0x0000 of frame 2, p1 is placed, local 0x0000 and 0x0002 merge
+with the transparent tile and LOST_TILES counts them, since p1 has sent higher IDs, and 0x0004 and 0x0006 merge with
+their local tiles. Had the reset come while the north port brought 0x0004 of frame 1 and p2 was still in frame 0,
+p2's next tile 0x1FC4 of frame 0 would have shown an ID above the north port's, and it would have been released as
+an orphan.
+
+The tile ID guesses wrong only when the ports have drifted most of a frame apart without a trailing mark. That takes
+some hundreds of core resets of this die after a power-up and before the partner is placed, since each one frees a
+share of slots on both sides of a link:
+
+* A partner one frame ahead whose tile IDs have reached the north port's last ID, while the north port stands still,
+  is taken as one frame behind. Its tiles are released as orphans and counted in LOST_TILES.
+* A partner one frame behind whose tile IDs have fallen below the north port's last ID, while the partner's render
+  target stands still, is taken as one frame ahead. Its held tiles fill its share and stop that link until the next
+  reset of this die. They cannot merge across frames, because the north port cannot finish its frame while its own
+  tiles for that partner wait in the partner's slots.
 
 The status word is what closes a gap at the end of a frame. If the header of the last tile before a static page
 fails, no later packet from p arrives to show the gap, but p's status word reports the last ID and count, so the
@@ -1335,7 +1415,10 @@ idle          Lanes carrying idles and markers, no tiles. No east tile and no cr
               Gives the idle activity.
 resets        Each reset alone in mid-traffic at 200 ns, all together from a random point, a lane reset and a
               core reset in each quarter-cycle of a pointer transfer, a core reset at beats 1, 60 and 127 of a
-              north and of an east tile, and an access in the first cycle after a fabric reset.
+              north and of an east tile, and an access in the first cycle after a fabric reset. The power-up
+              from a running link checks the hold: partner 1's stale init answers, one with each restart
+              number, leave STATUS waiting for partner 1, partner 2's own request is answered at once and ends
+              its wait, and our one request, to partner 1, leaves when the hold ends.
 skew          8 words of skew at both ends of the lane tolerance (no error, no loss), 9 words (either outcome,
               each handled), and 10 words (alignment error, interrupt, link restart).
 errors        CRC and header errors, a dropped packet, a wrong kind, a header error on the last tile before a
@@ -1349,20 +1432,21 @@ dies          Each die ID: every final tile leaves on the east port marked for t
 ahb           Reset values, every register, every ERROR case, a core-register read during a core reset with
               the core clock stopped (ERROR, no stall), a core reset during a crossing read, a fabric reset in
               each cycle of a CONFIG write, a share sum above 4, the interrupt.
-restart       Link restarts: a partner late at power-up, a lost answer and the repeated request, a restart from
-              the partner's side, a core reset while a partner holds our credits, bad link-control flits, an
-              answer nobody waits for, orphan peer tiles after a core reset, and one case for each rule that the
-              protocol models produced: a status word while packets are dropped, a flagged packet ahead of the
-              init answer, the packet count from the restart flag, and an init request taken as the answer. A
-              partner's init request among slot releases for the other partner while a forwarded tile waits for
-              credit, swept over 0 to 10 idle words, and an answer that arrives as the repeated request is
-              queued: the init word leaves before the flagged tile's first beat. A partner's init request
-              decoded in the very cycle in which our repeated request to it falls due, with the other partner's
-              request in the next lane word: the queued repeat is dropped, no request follows our answer, the
-              partner's flagged packet is taken and our next request carries the following restart number. A
-              partner's second init request one idle word after its first while a forward for it waits for
-              credit. A status word with the other frame bit while packets are dropped loses the waiting local
-              tile.
+restart       Link restarts: a partner late at power-up (our first request to it when the hold ends, the repeat
+              INIT_RETRY later, and none to the partner whose own request ended the wait), a lost answer and the
+              repeated request, a restart from the partner's side, a core reset while a partner holds our
+              credits, bad link-control flits, an answer nobody waits for, orphan peer tiles after a core reset,
+              and one case for each rule that the protocol models produced: a status word while packets are
+              dropped, a flagged packet ahead of the init answer, the packet count from the restart flag, and an
+              init request taken as the answer. A partner's init request among slot releases for the other
+              partner while a forwarded tile waits for credit, swept over 0 to 10 idle words, and an answer that
+              arrives as the repeated request is queued: the init word leaves before the flagged tile's first
+              beat. A partner's init request decoded in the very cycle in which our repeated request to it falls
+              due, with the other partner's request in the next lane word: the queued repeat is dropped, no
+              request follows our answer, the partner's flagged packet is taken and our next request carries the
+              following restart number. A partner's second init request one idle word after its first while a
+              forward for it waits for credit. A status word with the other frame bit while packets are dropped
+              loses the waiting local tile.
 links         The link layer against restarts: an init request decoded as the merge of that partner's slot
               starts, a credit flit with different codes on its lanes, four lane resets and one lane reset
               across markers, core resets with markers every 8 to 80 words and skewed lanes, tiles that have
@@ -1374,8 +1458,17 @@ links         The link layer against restarts: an init request decoded as the me
               the wait. Bursts of bad link-control flits with 150 cycles of link each way (five in a row amid
               traffic, and one, an idle word and four more, so that partner 2's requests wait behind partner
               1's), and all six resets together while a partner's answer to our request from before them is
-              on its way: no answer to an earlier request may end the wait for a later one, and no partner
-              is sent or holds more than its share.
+              on its way, with our request after them when the hold ends: no answer to an earlier request may
+              end the wait for a later one, and no partner is sent or holds more than its share. With every
+              slot lent (shares 1 and 3), partner 1
+              restarts 0 to 60 cycles after its tile whose merge reads its only slot, or its flagged tile
+              after our answer fails its header check while that merge is stalled on the east port, so that
+              we restart with partner 1 alone, and with shares 3 and 1 partner 2 restarts during the round-2
+              merge of its only slot. The flagged tile after each init word is stored and merges without the
+              error flag, and PROTOCOL_ERRORS stays 0.
+              Four assertions of all six resets within one round trip to partner 2 (3,400 cycles out), each
+              as soon as the request after the one before has left: STATUS shows the wait for partner 2, and
+              none of its packets is taken, until it has answered our latest request.
 capture       Test mode with the scan clocks at 40 ns and scan_en low, resets through the bypass, tiles in test
               mode, and the return to functional mode with the resets held across the change.
 frames        The frame bit, with frames that reuse tile IDs. Partner 2's frame-0 tiles fail (by its restart or
@@ -1386,12 +1479,17 @@ frames        The frame bit, with frames that reuse tile IDs. Partner 2's frame-
               stored meanwhile wait for their local tiles. A peer tile arrives after a core reset cleared its
               local tile (shares 3 and 1, and 2 and 2). A tile is lost two frames after it failed. After a core
               reset partner 2's first tile is an orphan of the frame before the north port's, and partner 2 then
-              crosses four frames. After a core reset alone the partners' tiles of the next frame wait for their
-              local tiles while the north port finishes its frame. Each lost or failed operand merges with the
-              transparent tile, LOST_TILES counts the losses and orphans but not the operand of a packet that
-              failed its CRC-32 while the merge was idle, and partner 2 gets every round-1 result of a frame
-              before any of the next.
+              crosses four frames. After a core reset alone, and after all six resets together, the partners'
+              tiles of the next frame wait for their local tiles while the north port finishes its frame, and
+              LOST_TILES counts only the operands that the reset cleared. Each lost or failed operand merges
+              with the transparent tile, LOST_TILES counts the losses and orphans but not the operand of a
+              packet that failed its CRC-32 while the merge was idle, and partner 2 gets every round-1 result
+              of a frame before any of the next.
 ============  ==================================================================================================
+
+Every run checks the power-up hold at the credit port: no init request leaves within INIT_RETRY cycles of a
+power-up, or of a core reset asserted in the hold, allowing 8 cycles for the reset synchronizer. A case that
+restarts the link after its bring-up and expects our request at once first waits out the hold.
 
 The tile_cycles figure is MERGE_BUSY / TILES_MERGED, rounded up. An idle merge starts in the very cycle in which
 both operands of a tile are first shown stored, and MERGE_BUSY counts every cycle in which a merge issues a pair or
@@ -1434,7 +1532,7 @@ Protocol models
 The swap and credit protocol was model-checked in Murphi before its RTL was written. ``model/swap_messages.m``
 models the messages between two pairs of dies, in which a message that a state does not expect is an error.
 ``model/reorder_pipeline.m`` models the reorder buffer, tile store and sequencer of one die cycle by cycle, with
-their tables. ``make model`` runs eight configurations with rumur on 4 threads, outside CI:
+their tables. ``make model`` runs nine configurations with rumur on 4 threads, outside CI:
 
 ===================  ====================================================================  ==========  ======
 run                  size                                                                  states      time
@@ -1448,14 +1546,20 @@ swap_packet_errors   messages, 2 tiles, shares 1 and 1, one header error and one
                      error in packets to die 0
 swap_framing_error   messages, 2 tiles, shares 1 and 1, one bad link-control flit or       6,464,236   182 s
                      framing error between packets to die 0, on a packet as well
-swap_die_reset       messages, 1 tile, shares 1 and 1, one core reset, one die reset and   21,070,252  482 s
+swap_die_reset       messages, 1 tile, shares 1 and 1, one core reset, one die reset and   33,185,264  1,842 s
                      one bad link-control flit or framing error on die 0
 swap_outstanding     as swap_double_restart, with 1-bit restart numbers                    13,036,842  282 s
+swap_power_up        messages, 1 tile, shares 1 and 1, 1-bit restart numbers, two die      30,862,774  3,140 s
+                     resets and one bad link-control flit or framing error on die 0
 reorder_pipeline     pipeline, 2 pairs a tile, 3 merges, 1 CRC failure                     443,820     248 s
 ===================  ====================================================================  ==========  ======
 
-The times are from one ``make model`` on the shared build machine while a layout run held 4 other threads. The
-outstanding rule doubled the states of swap_double_restart, which has a restart while a request is out.
+The times are from one ``make model`` on the shared build machine while a layout run held 4 other threads. The rows
+swap_die_reset and swap_power_up come from single runs on 2 threads outside ``make model`` after the power-up hold
+went in: swap_power_up passed, with about 12 minutes of its time spent paused, and swap_die_reset, which had
+21,070,252 states before the hold, passed in a run of its own beside a layout run. The other runs are from before the hold
+and the merge reads, whose new state is constant in them, and were not run again. The outstanding rule doubled the
+states of swap_double_restart, which has a restart while a request is out.
 
 The message model checks ownership (no transmit credit above its share, no source holding more slots than its
 share, no tile started without credit, the local store within its slots), data (each final tile once, on its own
@@ -1470,10 +1574,16 @@ Both models assume one ordered channel per die pair, which carries packets, cred
 order, a tile taking its place at its first beat. The integration notes require this of the link layer. What the
 models leave out:
 
-* Message model: one frame, of 1, 2 or 4 tiles, with shares of 1 and 1. A tile to a partner leaves the east port at
-  once. Faults hit die 0 alone in the fault runs, and there is at most one fault of each kind, apart from
-  swap_double_restart and swap_outstanding, which inject two core resets and one bad link-control flit on die 0. A
-  die reset is a core reset that also forgets the unanswered request. Status words are sent only after a fault, when
+* Message model: one frame, of 1 to 4 tiles, with shares of 1 and 1. A tile to a partner leaves the east port at
+  once. Faults hit one die alone in the fault runs (die 1 in swap_merge_read, die 0 in the others), and there is at
+  most one fault of each kind, apart from swap_double_restart and swap_outstanding, which inject two core resets and
+  one bad link-control flit on die 0, and swap_power_up, which injects two die resets. A die reset is a core reset
+  that also forgets the unanswered request and starts the power-up hold. The hold ends once neither a request of
+  ours from before the reset nor an answer to one is on the link or waits in the partner, which stands for
+  INIT_RETRY cycles under the round trip bound, and a core reset in it does not start it again. A merge is one
+  step, apart from die 0's merges in swap_merge_read, which read their peer slot in a step of their own. The reorder
+  buffer has exactly the slots that the two shares lend, so a packet that finds no free slot is an error. The read
+  is one step however long the merge stalls on tx_ready. Status words are sent only after a fault, when
   the link pauses for want of credit or the sender moves to the next frame, and once more after an init request from
   the receiver. An init request is repeated only when neither it nor its answer is on the link, which a channel that
   loses nothing never allows in these runs. The repeat and its number (REPEAT_TAKES_NUMBER = 1) are therefore left to
@@ -1483,7 +1593,9 @@ models leave out:
   with p alone on a dropped unflagged packet is not modelled. An init word enters the channel when the block sends it
   and a tile when it starts, so neither the wait of an init word behind slot releases in the credit queue, during
   which a flagged tile could overtake it, nor a started tile whose first beat has not yet left when an init word is
-  queued is modelled. The RTL closes both gaps with the two holds described in section Link restart. Nor is a request
+  queued is modelled. The RTL closes both gaps with the two holds described in section Link restart. The wait of an
+  init word while the merge reads a slot that a restart released is modelled (INIT_AFTER_READ), and no tile for
+  that partner starts while the word waits. Nor is a request
   that p's own request finds still in the queue, which the RTL drops, so in the model a request never follows our
   answer. The bad link-control flit stands for a framing error between packets as well (FRAMING_RESTARTS = 1), so it
   may take the place of a packet, which is then lost. The channel loses nothing, so the wait of a restart for deskew
@@ -1496,7 +1608,11 @@ models leave out:
 * Frames: the message model has one frame, so it has no frame counts. Its rules are those of section Status words
   and lost tiles within a frame, where a partner that has moved on to the next frame loses every operand that still
   waits for it, and a failed peer tile is kept per tile. The counts, their wrap, their placement after power-up
-  and their keeping through a core reset are not modelled.
+  and their keeping through a core reset are not modelled, and nor is the choice by tile ID and trailing mark
+  between keeping and releasing an unplaced partner's tile of the other frame bit. Its orphans are released within
+  one frame, after a core reset has cleared their local operands. The tile-ID rule rests on a frame being far longer
+  than the distance that the ports can drift apart, so a model with frames of a few tiles would only show that it
+  fails there. The argument in section Status words and lost tiles and the bench stand in for it.
 
 The counterexamples against the plan's first wording produced the rules below. Each rule has a constant in the
 message model that selects it.
@@ -1543,6 +1659,12 @@ message model that selects it.
        reset, and only a die reset forgets the request (OUTSTANDING_HOLDS).
      - As specified (section Link restart). The flag of a sent request has no core reset. Bench runs links and
        restart.
+   * - An init word to p waits while the merge reads a slot of p that a restart released (INIT_AFTER_READ).
+     - As specified (section Link restart). The reorder buffer holds p's answer and request in the credit queue
+       while such a slot is still in use.
+   * - After a die reset no request leaves and every answer is ignored until every answer to a request from
+       before the reset has arrived (POWER_UP_HOLD).
+     - As specified, as INIT_RETRY cycles on the repeat timers after power-up (section Link restart).
 
 The double restart was the last of these counterexamples. The other configurations have at most one restart per die, so
 they do not reach it. With CORE_RESETS set to 2 (2 tiles, shares 1 and 1) rumur found it after 52,165 states, in 15 rule
@@ -1562,9 +1684,23 @@ swap_outstanding checks the double restart with 1-bit numbers. It passes, since 
 unanswered numbers at once in these runs, in which the partners do not restart on their own. With OUTSTANDING_HOLDS
 = 0 the same run fails with "credit above the share" after 322,841 states, on a trace of 16 rule firings: the answer
 to the request of the first core reset ends the wait after the second one, two requests later. The double restart with
-a die reset in place of one core reset (swap_die_reset) passes with 2-bit numbers. The wrap after three die resets
-within one round trip (section Link restart) needs more faults than a run of a few minutes can hold, and is not
-modelled.
+a die reset in place of one core reset (swap_die_reset) passes with 2-bit numbers.
+
+Resets of the whole die within one round trip defeated the number in the RTL frozen at 1d7422a, since each forgot the
+request that was out and the next restart sent a new one. The message model now holds requests after a die reset
+(POWER_UP_HOLD = 1). With 1-bit numbers a second die reset within a round trip brings the number round, as a fourth
+does with 2 bits, so run swap_power_up checks the hold with two die resets and 1-bit numbers. With POWER_UP_HOLD = 0
+the same run fails with "credit above the share" after 928,655 states, on a trace of 16 rule firings: die 0 restarts
+on a bad link-control flit and is reset twice, and die 2's answer to the first request ends the wait for the third,
+which carries the same number.
+
+The packet that found no free slot after a restart in the RTL frozen at 1d7422a needs a merge that takes more than
+one step, and a second tile from the partner that restarts, so at least 3 tiles. Run swap_merge_read has both, and
+with INIT_AFTER_READ = 0 it fails with "packet within its share finds no free slot" after 86,641 states, on a trace
+of 16 rule firings: die 0's merge reads die 1's tile 0 while die 2's round-1 result for tile 0 holds die 0's other
+slot, die 1 restarts on a bad link-control flit, die 0 answers at once, and die 1's flagged tile 2 finds no free
+slot. With the wait the run had explored 6.4 million states after 12 minutes on 2 threads with its queue still growing, and was stopped, so it is not part of ``make model`` and runs alone as
+``make build/model/swap_merge_read.pass``.
 
 The bench case ``restart_twice`` drives that trace through the ports, with this block as die 1, the die that is
 never reset. Die 0 sends two init requests on the lanes with two restart numbers. Our first answer returns the first

@@ -178,15 +178,20 @@ module swap_sequencer (
     // Frame numbers. Each port's frames are counted modulo 8, one step at each change of its frame bit, so that
     // a partner is known to be behind, in or ahead of an operand's frame. Every comparison uses the north port's
     // count. After power-up a partner's count is placed against it in the first cycle in which both show the
-    // same frame bit. Until then the partner is one frame behind or ahead, which the block cannot tell, so its
-    // tiles match by frame bit alone, its stored tiles of the other frame bit than the north port's are orphans,
+    // same frame bit. Until then the partner is one frame behind or ahead, so its tiles match by frame bit alone
     // and an operand of the other frame bit than the partner's waits only while the north port is not held up.
     // The counts and placements are kept through a core reset, because the north port takes nothing in reset and
-    // a partner can change its frame at most once unseen, and clear with the restart numbers. The reorder buffer
+    // a partner can change its frame at most once unseen, and clear at power-up. The reorder buffer
     // forgets each partner in the reset, so a placement holds again once the partner has been heard from.
     // A first north tile after the reset with the kept frame bit that is tile 0 or below the last one taken starts
     // a later frame, so both placements are dropped and the partners are placed again by frame bit. An equal ID is
     // the cut tile sent again.
+    // An unplaced partner's stored tile of the other frame bit is kept as a frame ahead while its ID is below the
+    // north port's last one, because the ports stay within a few tiles of each other, and is an orphan otherwise.
+    // A first north tile after any reset that is tile 0 or below the last one taken may leave out frames that the
+    // partners still go through, so until a partner shows the north port's frame bit its tiles of the other bit are
+    // orphans. That mark and the last ID have no reset, since the render target and the partners keep their place
+    // through power-up.
     logic        frame_clear;
     logic        north_seen;
     logic        north_taken;
@@ -208,6 +213,8 @@ module swap_sequencer (
     logic [2:0]  peer_number [4];
     logic [3:0]  peer_placed;
     logic        north_blocked;
+    logic        north_restart;
+    logic [1:0]  source_trailing;
 
     // Frame a comes after frame b; a distance of four counts as after, so that nothing waits on it
     function automatic logic later(input logic [2:0] a, input logic [2:0] b);
@@ -216,8 +223,9 @@ module swap_sequencer (
         later    = distance != 3'd0 && distance <= 3'd4;
     endfunction
 
-    assign north_moved = north_grant && north_seen && !north_taken && north_pending_tile[13] == north_number[0]
-                         && (north_pending_tile[12:0] < north_last || north_pending_tile[12:0] == 13'd0);
+    assign north_restart = north_grant && !north_taken
+                           && (north_pending_tile[12:0] < north_last || north_pending_tile[12:0] == 13'd0);
+    assign north_moved   = north_restart && north_seen && north_pending_tile[13] == north_number[0];
 
     always_comb begin
         north_number_next = north_number;
@@ -251,7 +259,6 @@ module swap_sequencer (
         if (frame_clear) begin
             north_seen     <= 1'b0;
             north_number   <= 3'd0;
-            north_last     <= 13'd0;
             source_known   <= 2'b00;
             source_settled <= 2'b00;
             for (int s = 0; s < 2; s++) begin
@@ -262,7 +269,6 @@ module swap_sequencer (
             if (north_grant) begin
                 north_seen   <= 1'b1;
                 north_number <= north_number_next;
-                north_last   <= north_pending_tile[12:0];
             end
             for (int s = 0; s < 2; s++) begin
                 if (source_seen[s]) begin
@@ -275,6 +281,20 @@ module swap_sequencer (
                     source_settled[s] <= 1'b1;
                     source_offset[s]  <= north_number - source_count[s];
                 end
+            end
+        end
+    end
+
+    // Last north ID and trailing partners, without any reset
+    always_ff @(posedge clk) begin
+        if (north_grant) begin
+            north_last <= north_pending_tile[12:0];
+        end
+        for (int s = 0; s < 2; s++) begin
+            if (north_restart) begin
+                source_trailing[s] <= 1'b1;
+            end else if (north_seen && source_current[s] && source_frame[s] == north_number[0]) begin
+                source_trailing[s] <= 1'b0;
             end
         end
     end
@@ -931,7 +951,7 @@ module swap_sequencer (
                 north_ahead[i] = later(north_number, peer_number[i]);
             end else begin
                 north_same[i]  = north_number[0] == slot_frame[i];
-                north_ahead[i] = !north_same[i];
+                north_ahead[i] = !north_same[i] && (source_trailing[slot_source[i]] || north_last <= peer_tile[i]);
             end
             orphan_next[i] = slot_complete[i] && !slot_merging[i] && !wanted[i] && north_seen
                              && (north_same[i] ? north_taken && north_last >= peer_tile[i] : north_ahead[i]);
@@ -966,6 +986,9 @@ module swap_sequencer (
     logic [1:0]  request_out;
     logic [1:0]  restart_fresh;
     logic [1:0]  restart_resume;
+    logic [1:0]  power_hold;
+    logic [1:0]  holding;
+    logic        power_up;
     logic [1:0]  number [2];
     logic [1:0]  sent_number [2];
 
@@ -991,7 +1014,7 @@ module swap_sequencer (
             restart[s]     = restart_all || (configured && unflagged_drop[s]);
             got_request[s] = configured && control_valid && control_from[s] && control_type == 4'd2 && !restart[s];
             got_answer[s]  = configured && control_valid && control_from[s] && control_type == 4'd3 && !restart[s]
-                             && init_wait[s] && control_number == number[s];
+                             && init_wait[s] && control_number == number[s] && !power_hold[s];
             got_credit[s]  = configured && control_valid && control_from[s] && control_type == 4'd1 && !restart[s]
                              && !init_wait[s];
             repeat_due[s]  = init_wait[s] && !got_request[s] && !got_answer[s] && retry_timer[s] == 12'hFFE;
@@ -999,6 +1022,10 @@ module swap_sequencer (
             // reset a request sent before it is still awaited, with no new request.
             restart_fresh[s]  = restart[s] && !init_wait[s] && !request_out[s];
             restart_resume[s] = restart[s] && !init_wait[s] && request_out[s];
+            // After power-up no request goes out and no answer counts until the repeat timer has run once, so
+            // that every answer to a request from before the power-up has arrived. The request of a waiting restart
+            // is queued in the hold's last cycle, as a repeat would be.
+            holding[s] = power_hold[s] && retry_timer[s] != 12'hFFF;
         end
         tile_to[0] = north_forward_start;
         tile_to[1] = credit_take[1];
@@ -1016,7 +1043,8 @@ module swap_sequencer (
     // leaves in the first aligned cycle.
     always_comb begin
         for (int s = 0; s < 2; s++) begin
-            send_init_request[s] = deskew_aligned && (restart_fresh[s] || (init_wait[s] && retry_timer[s] == 12'hFFF));
+            send_init_request[s] = deskew_aligned && ((restart_fresh[s] && !holding[s])
+                                                      || (init_wait[s] && retry_timer[s] == 12'hFFF));
             send_init_answer[s]  = got_request[s];
         end
     end
@@ -1031,21 +1059,25 @@ module swap_sequencer (
         end else begin
             for (int s = 0; s < 2; s++) begin
                 if (restart[s] && !init_wait[s]) begin
-                    init_wait[s]   <= 1'b1;
-                    flag_next[s]   <= 1'b0;
+                    init_wait[s] <= 1'b1;
+                    flag_next[s] <= 1'b0;
+                end else if (got_request[s] || got_answer[s]) begin
+                    init_wait[s] <= 1'b0;
+                    flag_next[s] <= 1'b1;
+                end else if (tile_to[s]) begin
+                    flag_next[s] <= 1'b0;
+                end
+
+                // The timer counts the power-up hold from the first cycle after power-up, through restarts and
+                // waits, and is the repeat timer after it
+                if (power_up) begin
+                    retry_timer[s] <= 12'd0;
+                end else if (restart[s] && !init_wait[s] && !holding[s]) begin
                     retry_timer[s] <= deskew_aligned || restart_resume[s] ? 12'd0 : 12'hFFF;
-                end else begin
-                    if (got_request[s] || got_answer[s]) begin
-                        init_wait[s] <= 1'b0;
-                        flag_next[s] <= 1'b1;
-                    end else if (tile_to[s]) begin
-                        flag_next[s] <= 1'b0;
-                    end
-                    if (!init_wait[s]) begin
-                        retry_timer[s] <= 12'd0;
-                    end else if (deskew_aligned || retry_timer[s] != 12'hFFF) begin
-                        retry_timer[s] <= retry_timer[s] + 12'd1;
-                    end
+                end else if (!init_wait[s] && !power_hold[s]) begin
+                    retry_timer[s] <= 12'd0;
+                end else if (deskew_aligned || retry_timer[s] != 12'hFFF) begin
+                    retry_timer[s] <= retry_timer[s] + 12'd1;
                 end
             end
         end
@@ -1054,10 +1086,10 @@ module swap_sequencer (
     // Restart numbers. A request carries the number after the last one that left for p, and p's answer must return
     // it, so a request that a reset or p's own request took out of the queue leaves no gap on the link. The numbers
     // have no reset. The flag of a sent and unanswered request is kept through every reset but power-up, taken as
-    // all six reset inputs asserted together, each seen through a synchronizer in clk_core.
+    // all six reset inputs asserted together, each seen through a synchronizer in clk_core. Power-up forgets that
+    // flag and starts the hold, which no reset clears, since a core reset in the hold must not end it.
     logic       fab_up;
     logic [4:0] others_up;
-    logic       power_up;
 
     sync_2ff #(
         .WIDTH(1)
@@ -1093,6 +1125,11 @@ module swap_sequencer (
                 request_out[s] <= 1'b0;
             end else if (request_taken[s]) begin
                 request_out[s] <= 1'b1;
+            end
+            if (power_up) begin
+                power_hold[s] <= 1'b1;
+            end else if (retry_timer[s] == 12'hFFF) begin
+                power_hold[s] <= 1'b0;
             end
         end
     end
@@ -1135,7 +1172,7 @@ module swap_sequencer (
         end
     end
 
-    // Frame counts clear with the restart numbers
+    // Frame counts clear at power-up
     assign frame_clear = power_up;
 
 endmodule
