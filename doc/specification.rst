@@ -1699,8 +1699,9 @@ one step, and a second tile from the partner that restarts, so at least 3 tiles.
 with INIT_AFTER_READ = 0 it fails with "packet within its share finds no free slot" after 86,641 states, on a trace
 of 16 rule firings: die 0's merge reads die 1's tile 0 while die 2's round-1 result for tile 0 holds die 0's other
 slot, die 1 restarts on a bad link-control flit, die 0 answers at once, and die 1's flagged tile 2 finds no free
-slot. With the wait the run had explored 6.4 million states after 12 minutes on 2 threads with its queue still growing, and was stopped, so it is not part of ``make model`` and runs alone as
-``make build/model/swap_merge_read.pass``.
+slot. With the wait the run has not finished: on 2 threads it had explored about 129 million states in 116 minutes,
+with about 10.7 million still queued, when it was stopped at 24 GB of memory. It has therefore found no violation
+and proved nothing. It is not part of ``make model`` and runs alone as ``make build/model/swap_merge_read.pass``.
 
 The bench case ``restart_twice`` drives that trace through the ports, with this block as die 1, the die that is
 never reset. Die 0 sends two init requests on the lanes with two restart numbers. Our first answer returns the first

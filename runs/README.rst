@@ -271,6 +271,17 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 5,985,800
      - `The RTL frozen at 1d7422a <27-third-freeze.rst>`_
 
+   * - 28
+     - layout of the RTL frozen at ab509cf (floorplan of e26aaf9); through the func ECO round, later stages not
+       yet run
+     - +0.536 (extracted, after the func ECO round)
+     - 0.000
+     - +0.075 (ss, after the func ECO round)
+     - 0
+     - 0 router markers
+     - 5,985,800
+     - `The RTL frozen at ab509cf <28-fourth-freeze.rst>`_
+
 runs/signoff.csv holds the main figures of run 19's sign-off runs, which later sign-off runs are compared with;
 run 20's equal them, and run 23's lie within the record check's bounds (hold 0.054 ns lower, within 2% of the
 period).

@@ -14,41 +14,64 @@ ports and registers doc/interface.rst, the chip-level duties doc/integration.rst
 doc/design_review.rst. The hand-off views in views/ (abstract, timing models, plain SDCs) are run 26's, of the RTL
 frozen at 26b4045; release 1.0 keeps its own in its commit.
 
-## Current state: RTL frozen at 1d7422a, its layout (run 27) under way; run 26 fails sign-off on one net
+## Current state: RTL frozen at ab509cf, its layout (run 28) under way; runs 26 and 27 fail sign-off on one net each
 
 The RTL was mended for eleven defects found at the ports of the RTL frozen at 69ab6fd (design review, table Defects
 at the ports of the first frozen RTL; frozen at 4203f69), then for T1, T2, T3 and T5 of the review of the mended
-rules (frozen at 26b4045). Cases driven through the ports of the RTL frozen at 26b4045 found four more defects
-(design review, table Defects at the ports of the RTL frozen at 26b4045): a burst of restarts wrapped the restart
-number (U1), a reset of all six inputs cleared it (U2), the partners' next-frame tiles after a core reset were lost
-as orphans (U3), and LOST_TILES counted the operand of a packet that failed its CRC-32 (U4). They are mended in one
-RTL step, frozen at commit 1d7422a: a restart while a request is out sends none, the restart numbers have no reset,
-the frame counts and placements are kept through a core reset, and a failed packet marks its operand failed in the
-cycle it is released. Each has a bench case (runs links and frames) that fails on the RTL frozen at 26b4045, and the
-message model has two more runs (swap_outstanding, swap_die_reset). The bench commit 8e4059f also brings four
-existing cases to the new rules. From commit 1f4c44c the flow runs OpenROAD at eight threads and the last electrical
-stage in up to five rounds.
+rules (frozen at 26b4045), then for U1 to U4 found at the ports of 26b4045 (frozen at 1d7422a). Cases driven through
+the ports of the RTL frozen at 1d7422a found three more defects (design review, table Defects at the ports of the
+RTL frozen at 1d7422a): a partner's restart while the merge still read its only slot lost the partner's next packet
+when every slot was lent (V1), four resets of the whole die within one link round trip brought the 2-bit restart
+number round (V2), and after all six resets the partners' next-frame tiles were released as orphans (V3). They are
+mended in one RTL step, frozen at commit ab509cf:
 
-Checks on the RTL frozen at 1d7422a: a full .ci/run on a clean clone of 1f4c44c with an empty HOME passed in 68 min on
-a loaded machine (sign-off bench 20 of 20, coverage 97.6% of lines and 97.1% of branches, mutants 28 of 30 and 18 of
-20, no bench misses listed, and the init-order, SRAM port, early sign-off, floorplan, four-state and scan flush checks
-with their faults). The message model's eight runs passed on the same model files before their merge.
+- an init word to a partner, answer or request, waits in the credit queue until no slot that a restart with that
+  partner released is still read by the merge (at most 128 cycles, plus any stall of a streaming merge on tx_ready),
+- after power-up (all six reset inputs asserted together) the block sends no init request and ignores every init
+  answer for INIT_RETRY = 4096 cycles (50.6 us), so every answer to a request from before the power-up has arrived
+  before a new request leaves, however many resets fall within a round trip; a partner's own request still ends the
+  wait,
+- an unplaced partner's stored tile of the other frame bit is kept for the next frame while its ID is below the
+  north port's last one, unless a first north tile after a reset that went back to tile 0 or a lower ID has marked
+  the partner as trailing.
 
-Run 26 (runs/26-second-freeze.rst) laid out the RTL frozen at 26b4045 to GDS: 39,513 cells at synthesis, 0 router
-markers, clk_core +0.443 ns setup and +0.098 ns hold at sign-off. Its whole `signoff run` on commit 2e2dc91 gave
-SIGNOFF FAIL with 30 checks passed and one failed, electrical: 7 pins of one scan-enable net at 0.909 ns against
-0.75 ns at ss in both modes, left by the last electrical stage's third round. Every other check passed, the rebuilt
-views, DRC, LVS, antennas, equivalence and gate-level simulation among them. Its own layout checks gave clk_core
-3.649 ns insertion (over 3.5) and 0.516 ns skew (within 0.6, for the first time), 383 clock-path pins over 0.30 ns,
-12 SRAM pins over 0.10 ns and one cell in the SRAM channels (the layout rows of signoff/pending). The views in
-views/ are run 26's; runs/signoff.csv is still run 23's, since a failed run does not renew it.
+Each has a bench case that fails on the RTL frozen at 1d7422a (links cases 20 and 21, frames_ahead_after_reset in
+run frames), and the message model has two more runs (swap_power_up in make model, swap_merge_read on its own). The
+power-up hold moved the first request after a bring-up by 4096 cycles, so five existing bench runs (resets, skew,
+restart, links, frames) now wait out the hold before their restarts, and run resets checks the hold at the ports.
 
-Run 27 lays out the RTL frozen at 1d7422a with the flow of 1f4c44c, in a fresh clone with an empty build folder;
-At this commit it had passed synthesis (39,749 cells), the tree (clk_core
-3.438 / 0.632 ns at ss), routing (0 router markers) and both ECO rounds (func clk_core +0.263 ns setup, +0.073 ns hold;
-shift +1.972 ns) on extracted parasitics, and its last electrical stage (five rounds, 11 pins left over the 0.65 ns
-target on the flow's extraction) and final stage have since reached GDS (runs/27-third-freeze.rst); the sign-off
-run, own checks and views on it have not run. It is not signed off, so the RTL frozen at 1d7422a is not signed off, and neither is any RTL after 69ab6fd.
+Checks on the RTL frozen at ab509cf, on the commit itself: the sign-off bench passes 20 of 20 (runs 56 to 69 s on a
+loaded machine, against the 40 s guide), `make bench-misses` finds the one listed miss failing as expected, and
+on the merged RTL before its last bench commit the init-order check and the SRAM port check caught their faults, and
+the four-state check with its fault passed on the branch of V1 and V2. The figures of a full .ci/run on a clean clone (coverage, mutants and the layout checks of CI) are in the
+section Targets and results once it has run. The listed miss: in run skew, once it waits out the power-up hold, the
+case with 10 words of skew starts on a quiet link (a marker followed by idle words), where deskew aligns at 10 words,
+which the specification's table gives as an alignment error from 9.9 words on. It runs as test skew_ten_words in
+`make bench-misses`; the RTL is not changed for it (Status, below). The message model's swap_die_reset passes with
+the hold (33,185,264 states) and swap_power_up passes; swap_merge_read, the run of V1 with the wait, did not finish
+(about 129 million states when stopped at 24 GB) and proves nothing.
+
+Run 27 (runs/27-third-freeze.rst) laid out the RTL frozen at 1d7422a to GDS (clk_core +0.267 ns setup, +0.079 ns hold
+at sign-off, DRC and LVS clean). Its sign-off run, on commit a4b93c1 without the views and the record, failed only
+electrical, on one SRAM data pin (u_tile_store.bank[3].ram.macro/din0[1], 0.967 ns against 0.75 ns): its 54 um net
+from the pin driver was routed 1,254 um round the channel. The tile-store row's edge stood 0.8 um above the global
+router's 6.9 um grid, which put the macro's obstruction into the row of GCells where its pins are reached (vertical
+capacity 0 to 2, all 7 congested GCells of the route). The floorplan now puts that edge 0.6 um above the grid
+(commit e26aaf9): a trial to global route on the same RTL, and run 28, left no GCell over capacity.
+
+Run 26 (runs/26-second-freeze.rst) laid out the RTL frozen at 26b4045 to GDS: its whole `signoff run` on commit
+2e2dc91 gave SIGNOFF FAIL with 30 checks passed and one failed, electrical (7 pins of one scan-enable net at 0.909 ns
+against 0.75 ns). Its own layout checks gave clk_core 3.649 ns insertion (over 3.5) and 0.516 ns skew, 383
+clock-path pins over 0.30 ns, 12 SRAM pins over 0.10 ns and one cell in the SRAM channels (the layout rows of
+signoff/pending). The views in views/ are run 26's, and runs/signoff.csv holds run 19's figures (the
+record check's reference, which only a run with --record renews).
+
+Run 28 (runs/28-fourth-freeze.rst) lays out the RTL frozen at ab509cf with the flow of that commit, in a fresh clone
+with an empty build folder. So far: 39,847 cells at synthesis, clk_core 3.434 / 0.636 ns at ss after the tree, global
+route with no GCell over capacity and no overflow on any layer, 0 router markers, clk_core +0.131 ns on global-route
+parasitics, and the func ECO round at +0.536 ns setup and +0.075 ns hold on extracted parasitics. The shift-mode
+round, the last electrical stage, the final stage, the sign-off run, the own checks and the views have not run. No
+RTL after 69ab6fd is signed off.
 
 ## Run 23, SIGNOFF PASS on the RTL frozen at 69ab6fd
 
@@ -81,8 +104,8 @@ they equal those copies. The views now in views/ are run 23's (see above).
 
 Layout figures come from run 26 (RTL frozen at 26b4045, final layout on commit acc07c0, sign-off on 2e2dc91) where
 it measured them, and otherwise from run 23 (`make signoff` from an empty build folder on commit 2c791ca, RTL frozen
-at 69ab6fd), the last signed-off layout; each row names its run. Neither describes the RTL frozen at 1d7422a, whose
-layout (run 27) is not finished. Slow
+at 69ab6fd), the last signed-off layout, and some from runs 27 and 28; each row names its run. None describes a
+signed-off layout of the RTL frozen at ab509cf, whose layout (run 28) is not finished. Slow
 corner is ss 1.60 V 100 C with 5% OCV, fast corner ff 1.95 V -40 C. Figures on the SRAM paths rest on the SRAM's
 typical-only model and are estimates: the SRAM read and write timing inside the slack figures, the SRAMs' 79.3 mW
 of the workload power and the IR drop, which assumes 6 mW for each SRAM.
@@ -90,7 +113,7 @@ of the workload power and the IR drop, which assumes 6 mW for each SRAM.
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | merge throughput (bench_tile_cycles) | at most 128 | 128 | sign-off function checks of .ci/run on a clean clone of 1f4c44c (RTL 1d7422a); run 26 (2e2dc91) |
-| cells | about 35,000 (ceiling 70,000) | 39,505 at EB_DEPTH 16 (sign-off count); 39,749 at synthesis for the RTL frozen at 1d7422a | run 26 (RTL 26b4045); run 27's synthesis (1d7422a) |
+| cells | about 35,000 (ceiling 70,000) | 39,741 at EB_DEPTH 16 (sign-off count, RTL 1d7422a); 39,847 at synthesis for the RTL frozen at ab509cf | run 27 sign-off run (a4b93c1); run 28's synthesis (ab509cf) |
 | die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 49.5% final | run 26 (acc07c0) |
 | setup, func, ss / tt / ff | met | +0.407 / +3.012 / +4.053 ns (estimate on SRAM paths) | run 23 (2c791ca) |
 | hold, func, ss / tt / ff | met | +0.308 / +0.098 / +0.034 ns | run 23 (2c791ca) |
@@ -106,7 +129,7 @@ of the workload power and the IR drop, which assumes 6 mW for each SRAM.
 | idle standard-cell power | at most 15% of full load | 41.3% (24.09 mW against 58.38 mW; missed; 40.5% in run 23) | run 26, `make check-idle-power` (2e2dc91) |
 | power on the workload, ss | recorded | 135.4 mW (sign-off figure, SRAMs an estimate) | run 26 (2e2dc91) |
 | static IR drop | 3% | 0.22% (3.54 mV on VGND, estimate) | run 23 (2c791ca) |
-| global route overflow | 0 before detailed routing | 30 edges (8 gcells) one or two tracks over, resolved by the detailed router (0 markers) | run 23 (2c791ca) |
+| global route overflow | 0 before detailed routing | 0 (no GCell over capacity), 0 router markers | run 28 (ab509cf) |
 | DRC | clean | 0 | run 26 (2e2dc91); run 23 |
 | LVS | clean | clean | run 26 (2e2dc91); run 23 |
 | antennas | clean | clean | run 26 (2e2dc91); run 23 |
@@ -115,7 +138,7 @@ of the workload power and the IR drop, which assumes 6 mW for each SRAM.
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, electrical failed (run 26); SIGNOFF PASS, 32 passed (run 23, RTL 69ab6fd) | run 26 (2e2dc91); run 23 (2c791ca) |
 | coverage | 90% lines and branches | 97.6% / 97.1% (1,492 of 1,528 lines, 560 of 577 branches) | sign-off function checks of .ci/run on a clean clone of 1f4c44c (RTL 1d7422a) |
 | mutants | 85% and 70% | 28 of 30, 18 of 20 (survivors 12, 27, 95 and 97; see Status) | sign-off function checks of .ci/run on a clean clone of 1f4c44c (RTL 1d7422a) |
-| protocol models | no violation | eight configurations pass, swap_outstanding and swap_die_reset among them (state counts in the specification, Protocol models) | make model on the model files of 1d7422a, before their merge |
+| protocol models | no violation | nine configurations of make model pass, swap_power_up and swap_die_reset with the power-up hold among them; swap_merge_read (V1 with the wait) stopped unfinished, no verdict (state counts in the specification, Protocol models) | swap_power_up and swap_die_reset on the model files of ab509cf; the other seven on earlier model files, whose changes since hold them constant |
 
 ## Status
 
@@ -132,8 +155,9 @@ idle-power scripts, each shown failing on a planted fault, the project's faults 
 hand-off views (`make views`) with their checks and their committed copies, release 1.0, the last electrical
 repair stage, the mends of the eleven defects found at the ports with a bench case each (runs links and frames),
 the restart number on tx_credit_restart, the review of the mended rules (design review) with the mends of T1, T2,
-T3 and T5 (RTL frozen at 26b4045), antenna buffers in the ECO rounds where diodes fail, and the mends of U1 to U4
-(RTL frozen at 1d7422a) with a bench case each and two more model runs. Run 23, on the RTL
+T3 and T5 (RTL frozen at 26b4045), antenna buffers in the ECO rounds where diodes fail, the mends of U1 to U4
+(RTL frozen at 1d7422a) with a bench case each and two more model runs, and the mends of V1 to V3 (RTL frozen at
+ab509cf) with a bench case each, the power-up hold checked at the ports and two more model runs. Run 23, on the RTL
 frozen at 69ab6fd, ran `make signoff` from an empty build folder and reproduced run 20's layout up to that stage.
 Its whole `signoff run` passes every check: lock, the rebuilt views (9 of 9 equal to the views then committed), routing, antennas,
 DRC, LVS, parasitics, electrical and slack in both modes at every corner, clocks (clock-pin slew, port skew),
@@ -143,10 +167,16 @@ The outline is fixed at 3,460 x 1,730 um. No ECO script or metal patch of an ear
 flow: every ECO is a stage of it (eco, eco_shift, eco_electrical) and runs on each new layout.
 
 Open, each layout item listed in signoff/pending with its best figure and cause:
-- The RTL frozen at 1d7422a has no signed-off layout: run 27 is under way. Nor has the RTL frozen at 26b4045: run
-  26's sign-off failed on 7 pins of one scan-enable net (0.909 ns against 0.75 ns at ss), which the last electrical
-  stage's third round left after its antenna diodes; the stage now takes up to five rounds. Until a layout of
-  1d7422a is signed off, the mends of the defects at the ports are not signed off either.
+- The RTL frozen at ab509cf has no signed-off layout: run 28 is under way (through the func ECO round). Nor have
+  the RTLs frozen at 1d7422a and 26b4045: run 27's sign-off run failed electrical on one SRAM data pin whose net the
+  router detoured (0.967 ns against 0.75 ns; the floorplan change of e26aaf9 removes the congestion behind it), and
+  run 26's on 7 pins of one scan-enable net (0.909 ns). Until a layout of ab509cf is signed off, the mends of the
+  defects at the ports are not signed off either.
+- The listed bench miss skew_ten_words: with 10 words of skew on a quiet link (a marker followed by idle words)
+  deskew aligns, where the specification's table gives an alignment error from 9.9 words on; deskew's skew check
+  counts only words written behind the marker, and idle words are not written. The link then loses the alignment
+  again when packets resume (4 init requests and two restarts where one is expected). Either the table or deskew is
+  to be mended; neither is yet.
 - clk_core's routed insertion is 3.649 ns against 3.5 in run 26 (skew 0.516 ns, within 0.6; run 23 missed both at
   3.680 and 0.689 ns): the trunk has two clkbuf_16 levels more than its budget and repeater stages that reach their
   feeds at up to 0.85 ns. Three attempts at insertion (runs 15, 17 and 19) are listed; a repeater in place of run
@@ -156,8 +186,9 @@ Open, each layout item listed in signoff/pending with its best figure and cause:
 - SRAM pins: 12 of 400 over 0.10 ns at ss in run 26 (worst 0.767 ns; 20 in run 23), where repairs after placement
   put a small buffer between a pin driver and its pin; such a buffer leaves one cell in the channel above tile-store
   bank 3 on run 26's final database (floorplan checker; 11 in run 23). Keeping the buffers out (run 21, a trial)
-  left 19 pins over: the router reaches some met4 SRAM pins by long detours (215.6 fF on a 40 um net), so the pin
-  nets need a short route as well as a driver. Three attempts are listed.
+  left 19 pins over: the router reached some met4 SRAM pins by long detours (215.6 fF on a 40 um net; 1,254 um of
+  route on a 54 um net in run 27). The detours came from the tile-store row's obstruction reaching into the GCell
+  row of its pins, which the floorplan of e26aaf9 removes; run 28 is the first layout with it.
 - Idle standard-cell power is 41.3% of the workload's against 15% in run 26 (24.09 mW against 58.38 mW; 40.5% in
   run 23). Most of the idle
   figure is the always-on trunk drivers, repeaters and feeds above the gates and the gates' own clock pins
@@ -182,8 +213,15 @@ Open, each layout item listed in signoff/pending with its best figure and cause:
   partner 1's answer held. U3: one die, shares 2 and 2, one reset timing, the north port held rather than slow, and
   no case for the tile-0 rule, an odd jump or a frame restarted from a lower tile. U4: only a flipped data bit (not a
   wrong trailer CRC or a missing trailer). The dropped queued request (U1) is told from one never queued only by its
-  timing at the port and the restart number.
-- The bench runs take about 45 to 54 s together against the sign-off's 40 s guide (more on a loaded machine).
+  timing at the port and the restart number. V1: partner 1's restart at 0, 30 and 60 cycles after its tile, one
+  timing for partner 2 and one restart that the block starts with partner 1 alone (which needs tx_ready held low),
+  no restart with both partners during the read. V2: STATUS read about every 70 cycles, only partner 2's wait, and
+  the far link shortened once partner 2 has answered every old request. V3: one row, die 0, shares 2 and 2, one
+  reset point, partners one frame ahead only. The power-up hold is checked at the ports in run resets, for the late
+  partner in run restart and in links case 19; every other run checks only that no request leaves early, and the
+  hold checks were not run against the RTL from before the hold.
+- The bench runs take about 51 to 69 s together against the sign-off's 40 s guide (the higher figures on a loaded
+  machine); the power-up hold added about 4096 cycles to each bring-up that a case restarts after.
 - Four mutants survive the sign-off's mutant run, within its bars (specification, Verification). Mutant 97 (a
   tile-store read enable stuck at 1) changes only reads that nothing uses, which the project's SRAM port check
   catches. Mutant 95 (the trial's wait counter one step off) needs a lane that stalls within a deskew trial. Mutant
@@ -192,7 +230,7 @@ Open, each layout item listed in signoff/pending with its best figure and cause:
   since a core reset, inverted in its frame-count update) is new with 1d7422a; no case that shows it has been found.
 
 Run 23, on the RTL frozen at 69ab6fd, is signed off by the sign-off command (SIGNOFF PASS); the own checks above still
-fail on it. The RTLs frozen at 26b4045 and 1d7422a are not signed off. Release 1.0
+fail on it. The RTLs frozen at 26b4045, 1d7422a and ab509cf are not signed off. Release 1.0
 went out unsigned with the misses listed at its time (electrical among them); no release has been made from run 23.
 
 ## Building and testing
@@ -202,7 +240,7 @@ The test command, which CI runs through .ci/run:
     make ci
 
 It runs `signoff run` on the lock, design, bench, coverage and mutant checks, the listed bench misses (each must
-still fail with its expected line; none is listed now), the init-order check on the RTL from before the interlock (it must fail), the
+still fail with its expected line; skew_ten_words is listed now), the init-order check on the RTL from before the interlock (it must fail), the
 SRAM port check on all twelve bench runs and on mutant 96 (it must fail), the flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, the floorplan and scan checker, the four-state simulation and the scan
