@@ -31,9 +31,9 @@ Stages so far
    * - route
      - 2,803
      - 3,955
-   * - eco (func)
-     - 2,190
-     - 2,766
+   * - eco (func), eco_shift
+     - 2,190, 2,343
+     - 2,766, 2,581
 
 Synthesis gave 39,847 cells (28,927 logic, 8,900 flops, 1,903 buffers, 117 ties, gates and macros), 98 more than the
 RTL frozen at 1d7422a. The tree (build/flow/cts/insertion.txt):
@@ -64,5 +64,7 @@ clock repair, against 3.434 ns after the tree, and left one trunk driver (clock_
 loads. After the round (build/flow/eco/slack.txt) clk_core is at +0.536 ns setup and hold at +0.075 ns on extracted
 parasitics, with 221 hold buffers, 185 and 6 router diodes and one net given 13 antenna buffers.
 
-Not yet run when this record was written: the shift-mode ECO round, the last electrical stage, the final stage, the
+The shift-mode round left scan_clk_core at +1.764 ns and the worst hold at +0.100 ns (eco_shift/slack.txt).
+
+Not yet run when this record was written: the last electrical stage, the final stage, the
 sign-off run, the own layout checks and the views. The RTL frozen at ab509cf is not signed off.

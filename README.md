@@ -43,8 +43,11 @@ restart, links, frames) now wait out the hold before their restarts, and run res
 Checks on the RTL frozen at ab509cf, on the commit itself: the sign-off bench passes 20 of 20 (runs 56 to 69 s on a
 loaded machine, against the 40 s guide), `make bench-misses` finds the one listed miss failing as expected, and
 on the merged RTL before its last bench commit the init-order check and the SRAM port check caught their faults, and
-the four-state check with its fault passed on the branch of V1 and V2. The figures of a full .ci/run on a clean clone (coverage, mutants and the layout checks of CI) are in the
-section Targets and results once it has run. The listed miss: in run skew, once it waits out the power-up hold, the
+the four-state check with its fault passed on the branch of V1 and V2. On a clean clone of ab509cf with an empty HOME, .ci/run's sign-off function checks passed: bench 20 of 20 (74 s of
+runs beside a layout run), coverage 97.1% of lines and 96.6% of branches, mutants 28 of 30 and 18 of 20 with the
+same four survivors. In the same run make bench-misses found skew_ten_words failing as listed, the init-order
+check caught its fault and the SRAM port check passed on all twelve bench runs; the layout checks of CI were still
+running when this was written. The listed miss: in run skew, once it waits out the power-up hold, the
 case with 10 words of skew starts on a quiet link (a marker followed by idle words), where deskew aligns at 10 words,
 which the specification's table gives as an alignment error from 9.9 words on. It runs as test skew_ten_words in
 `make bench-misses`; the RTL is not changed for it (Status, below). The message model's swap_die_reset passes with
@@ -69,8 +72,8 @@ record check's reference, which only a run with --record renews).
 Run 28 (runs/28-fourth-freeze.rst) lays out the RTL frozen at ab509cf with the flow of that commit, in a fresh clone
 with an empty build folder. So far: 39,847 cells at synthesis, clk_core 3.434 / 0.636 ns at ss after the tree, global
 route with no GCell over capacity and no overflow on any layer, 0 router markers, clk_core +0.131 ns on global-route
-parasitics, and the func ECO round at +0.536 ns setup and +0.075 ns hold on extracted parasitics. The shift-mode
-round, the last electrical stage, the final stage, the sign-off run, the own checks and the views have not run. No
+parasitics, the func ECO round at +0.536 ns setup and +0.075 ns hold on extracted parasitics, and the shift-mode
+round at +1.764 ns (scan_clk_core) and +0.100 ns hold. The last electrical stage, the final stage, the sign-off run, the own checks and the views have not run. No
 RTL after 69ab6fd is signed off.
 
 ## Run 23, SIGNOFF PASS on the RTL frozen at 69ab6fd
@@ -112,7 +115,7 @@ of the workload power and the IR drop, which assumes 6 mW for each SRAM.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| merge throughput (bench_tile_cycles) | at most 128 | 128 | sign-off function checks of .ci/run on a clean clone of 1f4c44c (RTL 1d7422a); run 26 (2e2dc91) |
+| merge throughput (bench_tile_cycles) | at most 128 | 128 | sign-off function checks of .ci/run on a clean clone of ab509cf |
 | cells | about 35,000 (ceiling 70,000) | 39,741 at EB_DEPTH 16 (sign-off count, RTL 1d7422a); 39,847 at synthesis for the RTL frozen at ab509cf | run 27 sign-off run (a4b93c1); run 28's synthesis (ab509cf) |
 | die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 49.5% final | run 26 (acc07c0) |
 | setup, func, ss / tt / ff | met | +0.407 / +3.012 / +4.053 ns (estimate on SRAM paths) | run 23 (2c791ca) |
@@ -136,8 +139,8 @@ of the workload power and the IR drop, which assumes 6 mW for each SRAM.
 | floorplan and scan checker on the final database | pass | 1 cell in the channel above tile-store bank 3 (missed; 11 in run 23); scan chains pass | run 26 (2e2dc91) |
 | `make signoff` from an empty build folder | recorded | 4 h 18 min (3 h 1 min to GDS, on a shared machine; 77 min for the sign-off run, own checks and views) | run 23 (2c791ca) |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, electrical failed (run 26); SIGNOFF PASS, 32 passed (run 23, RTL 69ab6fd) | run 26 (2e2dc91); run 23 (2c791ca) |
-| coverage | 90% lines and branches | 97.6% / 97.1% (1,492 of 1,528 lines, 560 of 577 branches) | sign-off function checks of .ci/run on a clean clone of 1f4c44c (RTL 1d7422a) |
-| mutants | 85% and 70% | 28 of 30, 18 of 20 (survivors 12, 27, 95 and 97; see Status) | sign-off function checks of .ci/run on a clean clone of 1f4c44c (RTL 1d7422a) |
+| coverage | 90% lines and branches | 97.1% / 96.6% (1,497 of 1,541 lines, 566 of 586 branches) | sign-off function checks of .ci/run on a clean clone of ab509cf |
+| mutants | 85% and 70% | 28 of 30, 18 of 20 (survivors 12, 27, 95 and 97; see Status) | sign-off function checks of .ci/run on a clean clone of ab509cf |
 | protocol models | no violation | nine configurations of make model pass, swap_power_up and swap_die_reset with the power-up hold among them; swap_merge_read (V1 with the wait) stopped unfinished, no verdict (state counts in the specification, Protocol models) | swap_power_up and swap_die_reset on the model files of ab509cf; the other seven on earlier model files, whose changes since hold them constant |
 
 ## Status
@@ -167,7 +170,7 @@ The outline is fixed at 3,460 x 1,730 um. No ECO script or metal patch of an ear
 flow: every ECO is a stage of it (eco, eco_shift, eco_electrical) and runs on each new layout.
 
 Open, each layout item listed in signoff/pending with its best figure and cause:
-- The RTL frozen at ab509cf has no signed-off layout: run 28 is under way (through the func ECO round). Nor have
+- The RTL frozen at ab509cf has no signed-off layout: run 28 is under way (through both ECO rounds). Nor have
   the RTLs frozen at 1d7422a and 26b4045: run 27's sign-off run failed electrical on one SRAM data pin whose net the
   router detoured (0.967 ns against 0.75 ns; the floorplan change of e26aaf9 removes the congestion behind it), and
   run 26's on 7 pins of one scan-enable net (0.909 ns). Until a layout of ab509cf is signed off, the mends of the
