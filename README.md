@@ -46,8 +46,8 @@ on the merged RTL before its last bench commit the init-order check and the SRAM
 the four-state check with its fault passed on the branch of V1 and V2. On a clean clone of ab509cf with an empty HOME, .ci/run's sign-off function checks passed: bench 20 of 20 (74 s of
 runs beside a layout run), coverage 97.1% of lines and 96.6% of branches, mutants 28 of 30 and 18 of 20 with the
 same four survivors. In the same run make bench-misses found skew_ten_words failing as listed, the init-order
-check caught its fault and the SRAM port check passed on all twelve bench runs; the layout checks of CI were still
-running when this was written. The listed miss: in run skew, once it waits out the power-up hold, the
+check caught its fault and the SRAM port check passed on all twelve bench runs; the whole .ci/run passed in 87 min
+(early sign-off, floorplan, four-state and scan flush checks with their faults included). The listed miss: in run skew, once it waits out the power-up hold, the
 case with 10 words of skew starts on a quiet link (a marker followed by idle words), where deskew aligns at 10 words,
 which the specification's table gives as an alignment error from 9.9 words on. It runs as test skew_ten_words in
 `make bench-misses`; the RTL is not changed for it (Status, below). The message model's swap_die_reset passes with
