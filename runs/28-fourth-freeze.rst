@@ -66,5 +66,5 @@ parasitics, with 221 hold buffers, 185 and 6 router diodes and one net given 13 
 
 The shift-mode round left scan_clk_core at +1.764 ns and the worst hold at +0.100 ns (eco_shift/slack.txt).
 
-Not yet run when this record was written: the last electrical stage, the final stage, the
+The last electrical stage was started and stopped unfinished with the session, so it is to be run again. Not run: the final stage, the
 sign-off run, the own layout checks and the views. The RTL frozen at ab509cf is not signed off.

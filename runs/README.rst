@@ -272,8 +272,8 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - `The RTL frozen at 1d7422a <27-third-freeze.rst>`_
 
    * - 28
-     - layout of the RTL frozen at ab509cf (floorplan of e26aaf9); through both ECO rounds, later stages not yet
-       run
+     - layout of the RTL frozen at ab509cf (floorplan of e26aaf9); through both ECO rounds; the last electrical
+       stage stopped unfinished, later stages not run
      - +0.536 (extracted, after the func ECO round)
      - 0.000
      - +0.075 (ss, after the func ECO round)

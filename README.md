@@ -14,7 +14,7 @@ ports and registers doc/interface.rst, the chip-level duties doc/integration.rst
 doc/design_review.rst. The hand-off views in views/ (abstract, timing models, plain SDCs) are run 26's, of the RTL
 frozen at 26b4045; release 1.0 keeps its own in its commit.
 
-## Current state: RTL frozen at ab509cf, its layout (run 28) under way; runs 26 and 27 fail sign-off on one net each
+## Current state: RTL frozen at ab509cf, its layout (run 28) through both ECO rounds; runs 26 and 27 fail sign-off on one net each
 
 The RTL was mended for eleven defects found at the ports of the RTL frozen at 69ab6fd (design review, table Defects
 at the ports of the first frozen RTL; frozen at 4203f69), then for T1, T2, T3 and T5 of the review of the mended
@@ -170,7 +170,7 @@ The outline is fixed at 3,460 x 1,730 um. No ECO script or metal patch of an ear
 flow: every ECO is a stage of it (eco, eco_shift, eco_electrical) and runs on each new layout.
 
 Open, each layout item listed in signoff/pending with its best figure and cause:
-- The RTL frozen at ab509cf has no signed-off layout: run 28 is under way (through both ECO rounds). Nor have
+- The RTL frozen at ab509cf has no signed-off layout: run 28 has passed both ECO rounds; its last electrical stage was started and stopped with the session, and it and the later stages are to be run. Nor have
   the RTLs frozen at 1d7422a and 26b4045: run 27's sign-off run failed electrical on one SRAM data pin whose net the
   router detoured (0.967 ns against 0.75 ns; the floorplan change of e26aaf9 removes the congestion behind it), and
   run 26's on 7 pins of one scan-enable net (0.909 ns). Until a layout of ab509cf is signed off, the mends of the
