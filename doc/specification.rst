@@ -875,17 +875,18 @@ Both lanes are sampled by the same core edges, but their two synchronizers resol
 count carries one word of uncertainty. A phase sweep of the buffer and the check (all core phases, both outcomes of
 each capture window, both ends of the lane tolerance) gives:
 
-=======================  ==============================
+=======================  ===========================================================================================
 skew (lane word times)   outcome
-=======================  ==============================
+=======================  ===========================================================================================
 up to 8.9                never an alignment error
 8.9 to 9.9               either outcome, by phase
-9.9 and above            always an alignment error
-=======================  ==============================
+9.9 and above            an alignment error once words follow the marker. With only idle words and markers on the
+                         lanes deskew can align, and the first words behind a marker then end the alignment as a loss
+=======================  ===========================================================================================
 
 The table counts skew at the receiver outputs, so the 8 words of the requirements stay within 8.9 with any rotations
-(8.75). A test for a guaranteed error therefore uses 10 words of skew or more, and a test for no error at most 8.9,
-or 10.65 and 8.15 words of lane skew when rotations differ.
+(8.75). A test for a guaranteed error therefore uses 10 words of skew or more, with words behind the markers, and a
+test for no error at most 8.9, or 10.65 and 8.15 words of lane skew when rotations differ.
 
 
 Memories

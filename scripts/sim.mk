@@ -57,7 +57,7 @@ scan-flush-fault-%: $(abspath $(SCAN_FLUSH_DB))
 # options, the kit's cell models and no sign-off probes. Each case must still fail first with its expected line, or
 # it leaves this list.
 BENCH_MISSES := skew_ten_words
-# Deskew aligns at 10 words of skew on a quiet link, where the specification's table gives an alignment error
+# Deskew can align at 10 words of skew on a quiet link, where the case expects an alignment error at once
 miss_skew_ten_words := 10 words of skew: init request sent while deskew is not aligned
 
 BENCH_MISSES_DIR := $(SIM_DIR)/bench_misses

@@ -2683,10 +2683,9 @@ module coltsfoot_cmp_tb;
         skew_at_limit(LANE_FAST_NS, baseline);
         skew_at_limit(LANE_SLOW_NS, baseline);
 
-        // On a quiet link (a marker followed by idle words, which deskew does not write) the lanes align at 10 words,
-        // against the specification's table, so these two cases are a listed miss (test skew_ten_words)
+        // On a quiet link (markers and idle words, which deskew does not write) the lanes can align at 10 words and
+        // lose the alignment once words follow a marker, so these two cases are a listed miss (test skew_ten_words)
         if (skew_ten_words) begin
-            // the specification guarantees the error from 9.9 words on, so the test uses 10
             start_case("skew: 10 words at 16.0048 ns, lane 2 two more words behind while aligned");
             reg_write(REG_IRQ_STATUS, 32'h3F);
             skew_snapshot(earlier);

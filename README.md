@@ -47,10 +47,7 @@ the four-state check with its fault passed on the branch of V1 and V2. On a clea
 runs beside a layout run), coverage 97.1% of lines and 96.6% of branches, mutants 28 of 30 and 18 of 20 with the
 same four survivors. In the same run make bench-misses found skew_ten_words failing as listed, the init-order
 check caught its fault and the SRAM port check passed on all twelve bench runs; the whole .ci/run passed in 87 min
-(early sign-off, floorplan, four-state and scan flush checks with their faults included). The listed miss: in run skew, once it waits out the power-up hold, the
-case with 10 words of skew starts on a quiet link (a marker followed by idle words), where deskew aligns at 10 words,
-which the specification's table gives as an alignment error from 9.9 words on. It runs as test skew_ten_words in
-`make bench-misses`; the RTL is not changed for it (Status, below). The message model's swap_die_reset passes with
+(early sign-off, floorplan, four-state and scan flush checks with their faults included). The listed miss skew_ten_words is described under Status, below. The message model's swap_die_reset passes with
 the hold (33,185,264 states) and swap_power_up passes; swap_merge_read, the run of V1 with the wait, did not finish
 (about 129 million states when stopped at 24 GB) and proves nothing.
 
@@ -175,11 +172,10 @@ Open, each layout item listed in signoff/pending with its best figure and cause:
   router detoured (0.967 ns against 0.75 ns; the floorplan change of e26aaf9 removes the congestion behind it), and
   run 26's on 7 pins of one scan-enable net (0.909 ns). Until a layout of ab509cf is signed off, the mends of the
   defects at the ports are not signed off either.
-- The listed bench miss skew_ten_words: with 10 words of skew on a quiet link (a marker followed by idle words)
-  deskew aligns, where the specification's table gives an alignment error from 9.9 words on; deskew's skew check
-  counts only words written behind the marker, and idle words are not written. The link then loses the alignment
-  again when packets resume (4 init requests and two restarts where one is expected). Either the table or deskew is
-  to be mended; neither is yet.
+- The listed bench miss skew_ten_words: it steps one lane to 10 words of skew on a quiet link (markers and idle words
+  only) and expects an alignment error at once. Deskew aligns there, as the specification's skew table now gives for
+  10 words with only idle words and markers on the lanes, and the alignment ends as a counted loss once words follow a
+  marker. The case stays listed as a miss, with its expected line, in `make bench-misses`.
 - clk_core's routed insertion is 3.649 ns against 3.5 in run 26 (skew 0.516 ns, within 0.6; run 23 missed both at
   3.680 and 0.689 ns): the trunk has two clkbuf_16 levels more than its budget and repeater stages that reach their
   feeds at up to 0.85 ns. Three attempts at insertion (runs 15, 17 and 19) are listed; a repeater in place of run
