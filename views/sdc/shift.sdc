@@ -668,7 +668,7 @@ set_timing_derate -late -cell_delay 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r
 set_timing_derate -late -cell_check 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
 
 # West: lanes and their resets
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -822,7 +822,7 @@ set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic
         rst_rx2_n \
         rst_rx3_n \
     }]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -978,7 +978,7 @@ set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic
     }]
 
 # North and east
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
         lt_data[127] \
         lt_data[126] \
         lt_data[125] \
@@ -1146,7 +1146,7 @@ set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.e
         scan_en \
         test_mode \
     }]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         lt_data[127] \
         lt_data[126] \
         lt_data[125] \
@@ -1314,7 +1314,7 @@ set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.e
         scan_en \
         test_mode \
     }]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
         lt_ready \
         tx_data[127] \
         tx_data[126] \
@@ -1485,7 +1485,7 @@ set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.
         tx_credit_restart[1] \
         tx_credit_restart[0] \
     }]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         lt_ready \
         tx_data[127] \
         tx_data[126] \
@@ -1658,7 +1658,7 @@ set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.
     }]
 
 # South: AHB-Lite and the fabric reset
-set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -max 12.0 [get_ports {\
+set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 12.0 [get_ports {\
         ahb_hsel \
         ahb_haddr[11] \
         ahb_haddr[10] \
@@ -1713,7 +1713,7 @@ set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.co
         ahb_hready \
         rst_fab_n \
     }]
-set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {\
         ahb_hsel \
         ahb_haddr[11] \
         ahb_haddr[10] \
@@ -1768,7 +1768,7 @@ set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.co
         ahb_hready \
         rst_fab_n \
     }]
-set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -max 12.0 [get_ports {\
+set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 12.0 [get_ports {\
         ahb_hreadyout \
         ahb_hrdata[31] \
         ahb_hrdata[30] \
@@ -1805,7 +1805,7 @@ set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.c
         ahb_hresp \
         ahb_irq \
     }]
-set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -min 0.0 [get_ports {\
+set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {\
         ahb_hreadyout \
         ahb_hrdata[31] \
         ahb_hrdata[30] \
@@ -1844,70 +1844,70 @@ set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.c
     }]
 
 # Scan chains: 0 to 10 on the core clock, 11 to 14 on the lane clocks, 15 on the fabric clock
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[0]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[0]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[1]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[1]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[2]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[2]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[3]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[3]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[4]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[4]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[5]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[5]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[6]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[6]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[7]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[7]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[8]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[8]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[9]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[9]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[10]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[10]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[1].word[87]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[11]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[11]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[12]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[12]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[12]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[13]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[13]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[14]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[14]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[4].value[27]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
-set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -max 12.0 [get_ports {scan_in[15]}]
-set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -max 12.0 [get_ports {scan_out[15]}]
-set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_pending$_DFF_PN1_/CLK}] -min 0.0 [get_ports {scan_out[15]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[0]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[0]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[1]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[1]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[2]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[2]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[3]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[3]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[4]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[4]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[5]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[5]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[6]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[6]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[7]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[7]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[8]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[8]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[9]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[9]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[10]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[10]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[11]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[11]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[12]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[12]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[12]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[13]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[13]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[14]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[14]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
+set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 12.0 [get_ports {scan_in[15]}]
+set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 12.0 [get_ports {scan_out[15]}]
+set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {scan_out[15]}]
 
 # Crossings
 # The functional crossings carry no data in shift, since every flop takes SCD, but their D paths still exist
@@ -9794,31 +9794,32 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.merge_stream$_DFFE_PN0P_ \
         u_swap_sequencer.merge_transparent$_DFFE_PN0P_ \
         u_swap_sequencer.north_keep$_DFF_PN0_ \
-        u_swap_sequencer.north_last[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[10]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[11]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[12]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[1]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[2]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[3]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[4]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[5]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[6]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[7]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[8]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[9]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_number[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_number[1]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_number[2]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_seen$_DFFE_PN0P_ \
+        u_swap_sequencer.north_last[0]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[10]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[11]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[12]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[1]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[2]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[3]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[4]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[5]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[6]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[7]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[8]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[9]$_DFFE_PP_ \
+        u_swap_sequencer.north_number[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.north_number[1]$_SDFFE_PP0P_ \
+        u_swap_sequencer.north_number[2]$_SDFFE_PP0P_ \
+        u_swap_sequencer.north_seen$_SDFFE_PP0P_ \
         u_swap_sequencer.north_slot[0]$_DFF_PN1_ \
         u_swap_sequencer.north_slot[1]$_DFF_PN0_ \
         u_swap_sequencer.north_slot[2]$_DFF_PN0_ \
         u_swap_sequencer.north_slot[3]$_DFF_PN0_ \
-        u_swap_sequencer.number[0]$_SDFFE_PP0P_ \
-        u_swap_sequencer.number[1]$_SDFFE_PP0P_ \
-        u_swap_sequencer.number[2]$_SDFFE_PP0P_ \
-        u_swap_sequencer.number[3]$_SDFFE_PP0P_ \
+        u_swap_sequencer.north_taken$_DFFE_PN0P_ \
+        u_swap_sequencer.number[0]$_DFFE_PP_ \
+        u_swap_sequencer.number[1]$_DFFE_PP_ \
+        u_swap_sequencer.number[2]$_DFFE_PP_ \
+        u_swap_sequencer.number[3]$_DFFE_PP_ \
         u_swap_sequencer.peer_count[0]$_DFFE_PN0P_ \
         u_swap_sequencer.peer_count[10]$_DFFE_PN0P_ \
         u_swap_sequencer.peer_count[11]$_DFFE_PN0P_ \
@@ -9843,6 +9844,8 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.pick_slot[1]$_DFF_PN0_ \
         u_swap_sequencer.pick_stale$_DFF_PN0_ \
         u_swap_sequencer.pick_valid$_DFF_PN0_ \
+        u_swap_sequencer.power_hold[0]$_SDFFE_PP1P_ \
+        u_swap_sequencer.power_hold[1]$_SDFFE_PP1P_ \
         u_swap_sequencer.power_up_sync.stage1[0]$_DFF_P_ \
         u_swap_sequencer.power_up_sync.stage1[1]$_DFF_P_ \
         u_swap_sequencer.power_up_sync.stage1[2]$_DFF_P_ \
@@ -9853,6 +9856,8 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.power_up_sync.stage2[2]$_DFF_P_ \
         u_swap_sequencer.power_up_sync.stage2[3]$_DFF_P_ \
         u_swap_sequencer.power_up_sync.stage2[4]$_DFF_P_ \
+        u_swap_sequencer.request_out[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.request_out[1]$_SDFFE_PP0P_ \
         u_swap_sequencer.restart_held$_DFF_PN0_ \
         u_swap_sequencer.retry_timer[0]$_DFFE_PN0P_ \
         u_swap_sequencer.retry_timer[10]$_DFFE_PN0P_ \
@@ -9904,6 +9909,10 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.send_pair[6]$_DFFE_PN0P_ \
         u_swap_sequencer.send_slot[0]$_DFFE_PN0P_ \
         u_swap_sequencer.send_slot[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.sent_number[0]$_DFFE_PP_ \
+        u_swap_sequencer.sent_number[1]$_DFFE_PP_ \
+        u_swap_sequencer.sent_number[2]$_DFFE_PP_ \
+        u_swap_sequencer.sent_number[3]$_DFFE_PP_ \
         u_swap_sequencer.share_p1[0]$_DFF_PN0_ \
         u_swap_sequencer.share_p1[1]$_DFF_PN1_ \
         u_swap_sequencer.share_p1[2]$_DFF_PN0_ \
@@ -10018,22 +10027,26 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_cells {\
         u_swap_sequencer.slot_writeback[1]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_writeback[2]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_writeback[3]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_count[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_count[1]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_count[2]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_count[3]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_count[4]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_count[5]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_known[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_known[1]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_offset[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_offset[1]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_offset[2]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_offset[3]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_offset[4]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_offset[5]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_placed[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_placed[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_count[1]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_count[2]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_count[3]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_count[4]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_count[5]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_current[0]$_DFF_PN0_ \
+        u_swap_sequencer.source_current[1]$_DFF_PN0_ \
+        u_swap_sequencer.source_known[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_known[1]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_offset[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_offset[1]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_offset[2]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_offset[3]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_offset[4]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_offset[5]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_settled[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_settled[1]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_trailing[0]$_SDFFE_PP1P_ \
+        u_swap_sequencer.source_trailing[1]$_SDFFE_PP1P_ \
         u_swap_sequencer.tile_header[0]$_DFFE_PP_ \
         u_swap_sequencer.tile_header[10]$_DFFE_PP_ \
         u_swap_sequencer.tile_header[11]$_DFFE_PP_ \
@@ -18767,31 +18780,32 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.merge_stream$_DFFE_PN0P_ \
         u_swap_sequencer.merge_transparent$_DFFE_PN0P_ \
         u_swap_sequencer.north_keep$_DFF_PN0_ \
-        u_swap_sequencer.north_last[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[10]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[11]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[12]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[1]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[2]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[3]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[4]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[5]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[6]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[7]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[8]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_last[9]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_number[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_number[1]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_number[2]$_DFFE_PN0P_ \
-        u_swap_sequencer.north_seen$_DFFE_PN0P_ \
+        u_swap_sequencer.north_last[0]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[10]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[11]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[12]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[1]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[2]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[3]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[4]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[5]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[6]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[7]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[8]$_DFFE_PP_ \
+        u_swap_sequencer.north_last[9]$_DFFE_PP_ \
+        u_swap_sequencer.north_number[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.north_number[1]$_SDFFE_PP0P_ \
+        u_swap_sequencer.north_number[2]$_SDFFE_PP0P_ \
+        u_swap_sequencer.north_seen$_SDFFE_PP0P_ \
         u_swap_sequencer.north_slot[0]$_DFF_PN1_ \
         u_swap_sequencer.north_slot[1]$_DFF_PN0_ \
         u_swap_sequencer.north_slot[2]$_DFF_PN0_ \
         u_swap_sequencer.north_slot[3]$_DFF_PN0_ \
-        u_swap_sequencer.number[0]$_SDFFE_PP0P_ \
-        u_swap_sequencer.number[1]$_SDFFE_PP0P_ \
-        u_swap_sequencer.number[2]$_SDFFE_PP0P_ \
-        u_swap_sequencer.number[3]$_SDFFE_PP0P_ \
+        u_swap_sequencer.north_taken$_DFFE_PN0P_ \
+        u_swap_sequencer.number[0]$_DFFE_PP_ \
+        u_swap_sequencer.number[1]$_DFFE_PP_ \
+        u_swap_sequencer.number[2]$_DFFE_PP_ \
+        u_swap_sequencer.number[3]$_DFFE_PP_ \
         u_swap_sequencer.peer_count[0]$_DFFE_PN0P_ \
         u_swap_sequencer.peer_count[10]$_DFFE_PN0P_ \
         u_swap_sequencer.peer_count[11]$_DFFE_PN0P_ \
@@ -18816,6 +18830,8 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.pick_slot[1]$_DFF_PN0_ \
         u_swap_sequencer.pick_stale$_DFF_PN0_ \
         u_swap_sequencer.pick_valid$_DFF_PN0_ \
+        u_swap_sequencer.power_hold[0]$_SDFFE_PP1P_ \
+        u_swap_sequencer.power_hold[1]$_SDFFE_PP1P_ \
         u_swap_sequencer.power_up_sync.stage1[0]$_DFF_P_ \
         u_swap_sequencer.power_up_sync.stage1[1]$_DFF_P_ \
         u_swap_sequencer.power_up_sync.stage1[2]$_DFF_P_ \
@@ -18826,6 +18842,8 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.power_up_sync.stage2[2]$_DFF_P_ \
         u_swap_sequencer.power_up_sync.stage2[3]$_DFF_P_ \
         u_swap_sequencer.power_up_sync.stage2[4]$_DFF_P_ \
+        u_swap_sequencer.request_out[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.request_out[1]$_SDFFE_PP0P_ \
         u_swap_sequencer.restart_held$_DFF_PN0_ \
         u_swap_sequencer.retry_timer[0]$_DFFE_PN0P_ \
         u_swap_sequencer.retry_timer[10]$_DFFE_PN0P_ \
@@ -18877,6 +18895,10 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.send_pair[6]$_DFFE_PN0P_ \
         u_swap_sequencer.send_slot[0]$_DFFE_PN0P_ \
         u_swap_sequencer.send_slot[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.sent_number[0]$_DFFE_PP_ \
+        u_swap_sequencer.sent_number[1]$_DFFE_PP_ \
+        u_swap_sequencer.sent_number[2]$_DFFE_PP_ \
+        u_swap_sequencer.sent_number[3]$_DFFE_PP_ \
         u_swap_sequencer.share_p1[0]$_DFF_PN0_ \
         u_swap_sequencer.share_p1[1]$_DFF_PN1_ \
         u_swap_sequencer.share_p1[2]$_DFF_PN0_ \
@@ -18991,22 +19013,26 @@ set_false_path -hold -from [get_cells {\
         u_swap_sequencer.slot_writeback[1]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_writeback[2]$_DFFE_PN0P_ \
         u_swap_sequencer.slot_writeback[3]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_count[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_count[1]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_count[2]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_count[3]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_count[4]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_count[5]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_known[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_known[1]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_offset[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_offset[1]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_offset[2]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_offset[3]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_offset[4]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_offset[5]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_placed[0]$_DFFE_PN0P_ \
-        u_swap_sequencer.source_placed[1]$_DFFE_PN0P_ \
+        u_swap_sequencer.source_count[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_count[1]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_count[2]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_count[3]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_count[4]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_count[5]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_current[0]$_DFF_PN0_ \
+        u_swap_sequencer.source_current[1]$_DFF_PN0_ \
+        u_swap_sequencer.source_known[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_known[1]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_offset[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_offset[1]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_offset[2]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_offset[3]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_offset[4]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_offset[5]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_settled[0]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_settled[1]$_SDFFE_PP0P_ \
+        u_swap_sequencer.source_trailing[0]$_SDFFE_PP1P_ \
+        u_swap_sequencer.source_trailing[1]$_SDFFE_PP1P_ \
         u_swap_sequencer.tile_header[0]$_DFFE_PP_ \
         u_swap_sequencer.tile_header[10]$_DFFE_PP_ \
         u_swap_sequencer.tile_header[11]$_DFFE_PP_ \
