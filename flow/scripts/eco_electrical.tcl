@@ -271,6 +271,50 @@ proc split_clock_net {net} {
     return ""
 }
 
+# Clock leaves over the clock-pin cap
+# The ECO rounds judge each leaf net on the next round's extraction, so the pads that the last of them puts in front
+# of early leaves (clkbuf_8) are never judged: in run 29 two such pads of the shift round drove 20 and 23 registers
+# at 0.246 ns at ss and 156 ps at tt, over sign-off's 150 ps. A clock net with a register or macro clock pin over
+# the rounds' cap at ss has its driver taken up a size here; one at the largest size is reported and left.
+set clock_pin_slew 0.215
+set clock_larger {
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2
+    sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+}
+
+proc clock_drivers_over {} {
+    set over {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] ni {CLK GATE_N clk0 clk1} || (![$master isBlock] && ![$master isSequential])} {
+                continue
+            }
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {![llength $pin]} {
+                error "eco_electrical: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            set slew [get_property $pin slew_max_rise]
+            if {[string is double -strict $slew] && $slew < 1e6} {
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        if {$worst > $::clock_pin_slew} {
+            lappend over [list [$driver getInst] $worst]
+        }
+    }
+    return $over
+}
+
 # One buffer half way between a net's driver and its loads
 proc buffer_net {net index} {
     global dbu
@@ -348,16 +392,34 @@ for {set round 1} {1} {incr round} {
     set slew_over [sta::max_slew_violation_count]
     set cap_over [sta::max_capacitance_violation_count]
     set nets [nets_over [file join $stage_dir electrical_round$round.txt]]
-    set line [format "round %d: %d pins over the slew limit, %d over capacitance; %d nets with a pin over %.2f ns" \
-                  $round $slew_over $cap_over [llength $nets] $slew_target]
+    set clock_over [clock_drivers_over]
+    set line [format "round %d: %d pins over the slew limit, %d over capacitance; %d nets with a pin over %.2f ns;\
+                      %d clock nets with a clock pin over %.3f ns" \
+                  $round $slew_over $cap_over [llength $nets] $slew_target [llength $clock_over] $clock_pin_slew]
     puts "eco_electrical: $line"
     lappend summary $line
-    if {![llength $nets] || $round > $rounds} {
+    set resizable [lmap entry $clock_over {
+        expr {[dict exists $clock_larger [[[lindex $entry 0] getMaster] getName]] ? 1 : [continue]}
+    }]
+    if {(![llength $nets] && ![llength $resizable]) || $round > $rounds} {
         break
     }
     set before [cell_snapshot]
     global_route -start_incremental
     set buffered 0
+    set resized 0
+    foreach entry $clock_over {
+        lassign $entry inst worst
+        set master [[$inst getMaster] getName]
+        if {[dict exists $clock_larger $master]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $clock_larger $master]]
+            puts [format "eco_electrical: %s (%s) taken up a size, clock pins at %.3f ns" [$inst getName] $master $worst]
+            incr resized
+        } else {
+            puts [format "eco_electrical: %s (%s) left at the largest size, clock pins at %.3f ns" [$inst getName] \
+                      $master $worst]
+        }
+    }
     foreach net $nets {
         if {[$net getSigType] eq "CLOCK"} {
             set why [split_clock_net $net]
@@ -377,8 +439,8 @@ for {set round 1} {1} {incr round} {
             puts "eco_electrical: [$net getName] left: $why"
         }
     }
-    puts "eco_electrical: round $round: $buffered buffers"
-    lappend summary "round $round: $buffered buffers"
+    puts "eco_electrical: round $round: $buffered buffers, $resized clock drivers resized"
+    lappend summary "round $round: $buffered buffers, $resized clock drivers resized"
     route_changes $before
     # The extraction reads a written database. It takes a working name: the stage's own database, which make
     # takes as the stage's result, is written only at the end, so a stage stopped between rounds reruns.
