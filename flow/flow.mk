@@ -220,8 +220,21 @@ $(FLOW_DIR)/eco_electrical/$(FLOW_TOP).odb: $(FLOW_DIR)/eco_electrical/stamp | $
 	$(call run_stage,eco_electrical,$(ECO_LAST),ELECTRICAL_SLEW_TARGET=$(ELECTRICAL_SLEW_TARGET) ELECTRICAL_ROUNDS=$(ELECTRICAL_ROUNDS) $(ECO_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/eco_electrical.tcl)
 	@cat $(FLOW_DIR)/eco_electrical/summary.txt
 
-# Fill, final database, netlist, DEF, GDS merged with the kit's cell and SRAM layouts, and a picture
+# Abutting cells whose merged npc breaks the npc spacing rule are moved apart (flow/scripts/eco_npc.tcl): the cell
+# abstracts carry no npc, and run 29's sign-off DRC found one such pair (npc.2)
 CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+
+.PHONY: eco_npc
+eco_npc: $(FLOW_DIR)/eco_npc/$(FLOW_TOP).odb
+
+$(FLOW_DIR)/eco_npc/stamp: $(FLOW_DIR)/$(ECO_FINAL)/stamp FORCE
+	$(call stamp,$(FLOW_SCRIPTS)/eco_npc.tcl $(FLOW_SCRIPTS)/npc_pairs.py $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/load.tcl $(CELL_GDS) $(filter %stamp,$^),$(ECO_FINAL) $(ROUTE_ADJUST))
+
+$(FLOW_DIR)/eco_npc/$(FLOW_TOP).odb: $(FLOW_DIR)/eco_npc/stamp | $(FLOW_DIR)/$(ECO_FINAL)/$(FLOW_TOP).odb
+	$(call run_stage,eco_npc,$(ECO_FINAL),CELL_GDS=$(CELL_GDS) $(ROUTE_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/eco_npc.tcl)
+	@cat $(FLOW_DIR)/eco_npc/summary.txt
+
+# Fill, final database, netlist, DEF, GDS merged with the kit's cell and SRAM layouts, and a picture
 SRAM_GDS := $(KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 FILL_CELLS := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -231,9 +244,9 @@ FINISH_ENV = CELL_GDS=$(CELL_GDS) SRAM_GDS=$(SRAM_GDS) KLAYOUT_TECH=$(KLAYOUT_TE
 .PHONY: finish
 finish: $(FLOW_DIR)/final/$(FLOW_TOP).odb
 
-$(FLOW_DIR)/final/stamp: $(FLOW_DIR)/$(ECO_FINAL)/stamp FORCE
+$(FLOW_DIR)/final/stamp: $(FLOW_DIR)/eco_npc/stamp FORCE
 	$(call stamp,$(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/stream.py $(FLOW_SCRIPTS)/load.tcl $(CELL_GDS) $(SRAM_GDS) $(KLAYOUT_TECH) $(filter %stamp,$^),$(FILL_CELLS))
 
-$(FLOW_DIR)/final/$(FLOW_TOP).odb $(FLOW_DIR)/final/$(FLOW_TOP).gds &: $(FLOW_DIR)/final/stamp | $(FLOW_DIR)/$(ECO_FINAL)/$(FLOW_TOP).odb
-	$(call run_stage,final,$(ECO_FINAL),$(FINISH_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl)
+$(FLOW_DIR)/final/$(FLOW_TOP).odb $(FLOW_DIR)/final/$(FLOW_TOP).gds &: $(FLOW_DIR)/final/stamp | $(FLOW_DIR)/eco_npc/$(FLOW_TOP).odb
+	$(call run_stage,final,eco_npc,$(FINISH_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/finish.tcl)
 	@cat $(FLOW_DIR)/final/summary.txt
