@@ -929,7 +929,7 @@ set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buff
         rx2_ctrl[0] \
         rx2_valid \
     }]
-set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[35]$_DFF_P_/CLK}] -max 7.0 [get_ports {\
+set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[10]$_DFF_P_/CLK}] -max 7.0 [get_ports {\
         rx3_data[31] \
         rx3_data[30] \
         rx3_data[29] \
@@ -968,7 +968,7 @@ set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buff
         rx3_ctrl[0] \
         rx3_valid \
     }]
-set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[35]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         rx3_data[31] \
         rx3_data[30] \
         rx3_data[29] \
@@ -1928,10 +1928,10 @@ set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buff
 set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buffer.entries[6].value[32]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
 set_output_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buffer.entries[6].value[32]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[13]}]
 set_output_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buffer.entries[6].value[32]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
-set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[35]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[14]}]
-set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[35]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
-set_output_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[35]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[14]}]
-set_output_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[35]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
+set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[10]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[14]}]
+set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
+set_output_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[10]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[14]}]
+set_output_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
 set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 6.0 [get_ports {scan_in[15]}]
 set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 6.0 [get_ports {scan_out[15]}]

@@ -668,7 +668,7 @@ set_timing_derate -late -cell_delay 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r
 set_timing_derate -late -cell_check 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
 
 # West: lanes and their resets
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -822,7 +822,7 @@ set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic
         rst_rx2_n \
         rst_rx3_n \
     }]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -1888,22 +1888,22 @@ set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.e
 set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
 set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[10]}]
 set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[11]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[11]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[12]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[12]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[12]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[13]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[13]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[14]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[14]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[11]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[11]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[12]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[12]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[12]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[13]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[13]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[14]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[14]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
 set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 12.0 [get_ports {scan_in[15]}]
 set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 12.0 [get_ports {scan_out[15]}]
