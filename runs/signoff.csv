@@ -1,15 +1,15 @@
 name,figure,value
 coltsfoot_cmp,bench_tile_cycles,128
-coltsfoot_cmp,cell_area_um2,554845
+coltsfoot_cmp,cell_area_um2,577520
 coltsfoot_cmp,core_area_um2,5.87194e+06
 coltsfoot_cmp,die_area_um2,5.9858e+06
-coltsfoot_cmp,excepted_endpoints,1198
+coltsfoot_cmp,excepted_endpoints,1176
 coltsfoot_cmp,exceptions,22
-coltsfoot_cmp,hold_slack_ns,0.088074
+coltsfoot_cmp,hold_slack_ns,0.078773
 coltsfoot_cmp,max_delays_ns,6
 coltsfoot_cmp,period_ns,12.345
-coltsfoot_cmp,power_mw,133.954
-coltsfoot_cmp,setup_slack_ns,0.403912
-coltsfoot_cmp,synth_cells,38302
-coltsfoot_cmp,timed_endpoints,41511
-coltsfoot_cmp,wire_length_um,3.25811e+06
+coltsfoot_cmp,power_mw,136.826
+coltsfoot_cmp,setup_slack_ns,0.545247
+coltsfoot_cmp,synth_cells,39839
+coltsfoot_cmp,timed_endpoints,42244
+coltsfoot_cmp,wire_length_um,3.40607e+06
