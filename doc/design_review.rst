@@ -489,7 +489,7 @@ that the specification now states.
        p's init word (specification, Link restart). The round trip bound of the integration notes counts it.
      - model run swap_merge_read, which finds the case without the wait (with it the run is long and has not
        finished); bench run links, a restart while the merge reads the partner's only slot
-     - RTL mended (frozen at ab509cf), bench case; layout not yet signed off
+     - closed: RTL frozen at ab509cf, bench case passes, layout signed off in run 30
    * - V2
      - serious
      - Four resets of the whole die within one round trip: each reset forgot the request that was out, so each
@@ -501,7 +501,7 @@ that the specification now states.
        within a round trip.
      - model run swap_power_up (1-bit numbers, two die resets, and its failing variant without the hold); bench run
        links, four resets of the whole die within one round trip
-     - RTL mended (frozen at ab509cf), bench case; layout not yet signed off
+     - closed: RTL frozen at ab509cf, bench case passes, layout signed off in run 30
    * - V3
      - serious
      - All six reset inputs of die 0 asserted together while both partners' first tiles of frame 2 waited and the
@@ -515,4 +515,4 @@ that the specification now states.
        behind look ahead. The last ID and the marks have no reset. The cases where the ID guesses wrong are listed,
        and none merges across frames (specification, Status words and lost tiles).
      - bench run frames: the case above with all six resets
-     - RTL mended (frozen at ab509cf), bench case; layout not yet signed off
+     - closed: RTL frozen at ab509cf, bench case passes, layout signed off in run 30

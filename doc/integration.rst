@@ -15,12 +15,15 @@ run of release 1.0 (RTL frozen at commit 69ab6fd, flow and views of commit b0c14
 records and the README). Figures that rest on the SRAM's typical-only model are marked as estimates and listed at
 the end.
 
-After release 1.0, run 23 (commit 2c791ca, runs/23-closing-run.rst) added a last electrical repair stage; its
-layout passes the sign-off (SIGNOFF PASS) but is not released. Its views are the ones now committed in views/, and
-for the chip they differ from release 1.0's in these figures (run 23, ss unless named): clk_core insertion 3.680 ns
-at its latest sink and 2.991 ns at its earliest (skew 0.689 ns), 1.329 ns and 1.070 ns at ff; scan_clk_core 3.683
-ns and 2.994 ns; the port budgets of the plain SDCs and timing models, which follow the tree; and hold at the block's
-own registers +0.034 ns at ff. The lane and fabric clocks, pins, supplies, resets, scan and idle state are as below.
+After release 1.0 the RTL was mended for the defects of the design review and frozen at commit ab509cf. Its layout
+of run 30 (commit 2b8fdc3, runs/30-sixth-freeze.rst) passes the sign-off (SIGNOFF PASS) but is not released. Its
+views are the ones now committed in views/, and for the chip they differ from release 1.0's in these figures (run
+30, ss unless named): clk_core insertion 3.696 ns at its latest sink and 3.133 ns at its earliest (skew 0.563 ns),
+1.336 ns and 1.125 ns at ff; scan_clk_core 3.700 ns and 3.138 ns; the port budgets of the plain SDCs and timing
+models, which follow the tree; and hold at the block's own registers +0.079 ns at ff. After a power-up (all six resets
+asserted together) the RTL of ab509cf sends no init request for 4096 clk_core cycles unless a partner's request
+comes first (specification). The lane and fabric clocks, pins, supplies,
+resets, scan and idle state are as below.
 A chip built on release 1.0 uses release 1.0's views and the figures below.
 
 

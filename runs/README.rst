@@ -281,11 +281,30 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 0 router markers
      - 5,985,800
      - `The RTL frozen at ab509cf <28-fourth-freeze.rst>`_
+   * - 29
+     - GDS of the RTL frozen at ab509cf from an empty build folder; sign-off SIGNOFF FAIL (clocks: 43 register clock
+       pins at 156 ps at tt; DRC: one npc.2)
+     - +0.545 (sign-off)
+     - 0.000
+     - +0.382 (ss; +0.079 at ff)
+     - 0
+     - 1 (npc.2)
+     - 5,985,800
+     - `The RTL frozen at ab509cf, from an empty build folder <29-fifth-freeze.rst>`_
+   * - 30
+     - run 29 from its shift-mode ECO round with the clock-driver resize and the npc stage; SIGNOFF PASS
+     - +0.545 (sign-off)
+     - 0.000
+     - +0.382 (ss; +0.079 at ff)
+     - 0
+     - 0
+     - 5,985,800
+     - `The RTL frozen at ab509cf, signed off <30-sixth-freeze.rst>`_
 
-runs/signoff.csv holds the main figures of run 19's sign-off runs, which later sign-off runs are compared with;
-run 20's equal them, and run 23's lie within the record check's bounds (hold 0.054 ns lower, within 2% of the
-period).
+runs/signoff.csv holds the main figures of run 30's sign-off run, written by ``signoff run --record``, which later
+sign-off runs are compared with.
 
-The layout picture of run 7 is placed.png, that of run 23 23-routed.png, that of run 26 26-routed.png, and that of runs 19 and 20 routed.png (drawn by flow/scripts/stream.py
+The layout picture of run 7 is placed.png, that of run 23 23-routed.png, that of run 26 26-routed.png, that of run 30
+30-routed.png, and that of runs 19 and 20 routed.png (drawn by flow/scripts/stream.py
 and reduced to 800 x 400 pixels in 128 colours; run 20's full-size picture equals run 19's pixel for pixel). placed.png (standard-cell density in grey, SRAMs in blue), drawn by
 scripts/placement_picture.py from the placed DEF.

@@ -6,15 +6,15 @@ render die, on sky130hd. It takes this die's local tiles on the north port and t
 tiles, round-1 results and final tiles on the east port. Eight 512x32 SRAMs hold four peer slots and four local
 slots. An AHB-Lite slave on the fabric clock carries configuration, status and counters.
 
-![Routed layout of run 26 (RTL frozen at 26b4045): the eight SRAMs in green, metal over the core](runs/26-routed.png)
+![Routed layout of run 30 (RTL frozen at ab509cf): the eight SRAMs in green, metal over the core](runs/30-routed.png)
 
-The picture is the final layout of run 26 (runs/26-second-freeze.rst), streamed to GDS by the flow; release 1.0's
-layout (run 20) is runs/routed.png and run 23's runs/23-routed.png. The specification is doc/specification.rst, the
-ports and registers doc/interface.rst, the chip-level duties doc/integration.rst and the design review
-doc/design_review.rst. The hand-off views in views/ (abstract, timing models, plain SDCs) are run 26's, of the RTL
-frozen at 26b4045; release 1.0 keeps its own in its commit.
+The picture is the final layout of run 30 (runs/30-sixth-freeze.rst), streamed to GDS by the flow; release 1.0's
+layout (run 20) is runs/routed.png. The specification is doc/specification.rst, the ports and registers
+doc/interface.rst, the chip-level duties doc/integration.rst and the design review doc/design_review.rst. The
+hand-off views in views/ (abstract, timing models, plain SDCs) are run 30's, of the RTL frozen at ab509cf; release
+1.0 keeps its own in its commit.
 
-## Current state: RTL frozen at ab509cf, its layout (run 28) through both ECO rounds; runs 26 and 27 fail sign-off on one net each
+## Current state: RTL frozen at ab509cf, signed off in run 30 (SIGNOFF PASS)
 
 The RTL was mended for eleven defects found at the ports of the RTL frozen at 69ab6fd (design review, table Defects
 at the ports of the first frozen RTL; frozen at 4203f69), then for T1, T2, T3 and T5 of the review of the mended
@@ -47,44 +47,28 @@ the four-state check with its fault passed on the branch of V1 and V2. On a clea
 runs beside a layout run), coverage 97.1% of lines and 96.6% of branches, mutants 28 of 30 and 18 of 20 with the
 same four survivors. In the same run make bench-misses found skew_ten_words failing as listed, the init-order
 check caught its fault and the SRAM port check passed on all twelve bench runs; the whole .ci/run passed in 87 min
-(early sign-off, floorplan, four-state and scan flush checks with their faults included). The listed miss skew_ten_words is described under Status, below. The message model's swap_die_reset passes with
+(early sign-off, floorplan, four-state and scan flush checks with their faults included). The whole .ci/run passed
+again on a clean clone of f7ec9c7 (the RTL of ab509cf with the specification's skew table as now) in 66 min 44 s,
+beside layout run 29, with the same four mutant survivors. The listed miss skew_ten_words is described under
+Status, below. The message model's swap_die_reset passes with
 the hold (33,185,264 states) and swap_power_up passes; swap_merge_read, the run of V1 with the wait, did not finish
 (about 129 million states when stopped at 24 GB) and proves nothing.
 
-Run 27 (runs/27-third-freeze.rst) laid out the RTL frozen at 1d7422a to GDS (clk_core +0.267 ns setup, +0.079 ns hold
-at sign-off, DRC and LVS clean). Its sign-off run, on commit a4b93c1 without the views and the record, failed only
-electrical, on one SRAM data pin (u_tile_store.bank[3].ram.macro/din0[1], 0.967 ns against 0.75 ns): its 54 um net
-from the pin driver was routed 1,254 um round the channel. The tile-store row's edge stood 0.8 um above the global
-router's 6.9 um grid, which put the macro's obstruction into the row of GCells where its pins are reached (vertical
-capacity 0 to 2, all 7 congested GCells of the route). The floorplan now puts that edge 0.6 um above the grid
-(commit e26aaf9): a trial to global route on the same RTL, and run 28, left no GCell over capacity.
-
-Run 26 (runs/26-second-freeze.rst) laid out the RTL frozen at 26b4045 to GDS: its whole `signoff run` on commit
-2e2dc91 gave SIGNOFF FAIL with 30 checks passed and one failed, electrical (7 pins of one scan-enable net at 0.909 ns
-against 0.75 ns). Its own layout checks gave clk_core 3.649 ns insertion (over 3.5) and 0.516 ns skew, 383
-clock-path pins over 0.30 ns, 12 SRAM pins over 0.10 ns and one cell in the SRAM channels (the layout rows of
-signoff/pending). The views in views/ are run 26's, and runs/signoff.csv holds run 19's figures (the
-record check's reference, which only a run with --record renews).
-
-Run 28 (runs/28-fourth-freeze.rst) lays out the RTL frozen at ab509cf with the flow of that commit, in a fresh clone
-with an empty build folder. So far: 39,847 cells at synthesis, clk_core 3.434 / 0.636 ns at ss after the tree, global
-route with no GCell over capacity and no overflow on any layer, 0 router markers, clk_core +0.131 ns on global-route
-parasitics, the func ECO round at +0.536 ns setup and +0.075 ns hold on extracted parasitics, and the shift-mode
-round at +1.764 ns (scan_clk_core) and +0.100 ns hold. The last electrical stage, the final stage, the sign-off run, the own checks and the views have not run. No
-RTL after 69ab6fd is signed off.
-
-## Run 23, SIGNOFF PASS on the RTL frozen at 69ab6fd
-
-Run 23 (runs/23-closing-run.rst) is `make signoff` from an empty build folder in a fresh clone of commit 2c791ca,
-beside the lock, with an empty HOME. It adds a last electrical repair stage after the ECO rounds
-(flow/scripts/eco_electrical.tcl): each net still near the slew limit on its own extraction gets a buffer half way
-between its driver and its loads, measured round the SRAMs, and the one clk_core trunk net over the limit gets a
-second driver. Its whole `signoff run` gave **SIGNOFF PASS** (32 passed; frozen and levels not applicable), with
-electrical passing at every corner in both modes and rebuilt 9 of 9. The own checks on the same layout still fail
-on clk_core insertion and now skew, clock-path slew, SRAM pin slew, idle power and cells in the channels (listed
-in signoff/pending), so the block is signed off by the sign-off command but not by every own check. No release has
-been made from it: release 1.0 below is the last release. `signoff run --release` on run 23's build fails only on
-the faults check: the four release-only faults plant into the own checks that already fail on this layout.
+Run 30 (runs/30-sixth-freeze.rst) is the signed-off layout of the RTL frozen at ab509cf. Its stages up to the
+shift-mode ECO round are run 29's (runs/29-fifth-freeze.rst), which ran `make finish` from an empty build folder in
+a fresh clone of 1af46d1, the RTL, constraints and flow of ab509cf, and gave run 28's figures at every stage that
+run 28 had finished. Run 29's own sign-off failed on two checks: 43 register clock pins at 156 ps at tt against
+150 ps, behind two clock pads that the last ECO round had put in and nothing judged afterwards, and one npc.2
+spacing fault where a buf_1 abutted an and2_0. The last electrical stage now takes up a size the driver of a clock
+net with a clock pin over 0.215 ns at ss on its own extraction (3ef83cf), and a new stage, eco_npc, moves apart
+abutting cells whose merged npc breaks the rule, judged from the kit's cell layouts (6ecc80f). Run 30 ran those
+stages and the final stage on run 29's database, and `make signoff SIGNOFF_FLAGS=--record` on commit 2b8fdc3 gave
+**SIGNOFF PASS**: 31 checks passed (frozen, levels and record not applicable, the record written), among them
+rebuilt 9 of 9, DRC, LVS, antennas, electrical and slack in both modes at every corner, clocks, equivalence,
+gate-level simulation, crossings, power, IR drop and the eight project faults. runs/signoff.csv holds its figures.
+The own checks on the same layout still miss clk_core insertion, clock-path slew and the SRAM channels (Status,
+below). That run 30's layout comes out of a single `make signoff` from an empty build folder has not been run: its
+first stages are run 29's, from an empty build folder, and its last three ran on a copy of that folder.
 
 ## Release 1.0
 
@@ -98,44 +82,42 @@ misses that keep it from sign-off are listed under Status and in signoff/pending
 insertion, clock-path slew, SRAM pin slew, idle power, cells in the channels on the final layout, trunk wire below
 met3 after the ECO rounds, and the double restart. Electrical, clock insertion, SRAM pins and idle power stand after
 three attempts each; the others have had fewer. Release 1.0's views are those committed in its commit: run 20 built them again and
-they equal those copies. The views now in views/ are run 23's (see above).
+they equal those copies. The views now in views/ are run 30's (see above).
 
 ## Targets and results
 
-Layout figures come from run 26 (RTL frozen at 26b4045, final layout on commit acc07c0, sign-off on 2e2dc91) where
-it measured them, and otherwise from run 23 (`make signoff` from an empty build folder on commit 2c791ca, RTL frozen
-at 69ab6fd), the last signed-off layout, and some from runs 27 and 28; each row names its run. None describes a
-signed-off layout of the RTL frozen at ab509cf, whose layout (run 28) is not finished. Slow
-corner is ss 1.60 V 100 C with 5% OCV, fast corner ff 1.95 V -40 C. Figures on the SRAM paths rest on the SRAM's
-typical-only model and are estimates: the SRAM read and write timing inside the slack figures, the SRAMs' 79.3 mW
-of the workload power and the IR drop, which assumes 6 mW for each SRAM.
+Layout figures come from run 30, the signed-off layout of the RTL frozen at ab509cf (final layout on commit 6ecc80f,
+sign-off and own checks on 2b8fdc3), unless a row names another run. Slow corner is ss 1.60 V 100 C with 5% OCV,
+fast corner ff 1.95 V -40 C. Figures on the SRAM paths rest on the SRAM's typical-only model and are estimates: the
+SRAM read and write timing inside the slack figures, the SRAMs' 79.3 mW of the workload power and the IR drop, which
+assumes 6 mW for each SRAM.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
 | merge throughput (bench_tile_cycles) | at most 128 | 128 | sign-off function checks of .ci/run on a clean clone of ab509cf |
-| cells | about 35,000 (ceiling 70,000) | 39,741 at EB_DEPTH 16 (sign-off count, RTL 1d7422a); 39,847 at synthesis for the RTL frozen at ab509cf | run 27 sign-off run (a4b93c1); run 28's synthesis (ab509cf) |
-| die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 49.5% final | run 26 (acc07c0) |
-| setup, func, ss / tt / ff | met | +0.407 / +3.012 / +4.053 ns (estimate on SRAM paths) | run 23 (2c791ca) |
-| hold, func, ss / tt / ff | met | +0.308 / +0.098 / +0.034 ns | run 23 (2c791ca) |
-| setup, shift, ss / tt / ff | met | +1.805 / +3.916 / +4.804 ns | run 23 (2c791ca) |
-| hold, shift, ss / tt / ff | met | +0.308 / +0.098 / +0.034 ns | run 23 (2c791ca) |
-| clk_core insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.649 / 0.516 ns routed (insertion missed; 3.680 / 0.689 ns in run 23); 1.320 / 0.194 ns at ff | run 26, `make check-clocks` (2e2dc91) |
-| scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.652 / 0.516 ns routed (insertion missed); 1.321 / 0.194 ns at ff | run 26 (2e2dc91) |
-| rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.435 / 0.316 ns, 2.836 / 0.316 ns worst | run 26 (2e2dc91) |
-| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.611 / 0.436 / 0.323 ns worst, 383 / 49 / 5 pins over (missed) | run 26, `make check-clock-slew` (2e2dc91) |
-| SRAM address, data and mask pins, ss / ff | 0.10 ns | 12 / 9 of 400 pins over, worst 0.767 ns (missed; 20 in run 23) | run 26, `make check-sram-pins` (2e2dc91) |
-| slew and capacitance | 0.75 ns, Liberty | 7 pins of one scan-enable net at 0.909 ns at ss in both modes (missed); none over in run 23 | run 26 (2e2dc91) |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | 0.986 ns, 0.235 ns worst at ss | run 26, `make check-gray` (2e2dc91) |
+| cells | about 35,000 (ceiling 70,000) | 39,839 at EB_DEPTH 16 (sign-off count); 39,847 at synthesis | run 30 sign-off run (2b8fdc3); run 29's synthesis (1af46d1) |
+| die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 49.6% final | run 30 (6ecc80f) |
+| setup, func, ss / tt / ff | met | +0.545 / +3.073 / +4.124 ns (estimate on SRAM paths) | run 30 sign-off run (2b8fdc3) |
+| hold, func, ss / tt / ff | met | +0.382 / +0.171 / +0.079 ns | run 30 sign-off run (2b8fdc3) |
+| setup, shift, ss / tt / ff | met | +1.768 / +3.912 / +4.826 ns | run 30 sign-off run (2b8fdc3) |
+| hold, shift, ss / tt / ff | met | +0.381 / +0.171 / +0.079 ns | run 30 sign-off run (2b8fdc3) |
+| clk_core insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.696 / 0.563 ns routed (insertion missed); 1.336 / 0.211 ns at ff | run 30, `make check-clocks` (2b8fdc3) |
+| scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.700 / 0.563 ns routed (insertion missed); 1.337 / 0.211 ns at ff | run 30 (2b8fdc3) |
+| rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.472 / 0.325 ns, 2.878 / 0.325 ns worst | run 30 (2b8fdc3) |
+| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.590 / 0.387 / 0.273 ns worst, 431 / 64 / 0 pins over (missed) | run 30, `make check-clock-slew` (2b8fdc3) |
+| SRAM address, data and mask pins, ss / ff | 0.10 ns | 0 of 400 pins over, worst 0.074 / 0.034 ns | run 30, `make check-sram-pins` (2b8fdc3) |
+| slew and capacitance | 0.75 ns, Liberty | none over at any corner in either mode | run 30 sign-off run (2b8fdc3) |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | 0.981 ns, 0.283 ns worst at ss | run 30, `make check-gray` (2b8fdc3) |
 | idle standard-cell power | at most 15% of full load | 41.3% (24.09 mW against 58.38 mW; missed; 40.5% in run 23) | run 26, `make check-idle-power` (2e2dc91) |
-| power on the workload, ss | recorded | 135.4 mW (sign-off figure, SRAMs an estimate) | run 26 (2e2dc91) |
-| static IR drop | 3% | 0.22% (3.54 mV on VGND, estimate) | run 23 (2c791ca) |
-| global route overflow | 0 before detailed routing | 0 (no GCell over capacity), 0 router markers | run 28 (ab509cf) |
-| DRC | clean | 0 | run 26 (2e2dc91); run 23 |
-| LVS | clean | clean | run 26 (2e2dc91); run 23 |
-| antennas | clean | clean | run 26 (2e2dc91); run 23 |
-| floorplan and scan checker on the final database | pass | 1 cell in the channel above tile-store bank 3 (missed; 11 in run 23); scan chains pass | run 26 (2e2dc91) |
-| `make signoff` from an empty build folder | recorded | 4 h 18 min (3 h 1 min to GDS, on a shared machine; 77 min for the sign-off run, own checks and views) | run 23 (2c791ca) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 30 passed, electrical failed (run 26); SIGNOFF PASS, 32 passed (run 23, RTL 69ab6fd) | run 26 (2e2dc91); run 23 (2c791ca) |
+| power on the workload, ss | recorded | 136.8 mW (sign-off figure, SRAMs an estimate) | run 30 sign-off run (2b8fdc3) |
+| static IR drop | 3% | 0.11% (1.83 mV, estimate) | run 30 sign-off run (2b8fdc3) |
+| global route overflow | 0 before detailed routing | 0 (no GCell over capacity), 0 router markers | run 29 (1af46d1) |
+| DRC | clean | 0 | run 30 sign-off run (2b8fdc3) |
+| LVS | clean | clean | run 30 sign-off run (2b8fdc3) |
+| antennas | clean | clean | run 30 sign-off run (2b8fdc3) |
+| floorplan and scan checker on the final database | pass | 2 cells in the channel north of tile-store bank 1 (missed); scan chains pass | run 30 (2b8fdc3) |
+| `make signoff` from an empty build folder | recorded | 4 h 18 min (3 h 1 min to GDS, on a shared machine; 77 min for the sign-off run, own checks and views) in run 23 (2c791ca); run 29's stages to GDS took 2 h 5 min | run 23 (2c791ca); run 29 (1af46d1) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 passed (RTL frozen at ab509cf) | run 30 sign-off run (2b8fdc3) |
 | coverage | 90% lines and branches | 97.1% / 96.6% (1,497 of 1,541 lines, 566 of 586 branches) | sign-off function checks of .ci/run on a clean clone of ab509cf |
 | mutants | 85% and 70% | 28 of 30, 18 of 20 (survivors 12, 27, 95 and 97; see Status) | sign-off function checks of .ci/run on a clean clone of ab509cf |
 | protocol models | no violation | nine configurations of make model pass, swap_power_up and swap_die_reset with the power-up hold among them; swap_merge_read (V1 with the wait) stopped unfinished, no verdict (state counts in the specification, Protocol models) | swap_power_up and swap_die_reset on the model files of ab509cf; the other seven on earlier model files, whose changes since hold them constant |
@@ -157,44 +139,38 @@ repair stage, the mends of the eleven defects found at the ports with a bench ca
 the restart number on tx_credit_restart, the review of the mended rules (design review) with the mends of T1, T2,
 T3 and T5 (RTL frozen at 26b4045), antenna buffers in the ECO rounds where diodes fail, the mends of U1 to U4
 (RTL frozen at 1d7422a) with a bench case each and two more model runs, and the mends of V1 to V3 (RTL frozen at
-ab509cf) with a bench case each, the power-up hold checked at the ports and two more model runs. Run 23, on the RTL
-frozen at 69ab6fd, ran `make signoff` from an empty build folder and reproduced run 20's layout up to that stage.
-Its whole `signoff run` passes every check: lock, the rebuilt views (9 of 9 equal to the views then committed), routing, antennas,
-DRC, LVS, parasitics, electrical and slack in both modes at every corner, clocks (clock-pin slew, port skew),
-equivalence, gate-level simulation, crossings, power, IR drop, goals (the outline), the record of figures and the
-eight project faults: SIGNOFF PASS (runs/23-closing-run.rst).
+ab509cf) with a bench case each, the power-up hold checked at the ports and two more model runs, the clock-driver
+resize in the last electrical stage and the npc stage, and the sign-off of the RTL frozen at ab509cf: run 30's whole
+`signoff run` passes every check, lock, the rebuilt views (9 of 9), routing, antennas, DRC, LVS, parasitics,
+electrical and slack in both modes at every corner, clocks (clock-pin slew, port skew), equivalence, gate-level
+simulation, crossings, power, IR drop, goals (the outline) and the eight project faults, with the record written:
+SIGNOFF PASS (runs/30-sixth-freeze.rst). With it the mends of every defect found at the ports (design review) are
+signed off. SRAM address, data and mask pins are all within 0.10 ns on that layout (worst 0.074 ns at ss), since the
+floorplan of e26aaf9 took the tile-store row's obstruction out of the GCell row of its pins.
 The outline is fixed at 3,460 x 1,730 um. No ECO script or metal patch of an earlier layout stands outside the
-flow: every ECO is a stage of it (eco, eco_shift, eco_electrical) and runs on each new layout.
+flow: every ECO is a stage of it (eco, eco_shift, eco_electrical, eco_npc) and runs on each new layout.
 
 Open, each layout item listed in signoff/pending with its best figure and cause:
-- The RTL frozen at ab509cf has no signed-off layout: run 28 has passed both ECO rounds; its last electrical stage was started and stopped with the session, and it and the later stages are to be run. Nor have
-  the RTLs frozen at 1d7422a and 26b4045: run 27's sign-off run failed electrical on one SRAM data pin whose net the
-  router detoured (0.967 ns against 0.75 ns; the floorplan change of e26aaf9 removes the congestion behind it), and
-  run 26's on 7 pins of one scan-enable net (0.909 ns). Until a layout of ab509cf is signed off, the mends of the
-  defects at the ports are not signed off either.
 - The listed bench miss skew_ten_words: it steps one lane to 10 words of skew on a quiet link (markers and idle words
   only) and expects an alignment error at once. Deskew aligns there, as the specification's skew table now gives for
   10 words with only idle words and markers on the lanes, and the alignment ends as a counted loss once words follow a
   marker. The case stays listed as a miss, with its expected line, in `make bench-misses`.
-- clk_core's routed insertion is 3.649 ns against 3.5 in run 26 (skew 0.516 ns, within 0.6; run 23 missed both at
-  3.680 and 0.689 ns): the trunk has two clkbuf_16 levels more than its budget and repeater stages that reach their
-  feeds at up to 0.85 ns. Three attempts at insertion (runs 15, 17 and 19) are listed; a repeater in place of run
-  23's second trunk driver (trial d in runs/22-electrical-stage.rst) made its subtree 0.14 ns late.
-- Clock-path slew: 383 pins of the clk_core trunks are over the 0.30 ns limit at ss in run 26 (worst 0.611 ns), 49
-  at tt and 5 at ff. No register, gate or macro clock pin is over.
-- SRAM pins: 12 of 400 over 0.10 ns at ss in run 26 (worst 0.767 ns; 20 in run 23), where repairs after placement
-  put a small buffer between a pin driver and its pin; such a buffer leaves one cell in the channel above tile-store
-  bank 3 on run 26's final database (floorplan checker; 11 in run 23). Keeping the buffers out (run 21, a trial)
-  left 19 pins over: the router reached some met4 SRAM pins by long detours (215.6 fF on a 40 um net; 1,254 um of
-  route on a 54 um net in run 27). The detours came from the tile-store row's obstruction reaching into the GCell
-  row of its pins, which the floorplan of e26aaf9 removes; run 28 is the first layout with it.
+- clk_core's routed insertion is 3.696 ns against 3.5 in run 30 (skew 0.563 ns, within 0.6): the trunk has two
+  clkbuf_16 levels more than its budget and repeater stages that reach their feeds at up to 0.85 ns. Three attempts
+  at insertion (runs 15, 17 and 19) are listed; a repeater in place of run 23's second trunk driver (trial d in
+  runs/22-electrical-stage.rst) made its subtree 0.14 ns late.
+- Clock-path slew: 431 pins of the clk_core trunks are over the 0.30 ns limit at ss in run 30 (worst 0.590 ns) and 64
+  at tt, none at ff. No register, gate or macro clock pin is over.
+- Cells in the SRAM channels: on run 30's final database a north_data register and an input buffer stand in the
+  channel north of tile-store bank 1 (floorplan checker); the scan chains pass.
 - Idle standard-cell power is 41.3% of the workload's against 15% in run 26 (24.09 mW against 58.38 mW; 40.5% in
   run 23). Most of the idle
   figure is the always-on trunk drivers, repeaters and feeds above the gates and the gates' own clock pins
   (specification, Idle power budget). Gating above the feeds is not built.
-- Trunks on met3 and met4: after run 26's ECO rounds one clk_core trunk (clock_core_east_3_1_1_net, 153.0 um), a
-  gate branch (71.5 um) and two lane branch nets (196.1 and 204.4 um) run partly on met1 and met2. The route stage
-  reports trunks below met3 and does not stop on them.
+- Trunks on met3 and met4: after run 30's last electrical stage 24 clock nets of the clk_core and lane trunks run
+  partly on met1 and met2, up to 1,295.9 um (clock_core_east_3_0_4_repeater_net); 18 of them came out of the first
+  detailed route so (run 29). Global routing puts them there although the clock nets are held to met3 and met4; the
+  cause is not read. The route stage reports trunks below met3 and does not stop on them.
 - Frame counts after a core reset (U3): the block takes a render target that starts a later frame by an odd number
   of frames as moving on by one, and a partner two or more frames from the render target's new frame (only this die
   leaving out frames that its partners go through) can merge tiles across frames unseen; the specification states
@@ -228,9 +204,9 @@ Open, each layout item listed in signoff/pending with its best figure and cause:
   sign-off still counts it a survivor; the difference is not found. Mutant 27 (whether partner 2 has been heard from
   since a core reset, inverted in its frame-count update) is new with 1d7422a; no case that shows it has been found.
 
-Run 23, on the RTL frozen at 69ab6fd, is signed off by the sign-off command (SIGNOFF PASS); the own checks above still
-fail on it. The RTLs frozen at 26b4045, 1d7422a and ab509cf are not signed off. Release 1.0
-went out unsigned with the misses listed at its time (electrical among them); no release has been made from run 23.
+The RTL frozen at ab509cf is signed off by the sign-off command in run 30 (SIGNOFF PASS); the own checks above still
+miss on that layout. No release has been made from it: release 1.0 went out unsigned with the misses listed at its
+time (electrical among them). These figures come from commit 2b8fdc3 and the runs it names.
 
 ## Building and testing
 
@@ -252,9 +228,11 @@ database into build/views (GDS, abstract, netlists, SPEF at max, nominal and min
 ss, tt and ff, plain SDC of both modes, and the clock, Gray-bus and idle-power reports of the same run;
 doc/integration.rst lists them). Stages run
 one at a time with `make synth`, `make scan`, `make floorplan`, `make pdn`, `make place`, `make stitch`, `make cts`,
-`make route`, `make eco`, `make eco_shift`, `make eco_electrical` and `make finish` (`ECO_SHIFT=no` leaves the
-shift-mode ECO round out, `ELECTRICAL=no` the last electrical repair, which buffers each net still near the slew
-limit half way round the SRAMs between its driver and its loads).
+`make route`, `make eco`, `make eco_shift`, `make eco_electrical`, `make eco_npc` and `make finish` (`ECO_SHIFT=no`
+leaves the shift-mode ECO round out, `ELECTRICAL=no` the last electrical repair, which buffers each net still near
+the slew limit half way round the SRAMs between its driver and its loads and takes up a size the driver of a clock
+net with a clock pin still over 0.215 ns at ss; eco_npc moves apart abutting cells whose merged npc breaks the
+npc.2 spacing).
 Each stage keeps a hash of its inputs and reruns only when their content changes. Outputs go to build/, which may
 be a link to a cache folder. `make model` runs the protocol models in rumur (not in CI).
 
