@@ -1,5 +1,5 @@
 Run 29: the RTL frozen at ab509cf, from an empty build folder
-===========================================================
+=============================================================
 
 Run 29 lays out the RTL frozen at ab509cf again, since run 28's build folder was lost with its machine before its
 last electrical stage had finished. It is ``make finish`` in a fresh clone of commit 1af46d1 (the RTL, constraints

@@ -1,5 +1,5 @@
 Run 30: the RTL frozen at ab509cf, with the last clock-pin and npc repairs
-=========================================================================
+==========================================================================
 
 Run 30 takes run 29's layout (runs/29-fifth-freeze.rst, ``make finish`` from an empty build folder) from its
 shift-mode ECO round on, with the two repairs that run 29's sign-off called for: the last electrical stage takes up
