@@ -49,7 +49,8 @@ same four survivors. In the same run make bench-misses found skew_ten_words fail
 check caught its fault and the SRAM port check passed on all twelve bench runs; the whole .ci/run passed in 87 min
 (early sign-off, floorplan, four-state and scan flush checks with their faults included). The whole .ci/run passed
 again on a clean clone of f7ec9c7 (the RTL of ab509cf with the specification's skew table as now) in 66 min 44 s,
-beside layout run 29, with the same four mutant survivors. The listed miss skew_ten_words is described under
+beside layout run 29, with the same four mutant survivors, and on a clean clone of 61d2408, with run 30's flow
+changes and views, in 60 min 29 s. The listed miss skew_ten_words is described under
 Status, below. The message model's swap_die_reset passes with
 the hold (33,185,264 states) and swap_power_up passes; swap_merge_read, the run of V1 with the wait, did not finish
 (about 129 million states when stopped at 24 GB) and proves nothing.
