@@ -78,8 +78,12 @@ SRAM pins                      0 of 400 over, worst 0.074 ns at ss, 0.034 ns at 
 Gray buses                     0.981 ns delay, 0.283 ns spread, worst at ss                6.0 / 1.0
 floorplan and scan             2 cells in the channel north of tile-store bank 1 (missed)  none
 four-state, scan flush         pass (16 chains)                                            pass
-idle power                     running, no figure yet (41.3% in run 26)                    15%
+idle power                     not finished (41.3% in run 26)                              15%
 =============================  ==========================================================  ======
+
+The idle-power check did not finish: the C++ compile of its Verilator build of the gate netlist had run 2 h 40 min
+in one compiler process (18 GB) when the session ended, so run 30 has no idle-power figure and ``make views``, which
+runs after the own checks, did not run either.
 
 The abstract, timing models and plain SDCs that ``make views-compared`` built from this layout are committed in
 views/, and the sign-off's own rebuild equals them (rebuilt, 9 of 9).

@@ -68,7 +68,8 @@ stages and the final stage on run 29's database, and `make signoff SIGNOFF_FLAGS
 rebuilt 9 of 9, DRC, LVS, antennas, electrical and slack in both modes at every corner, clocks, equivalence,
 gate-level simulation, crossings, power, IR drop and the eight project faults. runs/signoff.csv holds its figures.
 The own checks on the same layout still miss clk_core insertion, clock-path slew and the SRAM channels (Status,
-below). That run 30's layout comes out of a single `make signoff` from an empty build folder has not been run: its
+below); its idle-power check did not finish (its Verilator build of the gate netlist was still compiling after
+2 h 40 min), and `make views` after it did not run. That run 30's layout comes out of a single `make signoff` from an empty build folder has not been run: its
 first stages are run 29's, from an empty build folder, and its last three ran on a copy of that folder.
 
 ## Release 1.0
