@@ -82,7 +82,7 @@ idle power                     not finished (41.3% in run 26)                   
 =============================  ==========================================================  ======
 
 The idle-power check did not finish: the C++ compile of its Verilator build of the gate netlist had run 2 h 40 min
-in one compiler process (18 GB) when the session ended, so run 30 has no idle-power figure and ``make views``, which
+in one compiler process (18 GB) when this record was written, so run 30 has no idle-power figure and ``make views``, which
 runs after the own checks, did not run either.
 
 The abstract, timing models and plain SDCs that ``make views-compared`` built from this layout are committed in
