@@ -30,9 +30,10 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 VIEWS_DIR := $(FLOW_DIR)/views
 SRAM_LIB_RUN := $(VIEWS_DIR)/$(notdir $(SRAM_LIB))
 SRAM_LEF_RUN := $(VIEWS_DIR)/$(notdir $(SRAM_LEF))
+CELL_LEF_RUN := $(VIEWS_DIR)/$(notdir $(CELL_LEF))
 FLOW_SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-FLOW_ENV = TMPDIR=/tmp LIB_SLOW=$(LIB_SLOW) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LIB=$(SRAM_LIB) \
+FLOW_ENV = TMPDIR=/tmp LIB_SLOW=$(LIB_SLOW) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF_RUN) SRAM_LIB=$(SRAM_LIB) \
     SRAM_LIB_RUN=$(SRAM_LIB_RUN) SRAM_LEF_RUN=$(SRAM_LEF_RUN) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
     DESIGN_JSON=$(FLOW_DESIGN) EB_DEPTH=$(EB_DEPTH) SDC_FUNC=$(FLOW_SDC) DIE_SIZE='$(DIE_SIZE)' \
     SRAM_LOCAL_PATTERN='$(SRAM_LOCAL_PATTERN)' SRAM_PEER_PATTERN='$(SRAM_PEER_PATTERN)' PLACE_DENSITY=$(PLACE_DENSITY)
@@ -69,12 +70,12 @@ endef
 
 OPENROAD := openroad -no_splash -exit
 
-# SRAM views for the flow
+# SRAM and cell views for the flow
 $(VIEWS_DIR)/stamp: FORCE
-	$(call stamp,$(FLOW_SCRIPTS)/macro_views.tcl $(SRAM_LIB) $(SRAM_LEF),)
+	$(call stamp,$(FLOW_SCRIPTS)/macro_views.tcl $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF),)
 
-$(SRAM_LIB_RUN) $(SRAM_LEF_RUN) &: $(VIEWS_DIR)/stamp
-	tclsh $(FLOW_SCRIPTS)/macro_views.tcl $(SRAM_LIB) $(SRAM_LEF) $(VIEWS_DIR)
+$(SRAM_LIB_RUN) $(SRAM_LEF_RUN) $(CELL_LEF_RUN) &: $(VIEWS_DIR)/stamp
+	tclsh $(FLOW_SCRIPTS)/macro_views.tcl $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) $(VIEWS_DIR)
 
 # Synthesis
 $(FLOW_DIR)/synth/stamp: FORCE
@@ -88,7 +89,7 @@ $(FLOW_DIR)/synth/$(FLOW_TOP).v: $(FLOW_DIR)/synth/stamp
 $(FLOW_DIR)/scan/stamp: $(FLOW_DIR)/synth/stamp $(VIEWS_DIR)/stamp FORCE
 	$(call stamp,$(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(FLOW_SIGNOFF_SDC) $(filter %stamp,$^),)
 
-$(FLOW_DIR)/scan/$(FLOW_TOP).odb: $(FLOW_DIR)/scan/stamp | $(FLOW_DIR)/synth/$(FLOW_TOP).v $(SRAM_LIB_RUN) $(SRAM_LEF_RUN)
+$(FLOW_DIR)/scan/$(FLOW_TOP).odb: $(FLOW_DIR)/scan/stamp | $(FLOW_DIR)/synth/$(FLOW_TOP).v $(SRAM_LIB_RUN) $(SRAM_LEF_RUN) $(CELL_LEF_RUN)
 	$(call run_stage,scan,,$(OPENROAD) $(FLOW_SCRIPTS)/scan.tcl)
 
 # Floorplan
@@ -154,7 +155,7 @@ ROUTE_ENV = ROUTE_ADJUST='$(ROUTE_ADJUST)' ROUTE_CONGESTED_GCELLS=$(ROUTE_CONGES
 route: $(FLOW_DIR)/route/$(FLOW_TOP).odb
 
 $(FLOW_DIR)/route/stamp: $(FLOW_DIR)/cts/stamp FORCE
-	$(call stamp,$(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(filter %stamp,$^),$(ROUTE_ADJUST) $(ROUTE_CONGESTED_GCELLS) $(ANTENNA_ITERATIONS) $(ANTENNA_ROUTED_ROUNDS) $(HOLD_MARGIN))
+	$(call stamp,$(FLOW_SCRIPTS)/route.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(FLOW_SIGNOFF_SDC) $(LIB_FAST) $(filter %stamp,$^),$(ROUTE_ADJUST) $(ROUTE_CONGESTED_GCELLS) $(ANTENNA_ITERATIONS) $(ANTENNA_ROUTED_ROUNDS) $(HOLD_MARGIN))
 
 $(FLOW_DIR)/route/$(FLOW_TOP).odb: $(FLOW_DIR)/route/stamp | $(FLOW_DIR)/cts/$(FLOW_TOP).odb
 	$(call run_stage,route,cts,$(ROUTE_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/route.tcl)

@@ -1,8 +1,11 @@
 # Routing: global route, repair on its parasitics, antenna repair, detailed route
 source [file join [file dirname [info script]] load.tcl]
+set script_dir [file dirname [info script]]
+source [file join $script_dir eco_route.tcl]
 
 # Both corners; the SRAM has a typical view only, which stands for both
 read_db $::env(PREVIOUS_DB)
+set block [ord::get_db_block]
 define_corners slow fast
 read_liberty -corner slow $::env(LIB_SLOW)
 read_liberty -corner slow $::env(SRAM_LIB_RUN)
@@ -86,14 +89,22 @@ write_db [file join $stage_dir $top.routed.odb]
 set trunks_low [trunk_low_wire]
 
 # Antennas left after detailed routing
-# Each round adds diodes and jumpers and routes again incrementally.
-set antenna_nets [check_antennas -report_file [file join $stage_dir antenna_routed.txt]]
+# Each round adds diodes and jumpers and routes again incrementally. A diode raises the limit by 400 for each um2 of
+# its diffusion (0.43 um2), so a net far over its limit is buffered instead, in up to two more rounds: each gate
+# input on it gets a buf_8 of its own beside it.
+set report [file join $stage_dir antenna_routed.txt]
+set antenna_nets [check_antennas -report_file $report]
 set rounds 0
-while {$antenna_nets && $rounds < $::env(ANTENNA_ROUTED_ROUNDS)} {
+while {$antenna_nets && $rounds < $::env(ANTENNA_ROUTED_ROUNDS) + 2} {
     incr rounds
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+    if {$rounds <= $::env(ANTENNA_ROUTED_ROUNDS)} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+    } else {
+        buffer_antenna_nets [antenna_nets $report]
+    }
     detailed_route {*}$route_arguments
-    set antenna_nets [check_antennas -report_file [file join $stage_dir antenna.txt]]
+    set report [file join $stage_dir antenna.txt]
+    set antenna_nets [check_antennas -report_file $report]
     puts "antenna round $rounds: $antenna_nets nets"
 }
 if {![design_is_routed]} {
