@@ -38,7 +38,7 @@ early: $(BUILD)/flow/place/coltsfoot_cmp.odb
 # The placed database is held to the floorplan and scan targets, the listed bench misses must still fail as listed,
 # the own simulations run on the stitched database, and every own check must catch its planted faults
 ci: function bench-misses init-order-fault sram-ports sram-ports-fault place early check-floorplan \
-    check-floorplan-fault four-state four-state-fault stitch scan-flush scan-flush-fault
+    check-floorplan-fault four-state four-state-fault stitch scan-flush scan-flush-fault check-antenna-fault
 
 # Whole sign-off: the flow to GDS, the sign-off command on the final database, the own checks on the final layout,
 # and the hand-off views with their reports. Every part runs even when an earlier one fails, and the target fails if
@@ -47,7 +47,7 @@ FINAL_DB := $(BUILD)/flow/final/coltsfoot_cmp.odb
 # Checks that share built inputs run in one group, in order; the groups run side by side, the longest first
 OWN_CHECK_GROUPS := check-idle-power+check-idle-power-fault four-state scan-flush check-floorplan \
     check-clocks+check-clocks-fault check-clock-slew+check-clock-slew-fault check-gray+check-gray-fault \
-    check-sram-pins+check-sram-pins-fault
+    check-sram-pins+check-sram-pins-fault check-antenna+check-antenna-fault
 OWN_CHECKS := $(subst +, ,$(OWN_CHECK_GROUPS))
 OWN_CHECK_JOBS ?= 3
 OWN_CHECK_LOGS := $(BUILD)/checks/logs

@@ -279,3 +279,38 @@ check-sram-pins-fault: $(SPEF_FILES) | $(SRAM_LIB_RUN)
 
 plant-sram_pin: $(SPEF_FILES)
 	python3 tests/cases/spef_resistor.py $(PARASITICS_DIR)/ss.spef $(PARASITICS_DIR)/ss.spef $(SRAM_PIN_FAULT)
+
+# Antenna ratios on the final GDS, macros and cells included, each net named from the final DEF
+ANTENNA_DIR := $(LAYOUT_CHECK_DIR)/antenna
+ANTENNA_GDS ?= $(LAYOUT_DIR)/$(FLOW_TOP).gds
+ANTENNA_DEF ?= $(LAYOUT_DIR)/$(FLOW_TOP).def
+ANTENNA_THREADS ?= 8
+ANTENNA_LEFS = $(abspath $(TECH_LEF)),$(abspath $(CELL_LEF_RUN)),$(abspath $(SRAM_LEF_RUN))
+
+.PHONY: check-antenna check-antenna-fault
+
+check-antenna: $(abspath $(ANTENNA_GDS)) | $(CELL_LEF_RUN) $(SRAM_LEF_RUN)
+	@mkdir -p $(ANTENNA_DIR)
+	@klayout -b -r $(LAYOUT_SCRIPTS)/check_antenna_gds.py -rd gds=$(ANTENNA_GDS) -rd tech_lef=$(TECH_LEF) \
+	    -rd def=$(ANTENNA_DEF) -rd tech_file=$(KLAYOUT_TECH) -rd lef_files=$(ANTENNA_LEFS) \
+	    -rd threads=$(ANTENNA_THREADS) -rd out=$(LAYOUT_CHECK_DIR)/antenna.txt > $(ANTENNA_DIR)/check.log 2>&1; \
+	    status=$$?; head -n 21 $(LAYOUT_CHECK_DIR)/antenna.txt 2>/dev/null; tail -n 1 $(LAYOUT_CHECK_DIR)/antenna.txt 2>/dev/null; \
+	    grep -q '^PASS antenna' $(LAYOUT_CHECK_DIR)/antenna.txt 2>/dev/null && [ $$status = 0 ] \
+	    || { tail -n 5 $(ANTENNA_DIR)/check.log; echo "FAIL antenna: see $(LAYOUT_CHECK_DIR)/antenna.txt"; exit 1; }
+
+# Fault: a small layout of the kit's cells (scripts/layout_checks/antenna_fault_gds.py) with two inputs over and
+# two within the limit, one of them behind a driver joined on the same metal; the check must find exactly the two
+check-antenna-fault:
+	@mkdir -p $(ANTENNA_DIR)/fault
+	@klayout -b -r $(LAYOUT_SCRIPTS)/antenna_fault_gds.py -rd cell_gds=$(CELL_GDS) \
+	    -rd out=$(ANTENNA_DIR)/fault/antenna_fault.gds > $(ANTENNA_DIR)/fault/plant.log 2>&1 \
+	    || { tail -n 5 $(ANTENNA_DIR)/fault/plant.log; echo "fault antenna: could not be planted"; exit 1; }
+	@if klayout -b -r $(LAYOUT_SCRIPTS)/check_antenna_gds.py -rd gds=$(ANTENNA_DIR)/fault/antenna_fault.gds \
+	    -rd tech_lef=$(TECH_LEF) -rd out=$(ANTENNA_DIR)/fault/antenna.txt > $(ANTENNA_DIR)/fault/check.log 2>&1; then \
+	    cat $(ANTENNA_DIR)/fault/antenna.txt; echo "fault antenna: the check passed on the faulty layout"; exit 1; \
+	fi
+	@grep -F 'FAIL antenna: 2 nets over on the GDS (2 layer checks)' $(ANTENNA_DIR)/fault/antenna.txt \
+	    && grep -Eq '^met3 +3[0-9]{3} +400 .* at 250\.[0-9]+,41\.20' $(ANTENNA_DIR)/fault/antenna.txt \
+	    && grep -Eq '^met3 +19[0-9]{2} +400 .* at 150\.[0-9]+,121\.20' $(ANTENNA_DIR)/fault/antenna.txt \
+	    || { cat $(ANTENNA_DIR)/fault/antenna.txt; echo "fault antenna: the check failed, but not on the long and late inputs alone"; exit 1; }
+	@echo "fault antenna: caught"
