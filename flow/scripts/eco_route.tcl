@@ -39,6 +39,36 @@ proc antenna_nets {report} {
     return [dict keys $nets]
 }
 
+# Locked cells that abut a tie cell, inside the padding that the stages give conb_1 (a diode that the antenna repair
+# after detailed routing put there breaks npc.2), are set free for detailed placement; returns them
+proc free_tie_padding {} {
+    global block
+    set freed {}
+    set rows {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    dict for {y cells} $rows {
+        set cells [lsort -integer -index 0 $cells]
+        for {set i 0} {$i < [llength $cells] - 1} {incr i} {
+            lassign [lindex $cells $i] - left_end left
+            lassign [lindex $cells [expr {$i + 1}]] right_start - right
+            if {$right_start - $left_end >= $site} continue
+            foreach {tie other} [list $left $right $right $left] {
+                if {[[$tie getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && [$other getPlacementStatus] eq "LOCKED"
+                    && ![dict exists $::strip_masters [$other getName]]} {
+                    $other setPlacementStatus PLACED
+                    lappend freed $other
+                    puts "eco: [$other getName] moves out of the padding of [$tie getName]"
+                }
+            }
+        }
+    }
+    return $freed
+}
+
 # Every gate input on such a net gets a buf_8 of its own beside it, on a net of its own. The long wires then end on
 # buffer inputs, whose gate area is 4.7 times a clock gate's SCE. A buffer for the one pin over only moves the long
 # run to the next pin along the net, as it did in a trial on run 24's routed layout.
@@ -93,7 +123,19 @@ proc buffer_antenna_nets {nets} {
         }
         puts "eco: [llength $sinks] antenna buffers on [$net getName]"
     }
+    # A diode of the rounds before, inside a tie cell's padding, moves too and its net is routed again
+    set freed [free_tie_padding]
     detailed_placement
+    foreach inst $freed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
     foreach inst $locked {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
@@ -126,28 +168,7 @@ proc route_changes {before} {
 
     # Cells that the antenna repair after detailed routing placed inside a tie cell's padding are moved too, with their
     # nets (a diode abutting conb_1 breaks npc.2)
-    set rows {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-    set site [[[lindex [$block getRows] 0] getSite] getWidth]
-    dict for {y cells} $rows {
-        set cells [lsort -integer -index 0 $cells]
-        for {set i 0} {$i < [llength $cells] - 1} {incr i} {
-            lassign [lindex $cells $i] - left_end left
-            lassign [lindex $cells [expr {$i + 1}]] right_start - right
-            if {$right_start - $left_end >= $site} continue
-            foreach {tie other} [list $left $right $right $left] {
-                if {[[$tie getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && [$other getPlacementStatus] eq "LOCKED"
-                    && ![dict exists $::strip_masters [$other getName]]} {
-                    $other setPlacementStatus PLACED
-                    lappend changed $other
-                    puts "eco: [$other getName] moves out of the padding of [$tie getName]"
-                }
-            }
-        }
-    }
+    lappend changed {*}[free_tie_padding]
 
     if {[llength $changed]} {
         detailed_placement
