@@ -880,12 +880,13 @@ skew (lane word times)   outcome
 =======================  ===========================================================================================
 up to 8.9                never an alignment error
 8.9 to 9.9               either outcome, by phase
-9.9 and above            an alignment error once words follow the marker. With only idle words and markers on the
-                         lanes deskew can align, and the first words behind a marker then end the alignment as a loss
+9.9 and above            an alignment error once a packet is on the lanes. With only idle words, markers and
+                         link-control flits on the lanes deskew can align and stay aligned (a long run of
+                         link-control flits can end it), and the first packet then ends the alignment as a loss
 =======================  ===========================================================================================
 
 The table counts skew at the receiver outputs, so the 8 words of the requirements stay within 8.9 with any rotations
-(8.75). A test for a guaranteed error therefore uses 10 words of skew or more, with words behind the markers, and a
+(8.75). A test for a guaranteed error therefore uses 10 words of skew or more, with a packet behind the markers, and a
 test for no error at most 8.9, or 10.65 and 8.15 words of lane skew when rotations differ.
 
 

@@ -155,8 +155,8 @@ flow: every ECO is a stage of it (eco, eco_shift, eco_electrical, eco_npc) and r
 Open, each layout item listed in signoff/pending with its best figure and cause:
 - The listed bench miss skew_ten_words: it steps one lane to 10 words of skew on a quiet link (markers and idle words
   only) and expects an alignment error at once. Deskew aligns there, as the specification's skew table now gives for
-  10 words with only idle words and markers on the lanes, and the alignment ends as a counted loss once words follow a
-  marker. The case stays listed as a miss, with its expected line, in `make bench-misses`.
+  10 words with only idle words and markers on the lanes, and the alignment ends as a counted loss once a packet
+  comes. The case stays listed as a miss, with its expected line, in `make bench-misses`.
 - clk_core's routed insertion is 3.696 ns against 3.5 in run 30 (skew 0.563 ns, within 0.6): the trunk has two
   clkbuf_16 levels more than its budget and repeater stages that reach their feeds at up to 0.85 ns. Three attempts
   at insertion (runs 15, 17 and 19) are listed; a repeater in place of run 23's second trunk driver (trial d in
