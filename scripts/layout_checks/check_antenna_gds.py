@@ -104,29 +104,74 @@ if def_path:
     named_top = named.top_cell()
 
 
-def net_name(layer, box):
+def net_name(layer, metal):
     index = named.find_layer(*GDS_LAYERS[layer])
     if index is None:
         return "?"
+    # Via pads stick out of the wires and carry no net, so the widest pieces of the metal are probed first
+    pieces = [piece for polygon in metal.each() for piece in polygon.decompose_trapezoids()]
+    pieces.sort(key=lambda piece: piece.area(), reverse=True)
     names = set()
-    iterator = named_top.begin_shapes_rec_touching(index, box)
-    while not iterator.at_end():
-        name = iterator.shape().property("net")
-        if name is not None:
-            names.add(str(name))
-        iterator.next()
+    for piece in pieces[:20]:
+        if names:
+            break
+        point = piece.bbox().center().to_dtype(dbu)
+        box = db.DBox(point, point).enlarged(0.001).to_itype(named.dbu)
+        iterator = named_top.begin_shapes_rec_touching(index, box)
+        while not iterator.at_end():
+            name = iterator.shape().property("net")
+            if name is not None:
+                names.add(str(name))
+            iterator.next()
     return ",".join(sorted(names)) if names else "?"
+
+
+# Cells by row, as placed in the DEF, sized from their LEF; the instance name is the DEF reader's one property
+def cell_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            match = re.match(r"\s*MACRO\s+(\S+)", line)
+            if match:
+                macro = match.group(1)
+            match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if match and macro:
+                sizes[macro] = (float(match.group(1)), float(match.group(2)))
+    return sizes
+
+
+def placed_cells():
+    sizes = cell_sizes(settings["lef_files"].split(","))
+    cells = []
+    for instance in named_top.each_inst():
+        size = sizes.get(instance.cell.name)
+        if size is None or instance.prop_id == 0:
+            continue
+        properties = named.properties(instance.prop_id)
+        if not properties:
+            continue
+        box = db.DBox(0, 0, *size).transformed(instance.dcplx_trans)
+        cells.append((box, str(properties[0][1])))
+    return cells
 
 
 def gate_instances(gates):
     names = set()
     for polygon in gates.each():
-        box = polygon.bbox()
-        for instance in named_top.each_overlapping_inst(box.to_dtype(dbu).to_itype(named.dbu)):
-            name = instance.property("inst")
-            if name is not None:
-                names.add(str(name))
+        point = polygon.bbox().center().to_dtype(dbu)
+        for box, name in cell_index.get(int(point.y // ROW_HEIGHT), []):
+            if box.contains(point):
+                names.add(name)
     return sorted(names)
+
+
+ROW_HEIGHT = 2.72
+cell_index = {}
+if named is not None:
+    for box, name in placed_cells():
+        for row in range(int(box.bottom // ROW_HEIGHT), int(box.top // ROW_HEIGHT) + 1):
+            cell_index.setdefault(row, []).append((box, name))
 
 
 # One extraction for each layer, with the layers up to it
@@ -185,10 +230,11 @@ for level, layer in enumerate(STACK):
         bound = limit(rule["pwl"], diffusion)
         if ratio <= bound:
             continue
+        first_gate = min((gate_polygon.bbox().p1 for gate_polygon in gates.each()), key=lambda p: (p.x, p.y))
         entry = {"layer": layer, "ratio": ratio, "limit": bound, "gate": gate_area, "diffusion": diffusion,
-                 "charge": charge, "at": polygon.bbox().center().to_dtype(dbu)}
+                 "charge": charge, "at": polygon.bbox().center().to_dtype(dbu), "gate_at": first_gate.to_dtype(dbu)}
         if named is not None:
-            entry["net"] = net_name(layer, db.Box(point, point).enlarged(1).to_dtype(dbu).to_itype(named.dbu))
+            entry["net"] = net_name(layer, metal)
             entry["gates"] = gate_instances(gates)
         results.append(entry)
     print(f"antenna {layer}: {len(seen)} candidate nets, {sum(1 for r in results if r['layer'] == layer)} over")
@@ -197,7 +243,11 @@ for level, layer in enumerate(STACK):
 results.sort(key=lambda entry: entry["ratio"] / entry["limit"], reverse=True)
 nets = {}
 for entry in results:
-    nets.setdefault(entry.get("net", f"{entry['at'].x:.2f},{entry['at'].y:.2f}"), entry)
+    # A net that the DEF can't name counts by its first gate
+    name = entry.get("net", "?")
+    if name == "?":
+        name = f"gate at {entry['gate_at'].x:.3f},{entry['gate_at'].y:.3f}"
+    nets.setdefault(name, entry)
 with open(out_path, "w") as handle:
     handle.write("layer    ratio    limit  gate_um2  diff_um2  net (gates)\n")
     for entry in results:
