@@ -1417,10 +1417,14 @@ idle          Lanes carrying idles and markers, no tiles. No east tile and no cr
               Gives the idle activity.
 resets        Each reset alone in mid-traffic at 200 ns, all together from a random point, a lane reset and a
               core reset in each quarter-cycle of a pointer transfer, a core reset at beats 1, 60 and 127 of a
-              north and of an east tile, and an access in the first cycle after a fabric reset. The power-up
-              from a running link checks the hold: partner 1's stale init answers, one with each restart
-              number, leave STATUS waiting for partner 1, partner 2's own request is answered at once and ends
-              its wait, and our one request, to partner 1, leaves when the hold ends.
+              north and of an east tile and in each of the first four cycles of an east tile, and an access in
+              the first cycle after a fabric reset. After each core reset alone, before the lanes carry a marker
+              again, every counter from TILES_IN to MERGE_BUSY reads 0, and IRQ_STATUS, cleared before the
+              reset, has no cause set other than a lost tile (an operand that the previous core reset cleared
+              may merge with the transparent tile in between). The power-up from a running link checks the
+              hold: partner 1's stale init answers, one with each restart number, leave STATUS waiting for
+              partner 1, partner 2's own request is answered at once and ends its wait, and our one request,
+              to partner 1, leaves when the hold ends.
 skew          8 words of skew at both ends of the lane tolerance (no error, no loss), 9 words (either outcome,
               each handled), and 10 words (alignment error, interrupt, link restart).
 errors        CRC and header errors, a dropped packet, a wrong kind, a header error on the last tile before a

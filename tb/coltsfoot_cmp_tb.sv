@@ -2307,6 +2307,7 @@ module coltsfoot_cmp_tb;
         start_case(name);
         requests1 = dut_requests[p1()];
         requests2 = dut_requests[p2()];
+        if (core && !fab && lanes == 0) reg_write(REG_IRQ_STATUS, 32'h3F);
         if (next_reset_tile != 0) refill_traffic(8);
         while (!packet_active) wait_cycles(1);
         if (reference_lane >= 0) begin
@@ -2322,6 +2323,7 @@ module coltsfoot_cmp_tb;
             wait_tiles_out(3, 4000);
             return;
         end
+        if (core && !fab && lanes == 0) expect_counters_cleared();
         if (fab) begin
             // an access in the first fabric cycle after the reset
             logic [31:0] value;
@@ -2378,6 +2380,24 @@ module coltsfoot_cmp_tb;
         wait_link_up(2000);
     endtask
 
+    string counter_names[10] = '{"TILES_IN", "TILES_MERGED", "TILES_OUT", "CRC_ERRORS", "HEADER_ERRORS", "LOST_TILES",
+                                 "ALIGN_LOSSES", "PROTOCOL_ERRORS", "LINK_RESTARTS", "MERGE_BUSY"};
+
+    // After a core reset alone every counter reads 0 until the lanes carry a marker again, since no packet, merge,
+    // east tile or restart can come before deskew aligns. The caller clears IRQ_STATUS ahead of the reset. Its lost
+    // tile bit is not judged, because operands that the previous core reset cleared can still merge with the
+    // transparent tile in between.
+    task automatic expect_counters_cleared();
+        logic [31:0] value;
+        repeat (5) @(posedge clk_fab);
+        for (int i = 0; i < 10; i++) begin
+            reg_read(REG_TILES_IN + 12'(4 * i), value);
+            if (value !== 0) fail($sformatf("%s reads %0d after the core reset", counter_names[i], value));
+        end
+        reg_read(REG_IRQ_STATUS, value);
+        if ((value & 32'h3B) != 0) fail($sformatf("IRQ_STATUS reads %h after the core reset", value));
+    endtask
+
     int beat_positions[3] = '{1, 60, 127};
 
     // Core reset in the cycle that a given north or east beat is taken
@@ -2385,6 +2405,7 @@ module coltsfoot_cmp_tb;
         int     requests;
         longint limit;
         start_case(name);
+        reg_write(REG_IRQ_STATUS, 32'h3F);
         refill_traffic(8);
         requests = dut_requests[p1()];
         limit = core_cycle + 8000;
@@ -2399,6 +2420,35 @@ module coltsfoot_cmp_tb;
         #(DRIVE_DELAY_NS + 1.0);
         link_ready = 0;
         pulse_resets(1, 0, 4'b0000, RESET_MIN_NS);
+        expect_counters_cleared();
+        relink_lanes();
+        wait_link_up(6000);
+        if (dut_requests[p1()] == requests) fail("no init request after the core reset");
+        wait_tiles_out(3, 6000);
+    endtask
+
+    // Core reset in mid-cycle, a given number of cycles after the first beat of an east tile. The count of that
+    // beat takes a few cycles to reach TILES_OUT, so the resets fall before, during and after it.
+    task automatic core_reset_after_east_start(input int delay);
+        int     requests;
+        longint limit;
+        start_case($sformatf("resets: rst_core_n at cycle %0d of an east tile", delay));
+        reg_write(REG_IRQ_STATUS, 32'h3F);
+        refill_traffic(8);
+        requests = dut_requests[p1()];
+        limit = core_cycle + 8000;
+        do begin
+            @(negedge clk_core);
+        end while (core_cycle < limit && !(east_active && core_cycle == east_start_cycle));
+        if (core_cycle >= limit) begin
+            fail("no east tile to reset at");
+            return;
+        end
+        repeat (delay) @(negedge clk_core);
+        #(DRIVE_DELAY_NS);
+        link_ready = 0;
+        pulse_resets(1, 0, 4'b0000, RESET_MIN_NS);
+        expect_counters_cleared();
         relink_lanes();
         wait_link_up(6000);
         if (dut_requests[p1()] == requests) fail("no init request after the core reset");
@@ -2435,6 +2485,7 @@ module coltsfoot_cmp_tb;
             core_reset_at_beat($sformatf("resets: rst_core_n at east beat %0d of a tile", beat_positions[i]), 0,
                                beat_positions[i]);
         end
+        for (int delay = 0; delay < 4; delay++) core_reset_after_east_start(delay);
         start_case("resets: drain after the resets");
         drain(60000, 1);
     endtask
