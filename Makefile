@@ -23,6 +23,7 @@ help:
 	@echo "make early     sign-off constraint and tap checks on the placed database"
 	@echo "make model     the protocol models (not in CI)"
 	@echo "make bench-misses  bench cases that fail on the RTL for a listed cause, each with its expected failure"
+	@echo "make event-reset-fault  run resets on the RTL without the event pulses' reset, which must fail (by hand, 5 to 7 min)"
 	@echo "make views     the hand-off views of the final layout in build/views (GDS, LEF, netlists, SPEF, Liberty, SDC)"
 	@echo "make signoff   every stage to GDS, the whole sign-off run, the own checks and the views of the final layout"
 

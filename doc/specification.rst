@@ -1515,6 +1515,11 @@ cycles or more from the start. On the RTL from before the interlock above, ``mak
 failing in the restart case with the partner's second init request: the first beat comes 2 cycles after the second
 answer.
 
+A count on its way from an event to the counters must not outlive a core reset. With the reset taken off the
+sequencer's event pulses (``tests/cases/event_reset.patch``), the count of an east tile's first beat is still taken
+after a core reset in the cycle after that beat, and run resets fails first with ``TILES_OUT reads 1 after the core
+reset``. ``make event-reset-fault`` builds the bench on that copy of the RTL and requires this failure.
+
 The sign-off bench sees only the ports, so the SRAM port check (``make sram-ports``) runs every bench run again with a
 monitor on the pins of each SRAM macro. A read port may be enabled only while a kept local tile is stored whole and
 its merge result has not left the east port in full, and a write port also within 8 cycles of a kept north beat or

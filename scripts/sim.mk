@@ -112,46 +112,57 @@ bench-misses:
 	exit $$status
 endif
 
-# The RTL from before the init-word interlock of the output stream, as a patch on a copy, with the bench's init-order
-# cases (+init_order_only). The bench must fail, and first with the line of its init-order check.
-INIT_ORDER_DIR := $(SIM_DIR)/init_order_fault
-INIT_ORDER_PATCH := tests/cases/init_order_interlock.patch
-init_order_expected := so the tile started while that word was queued
+# A fault as a patch on a copy of the RTL, with the bench built on the copy as for the bench misses:
+# $(call patched_bench,NAME,FOLDER,PATCH)
+define patched_bench
+	@rm -rf $(2)
+	@mkdir -p $(2)/copy
+	@cp --parents $(BENCH_RTL) $(2)/copy/
+	@patch -d $(2)/copy -p1 -s < $(3) || { echo "fault $(1): $(3) does not apply"; exit 1; }
+	@sed -E 's/(parameter VERBOSE = )1/\10/' $(filter %32x512_8.v,$(BENCH_KIT_MODELS)) > $(2)/sram.v
+	@verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(2)/obj --top-module $(BENCH_TOP) \
+	    $(filter-out %32x512_8.v,$(BENCH_KIT_MODELS)) $(2)/sram.v $(addprefix $(2)/copy/,$(BENCH_RTL)) $(BENCH_FILES) \
+	    > $(2)/build.log 2>&1 \
+	    || { tail -n 20 $(2)/build.log; echo "fault $(1): Verilator could not build the bench"; exit 1; }
+	@$(MAKE) -s -C $(2)/obj -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O1 > $(2)/compile.log 2>&1 \
+	    || { tail -n 20 $(2)/compile.log; echo "fault $(1): the bench did not compile"; exit 1; }
+endef
+
+# The bench run on the patched copy must fail, and first with the expected line:
+# $(call patched_bench_fails,NAME,FOLDER,PLUSARGS,EXPECTED)
+define patched_bench_fails
+	@result=0; \
+	timeout 300 prlimit --fsize=50000000 --core=0 --stack=1000000000 $(2)/obj/bench \
+	    +verilator+seed+1 $(3) +period_ns=$(BENCH_PERIOD_NS) > $(2)/bench.log 2>&1 || result=$$?; \
+	first=$$(grep -m 1 -E 'BENCH FAIL|%Error' $(2)/bench.log || true); \
+	last=$$(grep -v -e '^- ' -e '^$$' $(2)/bench.log | tail -n 1); \
+	if [ $$result -ne 0 ]; then \
+	    echo "fault $(1): the bench exited with status $$result: $$first"; exit 1; \
+	elif [ "$$last" = "BENCH PASS" ] && [ -z "$$first" ]; then \
+	    echo "fault $(1): the bench passed on the faulty RTL"; exit 1; \
+	elif ! grep -qF "$(4)" <<< "$$first"; then \
+	    echo "fault $(1): the bench failed, but not first with '$(4)': $$first"; exit 1; \
+	fi; \
+	echo "$$first"; \
+	echo "fault $(1): caught"
+endef
+
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: init-order-fault
+.PHONY: init-order-fault event-reset-fault
 
+# The RTL from before the init-word interlock of the output stream, with the bench's init-order cases
+# (+init_order_only). The bench must fail first on its init-order check.
 init-order-fault:
-	@rm -rf $(INIT_ORDER_DIR)
-	@mkdir -p $(INIT_ORDER_DIR)/copy
-	@cp --parents $(BENCH_RTL) $(INIT_ORDER_DIR)/copy/
-	@patch -d $(INIT_ORDER_DIR)/copy -p1 -s < $(INIT_ORDER_PATCH) \
-	    || { echo "fault init_order_interlock: $(INIT_ORDER_PATCH) does not apply"; exit 1; }
-	@sed -E 's/(parameter VERBOSE = )1/\10/' $(filter %32x512_8.v,$(BENCH_KIT_MODELS)) > $(INIT_ORDER_DIR)/sram.v
-	@verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(INIT_ORDER_DIR)/obj --top-module $(BENCH_TOP) \
-	    $(filter-out %32x512_8.v,$(BENCH_KIT_MODELS)) $(INIT_ORDER_DIR)/sram.v \
-	    $(addprefix $(INIT_ORDER_DIR)/copy/,$(BENCH_RTL)) $(BENCH_FILES) \
-	    > $(INIT_ORDER_DIR)/build.log 2>&1 \
-	    || { tail -n 20 $(INIT_ORDER_DIR)/build.log; echo "fault init_order_interlock: Verilator could not build the bench"; exit 1; }
-	@$(MAKE) -s -C $(INIT_ORDER_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O1 \
-	    > $(INIT_ORDER_DIR)/compile.log 2>&1 \
-	    || { tail -n 20 $(INIT_ORDER_DIR)/compile.log; echo "fault init_order_interlock: the bench did not compile"; exit 1; }
-	@result=0; \
-	timeout 300 prlimit --fsize=50000000 --core=0 --stack=1000000000 $(INIT_ORDER_DIR)/obj/bench \
-	    +verilator+seed+1 +test=restart +init_order_only +period_ns=$(BENCH_PERIOD_NS) \
-	    > $(INIT_ORDER_DIR)/bench.log 2>&1 || result=$$?; \
-	first=$$(grep -m 1 -E 'BENCH FAIL|%Error' $(INIT_ORDER_DIR)/bench.log || true); \
-	last=$$(grep -v -e '^- ' -e '^$$' $(INIT_ORDER_DIR)/bench.log | tail -n 1); \
-	if [ $$result -ne 0 ]; then \
-	    echo "fault init_order_interlock: the bench exited with status $$result: $$first"; exit 1; \
-	elif [ "$$last" = "BENCH PASS" ] && [ -z "$$first" ]; then \
-	    echo "fault init_order_interlock: the bench passed on the RTL before the interlock"; exit 1; \
-	elif ! grep -qF "$(init_order_expected)" <<< "$$first"; then \
-	    echo "fault init_order_interlock: the bench failed, but not first with '$(init_order_expected)': $$first"; exit 1; \
-	fi; \
-	echo "$$first"; \
-	echo "fault init_order_interlock: caught"
+	$(call patched_bench,init_order_interlock,$(SIM_DIR)/init_order_fault,tests/cases/init_order_interlock.patch)
+	$(call patched_bench_fails,init_order_interlock,$(SIM_DIR)/init_order_fault,+test=restart +init_order_only,so the tile started while that word was queued)
+
+# The sequencer's event pulses without their reset, with run resets. A core reset in the cycle after an east tile's
+# first beat then leaves that tile's count in TILES_OUT.
+event-reset-fault:
+	$(call patched_bench,event_reset,$(SIM_DIR)/event_reset_fault,tests/cases/event_reset.patch)
+	$(call patched_bench_fails,event_reset,$(SIM_DIR)/event_reset_fault,+test=resets,TILES_OUT reads 1 after the core reset)
 
 # SRAM port check: every run of the bench with a monitor bound to each SRAM macro, which the sign-off bench may not
 # have. The fault holds the tile store's read enable at 1, and the idle run must fail on it.
