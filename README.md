@@ -142,7 +142,8 @@ the restart number on tx_credit_restart, the review of the mended rules (design 
 T3 and T5 (RTL frozen at 26b4045), antenna buffers in the ECO rounds where diodes fail, the mends of U1 to U4
 (RTL frozen at 1d7422a) with a bench case each and two more model runs, and the mends of V1 to V3 (RTL frozen at
 ab509cf) with a bench case each, the power-up hold checked at the ports and two more model runs, the clock-driver
-resize in the last electrical stage and the npc stage, and the sign-off of the RTL frozen at ab509cf: run 30's whole
+resize in the last electrical stage and the npc stage, the counter check after every core reset alone in run resets
+with its fault (`make event-reset-fault`), and the sign-off of the RTL frozen at ab509cf: run 30's whole
 `signoff run` passes every check, lock, the rebuilt views (9 of 9), routing, antennas, DRC, LVS, parasitics,
 electrical and slack in both modes at every corner, clocks (clock-pin slew, port skew), equivalence, gate-level
 simulation, crossings, power, IR drop, goals (the outline) and the eight project faults, with the record written:
@@ -197,6 +198,16 @@ Open, each layout item listed in signoff/pending with its best figure and cause:
   reset point, partners one frame ahead only. The power-up hold is checked at the ports in run resets, for the late
   partner in run restart and in links case 19; every other run checks only that no request leaves early, and the
   hold checks were not run against the RTL from before the hold.
+- Counters after a core reset: run resets reads every counter and IRQ_STATUS after each core reset alone, but only
+  the TILES_OUT check has been seen to fail, on the event-reset fault. No case resets the core in the cycles after
+  a packet is taken, a merge ends, an error or an alignment loss, or a restart starts, so a count of those events
+  that outlives a reset would pass. IRQ_STATUS bit 2 (lost tile) is not judged there, because an operand that the
+  previous core reset cleared can merge with the transparent tile between the bench's clear and the next reset.
+  The zeros hold only while the lanes carry no marker, so the bench reads the counters before it sends the marker
+  that lets deskew align (LINK_RESTARTS reads 1 after it). On the fault, run resets fails first in the older case at
+  east beat 1, whose reset lands in the counting cycle only because its wait at the clock edge wakes before the
+  bench's beat monitor and so sees beat 1 a cycle late. The case at cycle 1 of an east tile waits on the falling
+  edge, does not depend on that order and fails as well.
 - The bench runs take about 51 to 69 s together against the sign-off's 40 s guide (the higher figures on a loaded
   machine); the power-up hold added about 4096 cycles to each bring-up that a case restarts after.
 - Four mutants survive the sign-off's mutant run, within its bars (specification, Verification). Mutant 97 (a
@@ -222,6 +233,11 @@ SRAM port check on all twelve bench runs and on mutant 96 (it must fail), the fl
 stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, the floorplan and scan checker, the four-state simulation and the scan
 flush through the stitched chains, each own check with its fault cases.
+
+`make event-reset-fault` is run by hand. It builds the bench on a copy of the RTL in which the swap sequencer's event
+pulses keep their value through a core reset (tests/cases/event_reset.patch), and requires run resets to fail first
+with `TILES_OUT reads 1 after the core reset`. It took 5 to 7 min on a shared machine, nearly all of it in building
+the bench, so it is not part of `make ci`.
 
 `make signoff` runs every stage to GDS, the whole `signoff run` on the final database, the own checks on the
 final layout (four-state, scan flush, floorplan, clock insertion and skew, clock-path slew, SRAM pin transitions,
