@@ -23,7 +23,7 @@ help:
 	@echo "make early     sign-off constraint and tap checks on the placed database"
 	@echo "make model     the protocol models (not in CI)"
 	@echo "make bench-misses  bench cases that fail on the RTL for a listed cause, each with its expected failure"
-	@echo "make event-reset-fault  run resets on the RTL without the event pulses' reset, which must fail (by hand, 5 to 7 min)"
+	@echo "make event-reset-fault  run resets on the RTL without the event pulses' reset, which must fail (in make ci, 5 to 7 min)"
 	@echo "make views     the hand-off views of the final layout in build/views (GDS, LEF, netlists, SPEF, Liberty, SDC)"
 	@echo "make signoff   every stage to GDS, the whole sign-off run, the own checks and the views of the final layout"
 
@@ -38,7 +38,7 @@ early: $(BUILD)/flow/place/coltsfoot_cmp.odb
 
 # The placed database is held to the floorplan and scan targets, the listed bench misses must still fail as listed,
 # the own simulations run on the stitched database, and every own check must catch its planted faults
-ci: function bench-misses init-order-fault sram-ports sram-ports-fault place early check-floorplan \
+ci: function bench-misses init-order-fault event-reset-fault sram-ports sram-ports-fault place early check-floorplan \
     check-floorplan-fault four-state four-state-fault stitch scan-flush scan-flush-fault check-antenna-fault
 
 # Whole sign-off: the flow to GDS, the sign-off command on the final database, the own checks on the final layout,

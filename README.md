@@ -228,16 +228,16 @@ The test command, which CI runs through .ci/run:
     make ci
 
 It runs `signoff run` on the lock, design, bench, coverage and mutant checks, the listed bench misses (each must
-still fail with its expected line; skew_ten_words is listed now), the init-order check on the RTL from before the interlock (it must fail), the
-SRAM port check on all twelve bench runs and on mutant 96 (it must fail), the flow through placement (which
+still fail with its expected line; skew_ten_words is listed now), the init-order check on the RTL from before the interlock and run resets on the RTL without the event
+pulses' reset (each must fail), the SRAM port check on all twelve bench runs and on mutant 96 (it must fail), the flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, the floorplan and scan checker, the four-state simulation and the scan
 flush through the stitched chains, each own check with its fault cases.
 
-`make event-reset-fault` is run by hand. It builds the bench on a copy of the RTL in which the swap sequencer's event
-pulses keep their value through a core reset (tests/cases/event_reset.patch), and requires run resets to fail first
-with `TILES_OUT reads 1 after the core reset`. It took 5 to 7 min on a shared machine, nearly all of it in building
-the bench, so it is not part of `make ci`.
+`make event-reset-fault`, part of `make ci`, builds the bench on a copy of the RTL in which the swap sequencer's
+event pulses keep their value through a core reset (tests/cases/event_reset.patch), and requires run resets to fail
+first with `TILES_OUT reads 1 after the core reset`. It took 5 to 7 min on a shared machine, nearly all of it in
+building the bench.
 
 `make signoff` runs every stage to GDS, the whole `signoff run` on the final database, the own checks on the
 final layout (four-state, scan flush, floorplan, clock insertion and skew, clock-path slew, SRAM pin transitions,
