@@ -695,7 +695,7 @@ set_timing_derate -late -cell_delay 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r
 set_timing_derate -late -cell_check 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
 
 # West: lanes
-set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[15].value[26]$_DFF_P_/CLK}] -max 7.0 [get_ports {\
+set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[3]$_DFF_P_/CLK}] -max 7.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -734,7 +734,7 @@ set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buff
         rx0_ctrl[0] \
         rx0_valid \
     }]
-set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[15].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -773,7 +773,7 @@ set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buff
         rx0_ctrl[0] \
         rx0_valid \
     }]
-set_input_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[12].value[1]$_DFF_P_/CLK}] -max 7.0 [get_ports {\
+set_input_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[7].value[22]$_DFF_P_/CLK}] -max 7.0 [get_ports {\
         rx1_data[31] \
         rx1_data[30] \
         rx1_data[29] \
@@ -812,7 +812,7 @@ set_input_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buff
         rx1_ctrl[0] \
         rx1_valid \
     }]
-set_input_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[12].value[1]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[7].value[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         rx1_data[31] \
         rx1_data[30] \
         rx1_data[29] \
@@ -851,7 +851,7 @@ set_input_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buff
         rx1_ctrl[0] \
         rx1_valid \
     }]
-set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buffer.entries[6].value[32]$_DFF_P_/CLK}] -max 7.0 [get_ports {\
+set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_lane_receiver.previous_data[26]$_DFF_P_/CLK}] -max 7.0 [get_ports {\
         rx2_data[31] \
         rx2_data[30] \
         rx2_data[29] \
@@ -890,7 +890,7 @@ set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buff
         rx2_ctrl[0] \
         rx2_valid \
     }]
-set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buffer.entries[6].value[32]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_lane_receiver.previous_data[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         rx2_data[31] \
         rx2_data[30] \
         rx2_data[29] \
@@ -929,7 +929,7 @@ set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buff
         rx2_ctrl[0] \
         rx2_valid \
     }]
-set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[10]$_DFF_P_/CLK}] -max 7.0 [get_ports {\
+set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 7.0 [get_ports {\
         rx3_data[31] \
         rx3_data[30] \
         rx3_data[29] \
@@ -968,7 +968,7 @@ set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buff
         rx3_ctrl[0] \
         rx3_valid \
     }]
-set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         rx3_data[31] \
         rx3_data[30] \
         rx3_data[29] \
@@ -1009,7 +1009,7 @@ set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buff
     }]
 
 # North: local tiles
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 5.5 [get_ports {\
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 5.5 [get_ports {\
         lt_data[127] \
         lt_data[126] \
         lt_data[125] \
@@ -1173,7 +1173,7 @@ set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[
         lt_first \
         lt_valid \
     }]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {\
         lt_data[127] \
         lt_data[126] \
         lt_data[125] \
@@ -1337,11 +1337,11 @@ set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[
         lt_first \
         lt_valid \
     }]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 5.5 [get_ports {lt_ready}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {lt_ready}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 5.5 [get_ports {lt_ready}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {lt_ready}]
 
 # East: output stream and credit return
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 6.2 [get_ports {\
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 6.2 [get_ports {\
         tx_data[127] \
         tx_data[126] \
         tx_data[125] \
@@ -1511,7 +1511,7 @@ set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry
         tx_credit_restart[1] \
         tx_credit_restart[0] \
     }]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {\
         tx_data[127] \
         tx_data[126] \
         tx_data[125] \
@@ -1681,11 +1681,11 @@ set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry
         tx_credit_restart[1] \
         tx_credit_restart[0] \
     }]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 6.2 [get_ports {tx_ready}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {tx_ready}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 6.2 [get_ports {tx_ready}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {tx_ready}]
 
 # South: AHB-Lite
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 9.0 [get_ports {\
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -max 9.0 [get_ports {\
         ahb_hsel \
         ahb_haddr[11] \
         ahb_haddr[10] \
@@ -1739,7 +1739,7 @@ set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_
         ahb_hwdata[0] \
         ahb_hready \
     }]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -min 0.0 [get_ports {\
         ahb_hsel \
         ahb_haddr[11] \
         ahb_haddr[10] \
@@ -1793,7 +1793,7 @@ set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_
         ahb_hwdata[0] \
         ahb_hready \
     }]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 9.0 [get_ports {\
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -max 9.0 [get_ports {\
         ahb_hreadyout \
         ahb_hrdata[31] \
         ahb_hrdata[30] \
@@ -1830,7 +1830,7 @@ set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config
         ahb_hresp \
         ahb_irq \
     }]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {\
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -min 0.0 [get_ports {\
         ahb_hreadyout \
         ahb_hrdata[31] \
         ahb_hrdata[30] \
@@ -1870,72 +1870,72 @@ set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config
 
 # Test ports, 30% of the period of the domain that each scan chain runs in: chains 0 to 10 on clk_core,
 # 11 to 14 on rxclk0 to rxclk3, 15 on clk_fab
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[0]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[1]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[2]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[3]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[3]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[4]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[4]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[5]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[5]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[6]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[6]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[9]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[9]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_in[10]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 3.71 [get_ports {scan_out[10]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
-set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[15].value[26]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[11]}]
-set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[15].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[15].value[26]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[11]}]
-set_output_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[15].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
-set_input_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[12].value[1]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[12]}]
-set_input_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[12].value[1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
-set_output_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[12].value[1]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[12]}]
-set_output_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[12].value[1]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[12]}]
-set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buffer.entries[6].value[32]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[13]}]
-set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buffer.entries[6].value[32]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
-set_output_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buffer.entries[6].value[32]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[13]}]
-set_output_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_elastic_buffer.entries[6].value[32]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
-set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[10]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[14]}]
-set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
-set_output_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[10]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[14]}]
-set_output_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[5].value[10]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 6.0 [get_ports {scan_in[15]}]
-set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 6.0 [get_ports {scan_out[15]}]
-set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {scan_out[15]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_in[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_out[0]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_in[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_out[1]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_in[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_out[2]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_in[3]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_out[3]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_in[4]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_out[4]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_out[5]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_in[6]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_out[6]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_in[9]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_out[9]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_in[10]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 3.71 [get_ports {scan_out[10]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
+set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[3]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[11]}]
+set_input_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[3]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[11]}]
+set_output_delay -clock rxclk0 -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[3]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
+set_input_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[7].value[22]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[12]}]
+set_input_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[7].value[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
+set_output_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[7].value[22]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[12]}]
+set_output_delay -clock rxclk1 -reference_pin [get_pins {g_lane[1].u_elastic_buffer.entries[7].value[22]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[12]}]
+set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_lane_receiver.previous_data[26]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[13]}]
+set_input_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_lane_receiver.previous_data[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
+set_output_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_lane_receiver.previous_data[26]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[13]}]
+set_output_delay -clock rxclk2 -reference_pin [get_pins {g_lane[2].u_lane_receiver.previous_data[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
+set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_in[14]}]
+set_input_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
+set_output_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 4.80 [get_ports {scan_out[14]}]
+set_output_delay -clock rxclk3 -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -max 6.0 [get_ports {scan_in[15]}]
+set_input_delay -clock clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -max 6.0 [get_ports {scan_out[15]}]
+set_output_delay -clock clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[15]}]
 
 # Resets
 # Each reset port is asserted asynchronously and released by the reset_sync of its own domain, so its path to

@@ -668,7 +668,7 @@ set_timing_derate -late -cell_delay 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r
 set_timing_derate -late -cell_check 2.1 [get_lib_cells {sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib/sky130_sram_2kbyte_1rw1r_32x512_8}]
 
 # West: lanes and their resets
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -822,7 +822,7 @@ set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic
         rst_rx2_n \
         rst_rx3_n \
     }]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
         rx0_data[31] \
         rx0_data[30] \
         rx0_data[29] \
@@ -978,7 +978,7 @@ set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic
     }]
 
 # North and east
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {\
         lt_data[127] \
         lt_data[126] \
         lt_data[125] \
@@ -1146,7 +1146,7 @@ set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.e
         scan_en \
         test_mode \
     }]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {\
         lt_data[127] \
         lt_data[126] \
         lt_data[125] \
@@ -1314,7 +1314,7 @@ set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.e
         scan_en \
         test_mode \
     }]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {\
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {\
         lt_ready \
         tx_data[127] \
         tx_data[126] \
@@ -1485,7 +1485,7 @@ set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.
         tx_credit_restart[1] \
         tx_credit_restart[0] \
     }]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {\
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {\
         lt_ready \
         tx_data[127] \
         tx_data[126] \
@@ -1658,7 +1658,7 @@ set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.
     }]
 
 # South: AHB-Lite and the fabric reset
-set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 12.0 [get_ports {\
+set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -max 12.0 [get_ports {\
         ahb_hsel \
         ahb_haddr[11] \
         ahb_haddr[10] \
@@ -1713,7 +1713,7 @@ set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.co
         ahb_hready \
         rst_fab_n \
     }]
-set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {\
+set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -min 0.0 [get_ports {\
         ahb_hsel \
         ahb_haddr[11] \
         ahb_haddr[10] \
@@ -1768,7 +1768,7 @@ set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.co
         ahb_hready \
         rst_fab_n \
     }]
-set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 12.0 [get_ports {\
+set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -max 12.0 [get_ports {\
         ahb_hreadyout \
         ahb_hrdata[31] \
         ahb_hrdata[30] \
@@ -1805,7 +1805,7 @@ set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.c
         ahb_hresp \
         ahb_irq \
     }]
-set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {\
+set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -min 0.0 [get_ports {\
         ahb_hreadyout \
         ahb_hrdata[31] \
         ahb_hrdata[30] \
@@ -1844,70 +1844,70 @@ set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.c
     }]
 
 # Scan chains: 0 to 10 on the core clock, 11 to 14 on the lane clocks, 15 on the fabric clock
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[0]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[0]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[1]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[1]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[2]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[2]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[3]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[3]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[4]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[4]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[5]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[5]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[6]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[6]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[7]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[7]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[8]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[8]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[9]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[9]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[10]}]
-set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[10]}]
-set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_output_stream.entry[5].word[29]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[11]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[11]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[12]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[12]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[12]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[13]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[13]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[14]}]
-set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[14]}]
-set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[3].u_elastic_buffer.entries[10].value[31]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
-set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 12.0 [get_ports {scan_in[15]}]
-set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -max 12.0 [get_ports {scan_out[15]}]
-set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.config_sender.held_data[3]$_SDFFCE_PN1P_/CLK}] -min 0.0 [get_ports {scan_out[15]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_in[0]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_out[0]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_in[1]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[1]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_out[1]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[1]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_in[2]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[2]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_out[2]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_in[3]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[3]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_out[3]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[3]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_in[4]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_out[4]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[4]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_in[5]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_out[5]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[5]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_in[6]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_out[6]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[6]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_in[7]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_out[7]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_in[8]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_out[8]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[8]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_in[9]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[9]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_out[9]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[9]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_in[10]}]
+set_input_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -max 12.0 [get_ports {scan_out[10]}]
+set_output_delay -clock scan_clk_core -reference_pin [get_pins {u_merge_pipeline.even_lane.out_pixel[57]$_SDFF_PP1_/CLK}] -min 0.0 [get_ports {scan_out[10]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[11]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[11]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[11]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[12]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[12]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[12]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[12]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[13]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[13]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[13]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[13]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_in[14]}]
+set_input_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[14]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -max 12.0 [get_ports {scan_out[14]}]
+set_output_delay -clock scan_clk_rx -reference_pin [get_pins {g_lane[0].u_elastic_buffer.entries[5].value[26]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[14]}]
+set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -max 12.0 [get_ports {scan_in[15]}]
+set_input_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -max 12.0 [get_ports {scan_out[15]}]
+set_output_delay -clock scan_clk_fab -reference_pin [get_pins {u_register_file.event_receiver.req_sync.stage2$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[15]}]
 
 # Crossings
 # The functional crossings carry no data in shift, since every flop takes SCD, but their D paths still exist
