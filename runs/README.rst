@@ -300,11 +300,20 @@ Overflow is the global router's total overflowed gcell edges. Area is the die.
      - 0
      - 5,985,800
      - `The RTL frozen at ab509cf, signed off <30-sixth-freeze.rst>`_
+   * - 31
+     - run 30 from routing, with the antenna diode's true gate area; SIGNOFF PASS, GDS antenna check clean
+     - +0.535 (sign-off)
+     - 0.000
+     - +0.057 (worst of all corners)
+     - 0
+     - 0
+     - 5,985,800
+     - `The RTL frozen at ab509cf, with the antenna diode's true gate area <31-antenna-gates.rst>`_
 
-runs/signoff.csv holds the main figures of run 30's sign-off run, written by ``signoff run --record``, which later
+runs/signoff.csv holds the main figures of run 31's sign-off run, written by ``signoff run --record``, which later
 sign-off runs are compared with.
 
 The layout picture of run 7 is placed.png, that of run 23 23-routed.png, that of run 26 26-routed.png, that of run 30
-30-routed.png, and that of runs 19 and 20 routed.png (drawn by flow/scripts/stream.py
+30-routed.png, that of run 31 31-routed.png, and that of runs 19 and 20 routed.png (drawn by flow/scripts/stream.py
 and reduced to 800 x 400 pixels in 128 colours; run 20's full-size picture equals run 19's pixel for pixel). placed.png (standard-cell density in grey, SRAMs in blue), drawn by
 scripts/placement_picture.py from the placed DEF.

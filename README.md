@@ -6,15 +6,28 @@ render die, on sky130hd. It takes this die's local tiles on the north port and t
 tiles, round-1 results and final tiles on the east port. Eight 512x32 SRAMs hold four peer slots and four local
 slots. An AHB-Lite slave on the fabric clock carries configuration, status and counters.
 
-![Routed layout of run 30 (RTL frozen at ab509cf): the eight SRAMs in green, metal over the core](runs/30-routed.png)
+![Routed layout of run 31 (RTL frozen at ab509cf): the eight SRAMs in green, metal over the core](runs/31-routed.png)
 
-The picture is the final layout of run 30 (runs/30-sixth-freeze.rst), streamed to GDS by the flow; release 1.0's
+The picture is the final layout of run 31 (runs/31-antenna-gates.rst), streamed to GDS by the flow; release 1.0's
 layout (run 20) is runs/routed.png. The specification is doc/specification.rst, the ports and registers
 doc/interface.rst, the chip-level duties doc/integration.rst and the design review doc/design_review.rst. The
-hand-off views in views/ (abstract, timing models, plain SDCs) are run 30's, of the RTL frozen at ab509cf; release
+hand-off views in views/ (abstract, timing models, plain SDCs) are run 31's, of the RTL frozen at ab509cf; release
 1.0 keeps its own in its commit.
 
-## Current state: RTL frozen at ab509cf, signed off in run 30 (SIGNOFF PASS)
+## Current state: RTL frozen at ab509cf, signed off in run 31 (SIGNOFF PASS)
+
+Run 31 (runs/31-antenna-gates.rst) is the signed-off layout of the RTL frozen at ab509cf. Run 30's layout passed
+the sign-off's antenna check but broke the technology LEF's antenna rules on its GDS: the own GDS check
+(`make check-antenna`) found 95 nets over on met3 and met4, worst net21164 at 8019 against 3122. The kit's cell LEF
+gives the antenna diode's DIODE pin a gate area of 0.4347 um2, which OpenROAD's antenna check and repair add to
+each net's gate area, so every diode hid part of the ratio it was put in to fix. The flow now uses a copy of the
+cell LEF without that gate area at every stage, follows the route stage's diode rounds with antenna buffers, and
+frees diodes that sit in a tie cell's padding when the ECO rounds place antenna buffers. Run 31 ran the stages from
+routing on run 30's placement and clock tree (9,353 diodes from global routing against 5,425, 110,705 cells). On
+its GDS the own antenna check finds no net over, and `make signoff SIGNOFF_FLAGS=--record` on commit d5e644a
+(idle-power check left out) gave **SIGNOFF PASS**, 31 checks passed. Its own checks still miss clk_core insertion
+and now skew (3.732 ns and 0.633 ns), three cells in the SRAM channels and the clock-path slew (Known issues,
+below). The paragraphs that follow describe the RTL freeze and run 30, on which run 31 builds.
 
 The RTL was mended for eleven defects found at the ports of the RTL frozen at 69ab6fd (design review, table Defects
 at the ports of the first frozen RTL; frozen at 4203f69), then for T1, T2, T3 and T5 of the review of the mended
@@ -88,8 +101,8 @@ they equal those copies. The views now in views/ are run 30's (see above).
 
 ## Targets and results
 
-Layout figures come from run 30, the signed-off layout of the RTL frozen at ab509cf (final layout on commit 6ecc80f,
-sign-off and own checks on 2b8fdc3), unless a row names another run. Slow corner is ss 1.60 V 100 C with 5% OCV,
+Layout figures come from run 31, the signed-off layout of the RTL frozen at ab509cf (final layout on commit 4d12890,
+sign-off and own checks on d5e644a), unless a row names another run. Slow corner is ss 1.60 V 100 C with 5% OCV,
 fast corner ff 1.95 V -40 C. Figures on the SRAM paths rest on the SRAM's typical-only model and are estimates: the
 SRAM read and write timing inside the slack figures, the SRAMs' 79.3 mW of the workload power and the IR drop, which
 assumes 6 mW for each SRAM.
@@ -98,28 +111,28 @@ assumes 6 mW for each SRAM.
 |---|---|---|---|
 | merge throughput (bench_tile_cycles) | at most 128 | 128 | sign-off function checks of .ci/run on a clean clone of ab509cf |
 | cells | about 35,000 (ceiling 70,000) | 39,839 at EB_DEPTH 16 (sign-off count); 39,847 at synthesis | run 30 sign-off run (2b8fdc3); run 29's synthesis (1af46d1) |
-| die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 49.6% final | run 30 (6ecc80f) |
-| setup, func, ss / tt / ff | met | +0.545 / +3.073 / +4.124 ns (estimate on SRAM paths) | run 30 sign-off run (2b8fdc3) |
-| hold, func, ss / tt / ff | met | +0.382 / +0.171 / +0.079 ns | run 30 sign-off run (2b8fdc3) |
-| setup, shift, ss / tt / ff | met | +1.768 / +3.912 / +4.826 ns | run 30 sign-off run (2b8fdc3) |
-| hold, shift, ss / tt / ff | met | +0.381 / +0.171 / +0.079 ns | run 30 sign-off run (2b8fdc3) |
-| clk_core insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.696 / 0.563 ns routed (insertion missed); 1.336 / 0.211 ns at ff | run 30, `make check-clocks` (2b8fdc3) |
-| scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.700 / 0.563 ns routed (insertion missed); 1.337 / 0.211 ns at ff | run 30 (2b8fdc3) |
-| rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.472 / 0.325 ns, 2.878 / 0.325 ns worst | run 30 (2b8fdc3) |
-| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.590 / 0.387 / 0.273 ns worst, 431 / 64 / 0 pins over (missed) | run 30, `make check-clock-slew` (2b8fdc3) |
-| SRAM address, data and mask pins, ss / ff | 0.10 ns | 0 of 400 pins over, worst 0.074 / 0.034 ns | run 30, `make check-sram-pins` (2b8fdc3) |
-| slew and capacitance | 0.75 ns, Liberty | none over at any corner in either mode | run 30 sign-off run (2b8fdc3) |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | 0.981 ns, 0.283 ns worst at ss | run 30, `make check-gray` (2b8fdc3) |
+| die | 2:1, 45% starting utilization | 3,460 x 1,730 um = 5,985,800 um2 (locked goal met), 49.8% final | run 31 (4d12890) |
+| setup, func, ss / tt / ff | met | +0.535 / +3.069 / +4.126 ns (estimate on SRAM paths) | run 31 sign-off run (d5e644a) |
+| hold, func, ss / tt / ff | met | +0.408 / +0.134 / +0.057 ns | run 31 sign-off run (d5e644a) |
+| setup, shift, ss / tt / ff | met | +1.838 / +4.006 / +4.840 ns | run 31 sign-off run (d5e644a) |
+| hold, shift, ss / tt / ff | met | +0.376 / +0.134 / +0.057 ns | run 31 sign-off run (d5e644a) |
+| clk_core insertion / skew, func, ss | 3.5 ns / 0.6 ns | 3.732 / 0.633 ns routed (both missed); 1.351 / 0.243 ns at ff | run 31, `make check-clocks` (d5e644a) |
+| scan_clk_core, shift, ss | 3.5 ns / 0.6 ns | 3.736 / 0.633 ns routed (both missed) | run 31 (d5e644a) |
+| rxclk0..3 / scan_clk_rx, ss | 3.0 ns / 0.5 ns | 2.455 / 0.329 ns, 2.861 / 0.329 ns worst | run 31 (d5e644a) |
+| clock-path slew, every tree pin, ss / tt / ff | 0.30 ns | 0.614 / 0.401 / 0.283 ns worst, 409 / 64 / 0 pins over (missed, Known issues) | run 31, `make check-clock-slew` (d5e644a) |
+| SRAM address, data and mask pins, ss / ff | 0.10 ns | 0 of 400 pins over, worst 0.075 / 0.035 ns | run 31, `make check-sram-pins` (d5e644a) |
+| slew and capacitance | 0.75 ns, Liberty | none over at any corner in either mode | run 31 sign-off run (d5e644a) |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | 0.986 ns, 0.259 ns worst at ss | run 31, `make check-gray` (d5e644a) |
 | idle standard-cell power | at most 15% of full load | 41.3% (24.09 mW against 58.38 mW; missed; 40.5% in run 23) | run 26, `make check-idle-power` (2e2dc91) |
-| power on the workload, ss | recorded | 136.8 mW (sign-off figure, SRAMs an estimate) | run 30 sign-off run (2b8fdc3) |
-| static IR drop | 3% | 0.11% (1.83 mV, estimate) | run 30 sign-off run (2b8fdc3) |
+| power on the workload, ss | recorded | 137.2 mW (sign-off figure, SRAMs an estimate) | run 31 sign-off run (d5e644a) |
+| static IR drop | 3% | 0.11% (1.77 mV on VGND, estimate) | run 31 sign-off run (d5e644a) |
 | global route overflow | 0 before detailed routing | 0 (no GCell over capacity), 0 router markers | run 29 (1af46d1) |
-| DRC | clean | 0 | run 30 sign-off run (2b8fdc3) |
-| LVS | clean | clean | run 30 sign-off run (2b8fdc3) |
-| antennas | clean | clean | run 30 sign-off run (2b8fdc3) |
-| floorplan and scan checker on the final database | pass | 2 cells in the channel north of tile-store bank 1 (missed); scan chains pass | run 30 (2b8fdc3) |
+| DRC | clean | 0 | run 31 sign-off run (d5e644a) |
+| LVS | clean | clean | run 31 sign-off run (d5e644a) |
+| antennas | clean | sign-off check_antennas clean; own GDS check 0 nets over (95 on run 30's GDS) | run 31 sign-off run and `make check-antenna` (d5e644a) |
+| floorplan and scan checker on the final database | pass | 3 cells in the SRAM channels (missed); scan chains pass | run 31 (d5e644a) |
 | `make signoff` from an empty build folder | recorded | 4 h 18 min (3 h 1 min to GDS, on a shared machine; 77 min for the sign-off run, own checks and views) in run 23 (2c791ca); run 29's stages to GDS took 2 h 5 min | run 23 (2c791ca); run 29 (1af46d1) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 passed (RTL frozen at ab509cf) | run 30 sign-off run (2b8fdc3) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 31 passed (RTL frozen at ab509cf) | run 31 sign-off run (d5e644a) |
 | coverage | 90% lines and branches | 97.1% / 96.6% (1,497 of 1,541 lines, 566 of 586 branches) | sign-off function checks of .ci/run on a clean clone of ab509cf |
 | mutants | 85% and 70% | 28 of 30, 18 of 20 (survivors 12, 27, 95 and 97; see Status) | sign-off function checks of .ci/run on a clean clone of ab509cf |
 | protocol models | no violation | nine configurations of make model pass, swap_power_up and swap_die_reset with the power-up hold among them; swap_merge_read (V1 with the wait) stopped unfinished, no verdict (state counts in the specification, Protocol models) | swap_power_up and swap_die_reset on the model files of ab509cf; the other seven on earlier model files, whose changes since hold them constant |
@@ -139,7 +152,8 @@ idle-power scripts, each shown failing on a planted fault, the project's faults 
 hand-off views (`make views`) with their checks and their committed copies, release 1.0, the last electrical
 repair stage, the mends of the eleven defects found at the ports with a bench case each (runs links and frames),
 the restart number on tx_credit_restart, the review of the mended rules (design review) with the mends of T1, T2,
-T3 and T5 (RTL frozen at 26b4045), antenna buffers in the ECO rounds where diodes fail, the mends of U1 to U4
+T3 and T5 (RTL frozen at 26b4045), antenna buffers in the ECO rounds where diodes fail, antenna repair with the diode's true gate area and the own
+antenna check on the GDS with its fault (run 31), the mends of U1 to U4
 (RTL frozen at 1d7422a) with a bench case each and two more model runs, and the mends of V1 to V3 (RTL frozen at
 ab509cf) with a bench case each, the power-up hold checked at the ports and two more model runs, the clock-driver
 resize in the last electrical stage and the npc stage, the counter check after every core reset alone in run resets
@@ -158,14 +172,14 @@ Open, each layout item listed in signoff/pending with its best figure and cause:
   only) and expects an alignment error at once. Deskew aligns there, as the specification's skew table now gives for
   10 words with only idle words and markers on the lanes, and the alignment ends as a counted loss once a packet
   comes. The case stays listed as a miss, with its expected line, in `make bench-misses`.
-- clk_core's routed insertion is 3.696 ns against 3.5 in run 30 (skew 0.563 ns, within 0.6): the trunk has two
+- clk_core's routed insertion is 3.732 ns against 3.5 in run 31 and its skew 0.633 ns against 0.6 (3.696 and 0.563
+  ns in run 30, before the extra diodes): the trunk has two
   clkbuf_16 levels more than its budget and repeater stages that reach their feeds at up to 0.85 ns. Three attempts
   at insertion (runs 15, 17 and 19) are listed; a repeater in place of run 23's second trunk driver (trial d in
   runs/22-electrical-stage.rst) made its subtree 0.14 ns late.
-- Clock-path slew: 431 pins of the clk_core trunks are over the 0.30 ns limit at ss in run 30 (worst 0.590 ns) and 64
-  at tt, none at ff. No register, gate or macro clock pin is over.
-- Cells in the SRAM channels: on run 30's final database a north_data register and an input buffer stand in the
-  channel north of tile-store bank 1 (floorplan checker); the scan chains pass.
+- Cells in the SRAM channels: on run 31's final database a north_data register and an input buffer stand in the
+  channel north of tile-store bank 1 and a buffer (place20298) in the channel north of SRAM L3 (floorplan checker); the
+  scan chains pass.
 - Idle standard-cell power is 41.3% of the workload's against 15% in run 26 (24.09 mW against 58.38 mW; 40.5% in
   run 23). Most of the idle
   figure is the always-on trunk drivers, repeaters and feeds above the gates and the gates' own clock pins
@@ -217,9 +231,28 @@ Open, each layout item listed in signoff/pending with its best figure and cause:
   sign-off still counts it a survivor; the difference is not found. Mutant 27 (whether partner 2 has been heard from
   since a core reset, inverted in its frame-count update) is new with 1d7422a; no case that shows it has been found.
 
-The RTL frozen at ab509cf is signed off by the sign-off command in run 30 (SIGNOFF PASS); the own checks above still
-miss on that layout. No release has been made from it: release 1.0 went out unsigned with the misses listed at its
-time (electrical among them). These figures come from commit 2b8fdc3 and the runs it names.
+The RTL frozen at ab509cf is signed off by the sign-off command in run 31 (SIGNOFF PASS), as it was in run 30; the
+own checks above still miss on that layout. No release has been made from it: release 1.0 went out unsigned with the misses listed at its
+time (electrical among them). These figures come from commit d5e644a and the runs it names.
+
+## Known issues
+
+These break the project's clock-path slew limit of 0.30 ns, although the sign-off command does not show them. The
+figures are run 31's, from `make check-clock-slew` on commit d5e644a, which counts every pin of the clock
+networks, antenna diodes included.
+
+| name | pins over | worst pin and slew |
+|---|---|---|
+| coltsfoot_cmp:electrical:slew/func/ss_100C_1v60 | 409 | clock_core_east_1_1_feed1/A, 0.614 ns |
+| coltsfoot_cmp:electrical:slew/func/tt_025C_1v80 | 64 | clock_core_east_1_1_feed1/A, 0.401 ns |
+| coltsfoot_cmp:electrical:slew/shift/ss_100C_1v60 | 409 | clock_core_east_1_1_feed1/A, 0.614 ns |
+| coltsfoot_cmp:electrical:slew/shift/tt_025C_1v80 | 64 | clock_core_east_1_1_feed1/A, 0.401 ns |
+
+The pins over at ss are buffer inputs (178), buffer outputs (66) and antenna diodes (165), 380 of them in the
+clk_core tree and 29 in the rxclk0 and rxclk2 trees; no register, gate or macro clock pin is over, and no pin is
+over at ff. The worst pins are the inputs of the two feed buffers that
+clock_core_east_1_1 drives. The tree is not built to this limit (431 and 64 pins over in run 30, worst 0.590 ns),
+and no repair has been tried since.
 
 ## Building and testing
 
@@ -241,7 +274,7 @@ building the bench.
 
 `make signoff` runs every stage to GDS, the whole `signoff run` on the final database, the own checks on the
 final layout (four-state, scan flush, floorplan, clock insertion and skew, clock-path slew, SRAM pin transitions,
-Gray buses and idle power, with their faults) and `make views`, which builds the hand-off views from the final
+Gray buses, idle power and antenna ratios on the GDS, with their faults) and `make views`, which builds the hand-off views from the final
 database into build/views (GDS, abstract, netlists, SPEF at max, nominal and min RC, Liberty models of both modes at
 ss, tt and ff, plain SDC of both modes, and the clock, Gray-bus and idle-power reports of the same run;
 doc/integration.rst lists them). Stages run
