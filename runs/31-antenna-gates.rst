@@ -117,7 +117,9 @@ shift  ff      18,902  0          0.283       clock_core_east_1_1_feed1/A
 
 Run 30 had 431 and 64 pins over, worst 0.590 and 0.387 ns.
 
-The worst pins are the inputs of the two feed buffers that clock_core_east_1_1 drives. The check counts every pin
+The worst pins are the inputs of the two feed buffers that clock_core_east_1_1 drives. Its net,
+clock_core_east_1_1_net, has 825.1 um of wire on met1 and met2 after the last electrical stage (eco_electrical
+trunks.txt), one of 22 trunk nets with wire below met3. The check counts every pin
 of the clock networks, antenna diodes included. The tree is not built to this limit, and no repair of it was tried
 in this run.
 

@@ -184,9 +184,9 @@ Open, each layout item listed in signoff/pending with its best figure and cause:
   run 23). Most of the idle
   figure is the always-on trunk drivers, repeaters and feeds above the gates and the gates' own clock pins
   (specification, Idle power budget). Gating above the feeds is not built.
-- Trunks on met3 and met4: after run 30's last electrical stage 24 clock nets of the clk_core and lane trunks run
-  partly on met1 and met2, up to 1,295.9 um (clock_core_east_3_0_4_repeater_net); 18 of them came out of the first
-  detailed route so (run 29). Global routing puts them there although the clock nets are held to met3 and met4; the
+- Trunks on met3 and met4: after run 31's last electrical stage 22 clock nets of the clk_core and lane trunks run
+  partly on met1 and met2, up to 1,295.9 um (clock_core_east_3_0_4_repeater_net); 17 of them came out of the first
+  detailed route so (24 and 18 in run 30 and run 29). Global routing puts them there although the clock nets are held to met3 and met4; the
   cause is not read. The route stage reports trunks below met3 and does not stop on them.
 - Frame counts after a core reset (U3): the block takes a render target that starts a later frame by an odd number
   of frames as moving on by one, and a partner two or more frames from the render target's new frame (only this die
@@ -251,7 +251,8 @@ networks, antenna diodes included.
 The pins over at ss are buffer inputs (178), buffer outputs (66) and antenna diodes (165), 380 of them in the
 clk_core tree and 29 in the rxclk0 and rxclk2 trees; no register, gate or macro clock pin is over, and no pin is
 over at ff. The worst pins are the inputs of the two feed buffers that
-clock_core_east_1_1 drives. The tree is not built to this limit (431 and 64 pins over in run 30, worst 0.590 ns),
+clock_core_east_1_1 drives, whose net (clock_core_east_1_1_net) has 825.1 um of wire on met1 and met2 after the
+last electrical stage (Trunks on met3 and met4, under Status). The tree is not built to this limit (431 and 64 pins over in run 30, worst 0.590 ns),
 and no repair has been tried since.
 
 ## Building and testing
